@@ -1,0 +1,573 @@
+Greenstone-TFM interface
+========================
+
+Greenstone-TFM forms a 64 x 64 pixel total-focusing image from full-matrix
+capture on a 16-element array. Each transmit element fires twice, with
+opposite polarity. The block stores the first trace of each receive element,
+adds the second, inverted trace to it at a tracked fractional lag, and
+focuses the summed traces by delay-and-sum in four partitions. This document
+specifies what is seen at the ports and registers of the top level
+``greenstone_tfm`` and of the hardened partition ``tfm_partition``. The
+reference model in ``model/`` computes exactly the arithmetic given here.
+
+Conventions
+-----------
+
+Every core port is sampled and driven on the rising edge of ``clk``, every
+APB port on the rising edge of ``pclk``. Samples, sums and coordinates are
+two's complement unless a field is marked unsigned. ``>>>`` is an arithmetic
+shift right, which rounds toward minus infinity. ``sgn(x)`` is -1, 0 or +1.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 120 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous assertion
+   * - ``afe_valid``
+     - in
+     - 1
+     - clk
+     - sample beat qualifier, high in every third cycle
+   * - ``afe_data``
+     - in
+     - 192
+     - clk
+     - channel n in bits 12n+11:12n, 12-bit signed
+   * - ``fire_valid``
+     - in
+     - 1
+     - clk
+     - firing marker, one cycle per marker
+   * - ``fire_polarity``
+     - in
+     - 1
+     - clk
+     - 0 positive, 1 negative
+   * - ``fire_index``
+     - in
+     - 4
+     - clk
+     - transmit element of the marker
+   * - ``img_valid``, ``img_data``, ``img_last``
+     - out
+     - 1, 64, 1
+     - clk
+     - image stream
+   * - ``img_ready``
+     - in
+     - 1
+     - clk
+     - image stream ready
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     -
+     - APB reset, active low, asynchronous assertion
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``
+     - in
+     - 32, 4, 3
+     - pclk
+     - write data, byte strobes, protection (ignored)
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - pclk
+     - read data, ready, error, all from registers
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 in every test mode; bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 32 each
+     - clk or pclk
+     - scan chains (see Test)
+
+In functional mode ``test_mode`` and ``scan_en`` are 0.
+
+Frame operation
+---------------
+
+The host programs the configuration registers and sets ``CTRL.FRAME_EN``.
+A frame then starts. At every frame start the configuration is copied from
+the APB registers into the core and written into the four partitions. The
+copy takes at most 64 ``clk`` cycles, and the block is idle after it.
+
+A pair of firings captures one transmit. The first capture writes each
+receive element's trace into its sample bank. The second capture adds the
+aligned inverted trace into the stored one and updates each element's lag.
+The pair then waits for a pass. A pass runs when no other pass or readout
+is running, adds the transmit's contribution to every pixel, and frees the
+sample banks when it ends. The first pass of a frame overwrites the
+accumulators (whatever its transmit index). The pass of transmit index 15
+ends the frame, and the image is read out on the image stream. When the
+readout has finished and ``FRAME_EN`` is still 1, the next frame starts.
+
+Clearing ``FRAME_EN`` stops new pairs from opening. A capture, pass or
+readout that is running completes. Markers are ignored, and not counted,
+while the core sees ``FRAME_EN`` low. Setting it again starts a new frame.
+
+Markers
+~~~~~~~
+
+A marker is a cycle with ``fire_valid`` high. The opening polarity is
+``CONFIG.OPEN_POL`` (0, positive, after reset). The block's state decides
+the outcome of every marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - marker
+     - state
+     - outcome
+   * - opening polarity
+     - idle
+     - opens a pair (first capture)
+   * - other polarity, same index
+     - first capture finished
+     - opens the second capture
+   * - other polarity
+     - idle
+     - dropped, ``UNPAIRED`` counts
+   * - any
+     - a capture is open
+     - the pair is discarded and ``DISCARDED`` counts; an opening marker
+       then opens a new pair, any other leaves the block idle
+   * - opening polarity, or other polarity with another index
+     - first capture finished
+     - the pair is discarded and ``DISCARDED`` counts; an opening marker
+       then opens a new pair, any other leaves the block idle
+   * - any
+     - pass running, finished pair waiting for its pass, readout running,
+       or configuration copy
+     - dropped, ``OVERRUN`` counts
+
+A discarded pair leaves no trace in the image, and the lags keep their
+values. Every counter is 16 bits, saturates at 65,535, and sets its sticky
+bit in ``STATUS`` when it counts. An opening marker in the idle state
+always opens a pair, so no sequence of markers can stop imaging.
+
+Frames
+~~~~~~
+
+The transmit index of the opening marker is the pair's index. The frame
+records which indices have run a pass. The readout follows the pass of
+index 15. If, at that point, any index 0 to 14 has not run a pass in this
+frame, or an index has run twice, ``STATUS.INCOMPLETE`` is set and the
+frame is still read out. ``FRAME_COUNT`` counts finished readouts.
+
+Sample capture
+~~~~~~~~~~~~~~
+
+A capture takes the first 256 beats (cycles with ``afe_valid`` high) whose
+cycle is later than its opening marker's cycle. Beat m carries sample m of
+each channel; channel e is receive element e. Beats must be exactly three
+cycles apart. A beat that arrives one or two cycles after the previous
+accepted beat of the same capture is dropped and sets ``STATUS.CADENCE``;
+the capture takes the next beat in its place. A longer gap is allowed.
+Beats outside a capture are ignored.
+
+After beat 255 the capture writes the words that the beats could not reach
+in up to five flush slots, three cycles apart, and then closes. The first
+capture finishes and the second capture closes at that point.
+
+Sample banks
+~~~~~~~~~~~~
+
+Bank e holds element e as 256 words of 32 bits. Word n holds the element's
+16-bit value at sample n in bits 15:0 and at sample n+1 in bits 31:16.
+Word 255 holds sample 255 in both halves. Every word of every bank is
+written exactly once per capture.
+
+First capture. With r[m] the raw 12-bit sample of beat m, sign-extended to
+16 bits, word n becomes ``{r[n+1], r[n]}``.
+
+Second capture. Let v[m] be the inverted sample of beat m, with v[m] = 0
+for m outside 0 to 255, s[n] the stored value from the first capture, and
+L the element's lag in 1/16 sample (-64 to +64). With P = L >>> 4 and
+f = L - 16P (0 to 15), the aligned inverted value at sample n is::
+
+    A[n] = ((16 - f) * v[n - P] + f * v[n - P - 1] + 8) >>> 4
+
+and the sum is y[n] = s[n] + A[n], which always fits 16 bits. Word n
+becomes ``{y[n+1], y[n]}``, word 255 ``{y[255], y[255]}``.
+
+Lag tracking
+~~~~~~~~~~~~
+
+The lag of each element moves after each completed second capture. The
+gate window is the words n with ``GATE.START`` <= n <= ``GATE.END`` and
+5 <= n <= 250. Over the words in the window::
+
+    EARLY = sum of sgn(s[n]) * (-A[n + 1])
+    LATE  = sum of sgn(s[n]) * (-A[n - 1])
+
+A[n + 1] and A[n - 1] are the inverted trace interpolated one whole sample
+early and late of the current lag (at L - 16 and L + 16). Taking them a
+whole sample apart keeps the discriminator balanced at a fractional lag:
+linear interpolation makes the correlation piecewise linear between whole
+samples, so points only 1/16 apart would settle on a whole sample. If
+``CONFIG.GATE_EN`` is 1 and LATE > EARLY, L increases by 1; if
+LATE < EARLY, L decreases by 1; otherwise L holds. L is clamped to -64 to
++64. With ``GATE_EN`` at 0 the lag holds.
+
+The lags are loaded from ``LAG_INIT`` when a frame starts after
+``FRAME_EN`` was set (or after a core reset with ``FRAME_EN`` set); at the
+frame starts that follow a readout they keep their tracked values.
+``LAG[e]`` reads the current lag.
+
+Focusing
+~~~~~~~~
+
+Coordinates and distances are in 1/16 of the distance that sound travels
+in one sample period, so a sum of two distances, less ``T0``, is a sample
+position in 1/16 sample. Image column c (0 to 63) lies at
+x = ``PIX_X0`` + c * ``PIX_DX`` and row z (0 to 63) at
+z = ``PIX_Z0`` + z * ``PIX_DZ`` (16-bit wrap-around). Element e lies at
+x = ``ELEM_X[e]``, z = 0. For a pixel and element e::
+
+    dx = clamp(x_pixel - ELEM_X[e], -16383, 16383)
+    dz = min(z_pixel, 16383)
+    D[e] = floor(sqrt(dx * dx + dz * dz))
+
+For the pass of transmit index t, the sample position of receive element
+e is q = D[t] + D[e] - ``T0``. If q < 0 or q >= 4096, element e adds
+nothing to the pixel. Otherwise, with word i = q >> 4 and fraction
+g = q & 15, and ``{hi, lo}`` the bank word i::
+
+    u[e] = ((16 - g) * lo + g * hi + 8) >>> 4
+    contribution = u[e] * APOD[e]        (APOD unsigned, 0 to 255)
+
+The pixel's pass sum is the sum of the 16 contributions. The first pass of
+a frame writes it into the accumulator; later passes add it. Sums are
+32-bit; the ranges above keep a frame of 16 passes inside 32 bits, and a
+frame with more passes wraps around.
+
+Image stream
+------------
+
+The image leaves column by column, columns 0 to 63, 32 beats each. Beat i
+of a column is ``{pixel(2i+1), pixel(2i)}``, each a 32-bit signed sum, with
+row 2i in bits 31:0. ``img_last`` is high on beat 2,047 alone. A beat
+moves in a cycle with ``img_valid`` and ``img_ready`` both high. Once
+``img_valid`` is high, it and ``img_data`` and ``img_last`` hold until the
+beat moves. ``img_ready`` may fall and rise in any cycle; nothing is lost
+or reordered.
+
+APB register file
+-----------------
+
+The slave follows APB4. ``apb_pready`` is low in the first cycle of every
+access phase and high in a later one, when ``apb_prdata`` and
+``apb_pslverr`` are valid. Writes honour ``apb_pstrb`` byte by byte.
+``apb_pprot`` is ignored. An address that is not listed reads 0 and
+completes with ``apb_pslverr``; so does a write to a read-only register,
+which changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - kind
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - command
+     - bit 0 ``FRAME_EN``, reset 0
+   * - 0x004
+     - ``STATUS``
+     - status, write 1 to clear (command)
+     - bit 0 ``UNPAIRED``, 1 ``DISCARDED``, 2 ``OVERRUN``, 3 ``INCOMPLETE``,
+       4 ``CADENCE`` (sticky); read only: bit 8 capture open, 9 pair
+       waiting, 10 pass running, 11 readout running, 12 frame enabled in
+       the core
+   * - 0x008
+     - ``UNPAIRED``
+     - status
+     - 15:0 count
+   * - 0x00C
+     - ``DISCARDED``
+     - status
+     - 15:0 count
+   * - 0x010
+     - ``OVERRUN``
+     - status
+     - 15:0 count
+   * - 0x014
+     - ``FRAME_COUNT``
+     - status
+     - 15:0 finished readouts, wraps
+   * - 0x018
+     - ``PASS_CYCLES``
+     - status
+     - 15:0 cycles from the last pass's start to its last accumulator
+       write
+   * - 0x01C
+     - ``LANES``
+     - status
+     - 2:0 interpolation lanes per partition
+   * - 0x020
+     - ``CONFIG``
+     - configuration
+     - bit 0 ``OPEN_POL`` (0 positive), bit 1 ``GATE_EN``; reset 0
+   * - 0x024
+     - ``GATE``
+     - configuration
+     - 7:0 ``START``, 23:16 ``END``; reset 5 and 250
+   * - 0x028
+     - ``T0``
+     - configuration
+     - 15:0 unsigned
+   * - 0x02C to 0x038
+     - ``PIX_X0``, ``PIX_DX``, ``PIX_Z0``, ``PIX_DZ``
+     - configuration
+     - 15:0 each; ``PIX_X0`` signed, the others unsigned
+   * - 0x040 + 4e
+     - ``ELEM_X[e]``
+     - configuration
+     - 15:0 signed
+   * - 0x080 + 4e
+     - ``APOD[e]``
+     - configuration
+     - 7:0 unsigned
+   * - 0x0C0 + 4e
+     - ``LAG_INIT[e]``
+     - configuration
+     - 7:0 signed; values beyond +-64 are clamped when loaded
+   * - 0x100 + 4e
+     - ``LAG[e]``
+     - status
+     - 7:0 signed current lag
+   * - 0x140
+     - ``TRACE_SEL``
+     - command
+     - 11:8 element, 7:0 word
+   * - 0x144
+     - ``TRACE_DATA``
+     - status
+     - 31:0 the selected bank word
+
+Configuration registers reset to 0 unless stated. Status registers are
+copies of core state, refreshed at least every 64 ``pclk`` cycles, so a
+read can return a value up to that old. Counts and sticky bits clear when
+``STATUS`` is written with the bit set: bits 0 to 2 clear the matching
+count too.
+
+A trace read returns word ``TRACE_SEL``. The access waits while a capture,
+a pass or a configuration copy is running, then reads the bank and
+completes, so the host can read traces between pairs and after a pass.
+
+Resets
+------
+
+``rst_n`` resets the core: sequencer, capture, alignment state, lags,
+counts, crossbar, image output and the partitions. It leaves the
+configuration registers, which live on ``pclk``. ``presetn`` resets the
+APB register file: configuration to its reset values, ``FRAME_EN`` to 0,
+and the ``pclk`` side of every crossing. Each reset asserts at once and
+releases through a two-stage synchronizer of its own clock. The core
+reset then reaches every core register through a pipeline of one depth,
+so the whole core leaves reset in the same ``clk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``rst_n`` alone, in a frame
+     - capture, pass and readout stop; any partial image is lost, and
+       ``img_valid`` is 0 from the first ``clk`` edge of the reset. After
+       release, the core starts a new frame if ``FRAME_EN`` is 1, with the
+       configuration it had and the lags from ``LAG_INIT``
+   * - APB access while the core is in reset
+     - configuration writes complete normally; command writes (``CTRL``,
+       ``STATUS``, ``TRACE_SEL``) complete with ``apb_pslverr`` and change
+       nothing; status reads, ``TRACE_DATA`` included, return reset
+       values
+   * - ``presetn`` alone
+     - the APB port stays quiet (``apb_pready`` 0) until released; the core
+       sees ``FRAME_EN`` fall, completes what is running and opens no new
+       pair; its copy of the configuration stays until the next frame
+       start
+   * - access in the first ``pclk`` cycle after ``presetn`` releases
+     - ``apb_pready`` stays 0 until the register file has left reset, then
+       the access completes
+   * - both resets
+     - the block is as after power-on, whatever state it started in
+
+Minimum lengths: ``rst_n`` low for at least 12 ``clk`` cycles and 4
+``pclk`` cycles; ``presetn`` low for at least 4 ``pclk`` cycles and 12
+``clk`` cycles. Both clocks run during a reset. These lengths cover each
+synchronizer, the core reset pipeline, and the other side of each
+handshake between the clocks.
+
+Test
+----
+
+``test_mode`` = 1 bypasses both reset synchronizers and forces the clock
+gates' test enable through ``scan_en``. In the ``shift`` mode both clocks
+run at 25 MHz with ``scan_en`` = 1. The scan chains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - chain
+   * - 6p to 6p+5
+     - partition ``u_partition_p``'s chains 0 to 5
+   * - 24 to 30
+     - the top's ``clk`` chains
+   * - 31
+     - the top's ``pclk`` chain
+
+Partition interface
+-------------------
+
+``tfm_partition`` is placed four times (``u_partition_0`` to
+``u_partition_3``) and owns image columns 4j + p, with p its
+``column_id``. Every functional port except ``column_id`` is registered
+inside the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - clock, synchronized core reset, test
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6 each
+     - scan chains
+   * - ``column_id``
+     - in
+     - 2
+     - partition index, tied in the top
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+     - in
+     - 1, 5, 16
+     - configuration write
+   * - ``pass_start``, ``pass_first``, ``pass_tx``
+     - in
+     - 1, 1, 4
+     - pass start pulse, overwrite, transmit index
+   * - ``pass_busy``
+     - out
+     - 1
+     - high from the cycle after ``pass_start`` is registered until the
+       last accumulator write
+   * - ``bank_addr``
+     - out
+     - LANES x 8
+     - bank word address of each lane
+   * - ``bank_data``
+     - in
+     - LANES x 32
+     - bank word of each lane
+   * - ``read_start``
+     - in
+     - 1
+     - starts the readout of the partition's 16 columns
+   * - ``out_valid``, ``out_data``, ``out_last``
+     - out
+     - 1, 64, 1
+     - readout beat, last beat of the partition
+   * - ``out_credit``
+     - in
+     - 1
+     - one pulse per beat of space freed in the top
+
+Configuration words (``cfg_addr``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - data
+   * - 0 to 15
+     - ``ELEM_X[e]``
+   * - 16 to 23
+     - ``{APOD[2k+1], APOD[2k]}`` for k = address - 16
+   * - 24 to 28
+     - ``PIX_X0``, ``PIX_DX``, ``PIX_Z0``, ``PIX_DZ``, ``T0``
+
+Pass. With G = 16 / LANES, the pass issues one pixel every G cycles, in
+the order local column j = 0 to 15, row 0 to 63. In issue cycle t of the
+pass (t = 0 for the first issue), lane k reads bank
+G*k + ((t + p*G/4) mod G), so every bank serves exactly one partition in
+every cycle. The word returns on ``bank_data`` exactly 6 cycles after the
+address register drives ``bank_addr``. The issue cycles of all four
+partitions are the same, because ``pass_start`` reaches them in the same
+cycle.
+
+Accumulator. Word 32j + z/2 of the 512 x 64 SRAM holds rows z and z+1 of
+local column j, row z in bits 31:0 for even z. Each update writes only its
+own 32-bit half through the bit mask.
+
+Readout. After ``read_start`` the partition sends its 512 words in address
+order, one beat per credit. It starts with 4 credits after reset, and
+``out_credit`` returns one. ``out_last`` marks word 511.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - users
+     - rule
+   * - sample bank e
+     - alignment lane, crossbar, trace read
+     - during a capture the lane reads in its phase and writes two cycles
+       later; the crossbar reads only during a pass, when no capture is
+       open; a trace read uses an idle bank
+   * - accumulator word
+     - two pixels of one column
+     - each writes its own half; a read of the word before the other
+       pixel's write returns its old half, which is not written back
+   * - partition readout and pass
+     - sequencer
+     - never at once; the next pass waits until readout has finished
