@@ -1,0 +1,280 @@
+Greenstone-TFM implementation plan
+==================================
+
+Greenstone-TFM is the pulse-inversion total-focusing imager of a 16-channel
+phased-array flaw detector. It stores the first trace of each receive
+element, adds the second, inverted trace at a tracked fractional lag so that
+the fundamental cancels and the second harmonic remains, and focuses the
+summed traces by delay-and-sum into a 64 x 64 pixel image. The block is
+built in IHP SG13G2 at 120 MHz. The interface specification gives the
+behaviour at the ports and registers; this document gives the structure,
+floorplan, clocking and power that implement it, with the sizes and margins
+derived.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+   * - top
+     - ``greenstone_tfm``
+     - ``capture``, ``align_lane`` x 6, ``align_state``, ``sample_bank`` x 16,
+       ``gather_xbar``, ``sequencer``, ``image_out``, ``apb_regs``, wrappers
+   * - partition, four instances
+     - ``tfm_partition``
+     - ``tof_gen``, ``interp_lane`` x ``LANES``, ``pixel_sum``,
+       ``accumulator``, ``partition_ctrl``
+
+The partition is hardened once and placed four times (``u_partition_0`` to
+``u_partition_3``). Partition p owns image columns 4j + p. ``LANES`` is a
+localparam of ``tfm_pkg`` with the allowed values 2 and 4, chosen after the
+first synthesis as the value whose partition cell count lies nearest
+17,000. The wrappers are ``sample_bank`` and ``accumulator`` for the SRAMs,
+``clock_gate`` for ``sg13g2_slgcp_1``, and ``sync_cell`` and ``reset_sync``
+for the synchronizers.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - value
+   * - core clock
+     - ``clk``
+     - 8.333 ns (120 MHz), three cycles per 40 MS/s sample
+   * - APB clock
+     - ``pclk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+   * - core reset
+     - ``rst_n``
+     - active low, asynchronous assertion, synchronized release
+   * - APB reset
+     - ``presetn``
+     - active low, the same scheme on ``pclk``
+   * - functional mode
+     - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - scan shift mode
+     - ``shift``
+     - both clocks 40 ns (25 MHz), ``scan_en`` = 1, ``test_mode`` = 1
+
+The core reset is synchronized once in the top and then reaches every
+core register of the top and the ``rst_n`` port of every partition through
+one pipeline stage, so the core leaves reset in one ``clk`` cycle. The
+partition does not register its ``rst_n`` port. Configuration lives on
+``pclk`` and is copied into the core at every frame start, so a core reset
+alone loses no configuration.
+
+Data flow and throughput
+------------------------
+
+A beat of 16 samples arrives every third cycle. Six alignment lanes each
+serve up to three elements, one per cycle of the beat period, so each
+sample bank sees one read and, two cycles later, one write in every period.
+A pass reads every bank every cycle through the gather crossbar: with
+G = 16 / ``LANES``, lane k of partition p reads bank
+G*k + ((t + p*G/4) mod G) in issue cycle t, so each bank serves one
+partition per cycle and each lane completes one pixel every G cycles. A
+pass therefore issues 1,024 x 16 / ``LANES`` reads, which is 4,096 cycles at
+four lanes. The pipeline adds at most 64 cycles, which sets the throughput
+goal (pass_cycles - 64) x ``LANES`` <= 16,384.
+
+Crossbar read
+~~~~~~~~~~~~~
+
+The crossbar read has no handshake, so its latency is fixed at six cycles
+from the partition's address register (E0) to its data register (E6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - place
+     - time left in the cycle ending at this edge
+   * - E1
+     - request register
+     - crossbar channel, under the partition
+     - partition edge to the channel, about 0.1 mm
+   * - E2
+     - SRAM address latch, rotation mux ahead of it
+     - central channel
+     - about 3 mm of buffered wire and a 4:1 mux
+   * - E3
+     - bank read register at the SRAM pins
+     - central channel
+     - 8.333 - 5.19 (SRAM clock-to-output) - 0.25 - 0.26 (5% derate) -
+       setup leaves about 2.5 ns
+   * - E4
+     - rotation output register
+     - central channel
+     - a 4:1 mux and local wire
+   * - E5
+     - delivery register
+     - crossbar channel
+     - about 3 mm of buffered wire
+   * - E6
+     - partition data port register
+     - partition, south edge
+     - channel to partition edge
+
+Nothing may sit between an SRAM output and its E3 register. The long
+horizontal runs fall on E1 to E2 and E4 to E5, each with a full cycle.
+
+Accumulator read
+~~~~~~~~~~~~~~~~
+
+The 512x64 SRAM's clock-to-output at the slow corner is 6.48 ns, which
+leaves 8.333 - 6.48 - 0.25 - 0.32 - setup, about 1.1 ns. Its read register
+sits at its pins with no logic in between, and the add happens in the
+following cycle.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells, planned
+     - locked ceiling
+     - SRAMs
+   * - ``tfm_partition``
+     - 17,000
+     - 34,000
+     - one 512x64
+   * - ``greenstone_tfm``
+     - 15,000 own cells
+     - 30,000
+     - sixteen 256x32
+
+The top's units come to about 4,700 flops (crossbar 1,664, alignment state
+1,600, capture 199, lanes 600, sequencer and APB 700), which suggests nearer
+20,000 cells than 15,000. The first synthesis decides, and the counts by
+unit are kept in the run records.
+
+Partition floorplan
+-------------------
+
+The partition's cell area is 17,000 cells at about 21 um2 each (scan
+netlist, flops 64 um2 and gates 7 to 18 um2), about 357,000 um2. With the
+512x64 SRAM (784.48 x 191.34 um, 150,100 um2) and a starting utilization of
+54% (the scan netlist's cell area plus the SRAM's, over the core area at
+the floorplan), the core is about 939,000 um2, so about 860 x 1,092 um.
+These figures are recomputed from the first synthesis.
+
+The SRAM lies along the north edge, R0 or MX, with its pins facing south
+into the logic. The readout pins sit on the north edge beside it, next to
+``image_out`` in the top's north strip. The crossbar, configuration and
+pass pins sit on the south edge, facing the crossbar channel, with the
+clock pin at the middle of the south edge. Time-of-flight and lanes fill
+the south half. The partition routes Metal1 to Metal5.
+
+Top floorplan
+-------------
+
+The top is about 3,640 x 1,860 um (1.96:1) with 25 um margins, stacked from
+north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height (um)
+     - contents
+   * - north strip
+     - 70
+     - ``apb_regs``, crossings, ``image_out``, ``pclk`` delay line
+   * - partition row
+     - 1,092
+     - four partitions, 860 um wide, plain channels of at most 40 um
+   * - crossbar channel
+     - 110
+     - E1 and E5 registers, ``sequencer``, partition configuration
+   * - upper bank row
+     - 119
+     - banks 4k and 4k+1 under partition k, R0, pins facing south
+   * - central channel
+     - 250
+     - bank muxes, E2 to E4, alignment lanes and state, ``clk`` delay line
+   * - lower bank row
+     - 119
+     - banks 4k+2 and 4k+3 under partition k, MX, pins facing north
+   * - capture strip
+     - 50
+     - sample bus registers
+
+The heights add up to 1,810 um, and 1,860 um with the margins. Four
+partitions of 860 um and three channels of 40 um take 3,560 um of the
+3,590 um between the margins.
+
+Each bank row holds eight 256x32 SRAMs of 416.64 um, 3,333 um in all, which
+leaves about 257 um of the row for corridors free of SRAM at the ends and
+at the partition boundaries. About 650 signals cross the upper row (per
+partition ``LANES`` x 40 crossbar bits and the control) and about 200 the
+lower (the sample bus). At a 0.48 um pitch on Metal2 and Metal4 a 50 um
+corridor has about 200 vertical tracks, so five corridors carry the upper
+row's signals at about 65% of their tracks.
+
+The central channel holds about 3,200 of the top's flops and the muxes and
+lanes around them, about 390,000 um2, near 60% of its area before the
+clock tree and repair. The top routes up to TopMetal1 and carries power on
+TopMetal2.
+
+Clock
+-----
+
+Every flop and SRAM clock pin, at both levels, must see 4.4 to 5.1 ns of
+insertion delay from its clock port at the slow corner, with at most 0.7 ns
+of skew, for ``pclk`` as well as ``clk``. The ``clk`` pin sits at the middle
+of the south edge and feeds one delay line in the middle of the central
+channel, then a balanced trunk to the top's sinks, the sixteen bank SRAMs
+and the four partition clock pins. The partition's own tree latency, read
+from its timing views, is subtracted from its branch. The delay line's
+length is 4.75 ns less the longest branch of a trial tree (about 2.4 ns),
+so that no branch overshoots 5.1 ns. ``pclk`` gets its own short delay line
+in the north strip. A common delay keeps the shared part of every clock
+path as long as possible, which is what clock reconvergence pessimism
+removal takes back out of the 5% derate.
+
+At the fast corner cell delays fall to about 0.45 of their slow values and
+RC changes by about 11%, so a tree at 4.75 ns slow reads about 2.2 ns fast.
+No mix of cells and wires reaches 4.4 ns fast and stays under 5.1 ns slow
+(that needs a ratio of 0.86), so the fast-corner window is measured and
+listed as a miss with its figure. Skew is held at both corners.
+
+Power
+-----
+
+The partition grid is Metal1 rails, Metal5 horizontal straps, which also
+cross the SRAM's Metal4 supply pins, and TopMetal1 vertical straps, which
+are the partition's supply pins. The top carries power on TopMetal2
+horizontal straps that land on the partitions' TopMetal1 straps, with
+TopMetal1 and Metal5 straps over its own logic and bank rows. The top is
+fed at the ends of its TopMetal2 straps on the west and east edges.
+
+The 3% static IR drop per rail is shared out as 1.5% to each level,
+because the drops of the two levels add. At the typical corner's 1.20 V
+that is 18 mV per level.
+
+TopMetal2 lines wider than 5 um keep 5 um from any parallel line that runs
+beside them for over 50 um (the kit's rule TM2.bR), in straps and rings
+too.
+
+Scan and test
+-------------
+
+Full scan with muxed-D flops, swapped after the floorplan and stitched by
+location after the first global placement. Chains hold at most 800 flops
+and never mix ``clk`` and ``pclk``, and no chain ends on a synchronizer's
+first stage. A partition has about 3,300 flops on six chains, about 550
+each. The top has about 4,400 ``clk`` flops on seven chains and about 300
+``pclk`` flops on one. Clock gates are ``sg13g2_slgcp_1`` with the test
+enable on ``scan_en``, and ``test_mode`` bypasses the reset synchronizers.
