@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, clock and power plans, and the design's own hazards.
+Each finding below was shown with a failing case, and the plan was changed
+where a fix is given. The last column names the testbench run or the layout
+run that covers the finding. A second review of the plan added case S1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - R1
+     - The two traces have opposite polarity, so their correlation is most
+       negative at the aligned lag. With a 5 MHz echo and the lag 2/16 past
+       alignment, stepping toward the larger raw correlation walks the lag
+       to the clamp. The early product at fraction 0 also needed a stored
+       sample that no register held.
+     - high
+     - Correlate the stored trace with the negated inverted trace as
+       sign-data products, step toward the larger sum, hold on a tie and
+       with the gate off; keep the previous stored sample per element.
+     - bench run ``lag`` (known error of several steps at both signs)
+   * - R2
+     - Alignment addresses n = m + lag spanned -4 to 259 on an 8-bit
+       address, so words wrapped at both ends of the trace, and the first
+       interpolation used the previous pair's last sample.
+     - high
+     - Read and write only words 0 to 255, count inverted samples outside
+       0 to 255 as zero, write the unreachable end words in flush slots
+       with the capture held open, clear the per-element registers when a
+       capture opens.
+     - bench run ``edges`` (lags -64, -17, -1, 0, +1, +63, +64, every word
+       of every bank)
+   * - R3
+     - A marker dropped during a pass made the pairs alternate forever with
+       no pass; a second marker during the first capture opened the second
+       on a half-written bank; frames counted by pairs summed a transmit
+       twice after a drop.
+     - high
+     - Pairs open only on the opening polarity, the full marker table, a
+       marker during a capture discards the pair, frames bounded by
+       transmit index with a sticky incomplete-frame bit.
+     - bench run ``markers``
+   * - R4
+     - With the core in reset and APB running, writes reached logic held in
+       reset; an access just after the APB reset could hang; the partitions
+       left reset two cycles after the sequencer.
+     - high
+     - Configuration on ``pclk``, copied at every frame start; command
+       writes in core reset end with PSLVERR; ``apb_pready`` resets to 0;
+       one equal-depth reset pipeline to every core register; reset and
+       test ports not port-registered.
+     - bench run ``resets``
+   * - R5
+     - The readout valid/ready loop, registered at both ends, dropped or
+       misplaced beats on a one-cycle ``img_ready`` low at a column
+       boundary.
+     - medium
+     - The readout runs on credits, with a FIFO of at least four beats per
+       partition in ``image_out``.
+     - bench run ``stalls``
+   * - R6
+     - A fixed bound of 8,256 cycles passed a four-lane pass running at half
+       rate.
+     - medium
+     - The goal is (pass_cycles - 64) x lanes <= 16,384.
+     - bench run ``workload`` (``FIGURE lanes``, ``FIGURE pass_cycles``)
+   * - R7
+     - ``pclk`` flops on an ordinary tree see about 1 ns of latency against
+       the host's 4.75 ns, a hold miss that mean-arrival budgets cannot see.
+     - medium
+     - ``pclk`` gets its own delay line and the same 4.4 to 5.1 ns window.
+     - insertion-delay script, both clocks and corners
+   * - R8
+     - The top's units need about 4,760 flops, about 302,000 um2 of scan
+       flops against 315,000 um2 for the whole estimate; a 170 um central
+       channel would be 74% full after the tree.
+     - high
+     - Central channel of 250 um, sign-data correlation instead of
+       multipliers, planned size corrected at the first synthesis.
+     - first synthesis counts by unit; placed density of the central
+       channel
+   * - R9
+     - 3.0 ns of shared delay plus 0.9 ns to the far partition and 1.3 ns
+       inside it reaches 5.2 ns, over the 5.1 ns limit.
+     - medium
+     - The delay line sits in the middle of the central channel, 4.75 ns
+       less the longest branch of a trial tree.
+     - trial clock tree with the insertion-delay script
+   * - R10
+     - Four scan chains per partition would hold 810 to 842 flops each.
+     - medium
+     - Six chains per partition.
+     - scan shift simulation, chain lengths
+   * - R11
+     - The 512x64 SRAM leaves about 1.1 ns after its 6.48 ns read.
+     - medium
+     - Its read register sits at its pins with no logic in between.
+     - placed timing of the accumulator read path
+   * - R12
+     - A tree at 4.75 ns slow reads about 2.2 ns fast; the window needs a
+       slow-to-fast ratio of 0.86 against the kit's 0.42 to 0.49.
+     - confirmed
+     - None is possible with this kit's cells and wires. The window is met
+       at the slow corner, skew held at both, the fast figure listed as a
+       miss.
+     - insertion-delay script at the fast corner
+   * - S1
+     - Linear interpolation makes the correlation a straight line between
+       whole-sample lags. With early and late 1/16 apart, a true lag of 5/16
+       on a 5 MHz echo gives early 0.942 and late 0.928, and the lag settles
+       between 0 and 1/16, 4 to 5 steps off, leaving about 20% of the
+       fundamental.
+     - high
+     - Early and late are taken one whole sample either side of the current
+       lag (A[n+1] and A[n-1] in the interface specification), with the
+       1/16 update step kept.
+     - bench run ``lag`` with fractional true lags
