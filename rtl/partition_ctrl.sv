@@ -36,8 +36,7 @@ module partition_ctrl (
   localparam int SUM_POSITION = DATA_POSITION + 5;
   localparam int WRITE_POSITION = DATA_POSITION + 6;
 
-  // pass_start is registered at the pin, and position 0 holds the first pixel
-  // one cycle after the launch pulse
+  // the port register and the launch pulse take two of the cycles before the first issue
   localparam int LAUNCH_DELAY = tfm_pkg::ISSUE_DELAY - TOF_LATENCY - 2;
 
   logic [PHASE_BITS-1:0] phase_offset;

@@ -36,11 +36,15 @@ module tof_gen (
 
   // depth, shared by every distance unit
   logic [13:0] depth;
-  logic [27:0] depth_square;
+  logic [27:0] depth_product;
+  logic [26:0] depth_square;
 
+  assign depth_product = depth * depth;
+
+  // bit 1 of a square is always zero, so the squares are stored without it
   always_ff @(posedge clk) begin
     depth <= (pixel_z > 16'(COORD_LIMIT)) ? 14'(COORD_LIMIT) : pixel_z[13:0];
-    depth_square <= depth * depth;
+    depth_square <= {depth_product[27:2], depth_product[0]};
   end
 
   // distance units, the last one for the transmit element
@@ -60,17 +64,19 @@ module tof_gen (
     logic signed [16:0] behind;
     logic [16:0]        offset;
     logic [13:0]        lateral;
-    logic [27:0]        lateral_square;
+    logic [27:0]        lateral_product;
+    logic [26:0]        lateral_square;
     logic [28:0]        radicand;
 
     assign ahead = $signed({pixel_x[15], pixel_x}) - $signed({element[15], element});
     assign behind = $signed({element[15], element}) - $signed({pixel_x[15], pixel_x});
     assign offset = ahead[16] ? behind : ahead;
+    assign lateral_product = lateral * lateral;
 
     always_ff @(posedge clk) begin
       lateral <= (offset > 17'(COORD_LIMIT)) ? 14'(COORD_LIMIT) : offset[13:0];
-      lateral_square <= lateral * lateral;
-      radicand <= 29'(lateral_square) + 29'(depth_square);
+      lateral_square <= {lateral_product[27:2], lateral_product[0]};
+      radicand <= 29'({lateral_square[26:1], 1'b0, lateral_square[0]}) + 29'({depth_square[26:1], 1'b0, depth_square[0]});
     end
 
     // square root, two digits per stage
@@ -86,6 +92,9 @@ module tof_gen (
       localparam int DONE = (2 * stage + 2 > ROOT_BITS) ? ROOT_BITS : 2 * stage + 2;
       localparam int DIGITS = DONE - 2 * stage;
       localparam int LEFT = 2 * (ROOT_BITS - DONE);
+
+      // the radicand stays below 2^29, so the first remainder fits in two bits
+      localparam int REMAINDER_BITS = (stage == 0) ? DONE : DONE + 1;
 
       logic [16:0] remainder;
       logic [14:0] root;
@@ -107,11 +116,11 @@ module tof_gen (
       assign root_chain[stage+1] = 15'(root_q);
 
       if (stage < ROOT_STAGES - 1) begin : g_carry
-        logic [DONE:0]   remainder_q;
-        logic [LEFT-1:0] radicand_q;
+        logic [REMAINDER_BITS-1:0] remainder_q;
+        logic [LEFT-1:0]           radicand_q;
 
         always_ff @(posedge clk) begin
-          remainder_q <= remainder[DONE:0];
+          remainder_q <= remainder[REMAINDER_BITS-1:0];
           radicand_q <= radicand_chain[stage][LEFT-1:0];
         end
 
@@ -126,13 +135,13 @@ module tof_gen (
     assign distance[unit] = root_chain[ROOT_STAGES];
   end
 
-  // sample position and bank address
+  // sample position and bank address, word 0 for an element out of range
   for (genvar lane = 0; lane < LANES; lane++) begin : g_issue
-    logic signed [17:0] position;
+    logic signed [16:0] position;
     logic               reachable;
 
-    assign position = $signed({3'b000, distance[lane]}) + $signed({3'b000, distance[LANES]}) - $signed({2'b00, t0});
-    assign reachable = position[17:12] == '0;
+    assign position = $signed({2'b00, distance[lane]}) + $signed({2'b00, distance[LANES]}) - $signed({1'b0, t0});
+    assign reachable = position[16:12] == '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
