@@ -28,5 +28,14 @@ package tfm_pkg;
 
   // lag in 1/16 sample, clamped to this magnitude
   localparam int LAG_LIMIT = 64;
+  localparam int LAG_BITS = 8;
+
+  // alignment: flush slots of a second capture, cycles from the last slot to the lag update
+  localparam int FLUSH_SLOTS = 5;
+  localparam int ALIGN_DRAIN = 8;
+
+  // per-element chain state {interp, sum, word, sign} and correlation sums (246 x 2048 fits 20 bits)
+  localparam int CHAIN_BITS = 31;
+  localparam int CORR_BITS = 20;
 
 endpackage
