@@ -59,18 +59,18 @@ module partition_ctrl (
       pix_dz <= '0;
       t0 <= '0;
     end else if (cfg_valid) begin
-      if (cfg_addr < 5'd16) begin
+      if (!cfg_addr[4]) begin
         elem_x[cfg_addr[3:0]*16 +: 16] <= cfg_data;
-      end else if (cfg_addr < 5'd24) begin
+      end else if (!cfg_addr[3]) begin
         apod[cfg_addr[2:0]*16 +: 16] <= cfg_data;
       end else begin
-        case (cfg_addr)
-          5'd24: pix_x0 <= cfg_data;
-          5'd25: pix_dx <= cfg_data;
-          5'd26: pix_z0 <= cfg_data;
-          5'd27: pix_dz <= cfg_data;
-          5'd28: t0 <= cfg_data;
-          default: ;
+        // addresses 29 to 31 are never written and fall on T0
+        case (cfg_addr[2:0])
+          3'd0: pix_x0 <= cfg_data;
+          3'd1: pix_dx <= cfg_data;
+          3'd2: pix_z0 <= cfg_data;
+          3'd3: pix_dz <= cfg_data;
+          default: t0 <= cfg_data;
         endcase
       end
     end
