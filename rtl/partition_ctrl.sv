@@ -40,8 +40,10 @@ module partition_ctrl (
   localparam int LAUNCH_DELAY = tfm_pkg::ISSUE_DELAY - TOF_LATENCY - 2;
 
   logic [PHASE_BITS-1:0] phase_offset;
+  logic [PHASE_BITS-1:0] phase_last;
 
   assign phase_offset = PHASE_BITS'(column_id * (GROUP / 4));
+  assign phase_last = phase_offset - 1'b1;
 
   // configuration registers
   logic [15:0] pix_x0;
@@ -108,30 +110,26 @@ module partition_ctrl (
 
   // pixel order
   logic                  front_active;
-  logic [PHASE_BITS-1:0] front_slot;
   logic [5:0]            row;
   logic [3:0]            column;
   logic                  pixel_done;
   logic                  column_done;
 
-  assign pixel_done = front_slot == PHASE_BITS'(GROUP - 1);
+  assign pixel_done = front_phase == phase_last;
   assign column_done = pixel_done && row == 6'd63;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       front_active <= 1'b0;
-      front_slot <= '0;
       front_phase <= '0;
       row <= '0;
       column <= '0;
     end else if (launch[LAUNCH_DELAY-1]) begin
       front_active <= 1'b1;
-      front_slot <= '0;
       front_phase <= phase_offset;
       row <= '0;
       column <= '0;
     end else if (front_active) begin
-      front_slot <= front_slot + 1'b1;
       front_phase <= front_phase + 1'b1;
       if (pixel_done) begin
         row <= row + 1'b1;
@@ -176,27 +174,23 @@ module partition_ctrl (
   assign slot_valid = {valid_pipe, front_active};
   assign issue_valid = slot_valid[TOF_LATENCY-1];
 
-  // slot count where the bank word arrives
-  logic [PHASE_BITS-1:0]                      back_slot;
+  // element phase where the bank word arrives
   logic [FIRST_POSITION:DATA_POSITION+1]      first_pipe;
   logic [SUM_POSITION:DATA_POSITION+1]        last_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      back_slot <= '0;
       back_phase <= '0;
       first_pipe <= '0;
       last_pipe <= '0;
     end else begin
       if (pass_start) begin
-        back_slot <= '0;
         back_phase <= phase_offset;
       end else if (slot_valid[DATA_POSITION]) begin
-        back_slot <= back_slot + 1'b1;
         back_phase <= back_phase + 1'b1;
       end
-      first_pipe <= {first_pipe[FIRST_POSITION-1:DATA_POSITION+1], slot_valid[DATA_POSITION] && back_slot == '0};
-      last_pipe <= {last_pipe[SUM_POSITION-1:DATA_POSITION+1], slot_valid[DATA_POSITION] && back_slot == PHASE_BITS'(GROUP - 1)};
+      first_pipe <= {first_pipe[FIRST_POSITION-1:DATA_POSITION+1], slot_valid[DATA_POSITION] && back_phase == phase_offset};
+      last_pipe <= {last_pipe[SUM_POSITION-1:DATA_POSITION+1], slot_valid[DATA_POSITION] && back_phase == phase_last};
     end
   end
 

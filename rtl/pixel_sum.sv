@@ -6,15 +6,16 @@ module pixel_sum (
 );
 
   localparam int LANES = tfm_pkg::LANES;
+  localparam int TOTAL_BITS = 24 + $clog2(LANES);
 
   // lanes of one issue cycle
-  logic signed [25:0] lane_total;
-  logic signed [25:0] lane_total_q;
+  logic signed [TOTAL_BITS-1:0] lane_total;
+  logic signed [TOTAL_BITS-1:0] lane_total_q;
 
   always_comb begin
     lane_total = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_total = lane_total + 26'($signed(contributions[lane*24 +: 24]));
+      lane_total = lane_total + TOTAL_BITS'($signed(contributions[lane*24 +: 24]));
     end
   end
 
