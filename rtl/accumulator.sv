@@ -72,6 +72,8 @@ module accumulator (
   end
 
   // memory request registers
+  // A pixel's word is read three cycles before its sum is ready and written the
+  // cycle after, so with one pixel every four or more cycles the slots never meet.
   logic        request_enable;
   logic        request_write;
   logic        request_read;
@@ -120,7 +122,7 @@ module accumulator (
     .A_REN(request_read),
     .A_ADDR(request_addr),
     .A_DIN({request_data, request_data}),
-    .A_DLY(1'b1),
+    .A_DLY(1'b1),  // datasheet setting
     .A_DOUT(sram_dout),
     .A_BM({{32{request_upper}}, {32{!request_upper}}}),
     .A_BIST_CLK(1'b0),
