@@ -14,9 +14,9 @@ module align_lane
   input  logic [2:0]                       slot_phase,
   input  logic                             slot_flush,
   input  logic [7:0]                       slot_index,
-  input  logic                             gate_en,
-  input  logic [7:0]                       gate_start,
-  input  logic [7:0]                       gate_end,
+  input  logic                             window_on,
+  input  logic [7:0]                       window_first,
+  input  logic [7:0]                       window_last,
   input  logic [SERVED*LAG_BITS-1:0]       lag,
   input  logic [SERVED*SAMPLE_BITS-1:0]    prev_sample,
   output logic [SERVED-1:0]                prev_sample_we,
@@ -24,11 +24,9 @@ module align_lane
   input  logic [SERVED*CHAIN_BITS-1:0]     chain,
   output logic [SERVED-1:0]                chain_we,
   output logic [CHAIN_BITS-1:0]            chain_wd,
-  input  logic [SERVED*CORR_BITS-1:0]      early_sum,
-  input  logic [SERVED*CORR_BITS-1:0]      late_sum,
+  input  logic [SERVED*CORR_BITS-1:0]      corr,
   output logic [SERVED-1:0]                corr_we,
-  output logic [CORR_BITS-1:0]             early_wd,
-  output logic [CORR_BITS-1:0]             late_wd,
+  output logic [CORR_BITS-1:0]             corr_wd,
   output logic [SERVED-1:0]                rd_select,
   output logic [BANK_ADDR_BITS-1:0]        rd_addr,
   output logic [SERVED-1:0]                wr_select,
@@ -50,12 +48,18 @@ module align_lane
   );
 
   // beat samples of the served elements
+  logic                          sample_clk;
   logic [SERVED*SAMPLE_BITS-1:0] samples;
 
-  always_ff @(posedge lane_clk) begin
-    if (beat_take) begin
-      samples <= beat_samples;
-    end
+  clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(beat_take),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    samples <= beat_samples;
   end
 
   // step of the element in its phase
@@ -168,10 +172,8 @@ module align_lane
   assign interp = weighted[SAMPLE_BITS+3:4];
   assign step_before = s1_step - 10'sd1;
 
-  function automatic logic in_window(input logic signed [9:0] word, input logic [7:0] first,
-                                     input logic [7:0] last);
-    return word >= 10'sd5 && word <= 10'sd250 && word >= signed'({2'b00, first})
-        && word <= signed'({2'b00, last});
+  function automatic logic in_window(input logic signed [9:0] word);
+    return word >= signed'({2'b00, window_first}) && word <= signed'({2'b00, window_last});
   endfunction
 
   // stages 2 and 3 wait for the bank read register
@@ -185,6 +187,8 @@ module align_lane
   logic [BANK_ADDR_BITS-1:0]     s3_addr;
   logic [5:0]                    s2_flags;
   logic [5:0]                    s3_flags;
+  logic signed [TERM_BITS-1:0]   s3_early;
+  logic                          s3_early_carry;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,6 +200,24 @@ module align_lane
     end
   end
 
+  // early half of LATE - EARLY, sgn(s[n-1]) * A[n], as ones' complement and a carry;
+  // the sign of s[n-1] is written back in stage 3 of the previous step, two cycles ahead
+  logic [1:0] sign_before;
+  logic       early_keep;
+  logic       early_negate;
+
+  always_comb begin
+    sign_before = '0;
+    for (int j = 0; j < SERVED; j++) begin
+      if (s2_slot == 2'(j)) begin
+        sign_before = chain[j*CHAIN_BITS +: 2];
+      end
+    end
+  end
+
+  assign early_keep = s2_flags[1] && sign_before == 2'b01;
+  assign early_negate = s2_flags[1] && sign_before == 2'b11;
+
   always_ff @(posedge lane_clk) begin
     s2_slot <= s1_slot;
     s2_interp <= interp;
@@ -205,13 +227,15 @@ module align_lane
       s1_step >= 10'sd0 && s1_step <= 10'sd255,
       s1_step == 10'sd256,
       s1_step >= 10'sd1,
-      second && gate_en && in_window(step_before, gate_start, gate_end),
-      second && gate_en && in_window(s1_step, gate_start, gate_end)
+      window_on && in_window(step_before),
+      window_on && in_window(s1_step)
     };
     s3_slot <= s2_slot;
     s3_interp <= s2_interp;
     s3_addr <= s2_addr;
     s3_flags <= s2_flags;
+    s3_early <= early_keep ? TERM_BITS'(s2_interp) : (early_negate ? ~TERM_BITS'(s2_interp) : '0);
+    s3_early_carry <= early_negate;
   end
 
   // stage 3: sum, write-back of word step-1
@@ -219,25 +243,24 @@ module align_lane
   logic                          s3_real;
   logic                          s3_last;
   logic                          s3_write;
-  logic                          s3_early;
+  logic                          s3_early_window;
   logic                          s3_late;
-  logic [CHAIN_BITS-1:0]         chain_now;
+  logic [CHAIN_BITS-3:0]         chain_now;
   logic signed [SAMPLE_BITS-1:0] interp_prev;
   logic signed [VALUE_BITS-1:0]  sum_prev;
   logic                          word_prev;
-  logic [1:0]                    sign_prev;
   logic signed [VALUE_BITS-1:0]  stored;
   logic signed [VALUE_BITS-1:0]  sum;
   logic [1:0]                    sign;
 
-  assign {s3_read, s3_real, s3_last, s3_write, s3_early, s3_late} = s3_flags;
+  assign {s3_read, s3_real, s3_last, s3_write, s3_early_window, s3_late} = s3_flags;
 
   always_comb begin
     chain_now = '0;
     stored = '0;
     for (int j = 0; j < SERVED; j++) begin
       if (s3_slot == 2'(j)) begin
-        chain_now = chain[j*CHAIN_BITS +: CHAIN_BITS];
+        chain_now = chain[j*CHAIN_BITS + 2 +: CHAIN_BITS - 2];
         stored = bank_low[j*VALUE_BITS +: VALUE_BITS];
       end
     end
@@ -246,7 +269,7 @@ module align_lane
     end
   end
 
-  assign {interp_prev, sum_prev, word_prev, sign_prev} = chain_now;
+  assign {interp_prev, sum_prev, word_prev} = chain_now;
   assign sum = stored + VALUE_BITS'(s3_interp);
   assign sign = {stored[VALUE_BITS-1], |stored};
 
@@ -257,53 +280,46 @@ module align_lane
   assign chain_we = s3_valid ? SERVED'(1) << s3_slot : '0;
   assign chain_wd = {s3_interp, sum, s3_real, sign};
 
-  // sign-data correlation terms, sgn(stored) * (-interp)
-  function automatic logic signed [TERM_BITS-1:0] term(input logic [1:0] sgn,
-                                                       input logic signed [SAMPLE_BITS-1:0] value);
-    logic signed [TERM_BITS-1:0] wide;
-    wide = TERM_BITS'(value);
-    if (!sgn[0]) begin
-      return '0;
-    end
-    return sgn[1] ? wide : -wide;
-  endfunction
-
+  // late half, sgn(s[n]) * (-A[n-1]), joined to the early half
+  logic                        late_keep;
+  logic                        late_negate;
+  logic signed [TERM_BITS-1:0] late_part;
   logic                        s4_valid;
   logic [1:0]                  s4_slot;
-  logic signed [TERM_BITS-1:0] s4_early;
-  logic signed [TERM_BITS-1:0] s4_late;
+  logic signed [TERM_BITS:0]   s4_delta;
+  logic                        s4_carry;
+
+  assign late_keep = s3_late && sign == 2'b11;
+  assign late_negate = s3_late && sign == 2'b01;
+  assign late_part = late_keep ? TERM_BITS'(interp_prev) : (late_negate ? ~TERM_BITS'(interp_prev) : '0);
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
     end else begin
-      s4_valid <= s3_valid && (s3_early || s3_late) && !kill;
+      s4_valid <= s3_valid && (s3_early_window || s3_late) && !kill;
     end
   end
 
   always_ff @(posedge lane_clk) begin
     s4_slot <= s3_slot;
-    s4_early <= s3_early ? term(sign_prev, s3_interp) : '0;
-    s4_late <= s3_late ? term(sign, interp_prev) : '0;
+    s4_delta <= (TERM_BITS+1)'(s3_early) + (TERM_BITS+1)'(late_part) + (TERM_BITS+1)'(s3_early_carry);
+    s4_carry <= late_negate;
   end
 
-  // stage 4: accumulate
-  logic signed [CORR_BITS-1:0] early_now;
-  logic signed [CORR_BITS-1:0] late_now;
+  // stage 4: accumulate LATE - EARLY
+  logic signed [CORR_BITS-1:0] corr_now;
 
   always_comb begin
-    early_now = '0;
-    late_now = '0;
+    corr_now = '0;
     for (int j = 0; j < SERVED; j++) begin
       if (s4_slot == 2'(j)) begin
-        early_now = early_sum[j*CORR_BITS +: CORR_BITS];
-        late_now = late_sum[j*CORR_BITS +: CORR_BITS];
+        corr_now = corr[j*CORR_BITS +: CORR_BITS];
       end
     end
   end
 
   assign corr_we = s4_valid ? SERVED'(1) << s4_slot : '0;
-  assign early_wd = early_now + CORR_BITS'(s4_early);
-  assign late_wd = late_now + CORR_BITS'(s4_late);
+  assign corr_wd = corr_now + CORR_BITS'(s4_delta) + CORR_BITS'(s4_carry);
 
 endmodule

@@ -8,6 +8,9 @@ module capture
   input  logic                              cap_start,
   input  logic                              cap_second,
   input  logic                              cap_abort,
+  input  logic                              gate_en,
+  input  logic [7:0]                        gate_start,
+  input  logic [7:0]                        gate_end,
   output logic                              cap_done,
   output logic                              cadence_err,
   output logic                              beat_take,
@@ -18,7 +21,10 @@ module capture
   output logic                              second,
   output logic                              run,
   output logic                              kill,
-  output logic                              lag_update
+  output logic                              lag_update,
+  output logic                              window_on,
+  output logic [7:0]                        window_first,
+  output logic [7:0]                        window_last
 );
 
   typedef enum logic [1:0] {
@@ -119,6 +125,11 @@ module capture
       endcase
     end
   end
+
+  // correlation window, the gate within words 5 to 250
+  assign window_on = second && gate_en;
+  assign window_first = gate_start > 8'd5 ? gate_start : 8'd5;
+  assign window_last = gate_end < 8'd250 ? gate_end : 8'd250;
 
   // slot strobes for the lanes, one phase per cycle
   always_ff @(posedge clk or negedge rst_n) begin

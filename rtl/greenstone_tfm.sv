@@ -271,6 +271,9 @@ module greenstone_tfm
   logic                            align_run;
   logic                            align_kill;
   logic                            lag_update;
+  logic                            window_on;
+  logic [7:0]                      window_first;
+  logic [7:0]                      window_last;
 
   capture u_capture (
     .clk(clk),
@@ -280,6 +283,9 @@ module greenstone_tfm
     .cap_start(cap_start),
     .cap_second(cap_second),
     .cap_abort(cap_abort),
+    .gate_en(gate_en),
+    .gate_start(gate_start),
+    .gate_end(gate_end),
     .cap_done(cap_done),
     .cadence_err(cadence_err),
     .beat_take(beat_take),
@@ -290,7 +296,10 @@ module greenstone_tfm
     .second(align_second),
     .run(align_run),
     .kill(align_kill),
-    .lag_update(lag_update)
+    .lag_update(lag_update),
+    .window_on(window_on),
+    .window_first(window_first),
+    .window_last(window_last)
   );
 
   // alignment state and lanes
@@ -301,10 +310,8 @@ module greenstone_tfm
   logic [ALIGN_LANES*CHAIN_BITS-1:0]  chain_wd;
   logic [ELEMENTS*CHAIN_BITS-1:0]     chain;
   logic [ELEMENTS-1:0]                corr_we;
-  logic [ALIGN_LANES*CORR_BITS-1:0]   early_wd;
-  logic [ALIGN_LANES*CORR_BITS-1:0]   late_wd;
-  logic [ELEMENTS*CORR_BITS-1:0]      early_sum;
-  logic [ELEMENTS*CORR_BITS-1:0]      late_sum;
+  logic [ALIGN_LANES*CORR_BITS-1:0]   corr_wd;
+  logic [ELEMENTS*CORR_BITS-1:0]      corr;
   logic [ELEMENTS-1:0]                align_rd;
   logic [ALIGN_LANES*8-1:0]           align_rd_addr;
   logic [ELEMENTS-1:0]                align_wr;
@@ -316,7 +323,6 @@ module greenstone_tfm
     .clk(clk),
     .rst_n(align_rst_n),
     .scan_en(scan_en),
-    .run(align_run),
     .clear(cap_start),
     .lag_load(lag_load),
     .lag_init(lag_init),
@@ -330,10 +336,8 @@ module greenstone_tfm
     .chain_wd(chain_wd),
     .chain(chain),
     .corr_we(corr_we),
-    .early_wd(early_wd),
-    .late_wd(late_wd),
-    .early_sum(early_sum),
-    .late_sum(late_sum)
+    .corr_wd(corr_wd),
+    .corr(corr)
   );
 
   // lane l serves elements 3l to 3l+2, the last lane element 15 alone
@@ -353,9 +357,9 @@ module greenstone_tfm
       .slot_phase(slot_phase),
       .slot_flush(slot_flush),
       .slot_index(slot_index),
-      .gate_en(gate_en),
-      .gate_start(gate_start),
-      .gate_end(gate_end),
+      .window_on(window_on),
+      .window_first(window_first),
+      .window_last(window_last),
       .lag(lag_value[FIRST*LAG_BITS +: SERVED*LAG_BITS]),
       .prev_sample(prev_sample[FIRST*SAMPLE_BITS +: SERVED*SAMPLE_BITS]),
       .prev_sample_we(prev_sample_we[FIRST +: SERVED]),
@@ -363,11 +367,9 @@ module greenstone_tfm
       .chain(chain[FIRST*CHAIN_BITS +: SERVED*CHAIN_BITS]),
       .chain_we(chain_we[FIRST +: SERVED]),
       .chain_wd(chain_wd[l*CHAIN_BITS +: CHAIN_BITS]),
-      .early_sum(early_sum[FIRST*CORR_BITS +: SERVED*CORR_BITS]),
-      .late_sum(late_sum[FIRST*CORR_BITS +: SERVED*CORR_BITS]),
+      .corr(corr[FIRST*CORR_BITS +: SERVED*CORR_BITS]),
       .corr_we(corr_we[FIRST +: SERVED]),
-      .early_wd(early_wd[l*CORR_BITS +: CORR_BITS]),
-      .late_wd(late_wd[l*CORR_BITS +: CORR_BITS]),
+      .corr_wd(corr_wd[l*CORR_BITS +: CORR_BITS]),
       .rd_select(align_rd[FIRST +: SERVED]),
       .rd_addr(align_rd_addr[l*8 +: 8]),
       .wr_select(align_wr[FIRST +: SERVED]),

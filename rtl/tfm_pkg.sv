@@ -34,8 +34,8 @@ package tfm_pkg;
   localparam int FLUSH_SLOTS = 5;
   localparam int ALIGN_DRAIN = 8;
 
-  // per-element chain state {interp, sum, word, sign} and correlation sums (246 x 2048 fits 20 bits)
+  // per-element chain state {interp, sum, word, sign}, and LATE - EARLY (2 x 246 x 2048 fits 21 bits)
   localparam int CHAIN_BITS = 31;
-  localparam int CORR_BITS = 20;
+  localparam int CORR_BITS = 21;
 
 endpackage
