@@ -200,8 +200,8 @@ module align_lane
     end
   end
 
-  // early half of LATE - EARLY, sgn(s[n-1]) * A[n], as ones' complement and a carry;
-  // the sign of s[n-1] is written back in stage 3 of the previous step, two cycles ahead
+  // early half of LATE - EARLY, sgn(s[n-1]) * A[n] as ones' complement and a carry.
+  // The previous step wrote the sign of s[n-1] back in its stage 3, at least two cycles ago.
   logic [1:0] sign_before;
   logic       early_keep;
   logic       early_negate;
