@@ -44,4 +44,529 @@ module apb_regs
   input  logic [ELEMENTS*LAG_BITS-1:0]  status_lags
 );
 
+  localparam int STATUS_BITS = ELEMENTS * LAG_BITS + 5 * 16 + 10;
+  localparam int SHADOW_BITS = 29 * 16 + ELEMENTS * LAG_BITS + 18;
+
+  // word addresses
+  localparam logic [9:0] ADDR_CTRL = 10'h000;
+  localparam logic [9:0] ADDR_STATUS = 10'h001;
+  localparam logic [9:0] ADDR_UNPAIRED = 10'h002;
+  localparam logic [9:0] ADDR_DISCARDED = 10'h003;
+  localparam logic [9:0] ADDR_OVERRUN = 10'h004;
+  localparam logic [9:0] ADDR_FRAME_COUNT = 10'h005;
+  localparam logic [9:0] ADDR_PASS_CYCLES = 10'h006;
+  localparam logic [9:0] ADDR_LANES = 10'h007;
+  localparam logic [9:0] ADDR_CONFIG = 10'h008;
+  localparam logic [9:0] ADDR_GATE = 10'h009;
+  localparam logic [9:0] ADDR_T0 = 10'h00a;
+  localparam logic [9:0] ADDR_PIX_X0 = 10'h00b;
+  localparam logic [9:0] ADDR_PIX_DX = 10'h00c;
+  localparam logic [9:0] ADDR_PIX_Z0 = 10'h00d;
+  localparam logic [9:0] ADDR_PIX_DZ = 10'h00e;
+  localparam logic [5:0] PAGE_ELEM_X = 6'h01;
+  localparam logic [5:0] PAGE_APOD = 6'h02;
+  localparam logic [5:0] PAGE_LAG_INIT = 6'h03;
+  localparam logic [5:0] PAGE_LAG = 6'h04;
+  localparam logic [9:0] ADDR_TRACE_SEL = 10'h050;
+  localparam logic [9:0] ADDR_TRACE_DATA = 10'h051;
+
+  function automatic logic [31:0] merge(input logic [31:0] value, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] result;
+    for (int b = 0; b < 4; b++) begin
+      result[8*b +: 8] = strobe[b] ? data[8*b +: 8] : value[8*b +: 8];
+    end
+    return result;
+  endfunction
+
+  // core reset seen from pclk: asserts with rst_n, releases two pclk edges after it
+  logic core_running;
+  logic core_in_reset;
+
+  sync_cell u_core_running (
+    .clk(pclk),
+    .rst_n(rst_n),
+    .d(1'b1),
+    .q(core_running)
+  );
+
+  assign core_in_reset = !core_running;
+
+  // synchronizers into pclk; a handshake input reads high after reset, so
+  // nothing starts until the other side has been seen low
+  logic copy_request_sync;
+  logic status_ack_sync;
+  logic clear_ack_sync;
+  logic trace_ack_sync;
+  logic status_ack;
+  logic clear_ack;
+  logic trace_ack;
+
+  sync_cell #(.RESET_VALUE(1'b1)) u_copy_request_sync (
+    .clk(pclk),
+    .rst_n(presetn),
+    .d(copy_request),
+    .q(copy_request_sync)
+  );
+
+  sync_cell #(.RESET_VALUE(1'b1)) u_status_ack_sync (
+    .clk(pclk),
+    .rst_n(presetn),
+    .d(status_ack),
+    .q(status_ack_sync)
+  );
+
+  sync_cell #(.RESET_VALUE(1'b1)) u_clear_ack_sync (
+    .clk(pclk),
+    .rst_n(presetn),
+    .d(clear_ack),
+    .q(clear_ack_sync)
+  );
+
+  sync_cell #(.RESET_VALUE(1'b1)) u_trace_ack_sync (
+    .clk(pclk),
+    .rst_n(presetn),
+    .d(trace_ack),
+    .q(trace_ack_sync)
+  );
+
+  // configuration registers
+  logic        open_pol;
+  logic        gate_enable;
+  logic [7:0]  gate_first;
+  logic [7:0]  gate_last;
+  logic [15:0] t0;
+  logic [15:0] pix_x0;
+  logic [15:0] pix_dx;
+  logic [15:0] pix_z0;
+  logic [15:0] pix_dz;
+  logic [15:0] elem_x [ELEMENTS];
+  logic [7:0]  apod [ELEMENTS];
+  logic [7:0]  lag_start [ELEMENTS];
+
+  // command registers
+  logic        frame_enable_reg;
+  logic [11:0] trace_sel;
+
+  // access decode
+  logic        access;
+  logic [9:0]  word_addr;
+  logic [3:0]  element;
+  logic        config_write;
+  logic        command_write;
+  logic        status_read;
+  logic        known;
+  logic        writable;
+
+  assign access = apb_psel && apb_penable && !apb_pready;
+  assign word_addr = apb_paddr[11:2];
+  assign element = word_addr[3:0];
+
+  always_comb begin
+    known = 1'b1;
+    writable = 1'b0;
+    config_write = 1'b0;
+    command_write = 1'b0;
+    status_read = 1'b0;
+    case (word_addr)
+      ADDR_CTRL, ADDR_TRACE_SEL: begin
+        writable = 1'b1;
+        command_write = 1'b1;
+      end
+      ADDR_STATUS: begin
+        writable = 1'b1;
+        command_write = 1'b1;
+        status_read = 1'b1;
+      end
+      ADDR_UNPAIRED, ADDR_DISCARDED, ADDR_OVERRUN, ADDR_FRAME_COUNT, ADDR_PASS_CYCLES, ADDR_TRACE_DATA: begin
+        status_read = 1'b1;
+      end
+      ADDR_LANES: ;
+      ADDR_CONFIG, ADDR_GATE, ADDR_T0, ADDR_PIX_X0, ADDR_PIX_DX, ADDR_PIX_Z0, ADDR_PIX_DZ: begin
+        writable = 1'b1;
+        config_write = 1'b1;
+      end
+      default: begin
+        case (word_addr[9:4])
+          PAGE_ELEM_X, PAGE_APOD, PAGE_LAG_INIT: begin
+            writable = 1'b1;
+            config_write = 1'b1;
+          end
+          PAGE_LAG: status_read = 1'b1;
+          default: known = 1'b0;
+        endcase
+      end
+    endcase
+  end
+
+  // status copies on pclk
+  logic [STATUS_BITS-1:0] status_hold;
+  logic [STATUS_BITS-1:0] status_copy;
+  logic                   status_request;
+  logic                   status_take;
+  logic                   status_clk;
+
+  assign status_take = status_request && status_ack_sync;
+
+  clock_gate u_status_gate (
+    .clk(pclk),
+    .enable(status_take || core_in_reset),
+    .test_enable(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  // copies read 0 while the core is in reset
+  always_ff @(posedge status_clk or negedge presetn) begin
+    if (!presetn) begin
+      status_copy <= '0;
+    end else begin
+      status_copy <= core_in_reset ? '0 : status_hold;
+    end
+  end
+
+  // snapshot loop, one request after each acknowledge has fallen
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      status_request <= 1'b0;
+    end else if (!status_request && !status_ack_sync) begin
+      status_request <= 1'b1;
+    end else if (status_take) begin
+      status_request <= 1'b0;
+    end
+  end
+
+  logic [4:0]             copy_sticky;
+  logic [4:0]             copy_live;
+  logic [15:0]            copy_unpaired;
+  logic [15:0]            copy_discarded;
+  logic [15:0]            copy_overrun;
+  logic [15:0]            copy_frames;
+  logic [15:0]            copy_pass_cycles;
+  logic [ELEMENTS*LAG_BITS-1:0] copy_lags;
+
+  assign {copy_lags, copy_pass_cycles, copy_frames, copy_overrun, copy_discarded, copy_unpaired, copy_live, copy_sticky} = status_copy;
+
+  // read data
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    case (word_addr)
+      ADDR_CTRL: read_value[0] = frame_enable_reg;
+      ADDR_STATUS: read_value = {19'd0, copy_live, 3'd0, copy_sticky};
+      ADDR_UNPAIRED: read_value[15:0] = copy_unpaired;
+      ADDR_DISCARDED: read_value[15:0] = copy_discarded;
+      ADDR_OVERRUN: read_value[15:0] = copy_overrun;
+      ADDR_FRAME_COUNT: read_value[15:0] = copy_frames;
+      ADDR_PASS_CYCLES: read_value[15:0] = copy_pass_cycles;
+      ADDR_LANES: read_value[2:0] = 3'(LANES);
+      ADDR_CONFIG: read_value[1:0] = {gate_enable, open_pol};
+      ADDR_GATE: read_value = {8'd0, gate_last, 8'd0, gate_first};
+      ADDR_T0: read_value[15:0] = t0;
+      ADDR_PIX_X0: read_value[15:0] = pix_x0;
+      ADDR_PIX_DX: read_value[15:0] = pix_dx;
+      ADDR_PIX_Z0: read_value[15:0] = pix_z0;
+      ADDR_PIX_DZ: read_value[15:0] = pix_dz;
+      ADDR_TRACE_SEL: read_value[11:0] = trace_sel;
+      default: begin
+        case (word_addr[9:4])
+          PAGE_ELEM_X: read_value[15:0] = elem_x[element];
+          PAGE_APOD: read_value[7:0] = apod[element];
+          PAGE_LAG_INIT: read_value[7:0] = lag_start[element];
+          PAGE_LAG: read_value[7:0] = copy_lags[element*LAG_BITS +: LAG_BITS];
+          default: ;
+        endcase
+      end
+    endcase
+    if (status_read && core_in_reset) begin
+      read_value = '0;
+    end
+  end
+
+  // configuration writes
+  logic [31:0] written;
+
+  assign written = merge(read_value, apb_pwdata, apb_pstrb);
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      open_pol <= 1'b0;
+      gate_enable <= 1'b0;
+      gate_first <= 8'd5;
+      gate_last <= 8'd250;
+      t0 <= '0;
+      pix_x0 <= '0;
+      pix_dx <= '0;
+      pix_z0 <= '0;
+      pix_dz <= '0;
+      for (int e = 0; e < ELEMENTS; e++) begin
+        elem_x[e] <= '0;
+        apod[e] <= '0;
+        lag_start[e] <= '0;
+      end
+    end else if (access && apb_pwrite && config_write) begin
+      case (word_addr)
+        ADDR_CONFIG: {gate_enable, open_pol} <= written[1:0];
+        ADDR_GATE: begin
+          gate_first <= written[7:0];
+          gate_last <= written[23:16];
+        end
+        ADDR_T0: t0 <= written[15:0];
+        ADDR_PIX_X0: pix_x0 <= written[15:0];
+        ADDR_PIX_DX: pix_dx <= written[15:0];
+        ADDR_PIX_Z0: pix_z0 <= written[15:0];
+        ADDR_PIX_DZ: pix_dz <= written[15:0];
+        default: begin
+          case (word_addr[9:4])
+            PAGE_ELEM_X: elem_x[element] <= written[15:0];
+            PAGE_APOD: apod[element] <= written[7:0];
+            PAGE_LAG_INIT: lag_start[element] <= written[7:0];
+            default: ;
+          endcase
+        end
+      endcase
+    end
+  end
+
+  // command writes, refused while the core is in reset
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      frame_enable_reg <= 1'b0;
+      trace_sel <= '0;
+    end else if (access && apb_pwrite && !core_in_reset) begin
+      if (word_addr == ADDR_CTRL) begin
+        frame_enable_reg <= written[0];
+      end
+      if (word_addr == ADDR_TRACE_SEL) begin
+        trace_sel <= written[11:0];
+      end
+    end
+  end
+
+  // access sequencing
+  typedef enum logic [1:0] {
+    ACCESS_IDLE,
+    ACCESS_CLEAR,
+    ACCESS_TRACE
+  } access_t;
+
+  access_t     access_state;
+  logic        clear_request;
+  logic [4:0]  clear_bits;
+  logic        trace_request_reg;
+  logic [31:0] trace_hold;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      access_state <= ACCESS_IDLE;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
+      clear_request <= 1'b0;
+      trace_request_reg <= 1'b0;
+    end else begin
+      apb_pready <= 1'b0;
+      case (access_state)
+        ACCESS_IDLE: begin
+          if (access) begin
+            if (!apb_pwrite && word_addr == ADDR_TRACE_DATA && !core_in_reset) begin
+              access_state <= ACCESS_TRACE;
+            end else if (apb_pwrite && word_addr == ADDR_STATUS && !core_in_reset) begin
+              access_state <= ACCESS_CLEAR;
+            end else begin
+              apb_pready <= 1'b1;
+              apb_prdata <= apb_pwrite ? 32'd0 : read_value;
+              apb_pslverr <= !known || (apb_pwrite && (!writable || (command_write && core_in_reset)));
+            end
+          end
+        end
+
+        ACCESS_CLEAR: begin
+          if (core_in_reset) begin
+            clear_request <= 1'b0;
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b1;
+            access_state <= ACCESS_IDLE;
+          end else if (!clear_request && !clear_ack_sync) begin
+            clear_request <= 1'b1;
+          end else if (clear_request && clear_ack_sync) begin
+            clear_request <= 1'b0;
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b0;
+            access_state <= ACCESS_IDLE;
+          end
+        end
+
+        ACCESS_TRACE: begin
+          if (core_in_reset) begin
+            trace_request_reg <= 1'b0;
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b0;
+            apb_prdata <= '0;
+            access_state <= ACCESS_IDLE;
+          end else if (!trace_request_reg && !trace_ack_sync) begin
+            trace_request_reg <= 1'b1;
+          end else if (trace_request_reg && trace_ack_sync) begin
+            trace_request_reg <= 1'b0;
+            apb_pready <= 1'b1;
+            apb_pslverr <= 1'b0;
+            apb_prdata <= trace_hold;
+            access_state <= ACCESS_IDLE;
+          end
+        end
+
+        default: access_state <= ACCESS_IDLE;
+      endcase
+    end
+  end
+
+  // the mask is loaded with the request and holds until the next one
+  always_ff @(posedge pclk) begin
+    if (access_state == ACCESS_CLEAR && !clear_request && !clear_ack_sync) begin
+      clear_bits <= apb_pwdata[4:0] & {5{apb_pstrb[0]}};
+    end
+  end
+
+  // configuration shadow, loaded once per copy request
+  logic                   copy_armed;
+  logic                   copy_ack;
+  logic                   copy_take;
+  logic                   shadow_clk;
+  logic [SHADOW_BITS-1:0] shadow;
+  logic [29*16-1:0]       words;
+
+  assign copy_take = copy_request_sync && copy_armed && !copy_ack;
+
+  // a request still high when pclk leaves reset may belong to a copy in progress, so
+  // the shadow reloads only after the request has been seen low
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      copy_armed <= 1'b0;
+      copy_ack <= 1'b0;
+    end else if (!copy_request_sync) begin
+      copy_armed <= 1'b1;
+      copy_ack <= 1'b0;
+    end else if (copy_take) begin
+      copy_armed <= 1'b0;
+      copy_ack <= 1'b1;
+    end
+  end
+
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_words
+    assign words[e*16 +: 16] = elem_x[e];
+  end
+
+  for (genvar k = 0; k < ELEMENTS / 2; k++) begin : g_apod
+    assign words[(16+k)*16 +: 16] = {apod[2*k+1], apod[2*k]};
+  end
+
+  assign words[24*16 +: 16] = pix_x0;
+  assign words[25*16 +: 16] = pix_dx;
+  assign words[26*16 +: 16] = pix_z0;
+  assign words[27*16 +: 16] = pix_dz;
+  assign words[28*16 +: 16] = t0;
+
+  logic [ELEMENTS*LAG_BITS-1:0] lag_words;
+
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_lag_init
+    assign lag_words[e*LAG_BITS +: LAG_BITS] = lag_start[e];
+  end
+
+  clock_gate u_shadow_gate (
+    .clk(pclk),
+    .enable(copy_take),
+    .test_enable(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    shadow <= {words, lag_words, gate_last, gate_first, gate_enable, open_pol};
+  end
+
+  assign {cfg_words, cfg_lag_init, cfg_gate_end, cfg_gate_start, cfg_gate_en, cfg_open_pol} = shadow;
+
+  // core side
+  logic status_request_sync;
+  logic clear_request_sync;
+  logic trace_request_sync;
+
+  sync_cell u_frame_enable_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(frame_enable_reg),
+    .q(frame_enable)
+  );
+
+  sync_cell #(.RESET_VALUE(1'b1)) u_copy_ack_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(copy_ack),
+    .q(copy_ready)
+  );
+
+  sync_cell u_status_request_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(status_request),
+    .q(status_request_sync)
+  );
+
+  sync_cell u_clear_request_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(clear_request),
+    .q(clear_request_sync)
+  );
+
+  sync_cell u_trace_request_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(trace_request_reg),
+    .q(trace_request_sync)
+  );
+
+  // status holding register
+  logic status_capture;
+  logic hold_clk;
+
+  assign status_capture = status_request_sync && !status_ack;
+
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(status_capture),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    status_hold <= {status_lags, status_pass_cycles, status_frames, status_overrun, status_discarded, status_unpaired, status_live, status_sticky};
+  end
+
+  // acknowledges follow their requests; the trace acknowledge waits for the bank word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_ack <= 1'b0;
+      clear_ack <= 1'b0;
+      trace_ack <= 1'b0;
+    end else begin
+      status_ack <= status_request_sync;
+      clear_ack <= clear_request_sync;
+      if (!trace_request_sync) begin
+        trace_ack <= 1'b0;
+      end else if (trace_reply) begin
+        trace_ack <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trace_reply && trace_request_sync && !trace_ack) begin
+      trace_hold <= trace_result;
+    end
+  end
+
+  assign clear_valid = clear_request_sync && !clear_ack;
+  assign clear_mask = clear_bits;
+  assign trace_request = trace_request_sync && !trace_ack;
+  assign trace_select = trace_sel;
+
 endmodule
