@@ -21,10 +21,16 @@ for port in removed:
 open(target, 'w').write(text)
 PYTHON
 
+# with several clocks, glitches and crossings are left to the crossing check
+rule=on
+[ "$(echo $clocks | wc -w)" -gt 1 ] && rule=off
+
 list() { printf "'%s', " "$@" | sed 's/, $//'; }
 map() { for pair in "$@"; do printf '%s: %s, ' "${pair%=*}" "${pair#*=}"; done | sed 's/, $//'; }
 cat > "$work/job.yaml" <<JOB
-input_paths: [['in/reference.v', 'in/reference.v.boxes'], ['in/netlist.v', 'in/reference.v.boxes']]
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$(list $libs)]
@@ -33,7 +39,7 @@ golden_x: free
 coarse_cells: true
 clock: [$(list $clocks)]
 constants: {$(map $constants)}
-control_rule: off
+control_rule: $rule
 report_json: 'report.json'
 log_file: 'equivalence.log'
 threads: $threads

@@ -9,16 +9,16 @@ set top $arg(top)
 set out $arg(out)
 file mkdir $out
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count $arg(threads)
 
 # libraries, cells first because they set the units
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $arg(macros) {
   read_liberty [lindex $macro 0]
 }
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef -library $platform/lef/sg13g2_stdcell.lef
 foreach macro $arg(macros) {
   read_lef -library [lindex $macro 1]
 }
