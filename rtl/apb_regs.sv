@@ -45,7 +45,6 @@ module apb_regs
 );
 
   localparam int STATUS_BITS = ELEMENTS * LAG_BITS + 5 * 16 + 10;
-  localparam int SHADOW_BITS = 29 * 16 + ELEMENTS * LAG_BITS + 18;
 
   // word addresses
   localparam logic [9:0] ADDR_CTRL = 10'h000;
@@ -152,6 +151,8 @@ module apb_regs
   logic [9:0]  word_addr;
   logic [3:0]  element;
   logic        config_write;
+  logic        config_wait;
+  logic        config_store;
   logic        command_write;
   logic        status_read;
   logic        known;
@@ -282,9 +283,12 @@ module apb_regs
     end
   end
 
-  // configuration writes
+  // configuration writes, held while the core copies the registers
+  logic        copy_ack;
   logic [31:0] written;
 
+  assign config_wait = apb_pwrite && config_write && copy_ack;
+  assign config_store = access && apb_pwrite && config_write && !copy_ack;
   assign written = merge(read_value, apb_pwdata, apb_pstrb);
 
   always_ff @(posedge pclk or negedge presetn) begin
@@ -303,7 +307,7 @@ module apb_regs
         apod[e] <= '0;
         lag_start[e] <= '0;
       end
-    end else if (access && apb_pwrite && config_write) begin
+    end else if (config_store) begin
       case (word_addr)
         ADDR_CONFIG: {gate_enable, open_pol} <= written[1:0];
         ADDR_GATE: begin
@@ -367,7 +371,7 @@ module apb_regs
       apb_pready <= 1'b0;
       case (access_state)
         ACCESS_IDLE: begin
-          if (access) begin
+          if (access && !config_wait) begin
             if (!apb_pwrite && word_addr == ADDR_TRACE_DATA && !core_in_reset) begin
               access_state <= ACCESS_TRACE;
             end else if (apb_pwrite && word_addr == ADDR_STATUS && !core_in_reset) begin
@@ -426,63 +430,39 @@ module apb_regs
     end
   end
 
-  // configuration shadow, loaded once per copy request
-  logic                   copy_armed;
-  logic                   copy_ack;
-  logic                   copy_take;
-  logic                   shadow_clk;
-  logic [SHADOW_BITS-1:0] shadow;
-  logic [29*16-1:0]       words;
-
-  assign copy_take = copy_request_sync && copy_armed && !copy_ack;
-
-  // a request still high when pclk leaves reset may belong to a copy in progress, so
-  // the shadow reloads only after the request has been seen low
+  // the acknowledge follows the copy request and holds configuration writes off while
+  // it is high. it resets high, as the request's synchronizer does, so an APB reset in
+  // a copy leaves the copy locked until the request has been seen low
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      copy_armed <= 1'b0;
-      copy_ack <= 1'b0;
-    end else if (!copy_request_sync) begin
-      copy_armed <= 1'b1;
-      copy_ack <= 1'b0;
-    end else if (copy_take) begin
-      copy_armed <= 1'b0;
       copy_ack <= 1'b1;
+    end else begin
+      copy_ack <= copy_request_sync && (copy_ack || !config_store);
     end
   end
 
   for (genvar e = 0; e < ELEMENTS; e++) begin : g_words
-    assign words[e*16 +: 16] = elem_x[e];
+    assign cfg_words[e*16 +: 16] = elem_x[e];
   end
 
   for (genvar k = 0; k < ELEMENTS / 2; k++) begin : g_apod
-    assign words[(16+k)*16 +: 16] = {apod[2*k+1], apod[2*k]};
+    assign cfg_words[(16+k)*16 +: 16] = {apod[2*k+1], apod[2*k]};
   end
 
-  assign words[24*16 +: 16] = pix_x0;
-  assign words[25*16 +: 16] = pix_dx;
-  assign words[26*16 +: 16] = pix_z0;
-  assign words[27*16 +: 16] = pix_dz;
-  assign words[28*16 +: 16] = t0;
-
-  logic [ELEMENTS*LAG_BITS-1:0] lag_words;
+  assign cfg_words[24*16 +: 16] = pix_x0;
+  assign cfg_words[25*16 +: 16] = pix_dx;
+  assign cfg_words[26*16 +: 16] = pix_z0;
+  assign cfg_words[27*16 +: 16] = pix_dz;
+  assign cfg_words[28*16 +: 16] = t0;
 
   for (genvar e = 0; e < ELEMENTS; e++) begin : g_lag_init
-    assign lag_words[e*LAG_BITS +: LAG_BITS] = lag_start[e];
+    assign cfg_lag_init[e*LAG_BITS +: LAG_BITS] = lag_start[e];
   end
 
-  clock_gate u_shadow_gate (
-    .clk(pclk),
-    .enable(copy_take),
-    .test_enable(scan_en),
-    .gated_clk(shadow_clk)
-  );
-
-  always_ff @(posedge shadow_clk) begin
-    shadow <= {words, lag_words, gate_last, gate_first, gate_enable, open_pol};
-  end
-
-  assign {cfg_words, cfg_lag_init, cfg_gate_end, cfg_gate_start, cfg_gate_en, cfg_open_pol} = shadow;
+  assign cfg_gate_end = gate_last;
+  assign cfg_gate_start = gate_first;
+  assign cfg_gate_en = gate_enable;
+  assign cfg_open_pol = open_pol;
 
   // core side
   logic status_request_sync;

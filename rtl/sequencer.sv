@@ -309,7 +309,7 @@ module sequencer
     end
   end
 
-  // the shadow holds still until copy_request falls, so lag_init is valid with lag_load
+  // the registers hold still until copy_request falls, so lag_init is valid with lag_load
   assign lag_init = cfg_lag_init;
 
   // capture control
