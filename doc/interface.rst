@@ -184,6 +184,11 @@ values. Every counter is 16 bits, saturates at 65,535, and sets its sticky
 bit in ``STATUS`` when it counts. An opening marker in the idle state
 always opens a pair, so no sequence of markers can stop imaging.
 
+A pair whose first capture has finished and which waits for its second
+marker is dropped, and not counted, when ``FRAME_EN`` falls or a new frame
+starts. Once its second capture has opened, a pair completes and its pass
+runs even if ``FRAME_EN`` falls.
+
 Frames
 ~~~~~~
 
@@ -389,7 +394,14 @@ Configuration registers reset to 0 unless stated. Status registers are
 copies of core state, refreshed at least every 64 ``pclk`` cycles, so a
 read can return a value up to that old. Counts and sticky bits clear when
 ``STATUS`` is written with the bit set: bits 0 to 2 clear the matching
-count too.
+count too. An event counted in the same cycle as the clear stays counted.
+``CTRL`` and ``TRACE_SEL`` read back the values last written. ``LANES`` is
+fixed and reads its value at all times, also while the core is in reset.
+
+The core reads the configuration registers directly during a frame start's
+configuration copy. A configuration write that arrives during the copy
+waits until the copy has ended, so its access phase lasts at most 20
+``pclk`` cycles.
 
 A trace read returns word ``TRACE_SEL``. The access waits while a capture,
 a pass or a configuration copy is running, then reads the bank and
