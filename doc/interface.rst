@@ -321,8 +321,8 @@ which changes nothing.
      - ``STATUS``
      - status, write 1 to clear (command)
      - bit 0 ``UNPAIRED``, 1 ``DISCARDED``, 2 ``OVERRUN``, 3 ``INCOMPLETE``,
-       4 ``CADENCE`` (sticky); read only: bit 8 capture open, 9 pair
-       waiting, 10 pass running, 11 readout running, 12 frame enabled in
+       4 ``CADENCE`` (sticky); read only: bit 8 capture open, 9 first
+       capture finished and waiting for the second marker, 10 pass running, 11 readout running, 12 frame enabled in
        the core
    * - 0x008
      - ``UNPAIRED``
@@ -437,8 +437,8 @@ so the whole core leaves reset in the same ``clk`` cycle.
    * - ``presetn`` alone
      - the APB port stays quiet (``apb_pready`` 0) until released; the core
        sees ``FRAME_EN`` fall, completes what is running and opens no new
-       pair; its copy of the configuration stays until the next frame
-       start
+       pair; a configuration copy in progress completes with what the
+       registers then hold, and the next frame start copies again
    * - access in the first ``pclk`` cycle after ``presetn`` releases
      - ``apb_pready`` stays 0 until the register file has left reset, then
        the access completes
