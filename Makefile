@@ -1,0 +1,107 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_PARTITION = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_TOP = RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# the flow's platform holds the views that sign-off reads; the kit adds the bank SRAM, which it lacks
+sram_view = $(firstword $(wildcard $(PLATFORM)/$(2)/$(1)$(3)) $(KIT)/sg13g2_sram/$(2)/$(1)$(3))
+sram_lib = $(call sram_view,$(1),lib,_slow_1p08V_125C.lib)
+sram_lef = $(call sram_view,$(1),lef,.lef)
+
+STAGES = floorplan pdn place clock route eco
+previous.pdn = floorplan
+previous.place = pdn
+previous.clock = place
+previous.route = clock
+previous.eco = route
+stage_inputs.floorplan = flow/scan_swap.tcl
+stage_inputs.place = flow/scan_stitch.tcl
+flow_common = flow/run.tcl flow/lib.tcl tools/tools.mk
+
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+export FLOW_HOME
+
+.PHONY: all ci signoff check-floorplan
+all: place-tfm_partition
+
+# A stamp holds the hash of a step's inputs and is rewritten only when that changes, so a fresh
+# checkout beside an older build/ reruns only the steps whose inputs differ.
+stamp = $(shell mkdir -p $(dir $(1)) && sum=$$(cat $(2) | sha256sum) && { [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ] || echo "$$sum" > $(1); })
+
+stage_needs = $(if $(filter floorplan,$(2)),build/$(1)/synth/$(1).v,build/$(1)/$(previous.$(2)).odb)
+
+# one stage of one block: $(call stage_rules,BLOCK,STAGE)
+define stage_rules
+$$(call stamp,build/$(1)/stamps/$(2),$(flow_common) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl constraints/$(1).func.sdc $(stage_inputs.$(2)))
+build/$(1)/$(2).odb: build/$(1)/stamps/$(2) $(call stage_needs,$(1),$(2))
+	mkdir -p build/$(1)/reports build/$(1)/logs
+	$$(call pnr,$(1),$(2),build/$(1)/logs/$(2).log)
+	! grep -E 'WARNING STA-[0-9]+\].*(not found|does nothing)' build/$(1)/logs/$(2).log
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): build/$(1)/$(2).odb
+endef
+
+# synthesis of one block: $(call synth_rules,BLOCK,MACROS,BLACKBOXES,RESETS)
+define synth_rules
+$$(call stamp,build/$(1)/stamps/synth,$(call design_files,$(1)) designs/$(1).json tools/synth.tcl constraints/$(1).func.sdc tools/tools.mk)
+build/$(1)/synth/$(1).v: build/$(1)/stamps/synth
+	mkdir -p build/$(1)/synth
+	$$(call synthesize,$(1),build/$(1)/synth,constraints/$(1).func.sdc,$(call design_files,$(1)),$(2),$(3),$(4))
+	python3 scripts/cell_counts.py build/$(1)/synth/$(1).v $(CELL_LIB) > build/$(1)/synth/counts.txt
+
+.PHONY: synth-$(1)
+synth-$(1): build/$(1)/synth/$(1).v
+endef
+
+$(eval $(call synth_rules,tfm_partition,{$(call sram_lib,$(SRAM_PARTITION)) $(call sram_lef,$(SRAM_PARTITION))},,rst_n))
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,tfm_partition,$(stage))))
+
+# The top takes the partition as a black box until its views exist; sign-off reads them.
+$(eval $(call synth_rules,greenstone_tfm,{$(call sram_lib,$(SRAM_TOP)) $(call sram_lef,$(SRAM_TOP))},tfm_partition,rst_n presetn))
+
+# equivalence of the placed partition with its RTL, in functional mode
+build/tfm_partition/equiv/passed: build/tfm_partition/place.odb
+	rm -rf build/tfm_partition/equiv
+	$(call equivalence,tfm_partition,build/tfm_partition/place.v,build/tfm_partition/equiv,$(call design_files,tfm_partition),$(CELL_LIB) $(call sram_lib,$(SRAM_PARTITION)),clk,scan_en=0 test_mode=0,scan_out)
+	touch $@
+
+.PHONY: equiv-tfm_partition
+equiv-tfm_partition: build/tfm_partition/equiv/passed
+
+# sign-off's early checks of constraints and taps, on the placed partition and the top's netlist
+.PHONY: early-tfm_partition early-greenstone_tfm
+early-tfm_partition: build/tfm_partition/place.odb
+	signoff run signoff/tfm_partition.toml --early build/tfm_partition/place.def -j $(THREADS)
+
+early-greenstone_tfm: build/greenstone_tfm/synth/greenstone_tfm.v
+	signoff run signoff/greenstone_tfm.toml --early build/greenstone_tfm/synth/greenstone_tfm.v -j $(THREADS)
+
+# floorplan and scan targets of the placed partition, and a bad floorplan that must fail them
+check-floorplan: build/tfm_partition/place.odb
+	python3 scripts/check_floorplan.py build/tfm_partition/place.def --floorplan build/tfm_partition/floorplan.def
+	python3 scripts/check_floorplan.py tests/cases/partition_bad_floorplan.def > build/tfm_partition/reports/bad_floorplan.txt || true
+	grep -q 'FAULT SRAM u_accumulator.u_sram is FS' build/tfm_partition/reports/bad_floorplan.txt
+	grep -q 'FAULT pin out_valid .* is not on the north edge' build/tfm_partition/reports/bad_floorplan.txt
+	grep -q 'FAULT u_ctrl.stray lies in the keep-out' build/tfm_partition/reports/bad_floorplan.txt
+	grep -q 'floorplan and scan: fail' build/tfm_partition/reports/bad_floorplan.txt
+
+CI_STEPS = bench place-tfm_partition equiv-tfm_partition early-tfm_partition early-greenstone_tfm check-floorplan
+
+.PHONY: ci bench
+bench:
+	signoff run signoff/greenstone_tfm.toml --only lock,design,bench -j $(THREADS) --out build/ci/bench
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+include flow/greenstone_tfm.mk

@@ -1,0 +1,27 @@
+# greenstone_tfm: the top, with the four partitions as hardened blocks
+
+PARTITION_VIEWS ?= build/tfm_partition/views
+PARTITION_LEF ?= $(PARTITION_VIEWS)/tfm_partition.lef
+PARTITION_LIB_SLOW ?= $(PARTITION_VIEWS)/tfm_partition_slow.lib
+PARTITION_LIB_FAST ?= $(PARTITION_VIEWS)/tfm_partition_fast.lib
+partition_views = $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST)
+
+# stages written so far
+TOP_STAGES = floorplan pdn place
+top_stages = $(foreach stage,$(TOP_STAGES),build/greenstone_tfm/$(stage).odb)
+
+$(foreach stage,$(TOP_STAGES),$(eval $(call stage_rules,greenstone_tfm,$(stage))))
+$(top_stages): $(partition_views)
+$(top_stages): export PARTITION_LEF := $(PARTITION_LEF)
+$(top_stages): export PARTITION_LIB_SLOW := $(PARTITION_LIB_SLOW)
+$(top_stages): export PARTITION_LIB_FAST := $(PARTITION_LIB_FAST)
+
+# picture of the placed top
+doc/images/greenstone_tfm_placed.png: build/greenstone_tfm/place.odb
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/greenstone_tfm/place.def PICTURE=$@ \
+	PICTURE_LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(call sram_lef,$(SRAM_TOP)) $(PARTITION_LEF)" \
+	openroad -exit -no_splash flow/picture.tcl > build/greenstone_tfm/logs/picture.log 2>&1
+
+.PHONY: picture-greenstone_tfm
+picture-greenstone_tfm: doc/images/greenstone_tfm_placed.png

@@ -1,0 +1,212 @@
+set db [ord::get_db]
+set block_db [ord::get_db_block]
+set dbu [$block_db getDbUnitsPerMicron]
+
+proc to_um {value} {
+  expr {$value / double($::dbu)}
+}
+
+proc snap {value pitch {mode round}} {
+  set steps [expr {$value / $pitch}]
+  if {$mode eq "floor"} {
+    set steps [expr {floor($steps + 1e-9)}]
+  } else {
+    set steps [expr {round($steps)}]
+  }
+  expr {$steps * $pitch}
+}
+
+proc masters_named {name} {
+  set found {}
+  foreach inst [$::block_db getInsts] {
+    if {[[$inst getMaster] getName] eq $name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+foreach lib [$db getLibs] {
+  set site_master [$lib findSite $site]
+  if {$site_master ne "NULL"} break
+}
+set site_width [to_um [$site_master getWidth]]
+set row_height [to_um [$site_master getHeight]]
+
+# macros found by master; banks are numbered by the generate index of their wrapper
+set partition_names [lsort -dictionary [lmap inst [masters_named $partition] {$inst getName}]]
+set partitions [lmap name $partition_names {$block_db findInst $name}]
+if {[llength $partitions] != 4} {
+  fail "expected four partitions, found [llength $partitions]"
+}
+set partition_width [to_um [[[lindex $partitions 0] getMaster] getWidth]]
+set partition_height [to_um [[[lindex $partitions 0] getMaster] getHeight]]
+
+set banks [dict create]
+foreach inst [masters_named $bank_sram] {
+  if {![regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+    fail "bank SRAM [$inst getName] has no bank index"
+  }
+  dict set banks $index $inst
+}
+if {[dict size $banks] != 16} {
+  fail "expected sixteen bank SRAMs, found [dict size $banks]"
+}
+set sram_width [to_um [[[dict get $banks 0] getMaster] getWidth]]
+set sram_height [to_um [[[dict get $banks 0] getMaster] getHeight]]
+
+# core: four partitions and three channels wide, the bands high
+set margin_x [snap $margin $site_width]
+set margin_y [snap $margin $row_height]
+set channel [snap $partition_channel $site_width floor]
+set core_width [expr {4 * $partition_width + 3 * $channel}]
+
+set band_box [dict create]
+set y $margin_y
+foreach {band height} $bands {
+  set rows [expr {round($height / $row_height)}]
+  if {$band eq "partitions"} {
+    set rows [expr {int(ceil($partition_height / $row_height - 1e-9))}]
+  } elseif {$band in {upper_banks lower_banks}} {
+    set rows [expr {max($rows, int(ceil($sram_height / $row_height)))}]
+  }
+  set top [expr {$y + $rows * $row_height}]
+  dict set band_box $band [list $margin_x $y [expr {$margin_x + $core_width}] $top]
+  set y $top
+}
+set core_height [expr {$y - $margin_y}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# tracks on the cell grid rather than the layer pitch
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# partition row, west to east, with plain channels between
+lassign [dict get $band_box partitions] - partition_y
+set x $margin_x
+foreach inst $partitions {
+  place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $partition_width + $channel}]
+}
+
+# Bank group k (banks 4k to 4k+3) lies under partition k as two pairs, 4k and 4k+1 in the upper
+# row and 4k+2 and 4k+3 in the lower row, pins facing the central channel. Five equal corridors
+# free of SRAM remain at the row ends and between the pairs.
+set pair_width [expr {2 * $sram_width + $bank_gap}]
+set corridor [snap [expr {($core_width - 4 * $pair_width) / 5.0}] $site_width floor]
+lassign [dict get $band_box upper_banks] - upper_y
+lassign [dict get $band_box lower_banks] - - - lower_top
+dict for {index inst} $banks {
+  set group [expr {$index / 4}]
+  set member [expr {$index % 4}]
+  set x [expr {$margin_x + $corridor + $group * ($pair_width + $corridor) + ($member % 2) * ($sram_width + $bank_gap)}]
+  if {$member < 2} {
+    place_macro -macro_name [$inst getName] -location [list $x $upper_y] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$lower_top - $sram_height}]] -orientation MX -exact
+  }
+  $inst setPlacementStatus FIRM
+}
+lassign $macro_halo halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Soft blockages keep global placement out of the partition channels and the bank corridors,
+# which the crossbar's vertical wires need; repair buffers may still be legalized there.
+proc soft_blockage {x0 y0 x1 y1} {
+  set blockage [odb::dbBlockage_create $::block_db [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]]
+  $blockage setSoft
+}
+
+lassign [dict get $band_box partitions] - y0 - y1
+for {set p 1} {$p < 4} {incr p} {
+  set x1 [expr {$margin_x + $p * ($partition_width + $channel)}]
+  soft_blockage [expr {$x1 - $channel}] $y0 $x1 $y1
+}
+foreach row {upper_banks lower_banks} {
+  lassign [dict get $band_box $row] x0 y0 core_right y1
+  for {set group 0} {$group <= 4} {incr group} {
+    set start [expr {$x0 + $group * ($pair_width + $corridor)}]
+    set end [expr {$group < 4 ? $start + $corridor : $core_right}]
+    soft_blockage $start $y0 $end $y1
+  }
+}
+
+# pins: sample bus and reset south with the clock in the middle, host north, markers west, test east
+set die_middle [expr {$die_width / 2}]
+lassign $clock_pin_size pin_width pin_height
+place_pin -pin_name clk -layer Metal4 -location [list $die_middle [expr {$pin_height / 2}]] -pin_size $clock_pin_size
+place_pin -pin_name pclk -layer Metal4 -location [list $die_middle [expr {$die_height - $pin_height / 2}]] -pin_size $clock_pin_size
+
+set_io_pin_constraint -pin_names [get_ports {afe_valid afe_data* rst_n}] -region bottom:*
+set_io_pin_constraint -pin_names [get_ports {img_* apb_* presetn}] -region top:*
+set_io_pin_constraint -pin_names [get_ports fire_*] -region left:*
+set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}] -region right:*
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance $pin_spacing_tracks -min_distance_in_tracks -corner_avoidance $pin_corner_keepout
+
+source flow/scan_swap.tcl
+
+# Fences hold the north strip, crossbar channel and capture strip to their units. The central
+# channel is the unfenced area, so it also takes the glue logic that synthesis left at the top.
+set fence_members {
+  north {u_apb_regs.* u_image_out.* u_reset_apb.*}
+  crossbar {u_sequencer.* u_xbar.request* u_xbar.delivered* g_part_reset*}
+  capture {u_capture.*}
+}
+set fenced_area [dict create]
+dict for {band patterns} $fence_members {
+  lassign [dict get $band_box $band] x0 y0 x1 y1
+  set region [odb::dbRegion_create $block_db $band]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $band]
+  dict set fenced_area $band 0.0
+  foreach inst [$block_db getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        $group addInst $inst
+        set master [$inst getMaster]
+        dict set fenced_area $band [expr {[dict get $fenced_area $band] + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+        break
+      }
+    }
+  }
+}
+
+# starting utilization by band, the scan netlist's cells over the band's rows
+set central_area 0.0
+set macro_area 0.0
+foreach inst [$block_db getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$inst getGroup] eq "NULL"} {
+    set central_area [expr {$central_area + $area}]
+  }
+}
+dict set fenced_area central $central_area
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, partition channels %.2f um, bank corridors %.2f um" \
+  $die_width $die_height $core_width $core_height $channel $corridor]
+foreach {band height} $bands {
+  lassign [dict get $band_box $band] x0 y0 x1 y1
+  set line [format "floorplan: %-12s y %8.2f to %8.2f, %7.2f um high" $band $y0 $y1 [expr {$y1 - $y0}]]
+  if {[dict exists $fenced_area $band]} {
+    set cells [dict get $fenced_area $band]
+    append line [format ", cells %9.0f um2, utilization %.1f%%" $cells [expr {100 * $cells / (($x1 - $x0) * ($y1 - $y0))}]]
+  }
+  puts $line
+}
+set logic_area [expr {[dict get $fenced_area north] + [dict get $fenced_area crossbar] + [dict get $fenced_area capture] + $central_area}]
+puts [format "floorplan: standard cells %.0f um2, macros %.0f um2, core %.0f um2" $logic_area $macro_area [expr {$core_width * $core_height}]]
+
+check_macros $macro_orientations

@@ -1,0 +1,58 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top grid: rails, Metal5 and TopMetal1 straps over the top's own rows, and TopMetal2 straps
+# across the whole die. The TopMetal2 straps run out to the west and east edges, where the
+# supply is fed, and are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+lassign $strap_metal5 width pitch offset
+add_pdn_stripe -grid core -layer Metal5 -width $width -pitch $pitch -offset $offset
+lassign $strap_topmetal1 width pitch offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $offset
+lassign $strap_topmetal2 width pitch offset
+add_pdn_stripe -grid core -layer TopMetal2 -width $width -pitch $pitch -offset $offset -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Metal5 straps over each bank SRAM cross its upright Metal4 supply pins
+define_pdn_grid -name banks -macro -cells $bank_sram -halo 0 -grid_over_boundary
+lassign $strap_memory width pitch offset
+add_pdn_stripe -grid banks -layer Metal5 -width $width -pitch $pitch -offset $offset
+add_pdn_connect -grid banks -layers {Metal4 Metal5}
+add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
+
+# the partitions' TopMetal1 straps are their supply pins, joined from the TopMetal2 straps above
+define_pdn_grid -name partitions -macro -cells $partition -halo 0 -grid_over_boundary
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+check_supplies {VDD VSS} -floorplanning
+
+# feed points at both ends of every TopMetal2 strap, in the form of the sign-off's power sources
+set block_db [ord::get_db_block]
+set dbu [$block_db getDbUnitsPerMicron]
+set sources [open [stage_report sources] w]
+foreach net {VDD VSS} {
+  set points {}
+  foreach swire [[$block_db findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} continue
+      set y [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
+      set inset [expr {[$wire getDY] / 2.0 / $dbu}]
+      lappend points [format {["TopMetal2", %.2f, %.2f]} [expr {[$wire xMin] / double($dbu) + $inset}] $y]
+      lappend points [format {["TopMetal2", %.2f, %.2f]} [expr {[$wire xMax] / double($dbu) - $inset}] $y]
+    }
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+  puts "pdn: $net fed at [llength $points] points on TopMetal2"
+}
+close $sources

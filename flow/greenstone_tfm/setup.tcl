@@ -1,0 +1,81 @@
+# views
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set bank_sram RM_IHPSG13_1P_256x32_c2_bm_bist
+set partition tfm_partition
+
+# the flow platform lacks the bank SRAM, so its views come from the PDK
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set lef_files [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
+  $sram_views/lef/$bank_sram.lef $::env(PARTITION_LEF)]
+
+if {$stage eq "floorplan"} {
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+}
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram_views/lib/${bank_sram}_slow_1p08V_125C.lib
+read_liberty -corner slow $::env(PARTITION_LIB_SLOW)
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram_views/lib/${bank_sram}_fast_1p32V_m55C.lib
+read_liberty -corner fast $::env(PARTITION_LIB_FAST)
+
+if {$stage eq "floorplan"} {
+  read_verilog build/$block/synth/$block.v
+  link_design $block
+} else {
+  read_db $build/[previous_stage $stage].odb
+}
+source $platform/setRC.tcl
+
+# cells kept out of repair and clock trees
+set dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+  sg13g2_ebufn_* sg13g2_einvn_*
+}
+
+# floorplan: bands from south to north in um, snapped to whole rows; the partition row takes
+# the partition's height
+set site CoreSite
+set margin 25.0
+set partition_channel 40.0
+set bands {
+  capture 50
+  lower_banks 119
+  central 250
+  upper_banks 119
+  crossbar 110
+  partitions 0
+  north 115
+}
+set bank_gap 4.8
+set macro_orientations {R0 MX}
+set macro_halo {2.4 0.84}
+set pin_spacing_tracks 2
+set pin_corner_keepout 30.0
+set clock_pin_size {0.30 1.00}
+
+# power grid
+set rail_width 0.44
+set strap_metal5 {1.80 30.24 8.55}
+set strap_memory {1.80 20.16 5.04}
+set strap_topmetal1 {2.20 50.40 25.20}
+set strap_topmetal2 {10.0 90.0 30.0}
+
+# scan: the top's own chains; the partitions' chains pass straight through to their ports
+set scan_domains {
+  {clk {scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30]}
+       {scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30]}}
+  {pclk {scan_in[31]} {scan_out[31]}}
+}
+set scan_chain_limit 800
+set scan_out_buffer sg13g2_buf_2
+
+# placement
+set routing_layers Metal2-TopMetal1
+set place_density 0.55
+
+set_dont_use $dont_use

@@ -1,0 +1,89 @@
+set flow_stages {floorplan pdn place clock route eco}
+set def_stages {floorplan place clock route eco}
+
+proc previous_stage {stage} {
+  set at [lsearch $::flow_stages $stage]
+  lindex $::flow_stages [expr {$at - 1}]
+}
+
+proc tree_built {stage} {
+  expr {[lsearch $::flow_stages $stage] > [lsearch $::flow_stages clock]}
+}
+
+# the flow times shift and functional paths together, so the test ports stay free
+proc read_constraints {built} {
+  set ::clock_tree_built $built
+  read_sdc constraints/$::block.func.sdc
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  if {$built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc stage_report {name} {
+  return $::build/reports/$::stage.$name.rpt
+}
+
+proc fail {message} {
+  puts "FLOW-FAIL $::block $::stage: $message"
+  exit 1
+}
+
+proc check_constrained {} {
+  set report [stage_report constrained]
+  check_setup -unconstrained_endpoints -no_clock -loops > $report
+  if {[file size $report] > 0} {
+    fail "unconstrained or unclocked paths, see $report"
+  }
+}
+
+proc check_macros {orientations} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      fail "macro $name is not fixed"
+    }
+    if {[$inst getOrient] ni $orientations} {
+      fail "macro $name has orientation [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fail "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      fail "macro $name is off the manufacturing grid"
+    }
+  }
+}
+
+proc check_supplies {nets {flags {}}} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ni $nets} {
+        fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on [join $nets { or }]"
+      }
+    }
+  }
+  foreach net $nets {
+    if {[catch {check_power_grid -net $net {*}$flags -error_file [stage_report grid_$net]} message]} {
+      fail "supply net $net is not connected: $message"
+    }
+  }
+}
+
+proc report_stage_timing {} {
+  report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 > [stage_report setup]
+  report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 3 > [stage_report hold]
+  report_checks -path_delay max -corner slow -through [get_pins -quiet */A_DOUT*] -group_path_count 5 -fields {slew cap fanout} -digits 3 > [stage_report memory_read]
+  report_tns -max -digits 3 > [stage_report tns]
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+}

@@ -1,0 +1,65 @@
+# views
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set lef_files [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $platform/lef/$sram.lef]
+
+if {$stage eq "floorplan"} {
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+}
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
+
+if {$stage eq "floorplan"} {
+  read_verilog build/$block/synth/$block.v
+  link_design $block
+} else {
+  read_db $build/[previous_stage $stage].odb
+}
+source $platform/setRC.tcl
+
+# cells kept out of repair and clock trees
+set dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+  sg13g2_ebufn_* sg13g2_einvn_*
+}
+
+# floorplan: 1,792 sites by 275 rows of core for 54% starting utilization, the SRAM on the north edge
+set site CoreSite
+set die_area {0 0 867.84 1047.06}
+set core_area {3.84 3.78 864.00 1043.28}
+set macro_orientations {R0 MX}
+set macro_halo 8.0
+set pin_spacing_tracks 1
+set pin_corner_keepout 10.0
+set clock_pin_size {0.30 1.00}
+
+# power grid
+set rail_width 0.44
+set strap_memory {1.80 20.16 5.04}
+set strap_topmetal1 {2.20 50.40 12.00}
+
+# scan
+set scan_domains {{clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}}}
+set scan_chain_limit 800
+set scan_out_buffer sg13g2_buf_2
+
+# placement
+set routing_layers Metal2-Metal5
+set place_density 0.62
+
+# clock tree
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+
+# repair and routing
+set hold_margin 0.1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set_dont_use $dont_use
