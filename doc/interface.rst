@@ -116,7 +116,7 @@ Top-level ports
      - scan shift enable, also the clock gates' test enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 32 each
+     - 35 each
      - clk or pclk
      - scan chains (see Test)
 
@@ -465,10 +465,10 @@ run at 25 MHz with ``scan_en`` = 1. The scan chains are:
      - chain
    * - 6p to 6p+5
      - partition ``u_partition_p``'s chains 0 to 5
-   * - 24 to 30
+   * - 24 to 32
      - the top's ``clk`` chains
-   * - 31
-     - the top's ``pclk`` chain
+   * - 33 and 34
+     - the top's ``pclk`` chains
 
 Partition interface
 -------------------

@@ -177,6 +177,83 @@ pass pins sit on the south edge, facing the crossbar channel, with the
 clock pin at the middle of the south edge. Time-of-flight and lanes fill
 the south half. The partition routes Metal1 to Metal5.
 
+Partition port budgets
+----------------------
+
+Every functional partition port but ``column_id`` is registered inside the
+partition within about 50 um of its pin, and the top registers the other
+end near the partition edge. Each such path therefore crosses one cycle of
+8.333 ns, less 0.25 ns of uncertainty, split between the two levels. The
+partition's share (register, 50 um of wire, port buffer, setup) needs about
+1.2 ns at the slow corner. The top's share is its register, the wire from
+that register to the pin, and its part of the 0.7 ns of clock skew that the
+insertion window allows between the levels. The budget is the delay outside
+the partition, given as an input or output delay against the mean clock
+arrival, so the partition keeps 8.083 ns less the budget for its own side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - budget (ns)
+     - reason
+   * - ``bank_data``
+     - in
+     - 3.3 (40%)
+     - E5 delivery register in the crossbar channel below, about 0.1 mm
+       down and up to 0.2 mm along the edge: 0.45 clock-to-output, 0.6 of
+       buffered wire and 0.35 of skew leave 1.9 ns of margin
+   * - ``bank_addr``
+     - out
+     - 3.3 (40%)
+     - E1 request register in the crossbar channel below, the same wire as
+       ``bank_data`` plus 0.15 ns of setup
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``, ``pass_start``,
+       ``pass_first``, ``pass_tx``
+     - in
+     - 4.2 (50%)
+     - sequencer and partition configuration registers in the crossbar
+       channel, up to 0.5 mm away for the outer partitions
+   * - ``pass_busy``
+     - out
+     - 4.2 (50%)
+     - to the sequencer in the crossbar channel, as the pass control
+   * - ``read_start``, ``out_credit``
+     - in
+     - 4.2 (50%)
+     - ``image_out`` in the north strip, within 70 um of the north edge.
+       ``read_start`` is registered there again, since the sequencer sits
+       south of the partition row
+   * - ``out_valid``, ``out_data``, ``out_last``
+     - out
+     - 4.2 (50%)
+     - the credit FIFO registers of ``image_out`` in the north strip
+   * - ``rst_n``
+     - in
+     - 2.5 (30%)
+     - the top's reset pipeline register sits beside the partition's clock
+       pin. The partition keeps 5.6 ns for its reset tree to about 3,100
+       flops, timed as recovery and removal
+   * - ``column_id``
+     - in
+     - 1.0 (12%)
+     - tied in the top, so it settles long before any edge. The short
+       budget only keeps its logic out of the way of real paths
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4.2 (50%), 16.0 in ``shift``
+     - top-level scan ports, and 40% of the 40 ns cycle in ``shift``
+
+The top's partition-facing registers meet the complementary budget. For
+an input of budget B, the top's register clock-to-output and its wire to
+the partition pin must arrive within B of the mean clock arrival. For an
+output of budget B, the wire from the pin and the setup of the top's
+register must fit within B. In ``shift`` every functional port has half of
+the 40 ns cycle. ``test_mode`` and ``scan_en`` are held by case analysis in
+both sign-off modes. The layout flow leaves them free at 4.2 ns so that the
+shift paths get hold repair.
+
 Top floorplan
 -------------
 
@@ -275,6 +352,9 @@ Full scan with muxed-D flops, swapped after the floorplan and stitched by
 location after the first global placement. Chains hold at most 800 flops
 and never mix ``clk`` and ``pclk``, and no chain ends on a synchronizer's
 first stage. A partition has about 3,300 flops on six chains, about 550
-each. The top has about 4,400 ``clk`` flops on seven chains and about 300
-``pclk`` flops on one. Clock gates are ``sg13g2_slgcp_1`` with the test
+each. The first synthesis of the top gave 6,934 flops, about 6,040 on
+``clk`` and 896 on ``pclk`` (the configuration registers, the status copy
+and the APB side of the crossings), so the top has nine ``clk`` chains of
+about 670 flops and two ``pclk`` chains of about 450, on scan ports 24 to
+32 and 33 to 34. Clock gates are ``sg13g2_slgcp_1`` with the test
 enable on ``scan_en``, and ``test_mode`` bypasses the reset synchronizers.

@@ -17,8 +17,9 @@ package tfm_pkg;
 
   // scan chains
   localparam int PART_CHAINS = 6;
-  localparam int TOP_CLK_CHAINS = 7;
-  localparam int TOP_CHAINS = PARTITIONS * PART_CHAINS + TOP_CLK_CHAINS + 1;
+  localparam int TOP_CLK_CHAINS = 9;
+  localparam int TOP_PCLK_CHAINS = 2;
+  localparam int TOP_CHAINS = PARTITIONS * PART_CHAINS + TOP_CLK_CHAINS + TOP_PCLK_CHAINS;
 
   // crossbar read latency, partition address register to data register
   localparam int XBAR_LATENCY = 6;
