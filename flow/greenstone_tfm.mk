@@ -11,6 +11,8 @@ TOP_STAGES = floorplan pdn place
 top_stages = $(foreach stage,$(TOP_STAGES),build/greenstone_tfm/$(stage).odb)
 
 $(foreach stage,$(TOP_STAGES),$(eval $(call stage_rules,greenstone_tfm,$(stage))))
+$(call stamp,build/greenstone_tfm/stamps/bands,flow/greenstone_tfm/bands.tcl)
+build/greenstone_tfm/place.odb: build/greenstone_tfm/stamps/bands
 $(top_stages): $(partition_views)
 $(top_stages): export PARTITION_LEF := $(PARTITION_LEF)
 $(top_stages): export PARTITION_LIB_SLOW := $(PARTITION_LIB_SLOW)

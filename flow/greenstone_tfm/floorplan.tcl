@@ -147,66 +147,88 @@ place_pin -pin_name clk -layer Metal4 -location [list $die_middle [expr {$pin_he
 place_pin -pin_name pclk -layer Metal4 -location [list $die_middle [expr {$die_height - $pin_height / 2}]] -pin_size $clock_pin_size
 
 set_io_pin_constraint -pin_names [get_ports {afe_valid afe_data* rst_n}] -region bottom:*
-set_io_pin_constraint -pin_names [get_ports {img_* apb_* presetn}] -region top:*
-set_io_pin_constraint -pin_names [get_ports fire_*] -region left:*
-set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}] -region right:*
+set_io_pin_constraint -pin_names [get_ports img_*] -region top:*
+
+# the APB pins sit over the middle partition channel, through which they reach the register file
+set host_start [expr {$die_middle - $host_pins_width / 2}]
+set host_end [expr {$die_middle + $host_pins_width / 2}]
+set_io_pin_constraint -pin_names [get_ports {apb_* presetn}] -region top:$host_start-$host_end
+
+# The side pins stay below the partition row, so that their wires and buffers keep to the
+# channels: the markers beside the sequencer, the test pins beside the crossbar and central channels.
+lassign [dict get $band_box crossbar] - crossbar_bottom - crossbar_top
+lassign [dict get $band_box central] - central_bottom
+set_io_pin_constraint -pin_names [get_ports fire_*] -region left:$crossbar_bottom-$crossbar_top
+set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}] -region right:$central_bottom-$crossbar_top
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance $pin_spacing_tracks -min_distance_in_tracks -corner_avoidance $pin_corner_keepout
 
+# Synthesis buffers go before placement, which buffers again from the cells' places. Each tie
+# load then gets its own tie cell, so that no constant net spans the die to be buffered.
+remove_buffers
+repair_tie_fanout
 source flow/scan_swap.tcl
 
-# Fences hold the north strip, crossbar channel and capture strip to their units. The central
-# channel is the unfenced area, so it also takes the glue logic that synthesis left at the top.
+# Every band is a fence, so that no cell strays over the partitions. The central channel takes
+# what the other bands leave, among it the glue logic that synthesis left at the top. The
+# channels and corridors stay free of fences for the buffers of the long runs. The register
+# file lies in the crossbar channel rather than the north strip: its configuration and status
+# reach the sequencer and alignment state over about 1,000 nets, which the partition channels
+# cannot carry, while the APB port needs under 100.
 set fence_members {
-  north {u_apb_regs.* u_image_out.* u_reset_apb.*}
-  crossbar {u_sequencer.* u_xbar.request* u_xbar.delivered* g_part_reset*}
+  north {u_image_out.*}
+  crossbar {u_apb_regs.* u_reset_apb.* u_sequencer.* u_xbar.request* u_xbar.delivered* g_part_reset*}
   capture {u_capture.*}
+  central {*}
 }
-set fenced_area [dict create]
+set groups [dict create]
 dict for {band patterns} $fence_members {
   lassign [dict get $band_box $band] x0 y0 x1 y1
   set region [odb::dbRegion_create $block_db $band]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region $band]
-  dict set fenced_area $band 0.0
-  foreach inst [$block_db getInsts] {
-    set name [$inst getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        $group addInst $inst
-        set master [$inst getMaster]
-        dict set fenced_area $band [expr {[dict get $fenced_area $band] + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
-        break
-      }
+  dict set groups $band [odb::dbGroup_create $region $band]
+}
+
+proc matches {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
     }
   }
+  return 0
 }
 
 # starting utilization by band, the scan netlist's cells over the band's rows
-set central_area 0.0
+set band_cells [dict map {band patterns} $fence_members {expr 0.0}]
 set macro_area 0.0
 foreach inst [$block_db getInsts] {
   set master [$inst getMaster]
   set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$inst getGroup] eq "NULL"} {
-    set central_area [expr {$central_area + $area}]
+    continue
+  }
+  set name [$inst getName]
+  dict for {band patterns} $fence_members {
+    if {![matches $patterns $name]} continue
+    [dict get $groups $band] addInst $inst
+    dict set band_cells $band [expr {[dict get $band_cells $band] + $area}]
+    break
   }
 }
-dict set fenced_area central $central_area
+
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, partition channels %.2f um, bank corridors %.2f um" \
   $die_width $die_height $core_width $core_height $channel $corridor]
 foreach {band height} $bands {
   lassign [dict get $band_box $band] x0 y0 x1 y1
   set line [format "floorplan: %-12s y %8.2f to %8.2f, %7.2f um high" $band $y0 $y1 [expr {$y1 - $y0}]]
-  if {[dict exists $fenced_area $band]} {
-    set cells [dict get $fenced_area $band]
+  if {[dict exists $band_cells $band]} {
+    set cells [dict get $band_cells $band]
     append line [format ", cells %9.0f um2, utilization %.1f%%" $cells [expr {100 * $cells / (($x1 - $x0) * ($y1 - $y0))}]]
   }
   puts $line
 }
-set logic_area [expr {[dict get $fenced_area north] + [dict get $fenced_area crossbar] + [dict get $fenced_area capture] + $central_area}]
+set logic_area [tcl::mathop::+ {*}[dict values $band_cells]]
 puts [format "floorplan: standard cells %.0f um2, macros %.0f um2, core %.0f um2" $logic_area $macro_area [expr {$core_width * $core_height}]]
 
 check_macros $macro_orientations

@@ -7,19 +7,17 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Top grid: rails, Metal5 and TopMetal1 straps over the top's own rows, and TopMetal2 straps
-# across the whole die. The TopMetal2 straps run out to the west and east edges, where the
-# supply is fed, and are the block's supply pins.
+# Top grid: rails and TopMetal1 straps over the top's own rows, and TopMetal2 straps across the
+# whole die. The TopMetal2 straps run out to the west and east edges, where the supply is fed,
+# and are the block's supply pins. Metal5 straps between the rails blocked the rails' via stacks
+# to TopMetal1 (PDN-0179), so Metal5 carries supply only over the banks.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-lassign $strap_metal5 width pitch offset
-add_pdn_stripe -grid core -layer Metal5 -width $width -pitch $pitch -offset $offset
 lassign $strap_topmetal1 width pitch offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $pitch -offset $offset
 lassign $strap_topmetal2 width pitch offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $width -pitch $pitch -offset $offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Metal5 straps over each bank SRAM cross its upright Metal4 supply pins

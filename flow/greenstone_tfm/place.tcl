@@ -1,0 +1,44 @@
+source flow/greenstone_tfm/bands.tcl
+set_routing_layers -signal $routing_layers -clock $routing_layers
+
+# a first placement gives the scan flops their places for stitching
+global_placement -skip_io -density $place_density
+source flow/scan_stitch.tcl
+join_fences
+
+# The placer's own buffering put buffers on the straight line of nets that round the partition
+# row, inside the partitions, and the legalizer then moved them 800 um. Buffering waits for the
+# repairs, which see the blocks.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+estimate_parasitics -placement
+buffer_ports
+repair_design
+join_fences
+detailed_placement
+
+# the control nets that run between bands need setup repair before the tree
+estimate_parasitics -placement
+repair_timing -setup
+join_fences
+global_connect
+detailed_placement
+check_placement -verbose -report_file_name [stage_report placement]
+
+estimate_parasitics -placement
+report_stage_timing
+report_bands
+
+# the crossbar read by edge: long runs into the banks and back, the SRAM read, the central channel
+set requests [get_cells u_xbar.request*]
+set rotated [get_cells u_xbar.rotated*]
+set delivered [get_cells u_xbar.delivered*]
+set central [get_cells {g_align* u_align_state* g_bank* u_xbar.rotated* u_xbar.rot* u_xbar.trace*}]
+report_checks -path_delay max -corner slow -from $requests -group_path_count 5 -fields {slew cap fanout} -digits 3 > [stage_report e1_e2]
+report_checks -path_delay max -corner slow -from $rotated -to $delivered -group_path_count 5 -fields {slew cap fanout} -digits 3 > [stage_report e4_e5]
+report_checks -path_delay max -corner slow -to $central -group_path_count 10 -fields {slew cap fanout} -digits 3 > [stage_report central]
+
+check_routability -report_file [stage_report congestion]
+
+check_constrained
+check_macros $macro_orientations
+check_supplies {VDD VSS}

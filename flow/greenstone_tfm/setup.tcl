@@ -47,9 +47,9 @@ set bands {
   lower_banks 119
   central 250
   upper_banks 119
-  crossbar 110
+  crossbar 150
   partitions 0
-  north 115
+  north 75
 }
 set bank_gap 4.8
 set macro_orientations {R0 MX}
@@ -57,19 +57,19 @@ set macro_halo {2.4 0.84}
 set pin_spacing_tracks 2
 set pin_corner_keepout 30.0
 set clock_pin_size {0.30 1.00}
+set host_pins_width 300.0
 
 # power grid
 set rail_width 0.44
-set strap_metal5 {1.80 30.24 8.55}
 set strap_memory {1.80 20.16 5.04}
 set strap_topmetal1 {2.20 50.40 25.20}
 set strap_topmetal2 {10.0 90.0 30.0}
 
 # scan: the top's own chains; the partitions' chains pass straight through to their ports
 set scan_domains {
-  {clk {scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30]}
-       {scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30]}}
-  {pclk {scan_in[31]} {scan_out[31]}}
+  {clk {scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32]}
+       {scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32]}}
+  {pclk {scan_in[33] scan_in[34]} {scan_out[33] scan_out[34]}}
 }
 set scan_chain_limit 800
 set scan_out_buffer sg13g2_buf_2

@@ -1,0 +1,83 @@
+# bands by query: the fences by their regions, the central channel between the two bank rows
+proc band_boxes {} {
+  set block [ord::get_db_block]
+  set boxes [dict create]
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    dict set boxes [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set low 0
+  set high [[$block getCoreArea] yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::bank_sram} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+      set low [expr {max($low, [$box yMax])}]
+    } else {
+      set high [expr {min($high, [$box yMin])}]
+    }
+  }
+  set core [$block getCoreArea]
+  dict set boxes central [list [$core xMin] $low [$core xMax] $high]
+  return $boxes
+}
+
+proc inside {box x y} {
+  lassign $box x0 y0 x1 y1
+  expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}
+}
+
+# Repair and clock buffers belong to no group, and the legalizer would move them out of the
+# fence they were put in. Each joins the group of the fence that holds it, and a port buffer
+# outside the core joins the fence beside it.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set fences {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [lindex [$region getGroups] 0]
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
+    foreach {box group} $fences {
+      if {[inside $box $x $y]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "bands: $joined new cells joined their fences"
+}
+
+# density of each band: the cells that stand in it over its area
+proc report_bands {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [band_boxes]
+  set area [dict map {band box} $boxes {expr 0.0}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict for {band band_box} $boxes {
+      if {[inside $band_box $x $y]} {
+        dict set area $band [expr {[dict get $area $band] + [$master getWidth] * double([$master getHeight])}]
+        break
+      }
+    }
+  }
+  dict for {band box} $boxes {
+    lassign $box x0 y0 x1 y1
+    set cells [expr {[dict get $area $band] / $dbu / $dbu}]
+    set band_area [expr {($x1 - $x0) * double($y1 - $y0) / $dbu / $dbu}]
+    puts [format "bands: %-9s cells %9.0f um2 over %9.0f um2, density %.1f%%" $band $cells $band_area [expr {100 * $cells / $band_area}]]
+  }
+}
