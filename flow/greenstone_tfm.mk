@@ -19,11 +19,11 @@ $(top_stages): export PARTITION_LIB_SLOW := $(PARTITION_LIB_SLOW)
 $(top_stages): export PARTITION_LIB_FAST := $(PARTITION_LIB_FAST)
 
 # picture of the placed top
-doc/images/greenstone_tfm_placed.png: build/greenstone_tfm/place.odb
+doc/images/greenstone_tfm_placed.png: build/greenstone_tfm/place.odb flow/greenstone_tfm/picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/greenstone_tfm/place.def PICTURE=$@ \
 	PICTURE_LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(call sram_lef,$(SRAM_TOP)) $(PARTITION_LEF)" \
-	openroad -exit -no_splash flow/picture.tcl > build/greenstone_tfm/logs/picture.log 2>&1
+	openroad -exit -no_splash flow/greenstone_tfm/picture.tcl > build/greenstone_tfm/logs/picture.log 2>&1
 
 .PHONY: picture-greenstone_tfm
 picture-greenstone_tfm: doc/images/greenstone_tfm_placed.png

@@ -81,3 +81,56 @@ proc report_bands {} {
     puts [format "bands: %-9s cells %9.0f um2 over %9.0f um2, density %.1f%%" $band $cells $band_area [expr {100 * $cells / $band_area}]]
   }
 }
+
+# Repair buffers follow the straight line of their net, which can lie over a partition or an
+# SRAM, and the legalizer then takes them far away. A buffer over a block moves sideways to the
+# middle of the nearest gap between the blocks of its row, where its wire has to pass anyway.
+proc keep_off_blocks {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set narrowest [expr {10 * [$block getDbUnitsPerMicron]}]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    set over {}
+    foreach box $blocks {
+      if {[inside $box $x $y]} {
+        set over $box
+        break
+      }
+    }
+    if {$over eq ""} continue
+
+    # gaps between the blocks that share this row, core edges included
+    lassign $over - row_bottom - row_top
+    set edges [list [$core xMin] [$core xMin]]
+    foreach box [lsort -integer -index 0 $blocks] {
+      lassign $box x0 y0 x1 y1
+      if {$y0 < $row_top && $y1 > $row_bottom} {
+        lappend edges $x0 $x1
+      }
+    }
+    lappend edges [$core xMax] [$core xMax]
+    set best ""
+    foreach {gap_start gap_end} [lrange $edges 1 end-1] {
+      if {$gap_end - $gap_start < $narrowest} continue
+      set middle [expr {($gap_start + $gap_end) / 2}]
+      if {$best eq "" || abs($middle - $x) < abs($best - $x)} {
+        set best $middle
+      }
+    }
+    if {$best ne ""} {
+      $inst setLocation $best $y
+      incr moved
+    }
+  }
+  puts "bands: $moved buffers moved off the blocks"
+}

@@ -14,12 +14,14 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 join_fences
+keep_off_blocks
 detailed_placement
 
 # the control nets that run between bands need setup repair before the tree
 estimate_parasitics -placement
 repair_timing -setup
 join_fences
+keep_off_blocks
 global_connect
 detailed_placement
 check_placement -verbose -report_file_name [stage_report placement]
@@ -28,15 +30,20 @@ estimate_parasitics -placement
 report_stage_timing
 report_bands
 
-# the crossbar read by edge: long runs into the banks and back, the SRAM read, the central channel
+# the crossbar read by edge in functional mode: long runs into the banks and back, the central channel
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set requests [get_cells u_xbar.request*]
 set rotated [get_cells u_xbar.rotated*]
 set delivered [get_cells u_xbar.delivered*]
 set central [get_cells {g_align* u_align_state* g_bank* u_xbar.rotated* u_xbar.rot* u_xbar.trace*}]
-report_checks -path_delay max -corner slow -from $requests -group_path_count 5 -fields {slew cap fanout} -digits 3 > [stage_report e1_e2]
-report_checks -path_delay max -corner slow -from $rotated -to $delivered -group_path_count 5 -fields {slew cap fanout} -digits 3 > [stage_report e4_e5]
-report_checks -path_delay max -corner slow -to $central -group_path_count 10 -fields {slew cap fanout} -digits 3 > [stage_report central]
+report_checks -path_delay max -corner slow -from $requests -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 > [stage_report e1_e2]
+report_checks -path_delay max -corner slow -from $rotated -to $delivered -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 > [stage_report e4_e5]
+report_checks -path_delay max -corner slow -to $central -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > [stage_report central]
+unset_case_analysis [get_ports {scan_en test_mode}]
 
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 check_routability -report_file [stage_report congestion]
 
 check_constrained

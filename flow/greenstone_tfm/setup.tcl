@@ -76,6 +76,10 @@ set scan_out_buffer sg13g2_buf_2
 
 # placement
 set routing_layers Metal2-TopMetal1
-set place_density 0.55
+set place_density 0.45
+
+# routing: Metal2 and Metal3 keep more of their tracks than in the partition, because the
+# crossbar's vertical runs squeeze through the bank corridors
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.1}
 
 set_dont_use $dont_use
