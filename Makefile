@@ -47,6 +47,24 @@ build/$(1)/$(2).odb: build/$(1)/stamps/$(2) $(call stage_needs,$(1),$(2))
 $(2)-$(1): build/$(1)/$(2).odb
 endef
 
+# hand-off views of one block, each timing view in a session of its own: $(call view_rules,BLOCK,GDS_FILES)
+define view_rules
+$$(call stamp,build/$(1)/stamps/views,$(flow_common) flow/$(1)/setup.tcl flow/views.tcl flow/gds.py constraints/$(1).func.sdc)
+build/$(1)/final/$(1).def: build/$(1)/stamps/views build/$(1)/eco.odb
+	mkdir -p build/$(1)/final build/$(1)/logs
+	grep -v set_driving_cell constraints/$(1).func.sdc > build/$(1)/final/$(1).views.sdc
+	$$(call pnr,$(1),views,build/$(1)/logs/views.log)
+	$(foreach corner,slow typ fast,CORNER=$(corner) $$(call pnr,$(1),views,build/$(1)/logs/views_$(corner).log)
+	)
+
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def
+	klayout -zz -rd design_def=build/$(1)/final/$(1).def -rd lefs="$$($(1)_lefs)" -rd layouts="$(2)" \
+	  -rd layer_map=$(PLATFORM)/sg13g2.map -rd top=$(1) -rd out=$(CURDIR)/$$@ -r flow/gds.py > build/$(1)/logs/gds.log 2>&1
+
+.PHONY: views-$(1)
+views-$(1): build/$(1)/final/$(1).gds
+endef
+
 # synthesis of one block: $(call synth_rules,BLOCK,MACROS,BLACKBOXES,RESETS)
 define synth_rules
 $$(call stamp,build/$(1)/stamps/synth,$(call design_files,$(1)) designs/$(1).json tools/synth.tcl constraints/$(1).func.sdc tools/tools.mk)
@@ -61,6 +79,8 @@ endef
 
 $(eval $(call synth_rules,tfm_partition,{$(call sram_lib,$(SRAM_PARTITION)) $(call sram_lef,$(SRAM_PARTITION))},,rst_n))
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,tfm_partition,$(stage))))
+tfm_partition_lefs = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(call sram_lef,$(SRAM_PARTITION))
+$(eval $(call view_rules,tfm_partition,$(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/$(SRAM_PARTITION).gds))
 
 # The top takes the partition as a black box until its views exist; sign-off reads them.
 $(eval $(call synth_rules,greenstone_tfm,{$(call sram_lib,$(SRAM_TOP)) $(call sram_lef,$(SRAM_TOP))},tfm_partition,rst_n presetn))
@@ -105,3 +125,23 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 include flow/greenstone_tfm.mk
+
+# layout pictures for the documents
+PICTURE_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(call sram_lef,$(SRAM_PARTITION))
+
+.PHONY: pictures
+pictures: build/tfm_partition/place.odb
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=build/tfm_partition/place.def \
+	  PICTURE=$(CURDIR)/doc/images/tfm_partition_placed.png openroad -exit -no_splash flow/picture.tcl > build/tfm_partition/logs/picture.log 2>&1
+
+# sign-off of each level from its hand-off views, then the project's own checks
+.PHONY: signoff signoff-tfm_partition signoff-greenstone_tfm
+signoff: signoff-tfm_partition signoff-greenstone_tfm
+
+signoff-tfm_partition: views-tfm_partition
+	signoff run signoff/tfm_partition.toml -j $(THREADS)
+	python3 scripts/check_floorplan.py build/tfm_partition/place.def --floorplan build/tfm_partition/floorplan.def
+
+signoff-greenstone_tfm: build/greenstone_tfm/final/greenstone_tfm.gds signoff-tfm_partition
+	signoff run signoff/greenstone_tfm.toml -j $(THREADS)

@@ -1,4 +1,4 @@
-set flow_stages {floorplan pdn place clock route eco}
+set flow_stages {floorplan pdn place clock route eco views}
 set def_stages {floorplan place clock route eco}
 
 proc previous_stage {stage} {
@@ -10,11 +10,17 @@ proc tree_built {stage} {
   expr {[lsearch $::flow_stages $stage] > [lsearch $::flow_stages clock]}
 }
 
-# the flow times shift and functional paths together, so the test ports stay free
+# The flow times shift and functional paths together, so the test ports stay free. Timing views
+# are functional and read a copy of the constraints without driving cells, which a view would
+# otherwise count into every arc.
 proc read_constraints {built} {
   set ::clock_tree_built $built
-  read_sdc constraints/$::block.func.sdc
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  if {$::stage eq "views"} {
+    read_sdc $::build/final/$::block.views.sdc
+  } else {
+    read_sdc constraints/$::block.func.sdc
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
   if {$built} {
     set_propagated_clock [all_clocks]
   }
@@ -86,4 +92,12 @@ proc report_stage_timing {} {
   report_worst_slack -max -digits 3
   report_tns -max -digits 3
   report_worst_slack -min -digits 3
+
+  # functional mode alone, as sign-off times it
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 > [stage_report setup_func]
+  puts "functional mode:"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  unset_case_analysis [get_ports {scan_en test_mode}]
 }

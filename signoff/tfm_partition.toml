@@ -9,6 +9,15 @@ gds = "build/tfm_partition/final/tfm_partition.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the bench runs the partition where it stands in the top, beside the sample banks
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock gates take their test enable from scan_en and its reset comes synchronized, so test_mode has no reader inside; the port keeps the interface of the specification"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tfm_partition.func.sdc"]

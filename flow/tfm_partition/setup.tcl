@@ -9,11 +9,22 @@ if {$stage eq "floorplan"} {
   }
 }
 
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
+# slow and fast together for repair, one corner alone for each timing view
+set corner_libs {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+set corners {slow fast}
+if {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
+}
+define_corners {*}$corners
+foreach corner $corners {
+  lassign [dict get $corner_libs $corner] cells memory
+  read_liberty -corner $corner $platform/lib/$cells.lib
+  read_liberty -corner $corner $platform/lib/${sram}_$memory.lib
+}
 
 if {$stage eq "floorplan"} {
   read_verilog build/$block/synth/$block.v

@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build. Slacks are at the slow
+corner for setup and the fast corner for hold, with 5% derates and 0.25 ns
+of setup uncertainty. Placement slack is read with ideal clocks and
+estimated wires, routed slack by sign-off on extracted parasitics. Areas
+are cell areas with the SRAM and without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1
+     - ``tfm_partition``
+     - synthesis
+     - +0.28 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 433,705
+     - ``partition_synthesis_1.rst``
+   * - 2
+     - ``tfm_partition``
+     - placement
+     - +0.626
+     - 0
+     - -0.66 (no tree)
+     - not routed
+     - not routed
+     - 495,400
+     - ``partition_layout_1.rst``
+   * - 3
+     - ``tfm_partition``
+     - routed, sign-off
+     - +1.017
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 506,400
+     - ``partition_layout_1.rst``
+   * - 4
+     - ``greenstone_tfm``
+     - synthesis
+     - +0.04 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 1,296,898
+     - ``top_synthesis_1.rst``
