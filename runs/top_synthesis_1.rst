@@ -60,10 +60,8 @@ planned 30,000. The registers are 6,036 on ``clk`` and 898 on ``pclk``.
 Scan chains
 -----------
 
-Seven ``clk`` chains of at most 800 flops hold 5,600 flops, and the one
-``pclk`` chain 800. The synthesized top has 436 ``clk`` flops and 98
-``pclk`` flops more than that, so the chain limits cannot be met with the
-scan ports as specified. Either the register count falls (the readout
-FIFOs of ``image_out`` hold 1,461 flops, the crossing copies of
-``apb_regs`` about 900) or the top needs a ninth ``clk`` chain and a second
-``pclk`` chain. This is open.
+Seven ``clk`` chains of at most 800 flops hold 5,600 flops, and one ``pclk``
+chain 800, so the scan ports first specified could not carry these
+registers. The top now has nine ``clk`` chains (ports 24 to 32) and two
+``pclk`` chains (ports 33 and 34), about 670 and 450 flops each, and its
+constraints name those ports.
