@@ -1,10 +1,11 @@
 # greenstone_tfm: the top, with the four partitions as hardened blocks
 
-PARTITION_VIEWS ?= build/tfm_partition/views
-PARTITION_LEF ?= $(PARTITION_VIEWS)/tfm_partition.lef
-PARTITION_LIB_SLOW ?= $(PARTITION_VIEWS)/tfm_partition_slow.lib
-PARTITION_LIB_FAST ?= $(PARTITION_VIEWS)/tfm_partition_fast.lib
+# the partition's abstract and timing views come with its hand-off views
+PARTITION_LEF = build/tfm_partition/final/tfm_partition.lef
+PARTITION_LIB_SLOW = build/tfm_partition/final/tfm_partition_slow.lib
+PARTITION_LIB_FAST = build/tfm_partition/final/tfm_partition_fast.lib
 partition_views = $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST)
+$(partition_views): build/tfm_partition/final/tfm_partition.def
 
 # stages written so far
 TOP_STAGES = floorplan pdn place

@@ -43,11 +43,11 @@ set site CoreSite
 set margin 25.0
 set partition_channel 40.0
 set bands {
-  capture 50
+  capture 30
   lower_banks 119
   central 250
   upper_banks 119
-  crossbar 150
+  crossbar 170
   partitions 0
   north 75
 }
