@@ -172,7 +172,7 @@ source flow/scan_swap.tcl
 # what the other bands leave, among it the glue logic that synthesis left at the top. The
 # channels and corridors stay free of fences for the buffers of the long runs. The register
 # file lies in the crossbar channel rather than the north strip: its configuration and status
-# reach the sequencer and alignment state over about 1,000 nets, which the partition channels
+# reach the sequencer and alignment state over about 900 nets, which the partition channels
 # cannot carry, while the APB port needs under 100.
 set fence_members {
   north {u_image_out.*}
