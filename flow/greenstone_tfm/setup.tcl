@@ -63,6 +63,8 @@ set host_pins_width 300.0
 set rail_width 0.44
 set strap_memory {1.80 20.16 5.04}
 set strap_topmetal1 {2.20 50.40 25.20}
+# TopMetal2 straps of 10 um lie 35 um apart, clear of the 5 um that the kit's TM2.bR asks
+# beside lines wider than 5 um
 set strap_topmetal2 {10.0 90.0 30.0}
 
 # scan: the top's own chains; the partitions' chains pass straight through to their ports
