@@ -145,3 +145,6 @@ signoff-tfm_partition: views-tfm_partition
 
 signoff-greenstone_tfm: build/greenstone_tfm/final/greenstone_tfm.gds signoff-tfm_partition
 	signoff run signoff/greenstone_tfm.toml -j $(THREADS)
+
+# the project's own checks
+include scripts/checks.mk

@@ -1,0 +1,74 @@
+# One corner of a design read flat: the top level's netlist with the netlists of the hardened
+# blocks linked in, each level's extracted parasitics read at every one of its instances.
+# FLAT_LEVELS, FLAT_NETLISTS and FLAT_SPEFS hold one word a level, top first; a level whose
+# parasitics are given as - is timed without them.
+
+proc env_words {name} {
+  if {![info exists ::env($name)] || ![llength $::env($name)]} {
+    error "$name is empty"
+  }
+  return $::env($name)
+}
+
+proc require_files {files} {
+  foreach file $files {
+    if {![file readable $file]} {
+      error "$file is missing"
+    }
+  }
+}
+
+# bring the search up to date, so that arrivals and slacks can be read pin by pin
+proc refresh_timing {} {
+  sta::worst_slack_cmd max
+}
+
+set levels [env_words FLAT_LEVELS]
+set netlists [env_words FLAT_NETLISTS]
+set spefs [env_words FLAT_SPEFS]
+set libs [env_words FLAT_LIBS]
+set sdcs [env_words FLAT_SDC]
+if {[llength $netlists] != [llength $levels] || [llength $spefs] != [llength $levels]} {
+  error "FLAT_LEVELS, FLAT_NETLISTS and FLAT_SPEFS differ in length"
+}
+require_files [concat $libs $netlists [lsearch -all -inline -not -exact $spefs -] $sdcs]
+set top [lindex $levels 0]
+
+foreach lib $libs {
+  read_liberty $lib
+}
+foreach netlist [lreverse $netlists] {
+  read_verilog $netlist
+}
+link_design $top
+
+# the SDC measures port budgets from the built tree
+set ::clock_tree_built 1
+foreach sdc $sdcs {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+if {[lindex $spefs 0] ne "-"} {
+  read_spef [lindex $spefs 0]
+}
+set instances {}
+foreach level [lrange $levels 1 end] spef [lrange $spefs 1 end] {
+  set copies [get_cells -hierarchical -quiet -filter "ref_name == $level"]
+  if {![llength $copies]} {
+    error "$top holds no instance of $level"
+  }
+  foreach copy $copies {
+    set path [get_full_name $copy]
+    if {$spef ne "-"} {
+      read_spef -path $path $spef
+    }
+    dict set instances $path $level
+  }
+}
+
+# drivers left without parasitics
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "unreadable parasitic annotation report"
+}

@@ -1,0 +1,123 @@
+# Clock insertion delay from each clock port to every flop and SRAM clock pin, all levels flat.
+# Environment: the FLAT_* words of flat_design.tcl, CHECK_REPORT, CHECK_CORNER, CHECK_SKEW (ns),
+# CHECK_WINDOW (two numbers in ns, or empty where this level has no window) and
+# CHECK_WINDOW_JUDGED (0 reports the window's figure without failing on it).
+
+set report_lines {}
+set faults {}
+
+proc say {line} {
+  lappend ::report_lines $line
+}
+
+proc finish {verdict} {
+  say "insertion delay: $verdict"
+  set out [open $::env(CHECK_REPORT) w]
+  puts $out [join $::report_lines \n]
+  close $out
+  puts [join $::report_lines \n]
+  exit [expr {$verdict eq "pass" ? 0 : 1}]
+}
+
+if {[catch {
+  set corner $::env(CHECK_CORNER)
+  set skew_limit $::env(CHECK_SKEW)
+  set window [expr {[info exists ::env(CHECK_WINDOW)] ? $::env(CHECK_WINDOW) : ""}]
+  set window_judged [expr {[info exists ::env(CHECK_WINDOW_JUDGED)] ? $::env(CHECK_WINDOW_JUDGED) : 1}]
+  source [file join [file dirname [info script]] flat_design.tcl]
+
+  # The window and the skew are targets on the tree itself, so they are read without OCV derates.
+  unset_timing_derate
+  refresh_timing
+
+  # sinks: flop and SRAM clock pins; clock gates are part of the tree
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+      if {$path eq "NULL" || ![regexp { (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+        continue
+      }
+      dict set sinks $clock [get_full_name $pin] [expr {[$path arrival] * 1e9}]
+    }
+  }
+  if {![dict size $sinks]} {
+    error "no clock reaches a register"
+  }
+} message]} {
+  say "insertion delay: can't run: $message"
+  finish fail
+}
+
+say "insertion delay, $top flat, $corner corner, without derates"
+if {$unannotated} {
+  say "note: $unannotated drivers without parasitics"
+}
+say ""
+say [format "%-6s %-22s %6s %7s %7s %7s %7s" clock level sinks min max mean skew]
+
+# a sink belongs to the deepest hardened instance whose path prefixes it
+proc level_of {name} {
+  foreach path [dict keys $::instances] {
+    if {[string first "$path/" $name] == 0} {
+      return "$path ([dict get $::instances $path])"
+    }
+  }
+  return $::top
+}
+
+proc summary {clock level times} {
+  set least [tcl::mathfunc::min {*}$times]
+  set most [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  say [format "%-6s %-22s %6d %7.3f %7.3f %7.3f %7.3f" $clock $level [llength $times] $least $most $mean [expr {$most - $least}]]
+  return [list $least $most]
+}
+
+dict for {clock pins} $sinks {
+  set groups {}
+  dict for {name time} $pins {
+    dict lappend groups [level_of $name] $time
+  }
+  foreach level [lsort [dict keys $groups]] {
+    lassign [summary $clock $level [dict get $groups $level]] least most
+  }
+  if {[dict size $groups] > 1} {
+    lassign [summary $clock all [dict values $pins]] least most
+  }
+  set ranked [lsort -real -stride 2 -index 1 $pins]
+  lassign [lrange $ranked 0 1] first first_time
+  lassign [lrange $ranked end-1 end] last last_time
+  say "       earliest $first [format %.3f $first_time]"
+  say "       latest   $last [format %.3f $last_time]"
+
+  set skew [expr {$most - $least}]
+  if {$skew > $skew_limit} {
+    lappend faults "$clock skew [format %.3f $skew] ns is over $skew_limit ns"
+  }
+  if {[llength $window] == 2} {
+    lassign $window low high
+    set early [llength [lmap time [dict values $pins] { if {$time < $low} { set time } else continue }]]
+    set late [llength [lmap time [dict values $pins] { if {$time > $high} { set time } else continue }]]
+    if {$early || $late} {
+      set miss "$clock: $early sinks under $low ns and $late over $high ns"
+      if {$window_judged} {
+        lappend faults $miss
+      } else {
+        say "window $low to $high ns not judged at this corner: $miss"
+      }
+    }
+  }
+}
+
+say ""
+if {[llength $window] == 2} {
+  say "target: every sink within [lindex $window 0] to [lindex $window 1] ns[expr {$window_judged ? "" : " (reported only)"}], skew at most $skew_limit ns"
+} else {
+  say "target: skew at most $skew_limit ns; no window at this level, whose clock port is not the block's"
+}
+foreach fault $faults {
+  say "FAULT $fault"
+}
+finish [expr {[llength $faults] ? "fail" : "pass"}]
