@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed partition and the flow's settings to the floorplan and scan targets."""
+"""Holds a placed partition, or the top, and the flow's settings to the floorplan and scan targets."""
 import argparse
 import os
 import re
@@ -11,11 +11,20 @@ LEFS = [PLATFORM / 'sg13g2_stdcell.lef', PLATFORM / 'RM_IHPSG13_1P_512x64_c2_bm_
 READOUT = re.compile(r'^(out_valid|out_data\[\d+\]|out_last|out_credit|read_start)$')
 SUPPLIES = {'VDD', 'VSS'}
 LAYERS = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'TopMetal1', 'TopMetal2']
+PARTITION = 'tfm_partition'
+TOP_SIDES = [(re.compile(r'^(afe_\w+|clk|rst_n)(\[\d+\])?$'), 'south'),
+             (re.compile(r'^fire_\w+(\[\d+\])?$'), 'west'),
+             (re.compile(r'^(img_\w+|apb_\w+|pclk|presetn)(\[\d+\])?$'), 'north'),
+             (re.compile(r'^(test_mode|scan_en|scan_in|scan_out)(\[\d+\])?$'), 'east')]
+CHANNEL = 40.0
+BANKS = 16
+ORIENTATIONS = {'N', 'FS'}
+KIT_SRAM_LEF = Path(os.environ.get('PDK_ROOT', '/opt/pdk')) / 'ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef'
 
 
-def macro_sizes():
+def macro_sizes(extra=()):
     sizes = {}
-    for lef in LEFS:
+    for lef in LEFS + [Path(path) for path in extra]:
         for name, width, height in re.findall(r'^MACRO (\S+)\s*$.*?SIZE ([\d.]+) BY ([\d.]+)', lef.read_text(), re.S | re.M):
             sizes[name] = (float(width), float(height))
     return sizes
@@ -134,6 +143,76 @@ def check(design, start, setup, sizes, limit):
     return faults
 
 
+def check_top(design, setup, sizes, limit):
+    faults = []
+    partitions = sorted((c for c in design['components'].items() if c[1][0] == PARTITION), key=lambda c: c[1][1] or 0)
+    if len(partitions) != 4:
+        faults.append(f'{len(partitions)} partitions, not four')
+    for name, (master, x, y, orient) in design['components'].items():
+        if x is None and (master == PARTITION or master.startswith('RM_IHPSG13')):
+            faults.append(f'{name} is not placed')
+    partitions = [p for p in partitions if p[1][1] is not None]
+    if partitions and PARTITION not in sizes:
+        faults.append(f'no LEF gives the size of {PARTITION}')
+        return faults
+    rows = {round(y, 3) for _, (_, _, y, _) in partitions}
+    if len(rows) > 1:
+        faults.append(f'partitions stand at {len(rows)} heights, not in one row')
+    width = sizes[PARTITION][0] if partitions else 0.0
+    for (left, (_, x0, _, _)), (right, (_, x1, _, _)) in zip(partitions, partitions[1:]):
+        channel = x1 - (x0 + width)
+        print(f'channel {left} to {right}: {channel:.2f} um')
+        if channel > CHANNEL + 0.001:
+            faults.append(f'channel {left} to {right} is {channel:.2f} um, over {CHANNEL:g} um')
+        if channel < 0:
+            faults.append(f'{left} and {right} overlap')
+
+    macros = {n: c for n, c in design['components'].items() if c[0] == PARTITION or c[0].startswith('RM_IHPSG13')}
+    banks = sum(1 for c in macros.values() if c[0] != PARTITION)
+    print(f'{banks} SRAMs, {len(partitions)} partitions')
+    if banks != BANKS:
+        faults.append(f'{banks} SRAMs, not {BANKS}')
+    for name, (master, x, y, orient) in sorted(macros.items()):
+        if orient is not None and orient not in ORIENTATIONS:
+            faults.append(f'{master} {name} is {orient}; macros are R0 or MX only')
+        if x is not None and master in sizes:
+            width, height = sizes[master]
+            if x < design['die'][0] or y < design['die'][1] or x + width > design['die'][2] + 0.001 or y + height > design['die'][3] + 0.001:
+                faults.append(f'{name} leaves the die')
+
+    top = setup['routing_layers'].split('-')[1]
+    if LAYERS.index(top) > LAYERS.index(limit):
+        faults.append(f'routing reaches {top}, above {limit}')
+    die = design['die']
+    for name, (layer, x, y) in design['pins'].items():
+        if name in SUPPLIES:
+            continue
+        if layer not in LAYERS[:LAYERS.index(limit) + 1]:
+            faults.append(f'pin {name} on {layer}, above {limit}')
+        edges = {'south': abs(y - die[1]) < 5.0, 'north': abs(y - die[3]) < 5.0,
+                 'west': abs(x - die[0]) < 5.0, 'east': abs(x - die[2]) < 5.0}
+        wanted = next((side for pattern, side in TOP_SIDES if pattern.match(name)), None)
+        if wanted is None:
+            faults.append(f'pin {name} has no planned edge')
+        elif not edges[wanted]:
+            faults.append(f'pin {name} at ({x}, {y}) is not on the {wanted} edge')
+        if name == 'clk' and abs(x - (die[0] + die[2]) / 2) > 2.0:
+            faults.append(f'clock pin at x = {x}, not the middle of the south edge')
+
+    # the top's own chains, once they are stitched
+    first = chain_ports(setup)[0][1].split()[0]
+    if len(design['nets'].get(first, [])) > 1:
+        faults += check_chains(design, setup)
+    else:
+        print('scan chains: not stitched yet')
+    return faults
+
+
+def chain_ports(setup):
+    """(clock, scan inputs, scan outputs) of each scan domain in the flow's settings."""
+    return re.findall(r'\{(\S+)\s+\{([^}]*)\}\s+\{([^}]*)\}\}', Path(setup['_path']).read_text())
+
+
 def check_chains(design, setup):
     faults = []
     masters = {n: c[0] for n, c in design['components'].items()}
@@ -160,8 +239,7 @@ def check_chains(design, setup):
     flops = {n for n, m in masters.items() if re.match(r'sg13g2_sdf', m)}
     limit = int(setup['scan_chain_limit'])
     seen = set()
-    chains = re.findall(r'\{(\S+) \{([^}]*)\} \{([^}]*)\}\}', Path(setup['_path']).read_text())
-    for clock, inputs, outputs in chains:
+    for clock, inputs, outputs in chain_ports(setup):
         for scan_in, scan_out in zip(inputs.split(), outputs.split()):
             net, length, ended = output_of.get(('PIN', scan_in)), 0, False
             while net:
@@ -191,17 +269,26 @@ def check_chains(design, setup):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('placed', help='DEF of the placed partition')
+    parser.add_argument('placed', help='DEF of the placed partition, or of the top from its floorplan on')
     parser.add_argument('--floorplan', help='DEF of the floorplan, for the starting utilization')
-    parser.add_argument('--setup', default='flow/tfm_partition/setup.tcl')
-    parser.add_argument('--top-layer', default='Metal5')
+    parser.add_argument('--level', choices=['partition', 'top'], default='partition',
+                        help='top: channels between the partitions, macro orientations, layers and the top\'s chains')
+    parser.add_argument('--setup', help='the flow\'s settings of the level')
+    parser.add_argument('--top-layer', help='highest routing layer; Metal5 in a partition, TopMetal1 at the top')
+    parser.add_argument('--partition-lef', default='build/tfm_partition/final/tfm_partition.lef')
     args = parser.parse_args()
+    top = args.level == 'top'
+    args.setup = args.setup or f"flow/{'greenstone_tfm' if top else 'tfm_partition'}/setup.tcl"
+    args.top_layer = args.top_layer or ('TopMetal1' if top else 'Metal5')
     setup = settings(args.setup)
     setup['_path'] = args.setup
-    sizes = macro_sizes()
     design = read_def(args.placed)
-    start = read_def(args.floorplan) if args.floorplan else None
-    faults = check(design, start, setup, sizes, args.top_layer)
+    if top:
+        extra = [lef for lef in (args.partition_lef, KIT_SRAM_LEF) if Path(lef).is_file()]
+        faults = check_top(design, setup, macro_sizes(extra), args.top_layer)
+    else:
+        start = read_def(args.floorplan) if args.floorplan else None
+        faults = check(design, start, setup, macro_sizes(), args.top_layer)
     for fault in faults[:40]:
         print(f'FAULT {fault}')
     if len(faults) > 40:

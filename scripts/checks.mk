@@ -85,3 +85,36 @@ flat-timing-trial:
 	$(call flat_timing,slow,$(CHECKS)/flat_timing_trial.txt,CHECK_TRIAL=1 \
 	  FLAT_NETLISTS="build/$(FLAT_BLOCK)/synth/$(FLAT_BLOCK).v $(call level_netlist,$(flat_part))" \
 	  FLAT_SPEFS="- $(call level_spef,$(flat_part),$(corner.slow))") || { cat $(CHECKS)/flat_timing_trial.txt; exit 1; }
+
+# TopMetal2 spacing of the kit's rule TM2.bR, on each level's GDS; the top carries its power there.
+# The checks name no layout file as a prerequisite, so that they never start the flow.
+PYTHON ?= python3
+tm2_require.greenstone_tfm = --require-shapes
+
+define tm2_rules
+.PHONY: check-tm2-$(1)
+check-tm2-$(1):
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/tm2_spacing.py build/$(1)/final/$(1).gds $(tm2_require.$(1)) --report $(CHECKS)/tm2_spacing_$(1).txt 2> $(CHECKS)/tm2_spacing_$(1).log
+endef
+$(foreach block,tfm_partition greenstone_tfm,$(eval $(call tm2_rules,$(block))))
+
+# the top's power grid alone, as soon as it is built
+.PHONY: tm2-grid-greenstone_tfm
+tm2-grid-greenstone_tfm:
+	mkdir -p $(CHECKS)
+	test -f build/greenstone_tfm/pdn.odb
+	LAYOUT_ODB=build/greenstone_tfm/pdn.odb LAYOUT_DEF=$(CHECKS)/greenstone_tfm_pdn.def $(call pnr_script,scripts/layout_def.tcl,$(CHECKS)/greenstone_tfm_pdn.log)
+	$(PYTHON) scripts/tm2_spacing.py $(CHECKS)/greenstone_tfm_pdn.def --lef $(PLATFORM)/lef/sg13g2_tech.lef --require-shapes \
+	  --report $(CHECKS)/tm2_spacing_greenstone_tfm_grid.txt 2> $(CHECKS)/tm2_spacing_greenstone_tfm_grid.log
+
+# floorplan targets of the top: channels between the partitions, macro orientations, pin edges,
+# layers and, once stitched, its chains; on the placed top, or its floorplan until then
+top_floorplan = $(firstword $(wildcard build/greenstone_tfm/place.def) build/greenstone_tfm/floorplan.def)
+
+.PHONY: check-floorplan-top
+check-floorplan-top:
+	mkdir -p $(CHECKS)
+	python3 scripts/check_floorplan.py $(top_floorplan) --level top > $(CHECKS)/floorplan_greenstone_tfm.txt 2>&1 || \
+	  { cat $(CHECKS)/floorplan_greenstone_tfm.txt; exit 1; }
+	cat $(CHECKS)/floorplan_greenstone_tfm.txt
