@@ -50,14 +50,27 @@ set_output_delay {*}$host -min 0.0 [get_ports {apb_prdata* apb_pready apb_pslver
 # scan chains, east edge: bits 0 to 32 shift on clk, bits 33 and 34 on pclk
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31] scan_in[32]}]
 set core_chain_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32]}]
-set_input_delay {*}$core -max 4.2 $core_chains
+
+# The chains move data only while shifting, where the shift mode gives them 16 ns of the 40 ns
+# cycle. Here they are timed only by the layout flow, which leaves scan_en free, so they get
+# 1.0 ns: the wire between the east edge and partition 0 is about 3.2 mm, and with the
+# partition's own clock-to-output of about 2 ns a larger share would pad the functional layout.
+set_input_delay {*}$core -max 1.0 $core_chains
 set_input_delay {*}$core -min 0.0 $core_chains
-set_output_delay {*}$core -max 4.2 $core_chain_ends
+set_output_delay {*}$core -max 1.0 $core_chain_ends
 set_output_delay {*}$core -min 0.0 $core_chain_ends
 set_input_delay {*}$host -max 9.0 [get_ports {scan_in[33] scan_in[34]}]
 set_input_delay {*}$host -min 0.0 [get_ports {scan_in[33] scan_in[34]}]
 set_output_delay {*}$host -max 9.0 [get_ports {scan_out[33] scan_out[34]}]
 set_output_delay {*}$host -min 0.0 [get_ports {scan_out[33] scan_out[34]}]
+
+# scan_en and test_mode are held by the case analysis above, and only the layout flow, which
+# frees them, times their paths. Both change only between test phases, with many cycles in
+# between: scan_en reaches 6,934 scan enables and the four partitions over up to 3.6 mm, and
+# test_mode the reset bypass muxes ahead of every reset tree and partition rst_n port, whose
+# own budget is 2.5 ns. 1.0 ns, as for the tied column_id, leaves room for their buffer trees.
+set_input_delay {*}$core -max 1.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 
 # The resets assert asynchronously and release through their own synchronizers, so only a bound
 # on the wire to the synchronizers is kept. One clk period keeps assertion inside a cycle.

@@ -1,5 +1,5 @@
 # chains are cut from one serpentine walk over the core, so each chain keeps to its own area
-set block [ord::get_db_block]
+set block_db [ord::get_db_block]
 set db [ord::get_db]
 
 proc flop_clock {flop} {
@@ -61,7 +61,7 @@ set total 0
 foreach domain $scan_domains {
   lassign $domain clock inputs outputs
   set chains [llength $inputs]
-  set flops [serpentine [scan_flops $block $clock] [expr {2 * $chains}]]
+  set flops [serpentine [scan_flops $block_db $clock] [expr {2 * $chains}]]
   set length [expr {([llength $flops] + $chains - 1) / $chains}]
   if {$length > $scan_chain_limit} {
     error "scan: $clock needs $length flops a chain, over $scan_chain_limit"
@@ -69,7 +69,7 @@ foreach domain $scan_domains {
 
   for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-    set previous [port_net $block [lindex $inputs $chain]]
+    set previous [port_net $block_db [lindex $inputs $chain]]
     foreach flop $members {
       set shift [$flop findITerm SCD]
       $shift disconnect
@@ -77,9 +77,9 @@ foreach domain $scan_domains {
       set previous [[$flop findITerm Q] getNet]
     }
 
-    set out [port_net $block [lindex $outputs $chain]]
-    free_output $block $out
-    set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] scan_out_buffer_${clock}_$chain]
+    set out [port_net $block_db [lindex $outputs $chain]]
+    free_output $block_db $out
+    set buffer [odb::dbInst_create $block_db [$db findMaster $scan_out_buffer] scan_out_buffer_${clock}_$chain]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $out
     lassign [[lindex $members end] getLocation] x y

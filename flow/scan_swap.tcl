@@ -7,16 +7,16 @@ set scan_twin {
 }
 
 set db [ord::get_db]
-set block [ord::get_db_block]
+set block_db [ord::get_db_block]
 
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [[$block_db findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
-  set scan_enable [odb::dbNet_create $block scan_en]
-  [$block findBTerm scan_en] connect $scan_enable
+  set scan_enable [odb::dbNet_create $block_db scan_en]
+  [$block_db findBTerm scan_en] connect $scan_enable
 }
 
 set swapped 0
-foreach inst [$block getInsts] {
+foreach inst [$block_db getInsts] {
   set plain [[$inst getMaster] getName]
   if {![dict exists $scan_twin $plain]} continue
 
@@ -29,11 +29,11 @@ foreach inst [$block getInsts] {
     }
   }
   if {![dict exists $nets Q]} {
-    dict set nets Q [odb::dbNet_create $block ${name}_scan_q]
+    dict set nets Q [odb::dbNet_create $block_db ${name}_scan_q]
   }
 
   odb::dbInst_destroy $inst
-  set flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $plain]] $name]
+  set flop [odb::dbInst_create $block_db [$db findMaster [dict get $scan_twin $plain]] $name]
   dict for {pin net} $nets {
     [$flop findITerm $pin] connect $net
   }

@@ -33,16 +33,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement, at both levels"
 
-# test ports, the project's own budgets
+# test ports, the project's own budgets; in func the chains carry no data
 [[timing.port]]
 name = "scan_in"
 modes = ["func"]
-input_ns = [0.0, 4.2]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "scan_out"
 modes = ["func"]
-output_ns = [0.0, 4.2]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "scan_in"
