@@ -31,9 +31,9 @@ window.greenstone_tfm = $(INSERTION_WINDOW)
 window_judged.slow = 1
 window_judged.fast = $(FAST_WINDOW)
 
-# $(call insertion_delay,BLOCK,CORNER,REPORT)
+# $(call insertion_delay,BLOCK,CORNER,REPORT[,WORDS])
 insertion_delay = $(call flat_env,$(1),$(2)) CHECK_REPORT=$(3) CHECK_SKEW=$(INSERTION_SKEW) \
-  CHECK_WINDOW="$(window.$(1))" CHECK_WINDOW_JUDGED=$(window_judged.$(2)) \
+  CHECK_WINDOW="$(window.$(1))" CHECK_WINDOW_JUDGED=$(window_judged.$(2)) $(4) \
   $(STA) -no_splash -exit scripts/insertion_delay.tcl > $(3:.txt=.log) 2>&1
 
 define insertion_rules
@@ -118,3 +118,113 @@ check-floorplan-top:
 	python3 scripts/check_floorplan.py $(top_floorplan) --level top > $(CHECKS)/floorplan_greenstone_tfm.txt 2>&1 || \
 	  { cat $(CHECKS)/floorplan_greenstone_tfm.txt; exit 1; }
 	cat $(CHECKS)/floorplan_greenstone_tfm.txt
+
+# scan shift simulation of the final netlists with the cells' Liberty functions; the clock gate has
+# a model of its own, since Liberty gives it as a state table
+SCAN_CELLS = $(CHECKS)/scan_cells.v
+SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach sram,$(SRAM_PARTITION) $(SRAM_TOP),$(KIT)/sg13g2_sram/verilog/$(sram).v)
+scan_inner.greenstone_tfm = --inner-stitch build/tfm_partition/logs/place.log
+
+$(SCAN_CELLS):
+	mkdir -p $(CHECKS)
+	yosys -q -p "read_liberty -ignore_miss_func $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $@"
+
+# $(call scan_shift,BLOCK,NETLISTS,FOLDER,REPORT), one shell command
+scan_shift = mkdir -p $(3) && \
+  python3 scripts/scan_shift.py prepare $(firstword $(2)) $(1) $(3) && \
+  printf '%s\n' +incdir+$(3) $(SCAN_CELLS) tests/scan/sg13g2_slgcp_1.v $(SRAM_MODELS) $(2) tests/scan/scan_shift_tb.sv > $(3)/files.f && \
+  { $(call simulate,$(3)/files.f,scan_shift_tb,1,-nospecify --timescale 1ns/1ps) > $(3)/sim.log 2>&1; status=$$?; \
+    python3 scripts/scan_shift.py judge $(3)/sim.log $(4) --stitch build/$(1)/logs/place.log $(scan_inner.$(1)) && test $$status -eq 0; }
+
+.PHONY: check-scan-tfm_partition check-scan-greenstone_tfm
+check-scan-tfm_partition check-scan-greenstone_tfm: check-scan-%: $(SCAN_CELLS)
+	$(call scan_shift,$*,$(foreach level,$(levels.$*),$(call level_netlist,$(level))),$(CHECKS)/scan_$*,$(CHECKS)/scan_shift_$*.txt)
+
+# four-state reset check of the top's RTL with the kit's SRAM and cell models
+XPROP_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SRAM_MODELS)
+
+# $(call xprop,RTL_FILES,FOLDER,REPORT), one shell command
+xprop = mkdir -p $(2) && \
+  printf '%s\n' $(1) $(XPROP_MODELS) tests/xprop/reset_xprop_tb.sv > $(2)/files.f && \
+  { $(call simulate,$(2)/files.f,reset_xprop_tb,1,-nospecify --timescale 1ns/1ps) > $(2)/sim.log 2>&1; status=$$?; \
+    grep -iE '^(xprop|error)' $(2)/sim.log | head -40 > $(3); cat $(3); \
+    test $$status -eq 0 && grep -q 'check pass' $(3); }
+
+.PHONY: check-xprop
+check-xprop:
+	$(call xprop,$(call design_files,greenstone_tfm),$(CHECKS)/xprop,$(CHECKS)/xprop.txt)
+
+# Every check must be seen to fail on a bad input. Each bad-* target passes only where its check
+# fails with the expected fault.
+BAD = $(CHECKS)/bad
+BAD_CASES = insertion flat-timing tm2 floorplan-top scan xprop
+
+.PHONY: check-scripts-fail $(addprefix bad-,$(BAD_CASES))
+check-scripts-fail:
+	@passed=0; failed=0; \
+	for case in $(BAD_CASES); do \
+	  if $(MAKE) --no-print-directory bad-$$case > $(BAD)-$$case.log 2>&1; then passed=$$((passed + 1)); echo "bad input: $$case fails as it must"; \
+	  else failed=$$((failed + 1)); echo "bad input: $$case did not fail as it must, see $(BAD)-$$case.log"; fi; \
+	done; \
+	echo "check-scripts-fail: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# one clock leaf net of the partition with 2,000 times its wire resistance
+bad-insertion:
+	mkdir -p $(BAD)
+	awk -v net=clknet_leaf_0_clk '$$2 == net && /^\*[0-9]+ / { id = $$1 } \
+	  /^\*D_NET/ { inside = ($$2 == id) } /^\*RES/ { resistors = inside } /^\*END/ { resistors = 0 } \
+	  resistors && NF == 4 { $$4 = $$4 * 2000 } { print }' $(call level_spef,tfm_partition,$(corner.fast)) > $(BAD)/tfm_partition_fast.spef
+	! cmp -s $(call level_spef,tfm_partition,$(corner.fast)) $(BAD)/tfm_partition_fast.spef
+	! $(call insertion_delay,tfm_partition,fast,$(BAD)/insertion_delay.txt,FLAT_SPEFS=$(BAD)/tfm_partition_fast.spef)
+	grep -q 'FAULT clk skew .* is over $(INSERTION_SKEW) ns' $(BAD)/insertion_delay.txt
+
+# a block whose input meets its budget alone, behind 16 delay cells at the top
+flat_case = tests/cases/flat_timing
+bad-flat-timing:
+	mkdir -p $(BAD)
+	FLAT_LEVELS=flat_block FLAT_NETLISTS=$(flat_case)/flat_block.v FLAT_SPEFS=$(flat_case)/flat_block.spef \
+	  FLAT_LIBS="$(call corner_libs,slow)" FLAT_SDC=$(flat_case)/flat_block.sdc CHECK_CORNER=slow CHECK_STEP=budget \
+	  CHECK_SLACKS=$(BAD)/flat_timing.alone.tsv CHECK_REPORT=$(BAD)/flat_timing.txt $(STA) -no_splash -exit scripts/flat_timing.tcl
+	! FLAT_LEVELS="flat_top flat_block" FLAT_NETLISTS="$(flat_case)/flat_top.v $(flat_case)/flat_block.v" \
+	  FLAT_SPEFS="$(flat_case)/flat_top.spef $(flat_case)/flat_block.spef" FLAT_LIBS="$(call corner_libs,slow)" \
+	  FLAT_SDC=$(flat_case)/flat_top.sdc CHECK_CORNER=slow CHECK_STEP=flat CHECK_SLACKS=$(BAD)/flat_timing.alone.tsv \
+	  CHECK_BUDGETS=$(flat_case)/flat_block.toml CHECK_REPORT=$(BAD)/flat_timing.txt $(STA) -no_splash -exit scripts/flat_timing.tcl
+	grep -q '^  u_block/din setup: .* ns alone, -.* ns flat' $(BAD)/flat_timing.txt
+
+# two 6 um TopMetal2 lines 3 um apart over 60 um, beside three pairs that keep the rule
+bad-tm2:
+	mkdir -p $(BAD)
+	$(PYTHON) tests/cases/tm2_close_lines.py $(BAD)/tm2_close_lines.gds
+	! $(PYTHON) scripts/tm2_spacing.py $(BAD)/tm2_close_lines.gds --report $(BAD)/tm2_spacing.txt
+	test "$$(grep -c '^FAULT' $(BAD)/tm2_spacing.txt)" -eq 1
+	grep -q '^FAULT 3.00 um apart over 60.0 um' $(BAD)/tm2_spacing.txt
+
+# a 60 um channel, an SRAM turned by 180 degrees and an image pin on the south edge
+bad-floorplan-top:
+	mkdir -p $(BAD)
+	! python3 scripts/check_floorplan.py tests/cases/top_bad_floorplan.def --level top > $(BAD)/floorplan_top.txt
+	grep -q 'FAULT channel u_partition_1 to u_partition_2 is 60.00 um' $(BAD)/floorplan_top.txt
+	grep -q 'FAULT RM_IHPSG13_1P_256x32_c2_bm_bist .* is S' $(BAD)/floorplan_top.txt
+	grep -q 'FAULT pin img_valid .* is not on the north edge' $(BAD)/floorplan_top.txt
+
+# the partition with the scan input of its first scan flop tied low
+$(BAD)/tfm_partition.v:
+	mkdir -p $(BAD)
+	sed '0,/\.SCD(/s/\.SCD([^)]*)/.SCD(1'"'"'b0)/' $(call level_netlist,tfm_partition) > $@
+	! cmp -s $(call level_netlist,tfm_partition) $@
+
+bad-scan: $(SCAN_CELLS)
+	rm -f $(BAD)/tfm_partition.v
+	$(MAKE) --no-print-directory $(BAD)/tfm_partition.v
+	! { $(call scan_shift,tfm_partition,$(BAD)/tfm_partition.v,$(BAD)/scan,$(BAD)/scan_shift.txt) ; }
+	grep -q 'FAULT chain .* does not pass the pattern through' $(BAD)/scan_shift.txt
+
+# the image output without the reset value of img_last
+bad-xprop:
+	mkdir -p $(BAD)/xprop
+	sed '/if (!rst_n) begin/,/end else begin/{/img_last <= 1.b0;/d}' rtl/image_out.sv > $(BAD)/xprop/image_out.sv
+	! cmp -s rtl/image_out.sv $(BAD)/xprop/image_out.sv
+	! { $(call xprop,$(patsubst rtl/image_out.sv,$(BAD)/xprop/image_out.sv,$(call design_files,greenstone_tfm)),$(BAD)/xprop,$(BAD)/xprop.txt) ; }
+	grep -q 'xprop: img_valid 0 img_last x at' $(BAD)/xprop.txt

@@ -170,7 +170,8 @@ if {![dict size $rows]} {
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
 set copies [dict size $instances]
-say "flat timing, $top with $copies hardened instances, $corner corner"
+set blocks [join [lsort -unique [dict values $instances]] ", "]
+say "flat timing, $top with $copies [expr {$copies == 1 ? "instance" : "instances"}] of $blocks, $corner corner"
 if {$trial} {
   say "trial: the top without parasitics"
 }

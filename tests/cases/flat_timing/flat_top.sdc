@@ -1,0 +1,5 @@
+create_clock -name clk -period 8.333 [get_ports clk]
+set_input_delay -clock clk -max 1.0 [get_ports d]
+set_input_delay -clock clk -min 0.0 [get_ports d]
+set_output_delay -clock clk -max 1.0 [get_ports q]
+set_output_delay -clock clk -min 0.0 [get_ports q]
