@@ -1,4 +1,4 @@
-# the project's own checks of what sign-off does not measure, each with a report in build/checks
+# checks of the targets that sign-off does not measure, each with a report in build/checks
 
 STA ?= sta
 CHECKS = build/checks
@@ -22,8 +22,8 @@ flat_env = FLAT_LEVELS="$(levels.$(1))" \
   FLAT_SPEFS="$(foreach level,$(levels.$(1)),$(call level_spef,$(level),$(corner.$(2))))" \
   FLAT_LIBS="$(call corner_libs,$(2))" FLAT_SDC=constraints/$(1).func.sdc CHECK_CORNER=$(2)
 
-# insertion delay and skew; the window holds at the top's clock ports only, and at the fast corner
-# it is reported without failing unless FAST_WINDOW=1
+# Insertion delay and skew. The window holds from the top's clock ports only. At the fast corner
+# no tree can reach it, so it is reported there and fails only with FAST_WINDOW=1.
 INSERTION_WINDOW = 4.4 5.1
 INSERTION_SKEW = 0.7
 FAST_WINDOW ?= 0
@@ -54,15 +54,15 @@ insertion-$(1)-slow insertion-$(1)-fast: insertion-$(1)-%:
 endef
 $(foreach block,tfm_partition greenstone_tfm,$(eval $(call insertion_rules,$(block))))
 
-# flat timing of the partition ports beside their budgets; the block alone first, then the top flat
+# flat timing of the partition ports beside their budgets, the block alone first and then the top flat
 FLAT_BLOCK = greenstone_tfm
-flat_part = $(word 2,$(levels.$(FLAT_BLOCK)))
+flat_partition = $(word 2,$(levels.$(FLAT_BLOCK)))
 
 # $(call flat_timing,CORNER,REPORT,WORDS)
-flat_timing = $(call flat_env,$(flat_part),$(1)) CHECK_STEP=budget CHECK_SLACKS=$(2:.txt=.alone.tsv) CHECK_REPORT=$(2) \
+flat_timing = $(call flat_env,$(flat_partition),$(1)) CHECK_STEP=budget CHECK_SLACKS=$(2:.txt=.alone.tsv) CHECK_REPORT=$(2) \
     $(STA) -no_splash -exit scripts/flat_timing.tcl > $(2:.txt=.alone.log) 2>&1 && \
   $(call flat_env,$(FLAT_BLOCK),$(1)) CHECK_STEP=flat CHECK_SLACKS=$(2:.txt=.alone.tsv) CHECK_REPORT=$(2) \
-    CHECK_BUDGETS=signoff/$(flat_part).toml $(3) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(2:.txt=.log) 2>&1
+    CHECK_BUDGETS=signoff/$(flat_partition).toml $(3) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(2:.txt=.log) 2>&1
 
 .PHONY: check-flat-timing flat-timing-slow flat-timing-fast
 check-flat-timing:
@@ -83,10 +83,10 @@ flat-timing-slow flat-timing-fast: flat-timing-%:
 flat-timing-trial:
 	mkdir -p $(CHECKS)
 	$(call flat_timing,slow,$(CHECKS)/flat_timing_trial.txt,CHECK_TRIAL=1 \
-	  FLAT_NETLISTS="build/$(FLAT_BLOCK)/synth/$(FLAT_BLOCK).v $(call level_netlist,$(flat_part))" \
-	  FLAT_SPEFS="- $(call level_spef,$(flat_part),$(corner.slow))") || { cat $(CHECKS)/flat_timing_trial.txt; exit 1; }
+	  FLAT_NETLISTS="build/$(FLAT_BLOCK)/synth/$(FLAT_BLOCK).v $(call level_netlist,$(flat_partition))" \
+	  FLAT_SPEFS="- $(call level_spef,$(flat_partition),$(corner.slow))") || { cat $(CHECKS)/flat_timing_trial.txt; exit 1; }
 
-# TopMetal2 spacing of the kit's rule TM2.bR, on each level's GDS; the top carries its power there.
+# TopMetal2 spacing of the kit's rule TM2.bR on each level's GDS, where the top carries its power.
 # The checks name no layout file as a prerequisite, so that they never start the flow.
 PYTHON ?= python3
 tm2_require.greenstone_tfm = --require-shapes
@@ -108,8 +108,7 @@ tm2-grid-greenstone_tfm:
 	$(PYTHON) scripts/tm2_spacing.py $(CHECKS)/greenstone_tfm_pdn.def --lef $(PLATFORM)/lef/sg13g2_tech.lef --require-shapes \
 	  --report $(CHECKS)/tm2_spacing_greenstone_tfm_grid.txt 2> $(CHECKS)/tm2_spacing_greenstone_tfm_grid.log
 
-# floorplan targets of the top: channels between the partitions, macro orientations, pin edges,
-# layers and, once stitched, its chains; on the placed top, or its floorplan until then
+# floorplan targets of the top, on its placed DEF or else its floorplan
 top_floorplan = $(firstword $(wildcard build/greenstone_tfm/place.def) build/greenstone_tfm/floorplan.def)
 
 .PHONY: check-floorplan-top
@@ -119,8 +118,7 @@ check-floorplan-top:
 	  { cat $(CHECKS)/floorplan_greenstone_tfm.txt; exit 1; }
 	cat $(CHECKS)/floorplan_greenstone_tfm.txt
 
-# scan shift simulation of the final netlists with the cells' Liberty functions; the clock gate has
-# a model of its own, since Liberty gives it as a state table
+# scan shift simulation of the final netlists, with cell models written from Liberty
 SCAN_CELLS = $(CHECKS)/scan_cells.v
 SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach sram,$(SRAM_PARTITION) $(SRAM_TOP),$(KIT)/sg13g2_sram/verilog/$(sram).v)
@@ -132,7 +130,7 @@ $(SCAN_CELLS):
 
 # $(call scan_shift,BLOCK,NETLISTS,FOLDER,REPORT), one shell command
 scan_shift = mkdir -p $(3) && \
-  python3 scripts/scan_shift.py prepare $(firstword $(2)) $(1) $(3) && \
+  { python3 scripts/scan_shift.py prepare $(firstword $(2)) $(1) $(3) > $(4) || { cat $(4); false; }; } && \
   printf '%s\n' +incdir+$(3) $(SCAN_CELLS) tests/scan/sg13g2_slgcp_1.v $(SRAM_MODELS) $(2) tests/scan/scan_shift_tb.sv > $(3)/files.f && \
   { $(call simulate,$(3)/files.f,scan_shift_tb,1,-nospecify --timescale 1ns/1ps) > $(3)/sim.log 2>&1; status=$$?; \
     python3 scripts/scan_shift.py judge $(3)/sim.log $(4) --stitch build/$(1)/logs/place.log $(scan_inner.$(1)) && test $$status -eq 0; }
@@ -154,6 +152,21 @@ xprop = mkdir -p $(2) && \
 .PHONY: check-xprop
 check-xprop:
 	$(call xprop,$(call design_files,greenstone_tfm),$(CHECKS)/xprop,$(CHECKS)/xprop.txt)
+
+# every check of a level, with a count at the end
+checks.tfm_partition = check-insertion-tfm_partition check-tm2-tfm_partition check-scan-tfm_partition
+checks.greenstone_tfm = check-insertion-greenstone_tfm check-flat-timing check-tm2-greenstone_tfm \
+  check-floorplan-top check-scan-greenstone_tfm check-xprop
+
+.PHONY: checks-tfm_partition checks-greenstone_tfm
+checks-tfm_partition checks-greenstone_tfm: checks-%:
+	@passed=0; failed=0; \
+	for check in $(checks.$*); do \
+	  if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then passed=$$((passed + 1)); echo "$$check: pass"; \
+	  else failed=$$((failed + 1)); echo "$$check: fail, see $(CHECKS)/$$check.log"; fi; \
+	done; \
+	echo "checks-$*: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Every check must be seen to fail on a bad input. Each bad-* target passes only where its check
 # fails with the expected fault.

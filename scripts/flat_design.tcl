@@ -1,8 +1,3 @@
-# One corner of a design read flat: the top level's netlist with the netlists of the hardened
-# blocks linked in, each level's extracted parasitics read at every one of its instances.
-# FLAT_LEVELS, FLAT_NETLISTS and FLAT_SPEFS hold one word a level, top first; a level whose
-# parasitics are given as - is timed without them.
-
 proc env_words {name} {
   if {![info exists ::env($name)] || ![llength $::env($name)]} {
     error "$name is empty"
@@ -23,6 +18,7 @@ proc refresh_timing {} {
   sta::worst_slack_cmd max
 }
 
+# one word a level, top first, and - for a level without parasitics
 set levels [env_words FLAT_LEVELS]
 set netlists [env_words FLAT_NETLISTS]
 set spefs [env_words FLAT_SPEFS]
@@ -42,7 +38,7 @@ foreach netlist [lreverse $netlists] {
 }
 link_design $top
 
-# the SDC measures port budgets from the built tree
+# port budgets count from the built tree
 set ::clock_tree_built 1
 foreach sdc $sdcs {
   read_sdc $sdc

@@ -1,10 +1,3 @@
-# Flat timing of the hardened block's ports beside their budgets, at one corner.
-# CHECK_STEP budget times the block alone against its budgets and writes each port's slacks to
-# CHECK_SLACKS; CHECK_STEP flat times the top with every instance flat and compares. The rest of
-# the environment: the FLAT_* words of flat_design.tcl, CHECK_BUDGETS (the block's sign-off
-# configuration), CHECK_REPORT and CHECK_CORNER. CHECK_TRIAL=1 lets a top without parasitics
-# through for a trial, which still fails.
-
 set report_lines {}
 set faults {}
 set untimed 1e20
@@ -67,6 +60,8 @@ proc read_budgets {file} {
 if {[catch {
   set step $::env(CHECK_STEP)
   set corner $::env(CHECK_CORNER)
+  # A trial times a top without parasitics, to try the check before the top is routed. It fails
+  # whatever it finds.
   set trial [expr {[info exists ::env(CHECK_TRIAL)] && $::env(CHECK_TRIAL) eq "1"}]
   if {$step eq "flat"} {
     set routed [lsearch -all -inline -not -exact [list [lindex $::env(FLAT_NETLISTS) 0] [lindex $::env(FLAT_SPEFS) 0]] -]
@@ -86,7 +81,7 @@ if {[catch {
   finish fail
 }
 
-# the block alone: every port but the clocks, at its budgets
+# The budget step times the block alone at its budgets and keeps each port's slacks for the flat step.
 if {$step eq "budget"} {
   set clocks {}
   foreach clock [all_clocks] {

@@ -1,8 +1,3 @@
-# Clock insertion delay from each clock port to every flop and SRAM clock pin, all levels flat.
-# Environment: the FLAT_* words of flat_design.tcl, CHECK_REPORT, CHECK_CORNER, CHECK_SKEW (ns),
-# CHECK_WINDOW (two numbers in ns, or empty where this level has no window) and
-# CHECK_WINDOW_JUDGED (0 reports the window's figure without failing on it).
-
 set report_lines {}
 set faults {}
 
@@ -22,6 +17,7 @@ proc finish {verdict} {
 if {[catch {
   set corner $::env(CHECK_CORNER)
   set skew_limit $::env(CHECK_SKEW)
+  # no window at a level whose clock port is not the block's, and a window only reported with 0
   set window [expr {[info exists ::env(CHECK_WINDOW)] ? $::env(CHECK_WINDOW) : ""}]
   set window_judged [expr {[info exists ::env(CHECK_WINDOW_JUDGED)] ? $::env(CHECK_WINDOW_JUDGED) : 1}]
   source [file join [file dirname [info script]] flat_design.tcl]
@@ -30,9 +26,13 @@ if {[catch {
   unset_timing_derate
   refresh_timing
 
-  # sinks: flop and SRAM clock pins; clock gates are part of the tree
+  # flop and SRAM clock pins, by the rising edge at the clock port
   set sinks {}
+  set memories {}
   foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_property [$pin instance] liberty_cell] is_memory]} {
+      lappend memories [get_full_name $pin]
+    }
     set vertex [lindex [$pin vertices] 0]
     foreach edge {rise fall} {
       set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
@@ -91,6 +91,11 @@ dict for {clock pins} $sinks {
   lassign [lrange $ranked end-1 end] last last_time
   say "       earliest $first [format %.3f $first_time]"
   say "       latest   $last [format %.3f $last_time]"
+  foreach name $memories {
+    if {[dict exists $pins $name]} {
+      say "       SRAM     $name [format %.3f [dict get $pins $name]]"
+    }
+  }
 
   set skew [expr {$most - $least}]
   if {$skew > $skew_limit} {

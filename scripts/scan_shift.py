@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a block's netlist: writes the bench's port file, then judges its log.
-
-scan_shift.py prepare NETLIST TOP OUT_DIR
-scan_shift.py judge LOG REPORT --stitch LOG [--inner-stitch LOG] [--limit 800]
-"""
+"""Scan shift simulation of a block's netlist: the bench's ports before it, the chain lengths after it."""
 import argparse
 import re
 import sys
@@ -113,7 +109,11 @@ def main():
     last.add_argument('--limit', type=int, default=800)
     args = parser.parse_args()
     if args.step == 'prepare':
-        prepare(args)
+        try:
+            prepare(args)
+        except (RuntimeError, OSError) as error:
+            print(f"scan shift: can't run: {error}\nscan shift: fail")
+            return 1
         return 0
     try:
         lines, faults = judge(args)

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a small GDS of TopMetal2 lines in which only the first pair breaks TM2.bR.
-
-tm2_close_lines.py OUT.gds [--clean]; --clean leaves the breaking pair out.
-"""
+"""A small GDS of TopMetal2 lines in which only the first pair breaks TM2.bR."""
 import argparse
 
 import klayout.db as db
@@ -13,7 +10,7 @@ TOPMETAL2 = (134, 0)
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('out')
-    parser.add_argument('--clean', action='store_true')
+    parser.add_argument('--clean', action='store_true', help='leave the breaking pair out')
     args = parser.parse_args()
 
     layout = db.Layout()

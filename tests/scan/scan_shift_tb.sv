@@ -1,12 +1,12 @@
 `timescale 1ns / 1ps
 
-// The block's ports, its instance and the tasks hold_static and set_clocks come from scan_ports.svh,
-// which scripts/scan_shift.py writes from the netlist.
 module scan_shift_tb;
 
   localparam real PERIOD = 40.0;
   localparam int CYCLES = 1100;
 
+  // The block's ports and instance, and the tasks hold_static and set_clocks, are written from
+  // the netlist by scripts/scan_shift.py.
   `include "scan_ports.svh"
 
   logic [CHAINS-1:0] sent [CYCLES];

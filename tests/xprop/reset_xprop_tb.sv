@@ -1,7 +1,5 @@
 `timescale 1ns / 1ps
 
-// Four-state start: every register of the top begins unknown, and the data inputs stay unknown.
-// After both resets, no control output may be unknown.
 module reset_xprop_tb;
   import tfm_pkg::*;
 
@@ -9,6 +7,7 @@ module reset_xprop_tb;
   localparam real PCLK_PERIOD = 20.0;
   localparam int RUN_CYCLES = 400;
 
+  // every register starts unknown, and so do the data inputs
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
