@@ -37,7 +37,7 @@ stage_needs = $(if $(filter floorplan,$(2)),build/$(1)/synth/$(1).v,build/$(1)/$
 
 # one stage of one block: $(call stage_rules,BLOCK,STAGE)
 define stage_rules
-$$(call stamp,build/$(1)/stamps/$(2),$(flow_common) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl constraints/$(1).func.sdc $(stage_inputs.$(2)))
+$$(call stamp,build/$(1)/stamps/$(2),$(flow_common) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl constraints/$(1).func.sdc $(wildcard constraints/$(1).flow.sdc) $(stage_inputs.$(2)))
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2) $(call stage_needs,$(1),$(2))
 	mkdir -p build/$(1)/reports build/$(1)/logs
 	$$(call pnr,$(1),$(2),build/$(1)/logs/$(2).log)

@@ -10,9 +10,9 @@ proc tree_built {stage} {
   expr {[lsearch $::flow_stages $stage] > [lsearch $::flow_stages clock]}
 }
 
-# The flow times shift and functional paths together, so the test ports stay free. Timing views
-# are functional and read a copy of the constraints without driving cells, which a view would
-# otherwise count into every arc.
+# The flow times shift and functional paths together, so the test ports stay free, and a block's
+# flow.sdc constrains what that frees. Timing views are functional and read a copy of the
+# constraints without driving cells, which a view would otherwise count into every arc.
 proc read_constraints {built} {
   set ::clock_tree_built $built
   if {$::stage eq "views"} {
@@ -20,6 +20,9 @@ proc read_constraints {built} {
   } else {
     read_sdc constraints/$::block.func.sdc
     unset_case_analysis [get_ports {scan_en test_mode}]
+    if {[file exists constraints/$::block.flow.sdc]} {
+      read_sdc constraints/$::block.flow.sdc
+    }
   }
   if {$built} {
     set_propagated_clock [all_clocks]

@@ -80,6 +80,17 @@ set scan_out_buffer sg13g2_buf_2
 set routing_layers Metal2-TopMetal1
 set place_density 0.45
 
+# clock tree: every flop and SRAM clock pin of both levels at 4.4 to 5.1 ns from its port at the
+# slow corner; the partition's own tree, about 1.2 ns, is taken from its timing view
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_max_skew 0.3
+set clock_target 4.75
+set partition_clock_latency 1.2
+set line_cell sg13g2_buf_4
+set hold_margin 0.1
+
 # routing: Metal2 and Metal3 keep more of their tracks than in the partition, because the
 # crossbar's vertical runs squeeze through the bank corridors
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.1}

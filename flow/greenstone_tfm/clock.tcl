@@ -1,0 +1,93 @@
+source flow/greenstone_tfm/bands.tcl
+set_routing_layers -signal $routing_layers -clock $routing_layers
+
+clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+
+# clock arrival of every flop and SRAM clock pin, and of the partitions' flops through their pins
+proc sink_latencies {clock} {
+  set times {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} continue
+    set time [expr {[$path arrival] * 1e9}]
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::partition} {
+      set time [expr {$time + $::partition_clock_latency}]
+    }
+    lappend times $time
+  }
+  return $times
+}
+
+proc latency_summary {clock} {
+  set times [lsort -real [sink_latencies $clock]]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  list [lindex $times 0] $mean [lindex $times end] [llength $times]
+}
+
+# The delay line is shared by every sink, so clock reconvergence pessimism removal takes its
+# derate back out. Stages go in at the port until the mean arrival at the slow corner reaches
+# the target, with the tree's own spread on either side.
+proc delay_line {clock x y} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $clock] getNet]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # the tree's root buffers move beside the line
+  foreach iterm [$port_net getITerms] {
+    set root [$iterm getInst]
+    $root setLocation [expr {round(($x + 10) * $dbu)}] [expr {round($y * $dbu)}]
+  }
+
+  unset_timing_derate
+  estimate_parasitics -placement
+  lassign [latency_summary $clock] least mean most
+  set stages 0
+  set step 0.0
+  while {$mean + $step / 2 < $::clock_target} {
+    set buffer [insert_buffer -buffer_cell $::line_cell -net $port_net -location [list $x $y] \
+      -buffer_name ${clock}_line_$stages -net_name ${clock}_line_$stages]
+    set_dont_touch $buffer
+    incr stages
+    estimate_parasitics -placement
+    set before $mean
+    lassign [latency_summary $clock] least mean most
+    set step [expr {$mean - $before}]
+  }
+  puts [format "clock: %s line of %d stages, sinks at %.3f to %.3f ns, mean %.3f" $clock $stages $least $most $mean]
+}
+
+# clk: the line in the middle of the central channel, fed from the pin in the middle of the south edge
+lassign [dict get [band_boxes] central] x0 y0 x1 y1
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+delay_line clk [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]
+
+# pclk: the line beside the register file's root, in the crossbar channel
+set pclk_root [lindex [[[[ord::get_db_block] findBTerm pclk] getNet] getITerms] 0]
+lassign [[$pclk_root getInst] getLocation] x y
+delay_line pclk [expr {$x / $dbu}] [expr {$y / $dbu}]
+
+join_fences
+keep_off_blocks
+detailed_placement
+
+# port budgets follow the built tree
+read_constraints 1
+estimate_parasitics -placement
+repair_timing -setup -hold -hold_margin $hold_margin
+join_fences
+keep_off_blocks
+detailed_placement
+global_connect
+check_placement -verbose -report_file_name [stage_report placement]
+
+estimate_parasitics -placement
+report_stage_timing
+report_clock_skew -corner slow > [stage_report skew]
+unset_timing_derate
+foreach clock {clk pclk} {
+  lassign [latency_summary $clock] least mean most count
+  puts [format "clock: %s at the slow corner, %d sinks at %.3f to %.3f ns, mean %.3f, skew %.3f" $clock $count $least $most $mean [expr {$most - $least}]]
+}
+check_supplies {VDD VSS}
