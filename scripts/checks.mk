@@ -77,14 +77,20 @@ flat-timing-slow flat-timing-fast: flat-timing-%:
 	$(call flat_timing,$*,$(CHECKS)/flat_timing_$*.txt) || { cat $(CHECKS)/flat_timing_$*.txt; exit 1; }
 	cat $(CHECKS)/flat_timing_$*.txt
 
-# Until the top is routed, a trial links its synthesized netlist without parasitics to the routed
+# Until the top is routed, a trial links its latest netlist, without parasitics, to the routed
 # partitions. It fails whatever it finds, but shows the report on what exists.
-.PHONY: flat-timing-trial
+trial_netlist = $(lastword build/$(FLAT_BLOCK)/synth/$(FLAT_BLOCK).v $(wildcard $(foreach stage,place clock route eco,build/$(FLAT_BLOCK)/$(stage).v)))
+trial_words = FLAT_NETLISTS="$(trial_netlist) $(call level_netlist,$(flat_partition))" \
+  FLAT_SPEFS="- $(call level_spef,$(flat_partition),$(corner.$(1)))"
+
+.PHONY: flat-timing-trial insertion-trial-slow insertion-trial-fast
 flat-timing-trial:
 	mkdir -p $(CHECKS)
-	$(call flat_timing,slow,$(CHECKS)/flat_timing_trial.txt,CHECK_TRIAL=1 \
-	  FLAT_NETLISTS="build/$(FLAT_BLOCK)/synth/$(FLAT_BLOCK).v $(call level_netlist,$(flat_partition))" \
-	  FLAT_SPEFS="- $(call level_spef,$(flat_partition),$(corner.slow))") || { cat $(CHECKS)/flat_timing_trial.txt; exit 1; }
+	$(call flat_timing,slow,$(CHECKS)/flat_timing_trial.txt,CHECK_TRIAL=1 $(call trial_words,slow)) || { cat $(CHECKS)/flat_timing_trial.txt; exit 1; }
+
+insertion-trial-slow insertion-trial-fast: insertion-trial-%:
+	mkdir -p $(CHECKS)
+	$(call insertion_delay,$(FLAT_BLOCK),$*,$(CHECKS)/insertion_delay_trial_$*.txt,$(call trial_words,$*)) || { cat $(CHECKS)/insertion_delay_trial_$*.txt; exit 1; }
 
 # TopMetal2 spacing of the kit's rule TM2.bR on each level's GDS, where the top carries its power.
 # The checks name no layout file as a prerequisite, so that they never start the flow.
@@ -135,9 +141,10 @@ scan_shift = mkdir -p $(3) && \
   { $(call simulate,$(3)/files.f,scan_shift_tb,1,-nospecify --timescale 1ns/1ps) > $(3)/sim.log 2>&1; status=$$?; \
     python3 scripts/scan_shift.py judge $(3)/sim.log $(4) --stitch build/$(1)/logs/place.log $(scan_inner.$(1)) && test $$status -eq 0; }
 
+# SCAN_NETLISTS, top first, takes an earlier netlist, such as the placed one, before sign-off has run
 .PHONY: check-scan-tfm_partition check-scan-greenstone_tfm
 check-scan-tfm_partition check-scan-greenstone_tfm: check-scan-%: $(SCAN_CELLS)
-	$(call scan_shift,$*,$(foreach level,$(levels.$*),$(call level_netlist,$(level))),$(CHECKS)/scan_$*,$(CHECKS)/scan_shift_$*.txt)
+	$(call scan_shift,$*,$(or $(SCAN_NETLISTS),$(foreach level,$(levels.$*),$(call level_netlist,$(level)))),$(CHECKS)/scan_$*,$(CHECKS)/scan_shift_$*.txt)
 
 # four-state reset check of the top's RTL with the kit's SRAM and cell models
 XPROP_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SRAM_MODELS)

@@ -168,7 +168,7 @@ set copies [dict size $instances]
 set blocks [join [lsort -unique [dict values $instances]] ", "]
 say "flat timing, $top with $copies [expr {$copies == 1 ? "instance" : "instances"}] of $blocks, $corner corner"
 if {$trial} {
-  say "trial: the top without parasitics"
+  say "trial: [lindex $netlists 0] without parasitics"
 }
 if {$unannotated} {
   say "note: $unannotated drivers without parasitics"

@@ -51,11 +51,14 @@ if {[catch {
 }
 
 say "insertion delay, $top flat, $corner corner, without derates"
+if {[lindex $spefs 0] eq "-"} {
+  say "trial: [lindex $netlists 0] without parasitics"
+}
 if {$unannotated} {
   say "note: $unannotated drivers without parasitics"
 }
 say ""
-say [format "%-6s %-22s %6s %7s %7s %7s %7s" clock level sinks min max mean skew]
+say [format "%-6s %-30s %6s %7s %7s %7s %7s" clock level sinks min max mean skew]
 
 # a sink belongs to the deepest hardened instance whose path prefixes it
 proc level_of {name} {
@@ -71,7 +74,7 @@ proc summary {clock level times} {
   set least [tcl::mathfunc::min {*}$times]
   set most [tcl::mathfunc::max {*}$times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  say [format "%-6s %-22s %6d %7.3f %7.3f %7.3f %7.3f" $clock $level [llength $times] $least $most $mean [expr {$most - $least}]]
+  say [format "%-6s %-30s %6d %7.3f %7.3f %7.3f %7.3f" $clock $level [llength $times] $least $most $mean [expr {$most - $least}]]
   return [list $least $most]
 }
 
@@ -121,6 +124,9 @@ if {[llength $window] == 2} {
   say "target: every sink within [lindex $window 0] to [lindex $window 1] ns[expr {$window_judged ? "" : " (reported only)"}], skew at most $skew_limit ns"
 } else {
   say "target: skew at most $skew_limit ns; no window at this level, whose clock port is not the block's"
+}
+if {[lindex $spefs 0] eq "-"} {
+  lappend faults "$top has no parasitics, so this was a trial"
 }
 foreach fault $faults {
   say "FAULT $fault"
