@@ -20,3 +20,6 @@ equivalence = tools/equivalence.sh $(1) $(2) $(3) "$(4)" "$(5)" "$(6)" "$(7)" "$
 
 # simulation: $(call simulate,FILELIST,TOP,SEED,WORDS)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) $(4)
+
+# simulation of netlists and cell models in zero delay, without their timing checks: $(call simulate_untimed,FILELIST,TOP,SEED)
+simulate_untimed = $(call simulate,$(1),$(2),$(3),-nospecify --timescale 1ns/1ps)
