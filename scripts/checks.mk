@@ -94,14 +94,13 @@ insertion-trial-slow insertion-trial-fast: insertion-trial-%:
 
 # TopMetal2 spacing of the kit's rule TM2.bR on each level's GDS, where the top carries its power.
 # The checks name no layout file as a prerequisite, so that they never start the flow.
-PYTHON ?= python3
 tm2_require.greenstone_tfm = --require-shapes
 
 define tm2_rules
 .PHONY: check-tm2-$(1)
 check-tm2-$(1):
 	mkdir -p $(CHECKS)
-	$(PYTHON) scripts/tm2_spacing.py build/$(1)/final/$(1).gds $(tm2_require.$(1)) --report $(CHECKS)/tm2_spacing_$(1).txt 2> $(CHECKS)/tm2_spacing_$(1).log
+	python3 scripts/tm2_spacing.py build/$(1)/final/$(1).gds $(tm2_require.$(1)) --report $(CHECKS)/tm2_spacing_$(1).txt 2> $(CHECKS)/tm2_spacing_$(1).log
 endef
 $(foreach block,tfm_partition greenstone_tfm,$(eval $(call tm2_rules,$(block))))
 
@@ -111,7 +110,7 @@ tm2-grid-greenstone_tfm:
 	mkdir -p $(CHECKS)
 	test -f build/greenstone_tfm/pdn.odb
 	LAYOUT_ODB=build/greenstone_tfm/pdn.odb LAYOUT_DEF=$(CHECKS)/greenstone_tfm_pdn.def $(call pnr_script,scripts/layout_def.tcl,$(CHECKS)/greenstone_tfm_pdn.log)
-	$(PYTHON) scripts/tm2_spacing.py $(CHECKS)/greenstone_tfm_pdn.def --lef $(PLATFORM)/lef/sg13g2_tech.lef --require-shapes \
+	python3 scripts/tm2_spacing.py $(CHECKS)/greenstone_tfm_pdn.def --lef $(PLATFORM)/lef/sg13g2_tech.lef --require-shapes \
 	  --report $(CHECKS)/tm2_spacing_greenstone_tfm_grid.txt 2> $(CHECKS)/tm2_spacing_greenstone_tfm_grid.log
 
 # floorplan targets of the top, on its placed DEF or else its floorplan
@@ -138,7 +137,7 @@ $(SCAN_CELLS):
 scan_shift = mkdir -p $(3) && \
   { python3 scripts/scan_shift.py prepare $(firstword $(2)) $(1) $(3) > $(4) || { cat $(4); false; }; } && \
   printf '%s\n' +incdir+$(3) $(SCAN_CELLS) tests/scan/sg13g2_slgcp_1.v $(SRAM_MODELS) $(2) tests/scan/scan_shift_tb.sv > $(3)/files.f && \
-  { $(call simulate,$(3)/files.f,scan_shift_tb,1,-nospecify --timescale 1ns/1ps) > $(3)/sim.log 2>&1; status=$$?; \
+  { $(call simulate_untimed,$(3)/files.f,scan_shift_tb,1) > $(3)/sim.log 2>&1; status=$$?; \
     python3 scripts/scan_shift.py judge $(3)/sim.log $(4) --stitch build/$(1)/logs/place.log $(scan_inner.$(1)) && test $$status -eq 0; }
 
 # SCAN_NETLISTS, top first, takes an earlier netlist, such as the placed one, before sign-off has run
@@ -152,7 +151,7 @@ XPROP_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/
 # $(call xprop,RTL_FILES,FOLDER,REPORT), one shell command
 xprop = mkdir -p $(2) && \
   printf '%s\n' $(1) $(XPROP_MODELS) tests/xprop/reset_xprop_tb.sv > $(2)/files.f && \
-  { $(call simulate,$(2)/files.f,reset_xprop_tb,1,-nospecify --timescale 1ns/1ps) > $(2)/sim.log 2>&1; status=$$?; \
+  { $(call simulate_untimed,$(2)/files.f,reset_xprop_tb,1) > $(2)/sim.log 2>&1; status=$$?; \
     grep -iE '^(xprop|error)' $(2)/sim.log | head -40 > $(3); cat $(3); \
     test $$status -eq 0 && grep -q 'check pass' $(3); }
 
@@ -216,8 +215,8 @@ bad-flat-timing:
 # two 6 um TopMetal2 lines 3 um apart over 60 um, beside three pairs that keep the rule
 bad-tm2:
 	mkdir -p $(BAD)
-	$(PYTHON) tests/cases/tm2_close_lines.py $(BAD)/tm2_close_lines.gds
-	! $(PYTHON) scripts/tm2_spacing.py $(BAD)/tm2_close_lines.gds --report $(BAD)/tm2_spacing.txt
+	python3 tests/cases/tm2_close_lines.py $(BAD)/tm2_close_lines.gds
+	! python3 scripts/tm2_spacing.py $(BAD)/tm2_close_lines.gds --report $(BAD)/tm2_spacing.txt
 	test "$$(grep -c '^FAULT' $(BAD)/tm2_spacing.txt)" -eq 1
 	grep -q '^FAULT 3.00 um apart over 60.0 um' $(BAD)/tm2_spacing.txt
 
@@ -230,14 +229,10 @@ bad-floorplan-top:
 	grep -q 'FAULT pin img_valid .* is not on the north edge' $(BAD)/floorplan_top.txt
 
 # the partition with the scan input of its first scan flop tied low
-$(BAD)/tfm_partition.v:
-	mkdir -p $(BAD)
-	sed '0,/\.SCD(/s/\.SCD([^)]*)/.SCD(1'"'"'b0)/' $(call level_netlist,tfm_partition) > $@
-	! cmp -s $(call level_netlist,tfm_partition) $@
-
 bad-scan: $(SCAN_CELLS)
-	rm -f $(BAD)/tfm_partition.v
-	$(MAKE) --no-print-directory $(BAD)/tfm_partition.v
+	mkdir -p $(BAD)
+	sed '0,/\.SCD(/s/\.SCD([^)]*)/.SCD(1'"'"'b0)/' $(call level_netlist,tfm_partition) > $(BAD)/tfm_partition.v
+	! cmp -s $(call level_netlist,tfm_partition) $(BAD)/tfm_partition.v
 	! { $(call scan_shift,tfm_partition,$(BAD)/tfm_partition.v,$(BAD)/scan,$(BAD)/scan_shift.txt) ; }
 	grep -q 'FAULT chain .* does not pass the pattern through' $(BAD)/scan_shift.txt
 
