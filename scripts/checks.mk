@@ -23,7 +23,7 @@ flat_env = FLAT_LEVELS="$(levels.$(1))" \
   FLAT_LIBS="$(call corner_libs,$(2))" FLAT_SDC=constraints/$(1).func.sdc CHECK_CORNER=$(2)
 
 # Insertion delay and skew. The window holds from the top's clock ports only. At the fast corner
-# no tree can reach it, so it is reported there and fails only with FAST_WINDOW=1.
+# no tree can reach it (design review, R12), so it is reported there and fails only with FAST_WINDOW=1.
 INSERTION_WINDOW = 4.4 5.1
 INSERTION_SKEW = 0.7
 FAST_WINDOW ?= 0
