@@ -1,4 +1,4 @@
-clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
 # port budgets follow the built tree

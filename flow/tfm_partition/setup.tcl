@@ -70,6 +70,10 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 
+# Bound the tree's skew, or the builder clocks the SRAM about 0.8 ns early to help its read path,
+# which puts the SRAM outside the flops' insertion window.
+set cts_max_skew 0.25
+
 # repair and routing
 set hold_margin 0.1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
