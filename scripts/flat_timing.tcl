@@ -207,11 +207,13 @@ if {[llength $broken]} {
 }
 foreach {check side worst} [list setup max $worst_setup hold min $worst_hold] {
   if {$worst < 0} {
-    with_output_to_variable paths [list report_checks -path_delay $side -format end -group_path_count 10]
+    with_output_to_variable paths [list report_checks -path_delay $side -format end -group_path_count 10 -slack_max 0]
     say ""
-    say "worst $check endpoints:"
+    say "failing $check endpoints, the worst ten of each group:"
     foreach line [split [string trim $paths] \n] {
-      say "  $line"
+      if {![string match "Warning*" $line]} {
+        say "  $line"
+      }
     }
     lappend faults "flat $check fails by [format %.3f [expr {-$worst * 1e9}]] ns"
   }
