@@ -60,3 +60,13 @@ are cell areas with the SRAM and without fill.
      - not routed
      - 1,296,898
      - ``top_synthesis_1.rst``
+   * - 5
+     - ``tfm_partition``
+     - routed, sign-off
+     - +0.926
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 506,100
+     - ``partition_layout_2.rst``
