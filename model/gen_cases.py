@@ -1,0 +1,697 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+
+import tfm_model as tfm
+import traces
+from tfm_model import (
+    APOD, CONFIG, CTRL, DISCARDED, ELEM_X, ELEMENTS, FRAME_COUNT, GATE, LAG, LAG_INIT,
+    OVERRUN, PASS_CYCLES, PIX_DX, PIX_DZ, PIX_X0, PIX_Z0, SAMPLES, STATUS, T0, TRACE_DATA,
+    TRACE_SEL, UNPAIRED,
+)
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+HEADER = "// written by model/gen_cases.py\n"
+
+# script operations, one 64-bit word each: op[63:56] aux[55:44] addr[43:32] data[31:0]
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_WRITE_ERROR = 0x03
+OP_READ_ERROR = 0x04
+OP_FIRE = 0x05
+OP_WAIT_BEATS = 0x06
+OP_WAIT_CAPTURE = 0x07
+OP_WAIT_IDLE = 0x08
+OP_WAIT_CYCLES = 0x09
+OP_IMAGE = 0x0A
+OP_WAIT_IMAGE = 0x0B
+OP_TRACE = 0x0C
+OP_RESIDUAL_SAVE = 0x0D
+OP_RESIDUAL_FALLS = 0x0E
+OP_LAG_NEAR = 0x0F
+OP_SETTLE = 0x10
+OP_SECTION = 0x11
+OP_PULSER = 0x12
+OP_EARLY_BEAT = 0x13
+OP_GAP = 0x14
+OP_READY = 0x15
+OP_WRITE_STROBE = 0x16
+
+NO_BLOCK = 0xFFFFFFFF
+
+# compare masks of OP_READ, by code in aux
+MASKS = [0xFFFFFFFF, 0xFF, 0xFFFF, 0x00FF00FF, 0x3, 0x1, 0x101F, 0x7, 0x1F1F]
+MASK_BUSY = 8
+
+READY_ALWAYS = 0
+READY_RANDOM = 1
+READY_COLUMNS = 2
+
+# residual weights of the 5 MHz component, 8 samples a cycle, scaled by 256
+COSINE = [256, 181, 0, -181, -256, -181, 0, 181]
+SINE = [0, 181, 256, 181, 0, -181, -256, -181]
+
+
+def mask_code(address):
+    if address == CTRL:
+        return 5
+    if address == STATUS:
+        return 6
+    if address == tfm.LANES:
+        return 7
+    if address == CONFIG:
+        return 4
+    if address == GATE:
+        return 3
+    if APOD <= address < LAG_INIT + 4 * ELEMENTS or LAG <= address < LAG + 4 * ELEMENTS:
+        return 1
+    return 2
+
+
+def residual(words):
+    cosine = 0
+    sine = 0
+    for n, word in words:
+        y = tfm.signed(word, 16)
+        cosine += y * COSINE[n % 8]
+        sine += y * SINE[n % 8]
+    return cosine * cosine + sine * sine
+
+
+class Scenario:
+    def __init__(self, name):
+        self.name = name
+        self.ops = []
+        self.blocks = []
+        self.words = []
+        self.images = []
+        self.block = tfm.Block()
+        self.pending_image = False
+        self.residual = 0
+        self.slots = {}
+        self.notes = []
+
+    # encoding
+
+    def op(self, code, aux=0, address=0, data=0):
+        self.ops.append((code << 56) | ((aux & 0xFFF) << 44) | ((address & 0xFFF) << 32) | (data & 0xFFFFFFFF))
+
+    def add_block(self, beats):
+        for number, known in enumerate(self.blocks):
+            if known is beats:
+                return number
+        self.blocks.append(beats)
+        return len(self.blocks) - 1
+
+    # register access
+
+    def write(self, address, data, settle=True):
+        enabling = address == CTRL and data & 1 and not self.block.frame_enable
+        self.op(OP_WRITE, 0, address, data)
+        self.block.write(address & 0xFFC, data)
+        if enabling and settle:
+            # crossing plus the configuration copy
+            self.op(OP_WAIT_CYCLES, data=200)
+
+    def write_strobe(self, address, data, strobe):
+        self.op(OP_WRITE_STROBE, strobe, address, data)
+        byte_mask = 0
+        for byte in range(4):
+            if strobe >> byte & 1:
+                byte_mask |= 0xFF << (8 * byte)
+        old = self.block.read(address) if address in self.block.registers else 0
+        self.block.write(address, (old & ~byte_mask) | (data & byte_mask))
+
+    def expect(self, address, value=None, code=None):
+        if value is None:
+            value = self.block.read(address & 0xFFC)
+        if code is None:
+            code = mask_code(address & 0xFFC)
+        self.op(OP_READ, code, address, value & MASKS[code])
+
+    def expect_all_config(self):
+        for address in tfm.CONFIG_REGISTERS:
+            self.expect(address)
+        self.expect(CTRL)
+
+    def expect_counts(self):
+        self.op(OP_SETTLE)
+        for address in (UNPAIRED, DISCARDED, OVERRUN, FRAME_COUNT, STATUS):
+            self.expect(address)
+
+    def expect_lags(self):
+        self.op(OP_SETTLE)
+        for e in range(ELEMENTS):
+            self.expect(LAG + 4 * e)
+
+    def configure(self, settings):
+        for address, value in settings.items():
+            self.write(address, value)
+
+    # markers and captures
+
+    def fire(self, polarity, index, beats=None, phase=0):
+        opens = self.block.marker(polarity, index, beats)
+        number = NO_BLOCK
+        if opens:
+            number = self.add_block(beats)
+        self.op(OP_FIRE, (phase << 8) | (polarity << 4) | index, 0, number)
+        return opens
+
+    def wait_beats(self, count):
+        self.op(OP_WAIT_BEATS, data=count)
+
+    def wait_capture(self):
+        self.op(OP_WAIT_CAPTURE)
+        image = self.block.capture_done()
+        if image is not None:
+            self.op(OP_IMAGE, data=len(self.images))
+            self.images.append(image)
+            self.pending_image = True
+
+    def wait_idle(self):
+        if self.pending_image:
+            self.op(OP_WAIT_IMAGE)
+            self.pending_image = False
+        self.op(OP_WAIT_IDLE)
+        if self.block.state == tfm.BUSY:
+            self.block.idle()
+
+    def pair(self, index, first, second, phases=(0, 0), pulser=False):
+        opening = self.block.open_polarity()
+        if pulser:
+            self.op(OP_PULSER)
+        self.fire(opening, index, first, phases[0])
+        self.wait_capture()
+        self.fire(1 - opening, index, second, phases[1])
+        self.wait_capture()
+        self.wait_idle()
+
+    # bank reads
+
+    def trace(self, element, first, count, measure=False):
+        assert self.block.banks_known
+        offset = len(self.words)
+        words = self.block.banks[element][first:first + count]
+        self.words.extend(words)
+        self.op(OP_TRACE, element | (measure << 4), first, (offset << 16) | count)
+        if measure:
+            self.residual += residual(list(zip(range(first, first + count), words)))
+
+    def save_residual(self, slot):
+        self.op(OP_RESIDUAL_SAVE, data=slot)
+        self.slots[slot] = self.residual
+        self.residual = 0
+
+    def section(self, number):
+        self.op(OP_SECTION, data=number)
+
+    # output
+
+    def save(self):
+        folder = os.path.join(ROOT, self.name)
+        os.makedirs(folder, exist_ok=True)
+        self.op(OP_END)
+        with open(os.path.join(folder, "script.hex"), "w") as handle:
+            handle.write(HEADER)
+            for word in self.ops:
+                handle.write(f"{word:016x}\n")
+        with open(os.path.join(folder, "beats.hex"), "w") as handle:
+            handle.write(HEADER)
+            for beats in self.blocks:
+                for beat in beats:
+                    handle.write("".join(f"{beat[e] & 0xFFF:03x}" for e in reversed(range(ELEMENTS))) + "\n")
+        with open(os.path.join(folder, "words.hex"), "w") as handle:
+            handle.write(HEADER)
+            for word in self.words:
+                handle.write(f"{word:08x}\n")
+        with open(os.path.join(folder, "image.hex"), "w") as handle:
+            handle.write(HEADER)
+            for image in self.images:
+                for beat in image:
+                    handle.write(f"{beat:016x}\n")
+        assert len(self.ops) <= 4096 and len(self.blocks) <= 48
+        assert len(self.words) <= 16384 and len(self.images) <= 4
+        print(f"{self.name}: {len(self.ops)} operations, {len(self.blocks)} blocks, "
+              f"{len(self.words)} words, {len(self.images)} images")
+        for note in self.notes:
+            print(f"  {note}")
+
+
+# geometry and echoes
+
+ELEMENT_X = traces.element_positions()
+SCATTERERS = [(0, 1200, 1.0), (-300, 1600, 0.8), (250, 2000, 0.7), (100, 900, 0.5)]
+APODIZATION = [64, 96, 128, 160, 192, 224, 240, 255, 255, 240, 224, 192, 160, 128, 96, 64]
+
+
+def imaging_config(t0=1450, config=0, gate=(5, 250), lag_init=None):
+    settings = {
+        CONFIG: config,
+        GATE: (gate[1] << 16) | gate[0],
+        T0: t0,
+        PIX_X0: -630 & 0xFFFF,
+        PIX_DX: 20,
+        PIX_Z0: 700,
+        PIX_DZ: 24,
+    }
+    for e in range(ELEMENTS):
+        settings[ELEM_X + 4 * e] = ELEMENT_X[e] & 0xFFFF
+        settings[APOD + 4 * e] = APODIZATION[e]
+        settings[LAG_INIT + 4 * e] = (lag_init[e] if lag_init else 0) & 0xFF
+    return settings
+
+
+def echo_pair(transmit, true_lags, seed, t0=1450):
+    return traces.pair(ELEMENT_X, SCATTERERS, transmit, t0, true_lags, seed)
+
+
+def random_block(seed, span=2047):
+    rng = random.Random(seed)
+    return [[rng.randint(-span - 1, span) & 0xFFF for _ in range(ELEMENTS)] for _ in range(SAMPLES)]
+
+
+# cases
+
+WORKLOAD_TRUE = [3, -6, 10, -13, 0, 7, -2, 14, -9, 5, -4, 11, -15, 2, 8, -1]
+WORKLOAD_ERROR = [4, -3, 5, -4, 3, -5, 4, -3, 5, -4, 3, -5, 4, -3, 5, -4]
+
+
+def workload():
+    case = Scenario("workload")
+    lag_init = [t + d for t, d in zip(WORKLOAD_TRUE, WORKLOAD_ERROR)]
+    case.configure(imaging_config(config=0x2, gate=(20, 230), lag_init=lag_init))
+    case.write(CTRL, 1)
+    for transmit in range(16):
+        first, second = echo_pair(transmit, WORKLOAD_TRUE, 100 + transmit)
+        case.pair(transmit, first, second, phases=(transmit % 3, (transmit + 1) % 3), pulser=True)
+    case.expect_counts()
+    case.expect_lags()
+    moved = sum(1 for e in range(ELEMENTS) if case.block.lags[e] != lag_init[e])
+    case.notes.append(f"lags moved on {moved} elements: {case.block.lags}")
+    return case
+
+
+LAG_TRUE = [5, -27, 0, 16, -32, 37, -11, 21, 3, -5, 48, -40, 8, -19, 27, -2]
+LAG_ERROR = [6, -6, 5, -5, 7, -7, 4, -4, 6, -6, 5, -5, 7, -7, 4, -4]
+LAG_PAIRS = 12
+LAG_MEASURED = [0, 1, 2, 3]
+LAG_WINDOW = (16, 207)
+
+
+def lag():
+    case = Scenario("lag")
+    lag_init = [t + d for t, d in zip(LAG_TRUE, LAG_ERROR)]
+    case.configure(imaging_config(config=0x2, lag_init=lag_init))
+    case.write(CTRL, 1)
+    data = [echo_pair(7, LAG_TRUE, 300 + k) for k in range(2)]
+    history = [list(case.block.lags)]
+    for number in range(LAG_PAIRS):
+        first, second = data[number % 2]
+        case.pair(7, first, second, phases=(number % 3, 2 - number % 3))
+        case.expect_lags()
+        history.append(list(case.block.lags))
+        if number in (0, LAG_PAIRS - 1):
+            for e in LAG_MEASURED:
+                case.trace(e, LAG_WINDOW[0], LAG_WINDOW[1] - LAG_WINDOW[0] + 1, measure=True)
+            case.save_residual(0 if number == 0 else 1)
+    case.op(OP_RESIDUAL_FALLS, 0, 0, 1)
+    for e in range(ELEMENTS):
+        case.op(OP_LAG_NEAR, e, 0, LAG_TRUE[e] & 0xFF)
+    final = history[-1]
+    errors = [final[e] - LAG_TRUE[e] for e in range(ELEMENTS)]
+    case.notes.append(f"final lag error by element: {errors}")
+    case.notes.append(f"within one step: {sum(abs(x) <= 1 for x in errors)} of {ELEMENTS}")
+    case.notes.append(f"residual after pair 1 {case.slots[0]:.3e}, after pair {LAG_PAIRS} {case.slots[1]:.3e}")
+    return case
+
+
+EDGE_LAGS = [
+    [-64, -17, -1, 0, 1, 63, 64, 0x80, 0x7F, -16, 65, 16, -63, -65, -64, 64],
+    [64, -64, -17, -1, 0, 1, 63, 64, -64, 0x81, -16, 0x7E, 16, -63, 33, -48],
+]
+
+
+def edges():
+    case = Scenario("edges")
+    settings = imaging_config(t0=33000, lag_init=EDGE_LAGS[0])
+    settings.update({PIX_X0: -20000 & 0xFFFF, PIX_DX: 640, PIX_Z0: 16000, PIX_DZ: 16})
+    case.configure(settings)
+    for number, lags in enumerate(EDGE_LAGS):
+        if number:
+            case.write(CTRL, 0)
+            for e in range(ELEMENTS):
+                case.write(LAG_INIT + 4 * e, lags[e] & 0xFF)
+        case.write(CTRL, 1)
+        case.expect_lags()
+        first = random_block(500 + 2 * number)
+        second = random_block(501 + 2 * number)
+        case.fire(0, 15, first, phase=number)
+        case.wait_capture()
+        if number == 0:
+            for e in (0, 6):
+                case.trace(e, 0, SAMPLES)
+        case.fire(1, 15, second, phase=2 - number)
+        case.wait_capture()
+        case.wait_idle()
+        for e in range(ELEMENTS):
+            case.trace(e, 0, SAMPLES)
+        case.expect_lags()
+    return case
+
+
+def markers():
+    case = Scenario("markers")
+    case.op(OP_READY, data=READY_RANDOM)
+    lag_init = [t + d for t, d in zip(WORKLOAD_TRUE, WORKLOAD_ERROR)]
+    case.configure(imaging_config(config=0x2, lag_init=lag_init))
+
+    # ignored while the frame is disabled
+    case.fire(1, 4)
+    case.fire(0, 4)
+    case.wait_idle()
+    case.write(CTRL, 1)
+    case.expect_counts()
+
+    data = {k: echo_pair(k, WORKLOAD_TRUE, 700 + k) for k in range(16)}
+
+    # dropped opening marker: the second marker arrives alone
+    case.fire(1, 0, phase=1)
+    # first pass of the frame is index 1
+    case.pair(1, *data[1], phases=(2, 0))
+    case.expect_counts()
+
+    # marker in mid-capture opens the next pair
+    case.fire(0, 2, data[2][0], phase=0)
+    case.wait_beats(100)
+    case.fire(0, 3, data[3][0], phase=1)
+    case.wait_capture()
+    case.fire(1, 3, data[3][1], phase=2)
+    case.wait_capture()
+    case.wait_idle()
+
+    # configuration written mid-frame waits for the next frame start
+    case.write(APOD + 4 * 3, 17)
+
+    # other polarity with another index, then an orphan of the other polarity
+    case.fire(0, 4, data[4][0])
+    case.wait_capture()
+    case.fire(1, 5, phase=1)
+    case.fire(1, 4, phase=2)
+    case.wait_idle()
+    case.expect_counts()
+
+    # opening marker after the first capture opens a new pair
+    case.fire(0, 6, data[6][0], phase=2)
+    case.wait_capture()
+    case.fire(0, 7, data[7][0], phase=0)
+    case.wait_capture()
+    case.fire(1, 7, data[7][1], phase=1)
+    case.wait_capture()
+    case.wait_idle()
+
+    # marker in mid second capture leaves the block idle and the lags as they were
+    case.fire(0, 8, data[8][0])
+    case.wait_capture()
+    case.fire(1, 8, data[8][1], phase=1)
+    case.wait_beats(50)
+    case.fire(1, 8, phase=2)
+    case.wait_idle()
+    case.expect_counts()
+    case.expect_lags()
+
+    # marker during a pass
+    case.fire(0, 9, data[9][0])
+    case.wait_capture()
+    case.fire(1, 9, data[9][1])
+    case.wait_capture()
+    case.op(OP_WAIT_CYCLES, data=600)
+    case.fire(0, 10, phase=1)
+    case.wait_idle()
+    case.pair(10, *data[10], phases=(1, 1))
+
+    # repeated index
+    case.pair(1, *data[1], phases=(0, 2))
+    case.expect_counts()
+
+    # index 15 ends the frame; a marker during the readout
+    case.fire(0, 15, data[15][0])
+    case.wait_capture()
+    case.fire(1, 15, data[15][1])
+    case.wait_capture()
+    case.op(OP_WAIT_CYCLES, data=6000)
+    case.fire(0, 3, phase=2)
+    case.wait_idle()
+    case.expect_counts()
+    case.expect_lags()
+    case.write(STATUS, 0x1F)
+    case.expect_counts()
+
+    # index 15 lost: the frame goes on until the next one
+    case.pair(0, *data[0], phases=(1, 2))
+    case.pair(14, *data[14], phases=(2, 1))
+    case.pair(2, *data[2], phases=(0, 0))
+    case.pair(15, *data[15], phases=(1, 0))
+    case.expect_counts()
+    case.expect_lags()
+    case.write(STATUS, 0x08)
+
+    # opening polarity negative
+    case.write(CTRL, 0)
+    case.write(CONFIG, 0x3)
+    case.write(CTRL, 1)
+    case.fire(0, 3, phase=1)
+    case.pair(15, *data[15], phases=(2, 2))
+    case.expect_counts()
+    case.expect_lags()
+    return case
+
+
+CADENCE_LAGS = [5, -27, 0, 16, -32, 37, -11, 21, 3, -5, 48, -40, 8, -19, 27, -2]
+
+
+def cadence():
+    case = Scenario("cadence")
+    case.configure(imaging_config(lag_init=CADENCE_LAGS))
+    case.write(CTRL, 1)
+    first, second = echo_pair(15, CADENCE_LAGS, 900)
+
+    # early beats outside a capture are ignored
+    case.op(OP_EARLY_BEAT, data=1)
+    case.op(OP_WAIT_CYCLES, data=30)
+    case.op(OP_EARLY_BEAT, data=2)
+    case.op(OP_WAIT_CYCLES, data=30)
+    case.expect_counts()
+
+    case.fire(0, 15, first, phase=1)
+    case.wait_beats(10)
+    case.op(OP_EARLY_BEAT, data=1)
+    case.block.sticky |= tfm.STICKY_CADENCE
+    case.wait_beats(60)
+    case.op(OP_EARLY_BEAT, data=2)
+    case.wait_beats(100)
+    case.op(OP_GAP, data=1)
+    case.wait_beats(140)
+    case.op(OP_GAP, data=3)
+    case.wait_beats(150)
+    case.op(OP_SETTLE)
+    case.expect(STATUS, code=MASK_BUSY)
+    case.wait_capture()
+    case.expect_counts()
+    for e in (0, 7, 15):
+        case.trace(e, 0, SAMPLES)
+    case.write(STATUS, 0x10)
+    case.expect_counts()
+
+    case.fire(1, 15, second, phase=0)
+    case.wait_beats(1)
+    case.op(OP_EARLY_BEAT, data=2)
+    case.block.sticky |= tfm.STICKY_CADENCE
+    case.wait_beats(200)
+    case.op(OP_EARLY_BEAT, data=1)
+    case.op(OP_GAP, data=2)
+    case.wait_capture()
+    case.wait_idle()
+    case.expect_counts()
+    for e in (1, 8):
+        case.trace(e, 0, SAMPLES)
+    return case
+
+
+def stalls():
+    case = Scenario("stalls")
+    case.configure(imaging_config(lag_init=CADENCE_LAGS))
+    case.write(CTRL, 1)
+    first, second = echo_pair(15, CADENCE_LAGS, 950)
+    case.op(OP_READY, data=READY_COLUMNS)
+    case.pair(15, first, second, phases=(2, 1))
+    case.expect_counts()
+    case.op(OP_READY, data=READY_RANDOM)
+    case.pair(15, first, second, phases=(0, 1))
+    case.expect_counts()
+    return case
+
+
+def registers():
+    case = Scenario("registers")
+
+    # reset values
+    case.section(0)
+    case.expect_all_config()
+    for address in (STATUS, UNPAIRED, DISCARDED, OVERRUN, FRAME_COUNT, PASS_CYCLES):
+        case.expect(address)
+    case.expect_lags()
+
+    # every configuration register holds its fields
+    case.section(1)
+    rng = random.Random(11)
+    for address in tfm.CONFIG_REGISTERS:
+        case.write(address, rng.getrandbits(32))
+        case.expect(address)
+    for address in tfm.CONFIG_REGISTERS:
+        case.expect(address)
+
+    # byte strobes
+    for address, data in ((GATE, 0x00A10B0C), (T0, 0x0000BEEF), (ELEM_X + 4 * 9, 0x12345678)):
+        case.write(address, 0)
+        for strobe in (0x1, 0x4, 0x2, 0x8, 0x0, 0xF):
+            case.write_strobe(address, data ^ (0x01010101 * strobe), strobe)
+            case.expect(address)
+    case.write(CTRL, 0)
+    case.write_strobe(CTRL, 1, 0x2)
+    case.expect(CTRL)
+
+    # unmapped and read-only addresses
+    for address in (0x03C, 0x148, 0x14C, 0x200, 0x7FC, 0xFFC):
+        case.op(OP_READ_ERROR, 0, address)
+        case.op(OP_WRITE_ERROR, 0, address, 0xFFFFFFFF)
+    for address in (UNPAIRED, DISCARDED, OVERRUN, FRAME_COUNT, PASS_CYCLES, tfm.LANES,
+                    LAG, LAG + 0x3C, TRACE_DATA):
+        case.op(OP_WRITE_ERROR, 0, address, 0x5A5A5A5A)
+    case.op(OP_SETTLE)
+    for address in (UNPAIRED, DISCARDED, OVERRUN, FRAME_COUNT, PASS_CYCLES):
+        case.expect(address)
+    case.expect_lags()
+
+    # the low address bits are ignored
+    case.write(T0 | 0x3, 0x1357)
+    case.expect(T0)
+    case.expect(T0 | 0x2, 0x1357)
+    return case
+
+
+RESET_LAGS = [9, -9, 20, -20, 3, -3, 40, -40, 0, 1, -1, 64, -64, 30, -30, 12]
+
+
+def prime(case, settings, enable=True):
+    """Puts the model in the state that a section starts from, without operations."""
+    case.block = tfm.Block()
+    for address, value in settings.items():
+        case.block.write(address, value)
+    if enable:
+        case.block.write(CTRL, 1)
+
+
+def resets():
+    case = Scenario("resets")
+    first, second = echo_pair(15, RESET_LAGS, 1100)
+    other_first, other_second = echo_pair(3, RESET_LAGS, 1200)
+    settings = imaging_config(lag_init=RESET_LAGS)
+
+    # program and enable
+    case.section(0)
+    case.configure(settings)
+    case.write(CTRL, 1)
+
+    # a pair of index 15 and its image, in a frame that has just started
+    case.section(1)
+    prime(case, settings)
+    case.pair(15, first, second, phases=(1, 2))
+
+    # lags loaded from the initial values
+    case.section(2)
+    prime(case, settings)
+    case.expect_lags()
+
+    # configuration as programmed
+    case.section(3)
+    case.expect_all_config()
+
+    # a pair of index 3 up to its pass
+    case.section(4)
+    prime(case, settings)
+    case.fire(0, 3, other_first, phase=2)
+    case.wait_capture()
+    case.fire(1, 3, other_second, phase=0)
+    case.wait_capture()
+
+    # index 15 up to its readout
+    case.section(5)
+    prime(case, settings)
+    case.fire(0, 15, first, phase=0)
+    case.wait_capture()
+    case.fire(1, 15, second, phase=1)
+    case.wait_capture()
+
+    # first capture in progress
+    case.section(6)
+    prime(case, settings)
+    case.fire(0, 15, first, phase=0)
+    case.wait_beats(120)
+
+    # bank words after the pair of index 15
+    case.section(7)
+    prime(case, settings)
+    case.block.marker(0, 15, first)
+    case.block.capture_done()
+    case.block.marker(1, 15, second)
+    case.block.capture_done()
+    for e in (2, 11):
+        case.trace(e, 0, 32)
+
+    # configuration at its reset values
+    case.section(8)
+    prime(case, {}, enable=False)
+    case.expect_all_config()
+
+    # second capture cut by the reset of the register file, then completed
+    case.section(10)
+    prime(case, settings)
+    case.fire(0, 15, first, phase=2)
+    case.wait_capture()
+    case.fire(1, 15, second, phase=0)
+    case.wait_beats(100)
+    case.section(11)
+    case.wait_capture()
+    case.wait_idle()
+
+    # configuration alone
+    case.section(12)
+    prime(case, {}, enable=False)
+    case.configure(settings)
+
+    # every register as after power-on
+    case.section(9)
+    prime(case, {}, enable=False)
+    case.expect_all_config()
+    for address in (STATUS, UNPAIRED, DISCARDED, OVERRUN, FRAME_COUNT, PASS_CYCLES):
+        case.expect(address)
+    case.expect_lags()
+    return case
+
+
+CASES = [workload, lag, edges, markers, cadence, stalls, registers, resets]
+
+
+def main():
+    names = sys.argv[1:]
+    for build in CASES:
+        if names and build.__name__ not in names:
+            continue
+        build().save()
+
+
+if __name__ == "__main__":
+    main()
