@@ -8,7 +8,7 @@ partition_views = $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST)
 $(partition_views): build/tfm_partition/final/tfm_partition.def
 
 # stages written so far
-TOP_STAGES = floorplan pdn place clock
+TOP_STAGES = floorplan pdn place clock route
 top_stages = $(foreach stage,$(TOP_STAGES),build/greenstone_tfm/$(stage).odb)
 
 $(foreach stage,$(TOP_STAGES),$(eval $(call stage_rules,greenstone_tfm,$(stage))))

@@ -98,16 +98,17 @@ foreach inst $partitions {
 }
 
 # Bank group k (banks 4k to 4k+3) lies under partition k as two pairs, 4k and 4k+1 in the upper
-# row and 4k+2 and 4k+3 in the lower row, pins facing the central channel. Five equal corridors
-# free of SRAM remain at the row ends and between the pairs.
+# row and 4k+2 and 4k+3 in the lower row, pins facing the central channel. Corridors free of SRAM
+# remain between the pairs and at the row ends, where they are narrower by end_corridor_share.
 set pair_width [expr {2 * $sram_width + $bank_gap}]
-set corridor [snap [expr {($core_width - 4 * $pair_width) / 5.0}] $site_width floor]
+set corridor [snap [expr {($core_width - 4 * $pair_width) / (3 + 2 * $end_corridor_share)}] $site_width floor]
+set end_corridor [snap [expr {($core_width - 4 * $pair_width - 3 * $corridor) / 2.0}] $site_width floor]
 lassign [dict get $band_box upper_banks] - upper_y
 lassign [dict get $band_box lower_banks] - - - lower_top
 dict for {index inst} $banks {
   set group [expr {$index / 4}]
   set member [expr {$index % 4}]
-  set x [expr {$margin_x + $corridor + $group * ($pair_width + $corridor) + ($member % 2) * ($sram_width + $bank_gap)}]
+  set x [expr {$margin_x + $end_corridor + $group * ($pair_width + $corridor) + ($member % 2) * ($sram_width + $bank_gap)}]
   if {$member < 2} {
     place_macro -macro_name [$inst getName] -location [list $x $upper_y] -orientation R0 -exact
   } else {
@@ -119,7 +120,8 @@ lassign $macro_halo halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Soft blockages keep global placement out of the partition channels and the bank corridors,
-# which the crossbar's vertical wires need; repair buffers may still be legalized there.
+# which the crossbar's vertical wires need, and off the corridors' mouths in the channels beside
+# them, where these wires meet the SRAM pins; repair buffers may still be legalized there.
 proc soft_blockage {x0 y0 x1 y1} {
   set blockage [odb::dbBlockage_create $::block_db [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
     [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]]
@@ -133,8 +135,11 @@ for {set p 1} {$p < 4} {incr p} {
 }
 foreach row {upper_banks lower_banks} {
   lassign [dict get $band_box $row] x0 y0 core_right y1
-  for {set group 0} {$group <= 4} {incr group} {
-    set start [expr {$x0 + $group * ($pair_width + $corridor)}]
+  set y0 [expr {$y0 - $corridor_mouth}]
+  set y1 [expr {$y1 + $corridor_mouth}]
+  soft_blockage $x0 $y0 [expr {$x0 + $end_corridor}] $y1
+  for {set group 1} {$group <= 4} {incr group} {
+    set start [expr {$x0 + $end_corridor + $group * $pair_width + ($group - 1) * $corridor}]
     set end [expr {$group < 4 ? $start + $corridor : $core_right}]
     soft_blockage $start $y0 $end $y1
   }
@@ -198,27 +203,67 @@ proc matches {patterns name} {
   return 0
 }
 
-# starting utilization by band, the scan netlist's cells over the band's rows
-set band_cells [dict map {band patterns} $fence_members {expr 0.0}]
 set macro_area 0.0
 foreach inst [$block_db getInsts] {
   set master [$inst getMaster]
-  set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+    set macro_area [expr {$macro_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
     continue
   }
-  set name [$inst getName]
   dict for {band patterns} $fence_members {
-    if {![matches $patterns $name]} continue
-    [dict get $groups $band] addInst $inst
-    dict set band_cells $band [expr {[dict get $band_cells $band] + $area}]
-    break
+    if {[matches $patterns [$inst getName]]} {
+      [dict get $groups $band] addInst $inst
+      break
+    }
   }
 }
 
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, partition channels %.2f um, bank corridors %.2f um" \
-  $die_width $die_height $core_width $core_height $channel $corridor]
+# Glue that synthesis left at the top joins the band of most of the cells that it connects to,
+# so that logic between two units of the crossbar channel does not wait across the upper bank
+# row, whose corridors the crossbar fills. Wide nets such as resets and enables cast no vote.
+proc band_votes {inst} {
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > $::glue_net_limit} continue
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if {[$other getInst] ne $inst && $group ne "NULL"} {
+        dict incr votes [$group getName]
+      }
+    }
+  }
+  return $votes
+}
+
+set moved 0
+for {set round 0} {$round < $glue_rounds} {incr round} {
+  foreach inst [$block_db getInsts] {
+    if {[string first . [$inst getName]] >= 0 || [[$inst getMaster] isBlock]} continue
+    set votes [band_votes $inst]
+    if {![dict size $votes]} continue
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [$group getName] ne $best} {
+      $group removeInst $inst
+      [dict get $groups $best] addInst $inst
+      incr moved
+    }
+  }
+}
+puts "floorplan: $moved moves of top-level glue to the band of its neighbours"
+
+# starting utilization by band, the scan netlist's cells over the band's rows
+set band_cells [dict map {band patterns} $fence_members {expr 0.0}]
+dict for {band group} $groups {
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    dict set band_cells $band [expr {[dict get $band_cells $band] + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  }
+}
+
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, partition channels %.2f um, bank corridors %.2f um, %.2f um at the row ends" \
+  $die_width $die_height $core_width $core_height $channel $corridor $end_corridor]
 foreach {band height} $bands {
   lassign [dict get $band_box $band] x0 y0 x1 y1
   set line [format "floorplan: %-12s y %8.2f to %8.2f, %7.2f um high" $band $y0 $y1 [expr {$y1 - $y0}]]

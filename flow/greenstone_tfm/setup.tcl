@@ -47,17 +47,22 @@ set bands {
   lower_banks 119
   central 250
   upper_banks 119
-  crossbar 170
+  crossbar 220
   partitions 0
   north 75
 }
 set bank_gap 4.8
+# the corridors at the bank row ends carried a third of the crossings of the inner ones at global route
+set end_corridor_share 0.3
+set corridor_mouth 20.0
 set macro_orientations {R0 MX}
 set macro_halo {2.4 0.84}
 set pin_spacing_tracks 2
 set pin_corner_keepout 30.0
 set clock_pin_size {0.30 1.00}
 set host_pins_width 300.0
+set glue_net_limit 20
+set glue_rounds 3
 
 # power grid
 set rail_width 0.44
@@ -85,14 +90,18 @@ set place_density 0.45
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_max_skew 0.3
+# a balanced tree with no skew on purpose, which timing repair then keeps
+set cts_max_skew 0
 set clock_target 4.75
 set partition_clock_latency 1.2
 set line_cell sg13g2_buf_4
 set hold_margin 0.1
 
-# routing: Metal2 and Metal3 keep more of their tracks than in the partition, because the
-# crossbar's vertical runs squeeze through the bank corridors
-set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.1}
+# routing: the bank rows are crossed only in their corridors and on TopMetal1 over the SRAMs,
+# so the global router keeps nearly every track there, TopMetal1's all
+set layer_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
+set antenna_cell sg13g2_antennanp
+set antenna_offset 2.0
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 set_dont_use $dont_use
