@@ -241,14 +241,22 @@ The lag of each element moves after each completed second capture. The
 gate window is the words n with ``GATE.START`` <= n <= ``GATE.END`` and
 5 <= n <= 250. Over the words in the window::
 
-    EARLY = sum of sgn(s[n]) * (-A[n + 1])
-    LATE  = sum of sgn(s[n]) * (-A[n - 1])
+    EARLY = sum of s[n] * (-A[n + 1])
+    LATE  = sum of s[n] * (-A[n - 1])
 
 A[n + 1] and A[n - 1] are the inverted trace interpolated one whole sample
 early and late of the current lag (at L - 16 and L + 16). Taking them a
 whole sample apart keeps the discriminator balanced at a fractional lag:
 linear interpolation makes the correlation piecewise linear between whole
-samples, so points only 1/16 apart would settle on a whole sample. If
+samples, so points only 1/16 apart would settle on a whole sample. The
+stored sample enters with its value, not its sign, because the sign of a
+sampled echo changes only between whole samples and would leave the loop
+up to half a sample from alignment. Only the difference is needed, and with
+s'[n] equal to s[n] inside the window and 0 outside it::
+
+    LATE - EARLY = sum over k of A[k] * (s'[k - 1] - s'[k + 1])
+
+which takes one product per word. The difference fits 33 bits. If
 ``CONFIG.GATE_EN`` is 1 and LATE > EARLY, L increases by 1; if
 LATE < EARLY, L decreases by 1; otherwise L holds. L is clamped to -64 to
 +64. With ``GATE_EN`` at 0 the lag holds.

@@ -67,10 +67,6 @@ def clamp(value, low, high):
     return max(low, min(high, value))
 
 
-def sgn(value):
-    return (value > 0) - (value < 0)
-
-
 def pack_word(high, low):
     return ((high & 0xFFFF) << 16) | (low & 0xFFFF)
 
@@ -117,8 +113,8 @@ def second_capture(words, inverted, lag, gate_start, gate_end, gate_enable):
     early = 0
     late = 0
     for n in range(max(5, gate_start), min(250, gate_end) + 1):
-        early += sgn(stored[n]) * -aligned(n + 1)
-        late += sgn(stored[n]) * -aligned(n - 1)
+        early += stored[n] * -aligned(n + 1)
+        late += stored[n] * -aligned(n - 1)
     new_lag = lag
     if gate_enable:
         if late > early:
