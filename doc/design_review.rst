@@ -6,7 +6,8 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards.
 Each finding below was shown with a failing case, and the plan was changed
 where a fix is given. The last column names the testbench run or the layout
-run that covers the finding. A second review of the plan added case S1.
+run that covers the finding. A second review of the plan added case S1, and the reference model found
+S2.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +25,10 @@ run that covers the finding. A second review of the plan added case S1.
        to the clamp. The early product at fraction 0 also needed a stored
        sample that no register held.
      - high
-     - Correlate the stored trace with the negated inverted trace as
-       sign-data products, step toward the larger sum, hold on a tie and
-       with the gate off; keep the previous stored sample per element.
+     - Correlate the stored trace with the negated inverted trace, step
+       toward the larger sum, hold on a tie and with the gate off; keep the
+       previous stored sample per element. The products were first
+       sign-data and are now data-data (S2).
      - bench run ``lag`` (known error of several steps at both signs)
    * - R2
      - Alignment addresses n = m + lag spanned -4 to 259 on an 8-bit
@@ -84,8 +86,8 @@ run that covers the finding. A second review of the plan added case S1.
        flops against 315,000 um2 for the whole estimate; a 170 um central
        channel would be 74% full after the tree.
      - high
-     - Central channel of 250 um, sign-data correlation instead of
-       multipliers, planned size corrected at the first synthesis.
+     - Central channel of 250 um, one multiplier per alignment lane (six)
+       instead of twelve, planned size corrected at the first synthesis.
      - first synthesis counts by unit; placed density of the central
        channel
    * - R9
@@ -124,3 +126,17 @@ run that covers the finding. A second review of the plan added case S1.
        lag (A[n+1] and A[n-1] in the interface specification), with the
        1/16 update step kept.
      - bench run ``lag`` with fractional true lags
+   * - S2
+     - The reference model ran the lag case (whole and fractional true
+       lags, starting errors of 4 to 7 steps) with sign-data products: 13
+       of 16 elements ended up to half a sample from their true lag,
+       because the sign of a sampled echo changes only between whole
+       samples.
+     - high
+     - Data-data products. The difference LATE - EARLY is summed as one
+       product per word, A[k] times the difference of the stored samples
+       either side, so each lane keeps one multiplier. The model then ends
+       every element within one step. This changes the architecture, so
+       the change was reviewed again against R8 (area of the central
+       channel) with the cost from synthesis.
+     - bench run ``lag``; the top's synthesis counts
