@@ -42,7 +42,7 @@ OP_WRITE_STROBE = 0x16
 NO_BLOCK = 0xFFFFFFFF
 
 # compare masks of OP_READ, by code in aux
-MASKS = [0xFFFFFFFF, 0xFF, 0xFFFF, 0x00FF00FF, 0x3, 0x1, 0x101F, 0x7, 0x1F1F]
+MASKS = [0xFFFFFFFF, 0xFF, 0xFFFF, 0x00FF00FF, 0x3, 0x1, 0x101F, 0x7, 0x1F1F, 0xFFF]
 MASK_BUSY = 8
 
 READY_ALWAYS = 0
@@ -55,6 +55,8 @@ SINE = [0, 181, 256, 181, 0, -181, -256, -181]
 
 
 def mask_code(address):
+    if address == TRACE_SEL:
+        return 9
     if address == CTRL:
         return 5
     if address == STATUS:
@@ -466,6 +468,28 @@ def markers():
     case.pair(15, *data[15], phases=(2, 2))
     case.expect_counts()
     case.expect_lags()
+
+    # a pair waiting for its second marker is dropped when FRAME_EN falls
+    case.fire(1, 6, data[6][0], phase=1)
+    case.wait_capture()
+    case.op(OP_SETTLE)
+    case.expect(STATUS, code=MASK_BUSY)
+    case.write(CTRL, 0)
+    case.write(CTRL, 1)
+    case.fire(0, 6, phase=2)
+    case.wait_idle()
+    case.expect_counts()
+
+    # once its second capture has opened, a pair completes with FRAME_EN low
+    case.fire(1, 9, data[9][0], phase=0)
+    case.wait_capture()
+    case.fire(0, 9, data[9][1], phase=1)
+    case.wait_beats(60)
+    case.write(CTRL, 0)
+    case.wait_capture()
+    case.wait_idle()
+    case.expect_counts()
+    case.expect_lags()
     return case
 
 
@@ -500,6 +524,7 @@ def cadence():
     case.expect(STATUS, code=MASK_BUSY)
     case.wait_capture()
     case.expect_counts()
+    case.expect(STATUS, code=MASK_BUSY)
     for e in (0, 7, 15):
         case.trace(e, 0, SAMPLES)
     case.write(STATUS, 0x10)
@@ -562,6 +587,12 @@ def registers():
     case.write(CTRL, 0)
     case.write_strobe(CTRL, 1, 0x2)
     case.expect(CTRL)
+    case.write(CTRL, 1)
+    case.expect(CTRL)
+    case.write(CTRL, 0)
+    for data in (0x0A5C, 0x0F00, 0x00FF):
+        case.write(TRACE_SEL, data)
+        case.expect(TRACE_SEL)
 
     # unmapped and read-only addresses
     for address in (0x03C, 0x148, 0x14C, 0x200, 0x7FC, 0xFFC):

@@ -201,6 +201,7 @@ class Block:
     def __init__(self):
         self.registers = dict(CONFIG_RESET)
         self.frame_enable = 0
+        self.trace_select = 0
         self.core_config = None
         self.lags = [0] * ELEMENTS
         self.banks = [[0] * SAMPLES for _ in range(ELEMENTS)]
@@ -226,8 +227,14 @@ class Block:
                 self.frame_enable = 1
                 self.start_frame(load_lags=True)
             elif not enable:
-                assert self.state == IDLE
+                # a pair waiting for its second marker is dropped uncounted
+                assert self.state in (IDLE, FIRST_DONE, SECOND, BUSY)
+                if self.state == FIRST_DONE:
+                    self.state = IDLE
+                    self.pair_index = None
                 self.frame_enable = 0
+        elif address == TRACE_SEL:
+            self.trace_select = data & 0xFFF
         elif address == STATUS:
             for bit, address_count in ((0, UNPAIRED), (1, DISCARDED), (2, OVERRUN)):
                 if data >> bit & 1:
@@ -240,11 +247,15 @@ class Block:
         busy = 0
         if self.state in (FIRST, SECOND):
             busy |= 1 << 8
+        if self.state == FIRST_DONE:
+            busy |= 1 << 9
         return self.sticky | busy | (self.frame_enable << 12)
 
     def read(self, address):
         if address == CTRL:
             return self.frame_enable
+        if address == TRACE_SEL:
+            return self.trace_select
         if address == STATUS:
             return self.status()
         if address in self.counts:
