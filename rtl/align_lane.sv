@@ -32,11 +32,12 @@ module align_lane
   output logic [SERVED-1:0]                wr_select,
   output logic [BANK_ADDR_BITS-1:0]        wr_addr,
   output logic [BANK_DATA_BITS-1:0]        wr_data,
-  input  logic [SERVED*16-1:0]             bank_low
+  input  logic [SERVED*16-1:0]             bank_low,
+  input  logic [SERVED*SAMPLE_BITS-1:0]    bank_high
 );
 
   localparam int VALUE_BITS = 16;
-  localparam int TERM_BITS = SAMPLE_BITS + 1;
+  localparam int PRODUCT_BITS = 2 * SAMPLE_BITS + 1;
 
   logic lane_clk;
 
@@ -130,6 +131,7 @@ module align_lane
   logic [1:0]                    s1_slot;
   logic signed [9:0]             s1_step;
   logic                          s1_read;
+  logic                          s1_term;
   logic signed [SAMPLE_BITS-1:0] s1_value;
   logic signed [SAMPLE_BITS:0]   s1_diff;
   logic [3:0]                    s1_frac;
@@ -146,6 +148,7 @@ module align_lane
     s1_slot <= t0_slot;
     s1_step <= t0_step;
     s1_read <= second && t0_step >= 10'sd0 && t0_step <= 10'sd255;
+    s1_term <= !slot_flush;
     s1_value <= t0_value;
     s1_diff <= (SAMPLE_BITS+1)'(t0_value_prev) - (SAMPLE_BITS+1)'(t0_value);
     s1_frac <= frac;
@@ -158,6 +161,7 @@ module align_lane
   logic signed [SAMPLE_BITS+5:0] weighted;
   logic signed [SAMPLE_BITS-1:0] interp;
   logic signed [9:0]             step_before;
+  logic signed [9:0]             step_after;
 
   always_comb begin
     weighted = (SAMPLE_BITS+6)'(s1_value) <<< 4;
@@ -171,6 +175,7 @@ module align_lane
 
   assign interp = weighted[SAMPLE_BITS+3:4];
   assign step_before = s1_step - 10'sd1;
+  assign step_after = s1_step + 10'sd1;
 
   function automatic logic in_window(input logic signed [9:0] word);
     return word >= signed'({2'b00, window_first}) && word <= signed'({2'b00, window_last});
@@ -185,10 +190,8 @@ module align_lane
   logic signed [SAMPLE_BITS-1:0] s3_interp;
   logic [BANK_ADDR_BITS-1:0]     s2_addr;
   logic [BANK_ADDR_BITS-1:0]     s3_addr;
-  logic [5:0]                    s2_flags;
-  logic [5:0]                    s3_flags;
-  logic signed [TERM_BITS-1:0]   s3_early;
-  logic                          s3_early_carry;
+  logic [6:0]                    s2_flags;
+  logic [6:0]                    s3_flags;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,24 +203,8 @@ module align_lane
     end
   end
 
-  // early half of LATE - EARLY, sgn(s[n-1]) * A[n] as ones' complement and a carry.
-  // The previous step wrote the sign of s[n-1] back in its stage 3, at least two cycles ago.
-  logic [1:0] sign_before;
-  logic       early_keep;
-  logic       early_negate;
-
-  always_comb begin
-    sign_before = '0;
-    for (int j = 0; j < SERVED; j++) begin
-      if (s2_slot == 2'(j)) begin
-        sign_before = chain[j*CHAIN_BITS +: 2];
-      end
-    end
-  end
-
-  assign early_keep = s2_flags[1] && sign_before == 2'b01;
-  assign early_negate = s2_flags[1] && sign_before == 2'b11;
-
+  // Flush slots add no term, since their steps lie past word 251 or repeat a step of a
+  // positive lag with A = 0. The last sum write then comes long before the lag update.
   always_ff @(posedge lane_clk) begin
     s2_slot <= s1_slot;
     s2_interp <= interp;
@@ -227,41 +214,45 @@ module align_lane
       s1_step >= 10'sd0 && s1_step <= 10'sd255,
       s1_step == 10'sd256,
       s1_step >= 10'sd1,
-      window_on && in_window(step_before),
-      window_on && in_window(s1_step)
+      s1_term && window_on && (in_window(step_before) || in_window(step_after)),
+      window_on && in_window(s1_step),
+      window_on && in_window(step_after)
     };
     s3_slot <= s2_slot;
     s3_interp <= s2_interp;
     s3_addr <= s2_addr;
     s3_flags <= s2_flags;
-    s3_early <= early_keep ? TERM_BITS'(s2_interp) : (early_negate ? ~TERM_BITS'(s2_interp) : '0);
-    s3_early_carry <= early_negate;
   end
 
-  // stage 3: sum, write-back of word step-1
+  // stage 3: sum, write-back of word step-1, stored neighbours of the step
   logic                          s3_read;
   logic                          s3_real;
   logic                          s3_last;
   logic                          s3_write;
-  logic                          s3_early_window;
-  logic                          s3_late;
-  logic [CHAIN_BITS-3:0]         chain_now;
-  logic signed [SAMPLE_BITS-1:0] interp_prev;
+  logic                          s3_term;
+  logic                          s3_window_now;
+  logic                          s3_window_after;
+  logic [CHAIN_BITS-1:0]         chain_now;
   logic signed [VALUE_BITS-1:0]  sum_prev;
   logic                          word_prev;
+  logic signed [SAMPLE_BITS-1:0] stored_before;
   logic signed [VALUE_BITS-1:0]  stored;
+  logic signed [SAMPLE_BITS-1:0] upper;
   logic signed [VALUE_BITS-1:0]  sum;
-  logic [1:0]                    sign;
+  logic signed [SAMPLE_BITS-1:0] stored_now;
+  logic signed [SAMPLE_BITS-1:0] stored_after;
 
-  assign {s3_read, s3_real, s3_last, s3_write, s3_early_window, s3_late} = s3_flags;
+  assign {s3_read, s3_real, s3_last, s3_write, s3_term, s3_window_now, s3_window_after} = s3_flags;
 
   always_comb begin
     chain_now = '0;
     stored = '0;
+    upper = '0;
     for (int j = 0; j < SERVED; j++) begin
       if (s3_slot == 2'(j)) begin
-        chain_now = chain[j*CHAIN_BITS + 2 +: CHAIN_BITS - 2];
+        chain_now = chain[j*CHAIN_BITS +: CHAIN_BITS];
         stored = bank_low[j*VALUE_BITS +: VALUE_BITS];
+        upper = bank_high[j*SAMPLE_BITS +: SAMPLE_BITS];
       end
     end
     if (!s3_read) begin
@@ -269,57 +260,59 @@ module align_lane
     end
   end
 
-  assign {interp_prev, sum_prev, word_prev} = chain_now;
+  // the first capture stores sign-extended 12-bit samples
+  assign {sum_prev, word_prev, stored_before} = chain_now;
   assign sum = stored + VALUE_BITS'(s3_interp);
-  assign sign = {stored[VALUE_BITS-1], |stored};
+  assign stored_now = s3_window_now ? stored[SAMPLE_BITS-1:0] : '0;
+  assign stored_after = s3_window_after ? upper : '0;
 
   assign wr_select = (s3_valid && s3_write && word_prev) ? SERVED'(1) << s3_slot : '0;
   assign wr_addr = s3_addr;
   assign wr_data = {s3_last ? sum_prev : sum, sum_prev};
 
   assign chain_we = s3_valid ? SERVED'(1) << s3_slot : '0;
-  assign chain_wd = {s3_interp, sum, s3_real, sign};
+  assign chain_wd = {sum, s3_real, stored_now};
 
-  // late half, sgn(s[n]) * (-A[n-1]), joined to the early half
-  logic                        late_keep;
-  logic                        late_negate;
-  logic signed [TERM_BITS-1:0] late_part;
-  logic                        s4_valid;
-  logic [1:0]                  s4_slot;
-  logic signed [TERM_BITS:0]   s4_delta;
-  logic                        s4_carry;
-
-  assign late_keep = s3_late && sign == 2'b11;
-  assign late_negate = s3_late && sign == 2'b01;
-  assign late_part = late_keep ? TERM_BITS'(interp_prev) : (late_negate ? ~TERM_BITS'(interp_prev) : '0);
+  // stage 4: A[k] * (s'[k-1] - s'[k+1])
+  logic                            s4_valid;
+  logic [1:0]                      s4_slot;
+  logic signed [SAMPLE_BITS-1:0]   s4_interp;
+  logic signed [SAMPLE_BITS:0]     s4_diff;
+  logic                            s5_valid;
+  logic [1:0]                      s5_slot;
+  logic signed [PRODUCT_BITS-1:0]  s5_product;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
     end else begin
-      s4_valid <= s3_valid && (s3_early_window || s3_late) && !kill;
+      s4_valid <= s3_valid && s3_term && !kill;
+      s5_valid <= s4_valid && !kill;
     end
   end
 
   always_ff @(posedge lane_clk) begin
     s4_slot <= s3_slot;
-    s4_delta <= (TERM_BITS+1)'(s3_early) + (TERM_BITS+1)'(late_part) + (TERM_BITS+1)'(s3_early_carry);
-    s4_carry <= late_negate;
+    s4_interp <= s3_interp;
+    s4_diff <= (SAMPLE_BITS+1)'(stored_before) - (SAMPLE_BITS+1)'(stored_after);
+    s5_slot <= s4_slot;
+    s5_product <= PRODUCT_BITS'(s4_interp) * PRODUCT_BITS'(s4_diff);
   end
 
-  // stage 4: accumulate LATE - EARLY
+  // stage 5: accumulate LATE - EARLY
   logic signed [CORR_BITS-1:0] corr_now;
 
   always_comb begin
     corr_now = '0;
     for (int j = 0; j < SERVED; j++) begin
-      if (s4_slot == 2'(j)) begin
+      if (s5_slot == 2'(j)) begin
         corr_now = corr[j*CORR_BITS +: CORR_BITS];
       end
     end
   end
 
-  assign corr_we = s4_valid ? SERVED'(1) << s4_slot : '0;
-  assign corr_wd = corr_now + CORR_BITS'(s4_delta) + CORR_BITS'(s4_carry);
+  assign corr_we = s5_valid ? SERVED'(1) << s5_slot : '0;
+  assign corr_wd = corr_now + CORR_BITS'(s5_product);
 
 endmodule

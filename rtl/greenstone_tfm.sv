@@ -318,6 +318,7 @@ module greenstone_tfm
   logic [ALIGN_LANES*8-1:0]           align_wr_addr;
   logic [ALIGN_LANES*32-1:0]          align_wr_data;
   logic [ELEMENTS*16-1:0]             bank_low;
+  logic [ELEMENTS*SAMPLE_BITS-1:0]    bank_high;
 
   align_state u_align_state (
     .clk(clk),
@@ -375,7 +376,8 @@ module greenstone_tfm
       .wr_select(align_wr[FIRST +: SERVED]),
       .wr_addr(align_wr_addr[l*8 +: 8]),
       .wr_data(align_wr_data[l*32 +: 32]),
-      .bank_low(bank_low[FIRST*16 +: SERVED*16])
+      .bank_low(bank_low[FIRST*16 +: SERVED*16]),
+      .bank_high(bank_high[FIRST*SAMPLE_BITS +: SERVED*SAMPLE_BITS])
     );
   end
 
@@ -427,6 +429,7 @@ module greenstone_tfm
     );
 
     assign bank_low[b*16 +: 16] = bank_rdata[b*BANK_DATA_BITS +: 16];
+    assign bank_high[b*SAMPLE_BITS +: SAMPLE_BITS] = bank_rdata[b*BANK_DATA_BITS + 16 +: SAMPLE_BITS];
   end
 
   // partitions

@@ -35,8 +35,8 @@ package tfm_pkg;
   localparam int FLUSH_SLOTS = 5;
   localparam int ALIGN_DRAIN = 8;
 
-  // per-element chain state {interp, sum, word, sign}, and LATE - EARLY (2 x 246 x 2048 fits 21 bits)
-  localparam int CHAIN_BITS = 31;
-  localparam int CORR_BITS = 21;
+  // per-element chain state {sum, word, windowed stored sample}, and LATE - EARLY (248 terms of up to 2048 x 4095)
+  localparam int CHAIN_BITS = 29;
+  localparam int CORR_BITS = 33;
 
 endpackage
