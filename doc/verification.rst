@@ -1,0 +1,214 @@
+Verification
+============
+
+Greenstone-TFM is verified against a bit-exact reference model written from
+the interface specification. The model (``model/``) computes the bank words,
+the lag updates and the images, and writes each testbench case into
+``tests/cases/<case>/`` as files for ``$readmemh``: a script of operations,
+the capture data, the expected bank words and the expected images. The
+self-checking top-level testbench ``tb/greenstone_tfm_tb.sv`` (module
+``greenstone_tfm_tb``) runs these scripts against the design through its
+ports alone.
+
+Testbench
+---------
+
+The testbench drives ``clk`` at the period given by ``+period_ns`` and
+``pclk`` at 20 ns from a phase of 3.7 ns, so the two clocks drift against
+each other. Inputs change on the falling edge of their clock. A sample beat
+arrives in every third ``clk`` cycle, and its data come from the case's
+capture data from the first beat after each marker that opens a capture.
+Every run starts with both resets and judges no output before they have
+acted.
+
+The following checks hold in every run:
+
+* Every image beat is compared with the model's image, in order, and
+  ``img_last`` must be high on beat 2,047 alone. Once ``img_valid`` is high,
+  it, ``img_data`` and ``img_last`` must hold until the beat moves. A beat
+  that arrives when no image is expected is an error.
+* ``img_valid`` must be 0 from the first ``clk`` edge of a core reset.
+* Every APB access must see ``apb_pready`` low in the first cycle of its
+  access phase, and ``apb_pready`` must stay low while ``presetn`` is low.
+  An access without ``apb_pready`` within 4,000 ``pclk`` cycles ends the run.
+* Register reads are compared with the model in the fields that the
+  specification defines. Status registers are read at least 80 ``pclk``
+  cycles after the events that they count.
+* A watchdog ends the run after 30 ms of simulated time.
+
+The testbench waits for the block to become idle by reading ``STATUS`` until
+bits 8 to 11 are 0. A run passes when its last line is ``BENCH PASS``.
+
+Runs
+~~~~
+
+Each run is selected with ``+test=NAME``, and ``+seed=N`` sets the random
+stalls and traffic. The resets run has five parts, which ``+part=NAME``
+selects one at a time. Without it, all five run in sequence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 10
+
+   * - run
+     - what it checks
+     - seconds
+   * - ``workload``
+     - A frame of the 16 transmits in order, with the lag loop on and every
+       lag three to five steps from its true value. The pulser fires a pair
+       once the previous pass can have finished, and the host polls
+       ``STATUS``. Every beat of the image, the lags, the counts and the
+       sticky bits (``INCOMPLETE`` clear), and the figures below.
+     - 1.5
+   * - ``lag``
+     - Twelve pairs of one transmit with true lags of whole and fractional
+       samples (5/16 and -27/16 among them) and starting errors of four to
+       seven steps at both signs. The lags after every pair match the
+       model, the bank words of four elements match after the first and last
+       pair, the residual fundamental falls, and every lag ends within one
+       step of its true value.
+     - 1.6
+   * - ``edges``
+     - Lags -64, -17, -1, 0, +1, +63 and +64 (and values beyond the range
+       in ``LAG_INIT``, which are clamped) with the lag loop off, in two
+       pairs that place each edge lag on other alignment lanes. Every word
+       of every bank after each pair and two banks after a first capture.
+       The images use a geometry that clamps both distances.
+     - 2.8
+   * - ``markers``
+     - A lost opening marker, orphan markers of the other polarity, markers
+       in both captures and after a first capture, during a pass and during
+       a readout, a repeated index, frames without index 0 and without
+       index 15, a configuration write in mid-frame, ``OPEN_POL`` = 1, a
+       waiting pair dropped by clearing ``FRAME_EN`` and a pair that
+       completes after it. Every count, every sticky bit and every image.
+     - 1.3
+   * - ``cadence``
+     - Beats one and two cycles after an accepted beat in both captures, and
+       gaps of four and six cycles. ``CADENCE`` is set and clears, early
+       beats outside a capture leave it clear, and the bank words and the
+       image show no dropped or extra sample.
+     - 0.5
+   * - ``stalls``
+     - Two frames with the pass of index 15 alone (``INCOMPLETE`` set). The
+       first stalls ``img_ready`` for one to five cycles at every column
+       boundary and at random, the second at random in half the cycles.
+     - 0.3
+   * - ``registers``
+     - Reset values, every configuration field, byte strobes, readback of
+       ``CTRL`` and ``TRACE_SEL``, ``apb_pslverr`` on unmapped addresses
+       (which read 0) and on writes to read-only registers (which change
+       nothing), and address bits 1:0 ignored.
+     - 0.04
+   * - ``resets`` ``core``
+     - ``rst_n`` alone in a first capture, a pass and a readout. Afterwards
+       the counts are 0, the configuration is kept, the lags equal
+       ``LAG_INIT`` and the next image is right. In core reset,
+       configuration writes complete, command writes end with
+       ``apb_pslverr`` and change nothing, and status reads (including
+       ``TRACE_DATA``) return 0 while ``LANES`` keeps its value. A trace
+       read is cut by the reset, and an access and a marker arrive in the
+       first cycle after the release.
+     - 0.1
+   * - ``resets`` ``core_sweep``
+     - The start of ``rst_n`` walks one ``clk`` cycle at a time across a
+       ``CTRL`` write (30 starts), a trace read (40 starts) and a frame
+       start's configuration copy (45 starts, two cycles apart). Each
+       access completes, a rejected write leaves ``CTRL`` unchanged, and
+       the lags, the bank words and the images are right afterwards.
+     - 1.0
+   * - ``resets`` ``apb``
+     - ``presetn`` alone in a pass and in a second capture. The pair, its
+       pass and its readout complete on the configuration already copied,
+       the registers return to their reset values, ``FRAME_EN`` falls in
+       the core and later markers are not counted. A trace read is cut by
+       the reset, and an access in the first ``pclk`` cycle after the
+       release completes.
+     - 0.6
+   * - ``resets`` ``apb_sweep``
+     - The start of ``presetn`` walks one ``pclk`` cycle at a time across a
+       ``CTRL`` write (14 starts) and a trace read (16 starts), and three
+       ``clk`` cycles at a time across a configuration copy (30 starts).
+       Configuration writes during a copy complete within 20 ``pclk``
+       cycles.
+     - 0.6
+   * - ``resets`` ``both``
+     - Three rounds of random markers, pairs, register writes and stalls,
+       cut by both resets at random offsets. Every register then reads its
+       power-on value, and the next image is right.
+     - 0.4
+
+Every reset is held for the specified minimum, 12 ``clk`` cycles and 4
+``pclk`` cycles, rounded up to whole cycles of the clock on whose falling
+edge the reset is driven.
+
+The seconds are the wall time of each run in a Verilator build with
+assertions on, at 8.333 ns. The twelve runs take 10.6 s together. The
+``resets`` parts ``core`` and ``both`` stop early at the assertion described
+under Open results.
+
+Figures
+~~~~~~~
+
+The workload run prints two figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+   * - ``FIGURE lanes N``
+     - ``LANES``, the interpolation lanes per partition
+   * - ``FIGURE pass_cycles N``
+     - ``PASS_CYCLES`` after the last pass of the frame, the cycles from its
+       start to its last accumulator write
+
+Review cases
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+   * - R1, lag loop steps away from alignment
+     - ``lag``, and the moving lags of ``workload``
+   * - R2, alignment addresses wrap at the trace ends
+     - ``edges``
+   * - R3, marker rules lock out imaging
+     - ``markers``
+   * - R4, a reset of one domain
+     - ``resets`` (all five parts)
+   * - R5, readout loses beats under stalls
+     - ``stalls``
+   * - R6, throughput goal
+     - ``workload`` (figures)
+   * - S1, fractional lags
+     - ``lag``
+   * - S2, sign-weighted discriminator
+     - ``lag``
+
+Open results
+~~~~~~~~~~~~
+
+The first cycle of a pass drives the banks from the crossbar's E1 request
+registers before they hold the partitions' addresses. ``pass_start`` and
+``pass_active`` rise in the same cycle, the rotation phase has not been
+restarted yet, and the E1 registers, which sit on the gated pipeline clock
+and have no reset, still hold the last addresses of the previous pass. The
+crossbar's own assertion ``request_to_bank`` (``rtl/gather_xbar.sv``) fails
+there:
+
+* in the ``resets`` part ``core`` at 64,793 ns, at the first pass after a
+  core reset that cut a pass, where the E1 registers hold the cut pass's
+  addresses (0x04) and the partitions' address ports have been reset to 0,
+* in the ``resets`` part ``both`` (seed 5) at 262,433 ns, at the first
+  pass after the resets,
+* in the four-state simulator at the first pass of every run but
+  ``registers``, where the E1 registers are still unknown.
+
+Every image, bank word and register read in these runs matches the model,
+so the stray reads do not reach the partitions' results. The two Verilator runs stop
+at the assertion and are listed in ``tb/pending``. In the four-state
+simulator every run reaches ``BENCH PASS`` and then exits with status 1
+because of the failed assertion.
