@@ -69,11 +69,18 @@ module gather_xbar
   );
 
   // E1 request registers
+  // reset with the partitions' address registers, so a reset that cuts a pass leaves no stale address
   logic [BANK_ADDR_BITS-1:0] request [CHANNELS];
 
-  always_ff @(posedge pipe_clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      request[c] <= part_bank_addr[c*BANK_ADDR_BITS +: BANK_ADDR_BITS];
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        request[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        request[c] <= part_bank_addr[c*BANK_ADDR_BITS +: BANK_ADDR_BITS];
+      end
     end
   end
 
