@@ -8,7 +8,7 @@ partition_views = $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST)
 $(partition_views): build/tfm_partition/final/tfm_partition.def
 
 # stages written so far
-TOP_STAGES = floorplan pdn place clock route
+TOP_STAGES = floorplan pdn place clock route eco
 top_stages = $(foreach stage,$(TOP_STAGES),build/greenstone_tfm/$(stage).odb)
 
 $(foreach stage,$(TOP_STAGES),$(eval $(call stage_rules,greenstone_tfm,$(stage))))
@@ -19,6 +19,23 @@ $(top_stages): export PARTITION_LEF := $(PARTITION_LEF)
 $(top_stages): export PARTITION_LIB_SLOW := $(PARTITION_LIB_SLOW)
 $(top_stages): export PARTITION_LIB_FAST := $(PARTITION_LIB_FAST)
 
+# hand-off: the routed DEF, netlist and parasitics, and the GDS with the partitions and SRAMs merged
+$(call stamp,build/greenstone_tfm/stamps/views,$(flow_common) flow/greenstone_tfm/setup.tcl flow/views.tcl flow/gds.py constraints/greenstone_tfm.func.sdc)
+build/greenstone_tfm/final/greenstone_tfm.def: build/greenstone_tfm/stamps/views build/greenstone_tfm/eco.odb $(partition_views)
+	mkdir -p build/greenstone_tfm/final build/greenstone_tfm/logs
+	grep -v set_driving_cell constraints/greenstone_tfm.func.sdc > build/greenstone_tfm/final/greenstone_tfm.views.sdc
+	PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_LIB_FAST) \
+	  $(call pnr,greenstone_tfm,views,build/greenstone_tfm/logs/views.log)
+
+top_lefs = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(call sram_lef,$(SRAM_TOP)) $(abspath $(PARTITION_LEF))
+top_layouts = $(PLATFORM)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_TOP).gds build/tfm_partition/final/tfm_partition.gds
+build/greenstone_tfm/final/greenstone_tfm.gds: build/greenstone_tfm/final/greenstone_tfm.def build/tfm_partition/final/tfm_partition.gds
+	klayout -zz -rd design_def=$< -rd lefs="$(top_lefs)" -rd layouts="$(top_layouts)" \
+	  -rd layer_map=$(PLATFORM)/sg13g2.map -rd top=greenstone_tfm -rd out=$(CURDIR)/$@ -r flow/gds.py > build/greenstone_tfm/logs/gds.log 2>&1
+
+.PHONY: views-greenstone_tfm
+views-greenstone_tfm: build/greenstone_tfm/final/greenstone_tfm.gds
+
 # picture of the placed top
 doc/images/greenstone_tfm_placed.png: build/greenstone_tfm/place.odb flow/greenstone_tfm/picture.tcl
 	mkdir -p doc/images
@@ -26,5 +43,12 @@ doc/images/greenstone_tfm_placed.png: build/greenstone_tfm/place.odb flow/greens
 	PICTURE_LEFS="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(call sram_lef,$(SRAM_TOP)) $(PARTITION_LEF)" \
 	openroad -exit -no_splash flow/greenstone_tfm/picture.tcl > build/greenstone_tfm/logs/picture.log 2>&1
 
+# picture of the routed top, in sixteen colours
+doc/images/greenstone_tfm.png: build/greenstone_tfm/final/greenstone_tfm.def flow/greenstone_tfm/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=build/greenstone_tfm/final/picture.png PICTURE_ROUTED=1 PICTURE_LEFS="$(top_lefs)" \
+	openroad -exit -no_splash flow/greenstone_tfm/picture.tcl > build/greenstone_tfm/logs/picture_routed.log 2>&1
+	convert build/greenstone_tfm/final/picture.png -colors 16 PNG8:$@
+
 .PHONY: picture-greenstone_tfm
-picture-greenstone_tfm: doc/images/greenstone_tfm_placed.png
+picture-greenstone_tfm: doc/images/greenstone_tfm_placed.png doc/images/greenstone_tfm.png

@@ -6,6 +6,32 @@ global_placement -skip_io -density $place_density
 source flow/scan_stitch.tcl
 join_fences
 
+# The bank read register (E3) sits at its SRAM's output pin, since the SRAM's clock-to-output
+# leaves it about 2.5 ns and the pin drives at most 64 fF. Each is put just outside the pin,
+# legalized and fixed before the timing-driven placement.
+set read_registers {}
+set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+foreach sram [[ord::get_db_block] getInsts] {
+  if {[[$sram getMaster] getName] ne $bank_sram} continue
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 2 * $row_height : [$box yMax] + $row_height}]
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set flop [$load getInst]
+      $flop setLocation $x $y
+      lappend read_registers $flop
+    }
+  }
+}
+detailed_placement
+foreach flop $read_registers {
+  $flop setPlacementStatus FIRM
+}
+puts "place: [llength $read_registers] bank read registers fixed at their SRAM pins"
+
 # The placer's own buffering put buffers on the straight line of nets that round the partition
 # row, inside the partitions, and the legalizer then moved them 800 um. Buffering waits for the
 # repairs, which see the blocks.

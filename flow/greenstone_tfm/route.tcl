@@ -44,6 +44,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -allow_congestion -congestion_report_file [stage_report congestion]
 estimate_parasitics -global_routing
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -hold -hold_margin $hold_margin
 join_fences
 keep_off_blocks

@@ -100,6 +100,10 @@ set hold_margin 0.1
 # routing: the bank rows are crossed only in their corridors and on TopMetal1 over the SRAMs,
 # so the global router keeps nearly every track there, TopMetal1's all
 set layer_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
+# Sign-off read SRAM input slews near twice those of the global route's estimate, and long
+# register outputs across the bank row over their capacitance limit, so the repair at global
+# route aims this many percent under the limits.
+set design_margin 30
 set antenna_cell sg13g2_antennanp
 set antenna_offset 2.0
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
