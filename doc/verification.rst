@@ -188,27 +188,14 @@ Review cases
    * - S2, sign-weighted discriminator
      - ``lag``
 
-Open results
-~~~~~~~~~~~~
+Resolved results
+~~~~~~~~~~~~~~~~
 
-The first cycle of a pass drives the banks from the crossbar's E1 request
-registers before they hold the partitions' addresses. ``pass_start`` and
-``pass_active`` rise in the same cycle, the rotation phase has not been
-restarted yet, and the E1 registers, which sit on the gated pipeline clock
-and have no reset, still hold the last addresses of the previous pass. The
-crossbar's own assertion ``request_to_bank`` (``rtl/gather_xbar.sv``) fails
-there:
-
-* in the ``resets`` part ``core`` at 64,793 ns, at the first pass after a
-  core reset that cut a pass, where the E1 registers hold the cut pass's
-  addresses (0x04) and the partitions' address ports have been reset to 0,
-* in the ``resets`` part ``both`` (seed 5) at 262,433 ns, at the first
-  pass after the resets,
-* in the four-state simulator at the first pass of every run but
-  ``registers``, where the E1 registers are still unknown.
-
-Every image, bank word and register read in these runs matches the model,
-so the stray reads do not reach the partitions' results. The two Verilator runs stop
-at the assertion and are listed in ``tb/pending``. In the four-state
-simulator every run reaches ``BENCH PASS`` and then exits with status 1
-because of the failed assertion.
+The first runs of ``resets`` stopped at the crossbar's assertion
+``request_to_bank`` at the first pass after a core reset that cut a pass,
+and the four-state simulator stopped there at the first pass of every run.
+The crossbar's E1 request registers had no reset and still held the cut
+pass's addresses (or were unknown) in the cycle in which ``pass_active``
+rose. They are now reset with the partitions' address registers, and every
+run passes in Verilator (the sign-off bench check) and in the four-state
+simulator.
