@@ -39,6 +39,8 @@
       "rtl/greenstone_tfm.sv",
       "tb/greenstone_tfm_tb.sv"
     ],
+    "data": ["tests/cases"],
+    "seconds": 40,
     "instance": "dut.u_partition_0",
     "plusargs": ["+test=workload", "+test=lag", "+test=edges", "+test=markers", "+test=cadence", "+test=stalls +seed=3", "+test=registers", "+test=resets +part=core", "+test=resets +part=core_sweep", "+test=resets +part=apb", "+test=resets +part=apb_sweep", "+test=resets +part=both +seed=5"]
   },
