@@ -62,9 +62,17 @@ module partition_ctrl (
       t0 <= '0;
     end else if (cfg_valid) begin
       if (!cfg_addr[4]) begin
-        elem_x[cfg_addr[3:0]*16 +: 16] <= cfg_data;
+        for (int element = 0; element < tfm_pkg::ELEMENTS; element++) begin
+          if (cfg_addr[3:0] == 4'(element)) begin
+            elem_x[element*16 +: 16] <= cfg_data;
+          end
+        end
       end else if (!cfg_addr[3]) begin
-        apod[cfg_addr[2:0]*16 +: 16] <= cfg_data;
+        for (int pair = 0; pair < tfm_pkg::ELEMENTS / 2; pair++) begin
+          if (cfg_addr[2:0] == 3'(pair)) begin
+            apod[pair*16 +: 16] <= cfg_data;
+          end
+        end
       end else begin
         // addresses 29 to 31 are never written and fall on T0
         case (cfg_addr[2:0])
