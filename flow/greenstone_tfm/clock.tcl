@@ -58,6 +58,48 @@ proc delay_line {clock x y} {
   puts [format "clock: %s line of %d stages, sinks at %.3f to %.3f ns, mean %.3f" $clock $stages $least $most $mean]
 }
 
+# The tree builder can leave a long branch short, as the one up a partition channel to the north
+# strip, which came out 0.4 ns early. In each round a leaf net whose registers arrive earlier
+# than leaf_trim before the mean takes one more buffer in front of all its loads.
+proc trim_early_leaves {clock} {
+  unset_timing_derate
+  estimate_parasitics -placement
+  set leaves [dict create]
+  set times {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} continue
+    set time [expr {[$path arrival] * 1e9}]
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::partition} {
+      set time [expr {$time + $::partition_clock_latency}]
+    }
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list $time $pin]
+    lappend times $time
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set trimmed 0
+  dict for {net sinks} $leaves {
+    set arrivals [lmap sink $sinks {lindex $sink 0}]
+    if {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] < $mean - $::leaf_trim} {
+      set buffer [insert_buffer -buffer_cell $::line_cell -load_pins [lmap sink $sinks {lindex $sink 1}] \
+        -buffer_name ${clock}_trim -net_name ${clock}_trim]
+      set_dont_touch $buffer
+      incr trimmed
+    }
+  }
+  return $trimmed
+}
+
+foreach clock {clk pclk} {
+  for {set round 0} {$round < $trim_rounds} {incr round} {
+    set trimmed [trim_early_leaves $clock]
+    estimate_parasitics -placement
+    lassign [latency_summary $clock] least mean most
+    puts [format "clock: %s trim round %d, %d leaves delayed, sinks at %.3f to %.3f ns, mean %.3f" $clock $round $trimmed $least $most $mean]
+    if {!$trimmed} break
+  }
+}
+
 # clk: the line in the middle of the central channel, fed from the pin in the middle of the south edge
 lassign [dict get [band_boxes] central] x0 y0 x1 y1
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -14,6 +14,20 @@ repair_timing -setup -hold -hold_margin $hold_margin
 
 # hold buffers drive long wires of their own
 repair_design -slew_margin $design_margin -cap_margin $design_margin
+
+# A wire that crosses a bank row over the SRAMs has no room for a buffer, and repair leaves a
+# weak one driving it alone: such buffers take a stronger size.
+set resized 0
+foreach cell {sg13g2_buf_1 sg13g2_buf_2} {
+  foreach buffer [get_cells -filter "ref_name == $cell"] {
+    set net [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+    if {[get_property $net capacitance] > $weak_buffer_load} {
+      replace_cell $buffer $strong_buffer
+      incr resized
+    }
+  }
+}
+puts "eco: $resized weak buffers on long wires resized"
 join_fences
 keep_off_blocks
 detailed_placement

@@ -95,6 +95,8 @@ set cts_max_skew 0
 set clock_target 4.75
 set partition_clock_latency 1.2
 set line_cell sg13g2_buf_4
+set leaf_trim 0.15
+set trim_rounds 3
 set hold_margin 0.1
 
 # routing: the bank rows are crossed only in their corridors and on TopMetal1 over the SRAMs,
@@ -104,6 +106,8 @@ set layer_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0
 # register outputs across the bank row over their capacitance limit, so the repair at global
 # route aims this many percent under the limits.
 set design_margin 30
+set weak_buffer_load 0.25
+set strong_buffer sg13g2_buf_4
 set antenna_cell sg13g2_antennanp
 set antenna_offset 2.0
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
