@@ -69,6 +69,16 @@ foreach domain $scan_domains {
 
   for {set chain 0} {$chain < $chains} {incr chain} {
     set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+
+    # a chain that would end on a synchronizer's first stage ends on its neighbour instead
+    if {[info exists scan_first_stages] && [llength $members] > 1} {
+      foreach pattern $scan_first_stages {
+        if {[string match $pattern [string map {\\ {}} [[lindex $members end] getName]]]} {
+          set members [linsert [lrange $members 0 end-2] end [lindex $members end] [lindex $members end-1]]
+          break
+        }
+      }
+    }
     set previous [port_net $block_db [lindex $inputs $chain]]
     foreach flop $members {
       set shift [$flop findITerm SCD]

@@ -79,6 +79,8 @@ set scan_domains {
   {pclk {scan_in[33] scan_in[34]} {scan_out[33] scan_out[34]}}
 }
 set scan_chain_limit 800
+# no chain may end on a synchronizer's first stage
+set scan_first_stages {*.first$* u_reset_core.stage?0?$* u_reset_apb.stage?0?$*}
 set scan_out_buffer sg13g2_buf_2
 
 # placement
