@@ -55,6 +55,11 @@ sources.VSS = [
 [decks]
 extra_rules = false
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]", "apb_pstrb[3]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the interface ignores address bits 1:0 and apb_pprot, and no writable register has a field in byte 3, so its data bits and strobe have no reader"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/greenstone_tfm.func.sdc"]
@@ -122,3 +127,29 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and both resets are held high while the chains shift"
+
+# clock crossings of the register file, as the interface specification's section APB register file gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.clear_ack", "u_apb_regs.clear_request", "u_apb_regs.copy_ack", "u_apb_regs.frame_enable_reg", "u_apb_regs.status_ack", "u_apb_regs.status_request", "u_apb_regs.trace_ack", "u_apb_regs.trace_request_reg", "u_sequencer.copy_request"]
+reason = "request and acknowledge flags of the handshakes between pclk and clk, and FRAME_EN, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_regs.stage"]
+reason = "the core reset, as the reset pipeline gives it, reaches the register file's pclk side only through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.apod", "u_apb_regs.elem_x", "u_apb_regs.pix_dx", "u_apb_regs.pix_dz", "u_apb_regs.pix_x0", "u_apb_regs.pix_z0", "u_apb_regs.t0", "u_apb_regs.open_pol", "u_apb_regs.gate_first", "u_apb_regs.gate_last", "u_apb_regs.gate_enable", "u_apb_regs.lag_start"]
+reason = "configuration registers, which the copy acknowledge holds against writes while the core copies them at a frame start"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.trace_sel", "u_apb_regs.clear_bits"]
+reason = "command words held while their request is synchronized into clk and until it is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.status_hold", "u_apb_regs.trace_hold"]
+reason = "status and trace words held in clk while their acknowledge is synchronized into pclk"
