@@ -115,7 +115,7 @@ CI_STEPS = bench place-tfm_partition equiv-tfm_partition early-tfm_partition ear
 
 .PHONY: ci bench
 bench:
-	signoff run signoff/greenstone_tfm.toml --only lock,design,bench -j $(THREADS) --out build/ci/bench
+	signoff run signoff/greenstone_tfm.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/bench
 
 ci:
 	@passed=0; failed=0; \
