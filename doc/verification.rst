@@ -59,7 +59,7 @@ selects one at a time. Without it, all five run in sequence.
        once the previous pass can have finished, and the host polls
        ``STATUS``. Every beat of the image, the lags, the counts and the
        sticky bits (``INCOMPLETE`` clear), and the figures below.
-     - 1.5
+     - 1.8
    * - ``lag``
      - Twelve pairs of one transmit with true lags of whole and fractional
        samples (5/16 and -27/16 among them) and starting errors of four to
@@ -67,14 +67,20 @@ selects one at a time. Without it, all five run in sequence.
        model, the bank words of four elements match after the first and last
        pair, the residual fundamental falls, and every lag ends within one
        step of its true value.
-     - 1.6
+     - 2.8
    * - ``edges``
      - Lags -64, -17, -1, 0, +1, +63 and +64 (and values beyond the range
        in ``LAG_INIT``, which are clamped) with the lag loop off, in two
        pairs that place each edge lag on other alignment lanes. Every word
        of every bank after each pair and two banks after a first capture.
-       The images use a geometry that clamps both distances.
-     - 2.8
+       The images use a geometry that clamps both distances. Two more
+       frames spread the elements over about -16,000 to +16,000 and the rows
+       over the whole depth, with ``T0`` at 15,000 and 36,000, so that the
+       in-range distances cover 0 to 23,166 between them. Their lag loop
+       runs on random data through a gate window of one word, word 5 in
+       the first frame and word 250 in the second. The images and the
+       lags after each pair.
+     - 4.8
    * - ``markers``
      - A lost opening marker, orphan markers of the other polarity, markers
        in both captures and after a first capture, during a pass and during
@@ -82,24 +88,27 @@ selects one at a time. Without it, all five run in sequence.
        index 15, a configuration write in mid-frame, ``OPEN_POL`` = 1, a
        waiting pair dropped by clearing ``FRAME_EN`` and a pair that
        completes after it. Every count, every sticky bit and every image.
-     - 1.3
+     - 2.0
    * - ``cadence``
      - Beats one and two cycles after an accepted beat in both captures, and
        gaps of four and six cycles. ``CADENCE`` is set and clears, early
        beats outside a capture leave it clear, and the bank words and the
        image show no dropped or extra sample.
-     - 0.5
+     - 0.9
    * - ``stalls``
-     - Two frames with the pass of index 15 alone (``INCOMPLETE`` set). The
+     - Three frames with the pass of index 15 alone (``INCOMPLETE`` set). The
        first stalls ``img_ready`` for one to five cycles at every column
        boundary and at random, the second at random in half the cycles.
-     - 0.3
+       In the third, ``img_ready`` rises only in cycles in which
+       ``img_valid`` is already high, and then in two cycles of three, so
+       the image must start without waiting for ``img_ready``.
+     - 0.6
    * - ``registers``
      - Reset values, every configuration field, byte strobes, readback of
        ``CTRL`` and ``TRACE_SEL``, ``apb_pslverr`` on unmapped addresses
        (which read 0) and on writes to read-only registers (which change
        nothing), and address bits 1:0 ignored.
-     - 0.04
+     - 0.06
    * - ``resets`` ``core``
      - ``rst_n`` alone in a first capture, a pass and a readout. Afterwards
        the counts are 0, the configuration is kept, the lags equal
@@ -109,14 +118,14 @@ selects one at a time. Without it, all five run in sequence.
        ``TRACE_DATA``) return 0 while ``LANES`` keeps its value. A trace
        read is cut by the reset, and an access and a marker arrive in the
        first cycle after the release.
-     - 0.1
+     - 1.0
    * - ``resets`` ``core_sweep``
      - The start of ``rst_n`` walks one ``clk`` cycle at a time across a
        ``CTRL`` write (30 starts), a trace read (40 starts) and a frame
        start's configuration copy (45 starts, two cycles apart). Each
        access completes, a rejected write leaves ``CTRL`` unchanged, and
        the lags, the bank words and the images are right afterwards.
-     - 1.0
+     - 1.4
    * - ``resets`` ``apb``
      - ``presetn`` alone in a pass and in a second capture. The pair, its
        pass and its readout complete on the configuration already copied,
@@ -124,28 +133,27 @@ selects one at a time. Without it, all five run in sequence.
        the core and later markers are not counted. A trace read is cut by
        the reset, and an access in the first ``pclk`` cycle after the
        release completes.
-     - 0.6
+     - 1.0
    * - ``resets`` ``apb_sweep``
      - The start of ``presetn`` walks one ``pclk`` cycle at a time across a
        ``CTRL`` write (14 starts) and a trace read (16 starts), and three
        ``clk`` cycles at a time across a configuration copy (30 starts).
        Configuration writes during a copy complete within 20 ``pclk``
        cycles.
-     - 0.6
+     - 0.9
    * - ``resets`` ``both``
      - Three rounds of random markers, pairs, register writes and stalls,
        cut by both resets at random offsets. Every register then reads its
        power-on value, and the next image is right.
-     - 0.4
+     - 1.0
 
 Every reset is held for the specified minimum, 12 ``clk`` cycles and 4
 ``pclk`` cycles, rounded up to whole cycles of the clock on whose falling
 edge the reset is driven.
 
-The seconds are the wall time of each run in a Verilator build with
-assertions on, at 8.333 ns. The twelve runs take 10.6 s together. The
-``resets`` parts ``core`` and ``both`` stop early at the assertion described
-under Open results.
+The seconds are the wall time of each run in the sign-off bench check's
+Verilator build with assertions on, at 8.333 ns, four runs at a time on a
+shared machine. The twelve runs take 18.2 s together.
 
 Figures
 ~~~~~~~
@@ -187,6 +195,55 @@ Review cases
      - ``lag``
    * - S2, sign-weighted discriminator
      - ``lag``
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The sign-off mutant check left five mutants that no run caught. Three of
+them change behaviour that the interface specification fixes, and a run
+now fails with each of them. The other two change nothing at the ports,
+so no test can catch them. Each mutant was applied to a copy of the RTL
+and run in the four-state simulator, with the earlier cases (which pass)
+and with the new ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - mutant
+     - effect at the ports
+     - run that fails
+   * - ``gather_xbar``: ``trace_hit`` of bank 9 at every trace read,
+       whatever the selected element
+     - None. The extra read uses bank 9 only in cycles in which no pass or
+       alignment lane uses it, at the trace address, and its word is used
+       only when bank 9 is the selected one, where it is the same read.
+     - none
+   * - ``image_out``: ``advance`` loses its ``!img_valid`` term
+     - The output register loads only while ``img_ready`` is high, so
+       ``img_valid`` cannot rise before ``img_ready`` does. A sink that
+       waits for ``img_valid`` never receives the image.
+     - ``stalls``, third frame (the image stops at beat 0)
+   * - ``align_lane`` of elements 6 to 8: ``step_after`` equals the step
+       instead of the step plus one
+     - The window test for s'[k + 1] is made at word k, so the terms at
+       both ends of the gate window are wrong. With the one-word windows
+       of ``edges`` each of the three lags moves the other way.
+     - ``edges``, the lags of elements 6, 7 and 8 after both spread frames
+   * - ``tof_gen`` of partition 0, distance unit 3, square-root stage 2:
+       bit 6 of the trial difference stuck at 0
+     - In bands of distances between 17,385 and 22,527, the distance to
+       elements 12 to 15 comes out 375 to 490 short in columns 4j, which
+       moves their sample positions. The earlier geometries kept every
+       in-range distance below these bands.
+     - ``edges``, image of the second spread frame (28 beats differ)
+   * - ``partition_ctrl`` of partition 3: the test of ``cfg_addr[4]`` in
+       the ``T0`` register's logic replaced by the inverted ``cfg_valid``
+     - None. Configuration words 12 to 15 also write the partition's
+       ``T0``, but every configuration copy writes words 0 to 28 in
+       consecutive cycles and ends with ``T0``. Only a core reset can cut a
+       copy, and it clears the partition as well.
+     - none
 
 Resolved results
 ~~~~~~~~~~~~~~~~

@@ -48,6 +48,7 @@ MASK_BUSY = 8
 READY_ALWAYS = 0
 READY_RANDOM = 1
 READY_COLUMNS = 2
+READY_AFTER_VALID = 3
 
 # residual weights of the 5 MHz component, 8 samples a cycle, scaled by 256
 COSINE = [256, 181, 0, -181, -256, -181, 0, 181]
@@ -336,6 +337,13 @@ EDGE_LAGS = [
 ]
 
 
+# elements 12 to 14 lie at the far end from transmit element 15, so their in-range distances reach 23,166
+SPREAD_ORDER = [3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 0, 1, 2, 15]
+SPREAD_X = [-16000 + 2133 * k for k in SPREAD_ORDER]
+SPREAD_LAGS = [12, -7, 30, -41, 3, 18, 40, -23, 9, -2, 25, -60, 0, 7, -15, 50]
+SPREAD_FRAMES = [(15000, 5, 578), (36000, 250, 604)]
+
+
 def edges():
     case = Scenario("edges")
     settings = imaging_config(t0=33000, lag_init=EDGE_LAGS[0])
@@ -360,6 +368,18 @@ def edges():
         case.wait_idle()
         for e in range(ELEMENTS):
             case.trace(e, 0, SAMPLES)
+        case.expect_lags()
+
+    # distances over the whole square-root range, and a gate window of one word at each end
+    for t0, word, seed in SPREAD_FRAMES:
+        case.write(CTRL, 0)
+        settings = imaging_config(t0=t0, config=0x2, gate=(word, word), lag_init=SPREAD_LAGS)
+        settings.update({PIX_X0: -16000 & 0xFFFF, PIX_DX: 508, PIX_Z0: 0, PIX_DZ: 260})
+        for e in range(ELEMENTS):
+            settings[ELEM_X + 4 * e] = SPREAD_X[e] & 0xFFFF
+        case.configure(settings)
+        case.write(CTRL, 1)
+        case.pair(15, random_block(seed), random_block(seed + 1), phases=(1, 0))
         case.expect_lags()
     return case
 
@@ -555,6 +575,9 @@ def stalls():
     case.expect_counts()
     case.op(OP_READY, data=READY_RANDOM)
     case.pair(15, first, second, phases=(0, 1))
+    case.expect_counts()
+    case.op(OP_READY, data=READY_AFTER_VALID)
+    case.pair(15, first, second, phases=(1, 2))
     case.expect_counts()
     return case
 

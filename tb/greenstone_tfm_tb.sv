@@ -316,6 +316,8 @@ module greenstone_tfm_tb;
           img_ready <= random_range(0, 3) != 0;
         end
       end
+      // a sink that waits for img_valid before it raises img_ready
+      3: img_ready <= img_valid === 1'b1 && random_range(0, 2) != 0;
       default: img_ready <= 1'b1;
     endcase
   end
