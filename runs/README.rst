@@ -70,3 +70,33 @@ are cell areas with the SRAM and without fill.
      - 0
      - 506,100
      - ``partition_layout_2.rst``
+   * - 6
+     - ``greenstone_tfm``
+     - placement
+     - +1.228
+     - 0
+     - -0.37 (no tree)
+     - not routed
+     - not routed
+     - not read
+     - ``top_layout_1.rst``
+   * - 7
+     - ``greenstone_tfm``
+     - routed, sign-off timing
+     - +0.182
+     - 0
+     - +0.025
+     - 59
+     - 0
+     - not read
+     - ``top_layout_1.rst``
+   * - 8
+     - ``greenstone_tfm``
+     - routed, whole sign-off
+     - -7.783
+     - not read
+     - +0.028
+     - 30 edges short
+     - not judged
+     - 862,613 (without SRAMs)
+     - ``top_layout_1.rst``
