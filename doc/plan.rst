@@ -305,6 +305,39 @@ lanes around them, about 390,000 um2, near 60% of its area before the
 clock tree and repair. The top routes up to TopMetal1 and carries power on
 TopMetal2.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The first layouts changed the bands above. ``apb_regs`` connects to the
+sequencer and the alignment state over 910 nets, which the 40 um channels
+between the partitions could not carry, so it sits in the crossbar channel
+and the north strip holds ``image_out`` alone. The crossbar channel grew to
+carry the register file and the horizontal runs of E1 to E2 and E4 to E5,
+and the capture strip shrank to what its registers need. The inner bank
+corridors are 66 um and those at the row ends 20 um, because the ends
+carried a third of the crossings at global route. The partition's own core
+came out lower than planned (see Partition floorplan), so the partition row
+is 1,047 um. The outline is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+   * - top die
+     - 3,640.80 x 1,916.46
+   * - top bands, south to north
+     - capture 30, lower banks 119, central 250, upper banks 119, crossbar
+       220, partitions 1,047.06, north 75 (each snapped to whole rows)
+   * - partition die
+     - 867.84 x 1,047.06
+   * - partition core
+     - 860.16 x 1,039.50
+   * - partition origins in the top
+     - x = 24.96, 932.64, 1,840.32 and 2,748.00, y = 767.34
+   * - channels between partitions
+     - 39.84
+
 Clock
 -----
 
