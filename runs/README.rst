@@ -100,3 +100,13 @@ are cell areas with the SRAM and without fill.
      - not judged
      - 862,613 (without SRAMs)
      - ``top_layout_1.rst``
+   * - 9
+     - ``tfm_partition``
+     - whole sign-off, recorded
+     - +0.926
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 506,100
+     - ``partition_signoff_1.rst``

@@ -14,3 +14,17 @@ greenstone_tfm,setup_slack_ns,-7.78321
 greenstone_tfm,synth_cells,29658
 greenstone_tfm,timed_endpoints,37622
 greenstone_tfm,wire_length_um,6.08743e+06
+tfm_partition,bench_lanes,4
+tfm_partition,bench_pass_cycles,4126
+tfm_partition,cell_area_um2,355967
+tfm_partition,core_area_um2,894136
+tfm_partition,die_area_um2,908681
+tfm_partition,excepted_endpoints,0
+tfm_partition,exceptions,4
+tfm_partition,hold_slack_ns,0.076136
+tfm_partition,period_ns,8.333
+tfm_partition,power_mw,21.6698
+tfm_partition,setup_slack_ns,0.925904
+tfm_partition,synth_cells,17132
+tfm_partition,timed_endpoints,14046
+tfm_partition,wire_length_um,808757
