@@ -97,7 +97,7 @@ are cell areas with the SRAM and without fill.
      - not read
      - +0.028
      - 30 edges short
-     - not judged
+     - 0
      - 862,613 (without SRAMs)
      - ``top_layout_1.rst``
    * - 9

@@ -223,7 +223,7 @@ recorded its figures in ``runs/signoff.csv``::
      - second run
    * - drc, lvs, antenna, routing
      - pass
-     - antenna and routing pass; drc and lvs not judged
+     - pass (drc and lvs in a run of their own)
    * - power, ir
      - pass, 160 mW
      - not judged
@@ -235,7 +235,9 @@ recorded its figures in ``runs/signoff.csv``::
      - 12 items fail, up to 7 pins
 
 The partition's own whole run was in progress during the second run, and
-its report was absent, so the checks that read it errored. The first run
-passed all of them on the previous layout. Both runs leave the reset trees'
+its report was absent, so the checks that read it errored. A run of drc,
+lvs, power, ir and levels alone followed: drc and lvs passed, and the others
+errored again for the same reason. The first whole run had passed power and
+ir on the previous layout. Both runs leave the reset trees'
 buffer chains open, which the pending list records with the electrical
 misses.
