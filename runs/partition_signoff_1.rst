@@ -69,6 +69,19 @@ stay off until the first reset has acted. From seed 2 the register run
 reads ``LAG[0]`` as 0xad, a value that the top's alignment state holds.
 Both lie in the top's RTL around the partition.
 
+The recorded run's verdict was FAIL only because a row for mutants still
+stood in ``signoff/pending``, where nothing failed any more. With that row
+removed, and the top's assertion since kept off until the first reset, the
+next whole run gave::
+
+    OPEN  gatesim      22 of 24 items passed
+            fail synth/test=registers: fails from seed2: BENCH FAIL, after: FAIL 8543.7 ns: register 100 reads 000000ad, expected 00000000 (mask 000000ff)
+    PASS  mutants      2 of 2 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF OPEN tfm_partition (not signed off): 28 passed; open: gatesim; not applicable: frozen, rebuilt, levels, goals, faults
+
+The two register items are listed in ``signoff/pending``.
+
 Not checked
 -----------
 
