@@ -71,8 +71,9 @@ Both lie in the top's RTL around the partition.
 
 The recorded run's verdict was FAIL only because a row for mutants still
 stood in ``signoff/pending``, where nothing failed any more. With that row
-removed, and the top's assertion since kept off until the first reset, the
-next whole run gave::
+removed, the next whole run gave the result below. It ran on a working
+copy of the testbench, not yet committed, that asserts both resets at 1 ns,
+ahead of the first clock edge::
 
     OPEN  gatesim      22 of 24 items passed
             fail synth/test=registers: fails from seed2: BENCH FAIL, after: FAIL 8543.7 ns: register 100 reads 000000ad, expected 00000000 (mask 000000ff)
