@@ -47,8 +47,8 @@ module greenstone_tfm_tb;
 
   // design
 
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   logic afe_valid = 1'b0;
   logic [191:0] afe_data = '0;
   logic fire_valid = 1'b0;
@@ -68,7 +68,7 @@ module greenstone_tfm_tb;
   logic [31:0] apb_prdata;
   logic apb_pready;
   logic apb_pslverr;
-  logic test_mode = 1'b0;
+  logic test_mode = 1'b1;
   logic scan_en = 1'b0;
   logic [34:0] scan_in = '0;
   logic [34:0] scan_out;
@@ -1194,6 +1194,15 @@ module greenstone_tfm_tb;
         random_state = 1;
       end
     end
+
+    // both resets fall at 1 ns, ahead of the first clk edge, so that every asynchronous
+    // reset sees an edge whatever state the run started in. test_mode is held at 1 through
+    // the fall because a reset stage fed by a flop that starts at 0 would see no edge.
+    #1.0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #1.0;
+    test_mode = 1'b0;
     power_on();
     run_test(test_name);
     finish_run();
