@@ -100,7 +100,7 @@ define tm2_rules
 .PHONY: check-tm2-$(1)
 check-tm2-$(1):
 	mkdir -p $(CHECKS)
-	python3 scripts/tm2_spacing.py build/$(1)/final/$(1).gds $(tm2_require.$(1)) --report $(CHECKS)/tm2_spacing_$(1).txt 2> $(CHECKS)/tm2_spacing_$(1).log
+	python3 scripts/tm2_spacing.py build/$(1)/final/$(1).gds --top $(1) $(tm2_require.$(1)) --report $(CHECKS)/tm2_spacing_$(1).txt 2> $(CHECKS)/tm2_spacing_$(1).log
 endef
 $(foreach block,tfm_partition greenstone_tfm,$(eval $(call tm2_rules,$(block))))
 
