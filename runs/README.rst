@@ -110,3 +110,13 @@ are cell areas with the SRAM and without fill.
      - 0
      - 506,100
      - ``partition_signoff_1.rst``
+   * - 10
+     - ``tfm_partition``
+     - whole sign-off, SIGNOFF PASS
+     - +0.926
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 506,100
+     - ``partition_signoff_2.rst``
