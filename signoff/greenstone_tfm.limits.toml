@@ -62,3 +62,7 @@ load_ff = 15.0
 figure = "pass_lane_cycles"
 value = "(bench_pass_cycles - 64) * bench_lanes"
 max = 16384
+
+[[goal]]
+figure = "die_area_um2"
+max = 6977448
