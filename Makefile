@@ -37,7 +37,7 @@ stage_needs = $(if $(filter floorplan,$(2)),build/$(1)/synth/$(1).v,build/$(1)/$
 
 # one stage of one block: $(call stage_rules,BLOCK,STAGE)
 define stage_rules
-$$(call stamp,build/$(1)/stamps/$(2),$(flow_common) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl constraints/$(1).func.sdc $(wildcard constraints/$(1).flow.sdc) $(stage_inputs.$(2)))
+$$(call stamp,build/$(1)/stamps/$(2),$(flow_common) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl constraints/$(1).func.sdc $(wildcard constraints/$(1).flow.sdc) $(stage_inputs.$(2)) $(block_inputs.$(1)))
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2) $(call stage_needs,$(1),$(2))
 	mkdir -p build/$(1)/reports build/$(1)/logs
 	$$(call pnr,$(1),$(2),build/$(1)/logs/$(2).log)
@@ -135,9 +135,22 @@ pictures: build/tfm_partition/place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=build/tfm_partition/place.def \
 	  PICTURE=$(CURDIR)/doc/images/tfm_partition_placed.png openroad -exit -no_splash flow/picture.tcl > build/tfm_partition/logs/picture.log 2>&1
 
-# sign-off of each level from its hand-off views, then the project's own checks
-.PHONY: signoff signoff-tfm_partition signoff-greenstone_tfm
-signoff: signoff-tfm_partition signoff-greenstone_tfm
+# sign-off of each level from its hand-off views, then the project's own checks; the target fails
+# when a level or a check fails, after every check has run
+.PHONY: signoff signoff-tfm_partition signoff-greenstone_tfm signoff-checks
+signoff:
+	@status=0; \
+	for step in signoff-tfm_partition signoff-greenstone_tfm signoff-checks; do \
+	  $(MAKE) --no-print-directory $$step || { status=1; echo "signoff: $$step failed"; }; \
+	done; \
+	exit $$status
+
+signoff-checks:
+	@status=0; \
+	for step in checks-tfm_partition checks-greenstone_tfm check-scripts-fail; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
 
 signoff-tfm_partition: views-tfm_partition
 	signoff run signoff/tfm_partition.toml -j $(THREADS)

@@ -11,13 +11,14 @@ $(partition_views): build/tfm_partition/final/tfm_partition.def
 TOP_STAGES = floorplan pdn place clock route eco
 top_stages = $(foreach stage,$(TOP_STAGES),build/greenstone_tfm/$(stage).odb)
 
+# every stage reads the bands' procedures and the router's own settings
+block_inputs.greenstone_tfm = flow/greenstone_tfm/bands.tcl tools/pnr_hooks.tcl
 $(foreach stage,$(TOP_STAGES),$(eval $(call stage_rules,greenstone_tfm,$(stage))))
-$(call stamp,build/greenstone_tfm/stamps/bands,flow/greenstone_tfm/bands.tcl)
-build/greenstone_tfm/place.odb: build/greenstone_tfm/stamps/bands
 $(top_stages): $(partition_views)
 $(top_stages): export PARTITION_LEF := $(PARTITION_LEF)
 $(top_stages): export PARTITION_LIB_SLOW := $(PARTITION_LIB_SLOW)
 $(top_stages): export PARTITION_LIB_FAST := $(PARTITION_LIB_FAST)
+$(top_stages): export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # hand-off: the routed DEF, netlist and parasitics, and the GDS with the partitions and SRAMs merged
 $(call stamp,build/greenstone_tfm/stamps/views,$(flow_common) flow/greenstone_tfm/setup.tcl flow/views.tcl flow/gds.py constraints/greenstone_tfm.func.sdc)

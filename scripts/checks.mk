@@ -22,18 +22,15 @@ flat_env = FLAT_LEVELS="$(levels.$(1))" \
   FLAT_SPEFS="$(foreach level,$(levels.$(1)),$(call level_spef,$(level),$(corner.$(2))))" \
   FLAT_LIBS="$(call corner_libs,$(2))" FLAT_SDC=constraints/$(1).func.sdc CHECK_CORNER=$(2)
 
-# Insertion delay and skew. The window holds from the top's clock ports only. At the fast corner
-# no tree can reach it (design review, R12), so it is reported there and fails only with FAST_WINDOW=1.
+# Insertion delay and skew. The window holds from the top's clock ports only, at both corners. At
+# the fast corner no tree can reach it (design review, R12), and the check fails there.
 INSERTION_WINDOW = 4.4 5.1
 INSERTION_SKEW = 0.7
-FAST_WINDOW ?= 0
 window.greenstone_tfm = $(INSERTION_WINDOW)
-window_judged.slow = 1
-window_judged.fast = $(FAST_WINDOW)
 
 # $(call insertion_delay,BLOCK,CORNER,REPORT[,WORDS])
 insertion_delay = $(call flat_env,$(1),$(2)) CHECK_REPORT=$(3) CHECK_SKEW=$(INSERTION_SKEW) \
-  CHECK_WINDOW="$(window.$(1))" CHECK_WINDOW_JUDGED=$(window_judged.$(2)) $(4) \
+  CHECK_WINDOW="$(window.$(1))" $(4) \
   $(STA) -no_splash -exit scripts/insertion_delay.tcl > $(3:.txt=.log) 2>&1
 
 define insertion_rules

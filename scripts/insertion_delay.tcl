@@ -17,9 +17,8 @@ proc finish {verdict} {
 if {[catch {
   set corner $::env(CHECK_CORNER)
   set skew_limit $::env(CHECK_SKEW)
-  # no window at a level whose clock port is not the block's, and a window only reported with 0
+  # no window at a level whose clock port is not the block's
   set window [expr {[info exists ::env(CHECK_WINDOW)] ? $::env(CHECK_WINDOW) : ""}]
-  set window_judged [expr {[info exists ::env(CHECK_WINDOW_JUDGED)] ? $::env(CHECK_WINDOW_JUDGED) : 1}]
   source [file join [file dirname [info script]] flat_design.tcl]
 
   # The window and the skew are targets on the tree itself, so they are read without OCV derates.
@@ -109,19 +108,14 @@ dict for {clock pins} $sinks {
     set early [llength [lmap time [dict values $pins] { if {$time < $low} { set time } else continue }]]
     set late [llength [lmap time [dict values $pins] { if {$time > $high} { set time } else continue }]]
     if {$early || $late} {
-      set miss "$clock: $early sinks under $low ns and $late over $high ns"
-      if {$window_judged} {
-        lappend faults $miss
-      } else {
-        say "window $low to $high ns not judged at this corner: $miss"
-      }
+      lappend faults "$clock: $early sinks under $low ns and $late over $high ns"
     }
   }
 }
 
 say ""
 if {[llength $window] == 2} {
-  say "target: every sink within [lindex $window 0] to [lindex $window 1] ns[expr {$window_judged ? "" : " (reported only)"}], skew at most $skew_limit ns"
+  say "target: every sink within [lindex $window 0] to [lindex $window 1] ns, skew at most $skew_limit ns"
 } else {
   say "target: skew at most $skew_limit ns; no window at this level, whose clock port is not the block's"
 }

@@ -5,9 +5,10 @@ clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_s
   -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
-# clock arrival of every flop and SRAM clock pin, and of the partitions' flops through their pins
-proc sink_latencies {clock} {
-  set times {}
+# clock arrival of every flop and SRAM clock pin, and of the partitions' flops through their pins,
+# as pairs of pin and time
+proc clock_sinks {clock} {
+  set sinks {}
   foreach pin [all_registers -clock_pins -clock $clock] {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL"} continue
@@ -15,13 +16,13 @@ proc sink_latencies {clock} {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq $::partition} {
       set time [expr {$time + $::partition_clock_latency}]
     }
-    lappend times $time
+    lappend sinks [list $pin $time]
   }
-  return $times
+  return $sinks
 }
 
 proc latency_summary {clock} {
-  set times [lsort -real [sink_latencies $clock]]
+  set times [lsort -real [lmap sink [clock_sinks $clock] {lindex $sink 1}]]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   list [lindex $times 0] $mean [lindex $times end] [llength $times]
 }
@@ -66,13 +67,8 @@ proc trim_early_leaves {clock} {
   estimate_parasitics -placement
   set leaves [dict create]
   set times {}
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} continue
-    set time [expr {[$path arrival] * 1e9}]
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::partition} {
-      set time [expr {$time + $::partition_clock_latency}]
-    }
+  foreach sink [clock_sinks $clock] {
+    lassign $sink pin time
     dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list $time $pin]
     lappend times $time
   }

@@ -180,9 +180,9 @@ source flow/scan_swap.tcl
 # reach the sequencer and alignment state over about 900 nets, which the partition channels
 # cannot carry, while the APB port needs under 100.
 set fence_members {
-  north {u_image_out.*}
-  crossbar {u_apb_regs.* u_reset_apb.* u_sequencer.* u_xbar.request* u_xbar.delivered* g_part_reset*}
-  capture {u_capture.*}
+  north {u_image_out.* u_reset_image.*}
+  crossbar {u_apb_regs.* u_reset_apb.* u_reset_regs.* u_sequencer.* u_reset_sequencer.* u_xbar.request* u_xbar.delivered* g_part_reset*}
+  capture {u_capture.* u_reset_capture.*}
   central {*}
 }
 set groups [dict create]
@@ -252,6 +252,27 @@ for {set round 0} {$round < $glue_rounds} {incr round} {
   }
 }
 puts "floorplan: $moved moves of top-level glue to the band of its neighbours"
+
+# A unit's reset stage stands in its unit's band, and so does the bypass mux behind it, which
+# drives the unit's reset tree. The mux's other inputs are die-wide nets and would vote it away.
+set moved 0
+foreach reset_stage [$block_db getInsts] {
+  if {![string match {u_reset_*.stage*} [$reset_stage getName]] && ![string match {g_part_reset*.stage*} [$reset_stage getName]]} continue
+  set group [$reset_stage getGroup]
+  foreach iterm [$reset_stage getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $reset_stage || [string first . [$inst getName]] >= 0 || [$inst getGroup] eq $group} continue
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+      $group addInst $inst
+      incr moved
+    }
+  }
+}
+puts "floorplan: $moved reset bypass muxes joined the band of their reset stage"
 
 # starting utilization by band, the scan netlist's cells over the band's rows
 set band_cells [dict map {band patterns} $fence_members {expr 0.0}]

@@ -30,6 +30,17 @@ if {$stage eq "floorplan"} {
 }
 source $platform/setRC.tcl
 
+# The platform's wire values give Via1 to Via4 a tenth of the 20 ohm a cut that the technology
+# LEF states, and sign-off extracts with the LEF's values. Estimates and the flow's extraction
+# take these too, or the tree and the long nets read faster than sign-off finds them.
+foreach {cut ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  set_layer_rc -via $cut -resistance [expr {$ohms / 1000.0}]
+  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 # cells kept out of repair and clock trees
 set dont_use {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -108,8 +119,6 @@ set layer_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0
 # register outputs across the bank row over their capacitance limit, so the repair at global
 # route aims this many percent under the limits.
 set design_margin 30
-set weak_buffer_load 0.25
-set strong_buffer sg13g2_buf_4
 set antenna_cell sg13g2_antennanp
 set antenna_offset 2.0
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
