@@ -1,14 +1,23 @@
 #!/bin/sh
 # eqcheck wants a real folder and its inputs one folder below it
 set -e
-top=$1 netlist=$2 out=$3 files=$4 libs=$5 clocks=$6 constants=$7 removed=$8 threads=$9
+top=$1 netlist=$2 out=$3 files=$4 libs=$5 clocks=$6 constants=$7 removed=$8 threads=$9 boxes=${10} hints=${11} resets=${12}
 
 mkdir -p "$out/in"
 work=$(realpath "$out")
 
 lib_words=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
 removed_words=$(for port in $removed; do printf -- '--remove-port %s ' "$port"; done)
-gatesyn ref --top "$top" $lib_words $removed_words -o "$work/in/reference.v" $files > "$work/reference.log" 2>&1
+box_words=$(for box in $boxes; do printf -- '--blackbox %s ' "$box"; done)
+gatesyn ref --top "$top" $lib_words $removed_words $box_words -o "$work/in/reference.v" $files > "$work/reference.log" 2>&1
+
+# synthesis stages, where given, guide the proof
+hint_line=
+if [ -n "$hints" ]; then
+  rm -rf "$work/in/stages"
+  cp -r "$hints" "$work/in/stages"
+  hint_line="hints: ['in/stages']"
+fi
 
 # removed outputs stay as plain wires in the netlist copy
 python3 - "$netlist" "$work/in/netlist.v" $removed <<'PYTHON'
@@ -45,6 +54,11 @@ log_file: 'equivalence.log'
 threads: $threads
 budget_wall_s: 900
 JOB
+[ -z "$hints" ] || echo "$hint_line" >> "$work/job.yaml"
+
+# A top whose state is reachable only from its resets (a copy counter past the last word, say,
+# which the reference reads as x) is compared from them.
+[ -z "$resets" ] || printf 'reset: {%s}\nreset_cycles: 4\n' "$(map $resets)" >> "$work/job.yaml"
 
 cd "$work"
 eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$?

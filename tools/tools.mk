@@ -15,8 +15,8 @@ pnr = BLOCK=$(1) STAGE=$(2) laypnr -exit -no_splash -threads $(THREADS) -log $(3
 # a script of the router: $(call pnr_script,SCRIPT,LOG)
 pnr_script = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 
-# equivalence of a netlist with the RTL: $(call equivalence,TOP,NETLIST,OUT,FILES,LIBS,CLOCKS,CONSTANTS,REMOVED_PORTS)
-equivalence = tools/equivalence.sh $(1) $(2) $(3) "$(4)" "$(5)" "$(6)" "$(7)" "$(8)" $(THREADS)
+# equivalence of a netlist with the RTL: $(call equivalence,TOP,NETLIST,OUT,FILES,LIBS,CLOCKS,CONSTANTS,REMOVED_PORTS[,BLACKBOXES,HINTS,RESETS])
+equivalence = tools/equivalence.sh $(1) $(2) $(3) "$(4)" "$(5)" "$(6)" "$(7)" "$(8)" $(THREADS) "$(9)" "$(10)" "$(11)"
 
 # simulation: $(call simulate,FILELIST,TOP,SEED,WORDS)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) $(4)
