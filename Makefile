@@ -94,6 +94,18 @@ build/tfm_partition/equiv/passed: build/tfm_partition/place.odb
 .PHONY: equiv-tfm_partition
 equiv-tfm_partition: build/tfm_partition/equiv/passed
 
+# equivalence of the top's synthesized netlist with its RTL, the partitions and SRAMs compared at their pins:
+# $(call top_equivalence,RTL_FILES,OUT)
+top_equivalence = $(call equivalence,greenstone_tfm,build/greenstone_tfm/synth/greenstone_tfm.v,$(2),$(1),$(CELL_LIB) $(call sram_lib,$(SRAM_TOP)),clk pclk,,,tfm_partition,build/greenstone_tfm/synth/stages,rst_n=0 presetn=0)
+
+build/greenstone_tfm/equiv/passed: build/greenstone_tfm/synth/greenstone_tfm.v
+	rm -rf build/greenstone_tfm/equiv
+	$(call top_equivalence,$(call design_files,greenstone_tfm),build/greenstone_tfm/equiv)
+	touch $@
+
+.PHONY: equiv-greenstone_tfm
+equiv-greenstone_tfm: build/greenstone_tfm/equiv/passed
+
 # sign-off's early checks of constraints and taps, on the placed partition and the top's netlist
 .PHONY: early-tfm_partition early-greenstone_tfm
 early-tfm_partition: build/tfm_partition/place.odb

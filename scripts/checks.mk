@@ -159,6 +159,28 @@ xprop = mkdir -p $(2) && \
 check-xprop:
 	$(call xprop,$(call design_files,greenstone_tfm),$(CHECKS)/xprop,$(CHECKS)/xprop.txt)
 
+# every bench run of the top in the four-state simulator, from the kit's cell and SRAM models
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('designs/greenstone_tfm.json'))['bench']['plusargs']))")
+BENCH_PERIOD = $(shell python3 -c "import json; print(json.load(open('designs/greenstone_tfm.json'))['clocks'][0]['period_ns'])")
+
+# $(call bench_four_state,RTL_FILES,FOLDER,RUNS), one shell command; a run passes when it exits 0 with BENCH PASS last
+bench_four_state = mkdir -p $(2) && \
+  printf '%s\n' $(1) $(XPROP_MODELS) tb/greenstone_tfm_tb.sv > $(2)/files.f && \
+  failed=0; \
+  for run in $(3); do \
+    log=$(2)/$$(echo $$run | tr -d '+' | tr '=,' '-_').log; \
+    $(call simulate_untimed,$(2)/files.f,greenstone_tfm_tb,1) $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+    status=$$?; \
+    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "$$run: pass"; \
+    else echo "$$run: FAIL ($$log)"; failed=$$((failed + 1)); fi; \
+  done; \
+  echo "four-state bench: $$failed failed"; \
+  test $$failed -eq 0
+
+.PHONY: check-bench-four-state
+check-bench-four-state:
+	@$(call bench_four_state,$(call design_files,greenstone_tfm),$(CHECKS)/bench,$(BENCH_RUNS))
+
 # every check of a level, with a count at the end
 checks.tfm_partition = check-insertion-tfm_partition check-tm2-tfm_partition check-scan-tfm_partition
 checks.greenstone_tfm = check-insertion-greenstone_tfm check-flat-timing check-tm2-greenstone_tfm \
