@@ -137,8 +137,10 @@ The pair then waits for a pass. A pass runs when no other pass or readout
 is running, adds the transmit's contribution to every pixel, and frees the
 sample banks when it ends. The first pass of a frame overwrites the
 accumulators (whatever its transmit index). The pass of transmit index 15
-ends the frame, and the image is read out on the image stream. When the
-readout has finished and ``FRAME_EN`` is still 1, the next frame starts.
+ends the frame, and the image is read out on the image stream. A pair whose
+index has already run a pass in the frame also ends it, ahead of its own
+pass (see Frames). When the readout has finished and ``FRAME_EN`` is still
+1, the next frame starts.
 
 Clearing ``FRAME_EN`` stops new pairs from opening. A capture, pass or
 readout that is running completes. Markers are ignored, and not counted,
@@ -187,7 +189,8 @@ always opens a pair, so no sequence of markers can stop imaging.
 A pair whose first capture has finished and which waits for its second
 marker is dropped, and not counted, when ``FRAME_EN`` falls or a new frame
 starts. Once its second capture has opened, a pair completes and its pass
-runs even if ``FRAME_EN`` falls.
+runs even if ``FRAME_EN`` falls, unless the pair closes its frame (see
+Frames).
 
 Frames
 ~~~~~~
@@ -195,8 +198,36 @@ Frames
 The transmit index of the opening marker is the pair's index. The frame
 records which indices have run a pass. The readout follows the pass of
 index 15. If, at that point, any index 0 to 14 has not run a pass in this
-frame, or an index has run twice, ``STATUS.INCOMPLETE`` is set and the
-frame is still read out. ``FRAME_COUNT`` counts finished readouts.
+frame, ``STATUS.INCOMPLETE`` is set and the frame is still read out.
+``FRAME_COUNT`` counts finished readouts.
+
+A pair whose index has already run a pass in this frame closes the frame
+when its second capture closes. A lost pair of index 15 therefore ends its
+frame at the next frame's first pair, and no pass of the next frame is
+added into the unfinished image. The closing pair has aligned its trace
+and moved its lags like any other pair. It is then held, with its sample
+banks, while the following steps run in order:
+
+#. ``STATUS.INCOMPLETE`` is set and the unfinished frame is read out.
+   ``FRAME_COUNT`` counts the readout.
+#. If ``FRAME_EN`` is still 1, the next frame starts. Its configuration
+   copy takes the registers as they are at that point, and the lags keep
+   their tracked values.
+#. The held pair's pass runs as the first pass of the new frame. It uses
+   the new frame's configuration, overwrites the accumulators and counts
+   as that frame's pass of its index.
+
+Markers that arrive from the end of the closing capture until the held
+pass has ended are dropped and counted in ``OVERRUN``, as in any pass,
+readout or configuration copy. While a pair is held, ``STATUS`` bit 10
+reads 1 and trace reads wait. If ``FRAME_EN`` falls before the held pass
+starts, the readout completes, the held pair is dropped without being
+counted, and no frame starts. Setting ``FRAME_EN`` again starts a frame
+with the lags from ``LAG_INIT``. A closing pair whose second capture is
+open when ``FRAME_EN`` falls completes and its frame is read out, and the
+pair is then dropped in the same way. Index 15 cannot close a frame,
+because its pass always ends the frame, so a held pass never ends a frame
+itself and a frame never holds more than 16 passes.
 
 Sample capture
 ~~~~~~~~~~~~~~
@@ -290,8 +321,7 @@ g = q & 15, and ``{hi, lo}`` the bank word i::
 
 The pixel's pass sum is the sum of the 16 contributions. The first pass of
 a frame writes it into the accumulator; later passes add it. Sums are
-32-bit; the ranges above keep a frame of 16 passes inside 32 bits, and a
-frame with more passes wraps around.
+32-bit, and the ranges above keep a frame of 16 passes inside 32 bits.
 
 Image stream
 ------------
@@ -330,8 +360,9 @@ which changes nothing.
      - status, write 1 to clear (command)
      - bit 0 ``UNPAIRED``, 1 ``DISCARDED``, 2 ``OVERRUN``, 3 ``INCOMPLETE``,
        4 ``CADENCE`` (sticky); read only: bit 8 capture open, 9 first
-       capture finished and waiting for the second marker, 10 pass running, 11 readout running, 12 frame enabled in
-       the core
+       capture finished and waiting for the second marker, 10 pass running
+       or a pair held for its pass, 11 readout running, 12 frame enabled
+       in the core
    * - 0x008
      - ``UNPAIRED``
      - status
@@ -412,8 +443,9 @@ waits until the copy has ended, so its access phase lasts at most 20
 ``pclk`` cycles.
 
 A trace read returns word ``TRACE_SEL``. The access waits while a capture,
-a pass or a configuration copy is running, then reads the bank and
-completes, so the host can read traces between pairs and after a pass.
+a pass or a configuration copy is running, or a pair is held for its pass,
+then reads the bank and completes, so the host can read traces between
+pairs and after a pass.
 
 Resets
 ------

@@ -166,11 +166,17 @@ class Scenario:
     def wait_beats(self, count):
         self.op(OP_WAIT_BEATS, data=count)
 
-    def wait_capture(self):
-        self.op(OP_WAIT_CAPTURE)
-        image = self.block.capture_done()
-        if image is not None:
+    def wait_capture(self, closes=False):
+        block = self.block
+        assert closes == (block.state == tfm.SECOND and block.pair_index in block.passes)
+        # a closing pair's readout starts within the capture margin, so its image is expected first
+        if closes:
             self.op(OP_IMAGE, data=len(self.images))
+        self.op(OP_WAIT_CAPTURE)
+        image = block.capture_done()
+        if image is not None:
+            if not closes:
+                self.op(OP_IMAGE, data=len(self.images))
             self.images.append(image)
             self.pending_image = True
 
@@ -313,7 +319,8 @@ def lag():
     history = [list(case.block.lags)]
     for number in range(LAG_PAIRS):
         first, second = data[number % 2]
-        case.pair(7, first, second, phases=(number % 3, 2 - number % 3))
+        # a repeated index would close the frame, so each pair of transmit 7's echoes takes its own index
+        case.pair(number, first, second, phases=(number % 3, 2 - number % 3))
         case.expect_lags()
         history.append(list(case.block.lags))
         if number in (0, LAG_PAIRS - 1):
@@ -398,6 +405,7 @@ def markers():
     case.expect_counts()
 
     data = {k: echo_pair(k, WORKLOAD_TRUE, 700 + k) for k in range(16)}
+    repeat = echo_pair(1, WORKLOAD_TRUE, 740)
 
     # dropped opening marker: the second marker arrives alone
     case.fire(1, 0, phase=1)
@@ -454,8 +462,24 @@ def markers():
     case.wait_idle()
     case.pair(10, *data[10], phases=(1, 1))
 
-    # repeated index
-    case.pair(1, *data[1], phases=(0, 2))
+    # pair 15 lost to an opening marker of index 1, whose pair then closes the frame
+    case.fire(0, 15, data[15][0], phase=2)
+    case.wait_beats(80)
+    case.fire(0, 1, repeat[0], phase=0)
+    case.wait_capture()
+    case.fire(1, 1, repeat[1], phase=2)
+    case.wait_capture(closes=True)
+    case.op(OP_WAIT_CYCLES, data=1000)
+    case.fire(0, 5, phase=1)
+    case.wait_idle()
+    case.expect_counts()
+    case.expect_lags()
+    case.write(STATUS, 0x1F)
+    case.expect_counts()
+
+    # the held pass of index 1 opened the next frame, which runs every other index
+    for number, transmit in enumerate([0] + list(range(2, 15))):
+        case.pair(transmit, *data[transmit], phases=(number % 3, (number + 2) % 3))
     case.expect_counts()
 
     # index 15 ends the frame; a marker during the readout
@@ -471,20 +495,24 @@ def markers():
     case.write(STATUS, 0x1F)
     case.expect_counts()
 
-    # index 15 lost: the frame goes on until the next one
-    case.pair(0, *data[0], phases=(1, 2))
-    case.pair(14, *data[14], phases=(2, 1))
-    case.pair(2, *data[2], phases=(0, 0))
-    case.pair(15, *data[15], phases=(1, 0))
-    case.expect_counts()
-    case.expect_lags()
-    case.write(STATUS, 0x08)
-
-    # opening polarity negative
+    # opening polarity negative; a repeated index closes the frame, and FRAME_EN falls during its readout
     case.write(CTRL, 0)
     case.write(CONFIG, 0x3)
     case.write(CTRL, 1)
     case.fire(0, 3, phase=1)
+    case.pair(4, *data[4], phases=(2, 0))
+    case.fire(1, 4, data[4][0], phase=1)
+    case.wait_capture()
+    case.fire(0, 4, data[4][1], phase=0)
+    case.wait_capture(closes=True)
+    case.write(CTRL, 0)
+    case.wait_idle()
+    case.expect_counts()
+    case.expect_lags()
+
+    # the held pair went with FRAME_EN, so pair 15 alone makes the next image
+    case.write(CTRL, 1)
+    case.expect_lags()
     case.pair(15, *data[15], phases=(2, 2))
     case.expect_counts()
     case.expect_lags()

@@ -211,6 +211,7 @@ class Block:
         self.frame_count = 0
         self.state = IDLE
         self.pair_index = None
+        self.held = None
         self.capture_data = None
         self.accumulator = None
         self.passes = []
@@ -227,11 +228,12 @@ class Block:
                 self.frame_enable = 1
                 self.start_frame(load_lags=True)
             elif not enable:
-                # a pair waiting for its second marker is dropped uncounted
+                # a pair waiting for its second marker, or held for the next frame, is dropped uncounted
                 assert self.state in (IDLE, FIRST_DONE, SECOND, BUSY)
                 if self.state == FIRST_DONE:
                     self.state = IDLE
                     self.pair_index = None
+                self.held = None
                 self.frame_enable = 0
         elif address == TRACE_SEL:
             self.trace_select = data & 0xFFF
@@ -335,7 +337,17 @@ class Block:
             self.banks[e], _, _, self.lags[e] = second_capture(
                 self.banks[e], inverted, self.lags[e], gate_start, gate_end, gate_enable)
         self.state = BUSY
+        if self.pair_index in self.passes:
+            return self.close_frame()
         return self.run_pass(self.pair_index)
+
+    def close_frame(self):
+        """Reads out the unfinished frame; the pair's pass waits for the next frame."""
+        self.sticky |= STICKY_INCOMPLETE
+        self.held = self.pair_index if self.frame_enable else None
+        self.pair_index = None
+        self.readout = image_beats(self.accumulator)
+        return self.readout
 
     def geometry(self):
         key = tuple(sorted(self.core_config.items()))
@@ -371,3 +383,8 @@ class Block:
             self.frame_count = (self.frame_count + 1) & 0xFFFF
             if self.frame_enable:
                 self.start_frame(load_lags=False)
+            if self.held is not None:
+                # index 15 always ends a frame, so a held pair never reads out
+                transmit, self.held = self.held, None
+                self.run_pass(transmit)
+        self.state = IDLE

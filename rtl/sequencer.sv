@@ -141,9 +141,14 @@ module sequencer
   logic discarded;
   logic overrun;
   logic launch;
+  logic close;
+  logic pass_held;
   logic enter_copy;
   logic enter_write;
   logic copy_finish;
+
+  // indices that have run a pass in this frame
+  logic [15:0] ran;
 
   assign marker = marker_valid && frame_enable;
   assign opening = marker_polarity == open_pol;
@@ -158,6 +163,7 @@ module sequencer
     discarded = 1'b0;
     overrun = 1'b0;
     launch = 1'b0;
+    close = 1'b0;
 
     case (mode)
       OFF: begin
@@ -197,6 +203,10 @@ module sequencer
         end else if (start_pending) begin
           next_mode = COPY_REQUEST;
           overrun = marker;
+        end else if (pass_held) begin
+          launch = 1'b1;
+          overrun = marker;
+          next_mode = PASS;
         end else if (mode == IDLE) begin
           if (marker && opening) begin
             open_first = 1'b1;
@@ -219,9 +229,15 @@ module sequencer
 
       SECOND: begin
         if (cap_done) begin
-          launch = 1'b1;
           overrun = marker;
-          next_mode = PASS;
+          // a pair whose index has run in this frame closes it; its pass opens the next one
+          if (ran[pair_index]) begin
+            close = 1'b1;
+            next_mode = READOUT;
+          end else begin
+            launch = 1'b1;
+            next_mode = PASS;
+          end
         end else if (marker) begin
           discarded = 1'b1;
           abort = 1'b1;
@@ -261,6 +277,7 @@ module sequencer
       copy_request <= 1'b0;
       copy_word <= '0;
       pair_index <= '0;
+      pass_held <= 1'b0;
     end else begin
       mode <= next_mode;
       enable_q <= frame_enable;
@@ -279,6 +296,9 @@ module sequencer
       if (open_first) begin
         pair_index <= marker_index;
       end
+
+      // a held pair is dropped when FRAME_EN falls, because no frame follows for its pass
+      pass_held <= frame_enable && (close || (pass_held && !launch));
     end
   end
 
@@ -326,12 +346,10 @@ module sequencer
   end
 
   // pass and readout
-  logic [15:0] ran;
-  logic        repeated;
   logic        first_pending;
   logic        incomplete_event;
 
-  assign incomplete_event = mode == PASS && pass_end && part_pass_tx == 4'd15 && (ran[14:0] != '1 || repeated);
+  assign incomplete_event = close || (mode == PASS && pass_end && part_pass_tx == 4'd15 && ran[14:0] != '1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -343,7 +361,6 @@ module sequencer
       pass_active <= 1'b0;
       pass_timer <= '0;
       ran <= '0;
-      repeated <= 1'b0;
       first_pending <= 1'b0;
     end else begin
       part_pass_start <= launch;
@@ -355,7 +372,6 @@ module sequencer
         part_pass_tx <= pair_index;
         pass_active <= 1'b1;
         ran[pair_index] <= 1'b1;
-        repeated <= repeated || ran[pair_index];
         first_pending <= 1'b0;
       end else if (mode == PASS && pass_end) begin
         pass_active <= 1'b0;
@@ -363,7 +379,6 @@ module sequencer
 
       if (copy_finish) begin
         ran <= '0;
-        repeated <= 1'b0;
         first_pending <= 1'b1;
       end
 
@@ -436,7 +451,8 @@ module sequencer
   logic trace_busy;
   logic banks_idle;
 
-  assign banks_idle = mode == IDLE || mode == WAIT_SECOND || mode == READOUT || (mode == OFF && !frame_enable);
+  // a held pair keeps its banks until its pass has run
+  assign banks_idle = !pass_held && (mode == IDLE || mode == WAIT_SECOND || mode == READOUT || (mode == OFF && !frame_enable));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -464,7 +480,7 @@ module sequencer
 
   // status to the register file
   assign status_sticky = {cadence_flag, incomplete_flag, overrun_flag, discarded_flag, unpaired_flag};
-  assign status_live = {frame_enable, mode == READOUT, mode == PASS, mode == WAIT_SECOND, mode == FIRST || mode == SECOND};
+  assign status_live = {frame_enable, mode == READOUT, mode == PASS || pass_held, mode == WAIT_SECOND, mode == FIRST || mode == SECOND};
   assign status_unpaired = unpaired_count;
   assign status_discarded = discarded_count;
   assign status_overrun = overrun_count;
