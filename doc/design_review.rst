@@ -7,7 +7,9 @@ boundaries and corners, clock and power plans, and the design's own hazards.
 Each finding below was shown with a failing case, and the plan was changed
 where a fix is given. The last column names the testbench run or the layout
 run that covers the finding. A second review of the plan added case S1, and the reference model found
-S2.
+S2. Cases C2 to C5 of the second review were worked through the RTL after
+its freeze. C4 changed the sequencer, and the others hold as written, each
+shown by a run that fails when the rule is broken in a copy of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +142,65 @@ S2.
        the change was reviewed again against R8 (area of the central
        channel) with the cost from synthesis.
      - bench run ``lag``; the top's synthesis counts
+   * - C2
+     - Loading the lags from ``LAG_INIT`` at every frame start would undo
+       the tracking after each readout. Not loading them when ``FRAME_EN``
+       rises, or after a core reset, would keep stale lags.
+     - holds
+     - None needed. The lags are loaded at the first configuration copy
+       after a rise of the core's synchronized ``FRAME_EN``, which a core
+       reset also gives, since the synchronizer resets to 0. In a copy of
+       the RTL that loads them at every copy, ``workload`` and ``markers``
+       fail at the ``LAG`` reads after a frame start that follows a
+       readout. In one that never loads them, ``edges`` fails at the
+       ``LAG`` reads after ``FRAME_EN`` is set with new ``LAG_INIT``
+       values, and ``resets`` (part ``core``) at those after the first
+       core reset.
+     - bench runs ``workload``, ``markers``, ``edges`` and ``resets``
+   * - C3
+     - A sample position of 4,096 or more would wrap the bank address, and
+       a negative one would read a wrapped word, so either would add a
+       contribution that the specification excludes.
+     - holds
+     - None needed. The time-of-flight unit marks a lane out of range
+       unless 0 <= q < 4096 and drives address 0, and the interpolation
+       lane then weights it by 0. In a copy of the RTL without the upper
+       bound, ``edges`` fails at image 0 beat 0 (its first geometry puts
+       every position past the trace, so the image is 0). Without the
+       lower bound it fails at image 0 beat 800, and ``workload`` at beat
+       0. With the weight taken whatever the range, both fail at those
+       beats.
+     - bench runs ``edges`` and ``workload`` (image 0 of each)
+   * - C4
+     - The frame ended only at the pass of index 15. With the pair of index
+       15 lost, for example discarded by an opening marker during its
+       capture, the next frame's sixteen passes were added to the fifteen
+       already accumulated, and one image of two frames left the block.
+     - high
+     - A pair whose index has already run a pass in the frame closes it
+       when its second capture closes. The unfinished frame is read out
+       with ``INCOMPLETE`` set, the next frame starts and the held pair's
+       pass runs first in it, overwriting the accumulators (interface
+       specification, Frames). This is a sequencer change after RTL
+       freeze. A repeated index now closes a frame where it used to set
+       ``INCOMPLETE`` at index 15.
+     - bench run ``markers`` (both closed frames, the full frame that
+       follows, ``INCOMPLETE``, ``FRAME_COUNT``, ``OVERRUN`` in the closing
+       readout and ``FRAME_EN`` falling in it), which stops at image 0 on
+       the RTL before the change
+   * - C5
+     - At a positive whole lag P the main run first writes word P, and
+       words 0 to P-1 come from flush slots that start a new chain at word
+       0 with a zero previous sample. A wrong start, length or previous
+       sample there changes only words 0 to 3 of a bank.
+     - holds
+     - None needed. In copies of the RTL, the flush keeping the previous
+       sample fails ``edges`` at bank 5 word 0 after the first pair (lag
+       +63), the flush one slot short at bank 5 word 2 and at word 3 of
+       banks 6, 8, 10 and 15 (lag +64), and the flush chain starting at
+       word 1 at bank 11 word 0 (lag +16). Removing the clear of the
+       previous-sample registers at a capture's opening leaves ``edges``
+       passing. By reasoning it changes nothing at the ports, because the
+       flush slots of every completed capture leave those registers at 0
+       and a second capture always follows a completed first capture.
+     - bench run ``edges`` (every word of every bank after each pair)

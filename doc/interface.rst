@@ -202,9 +202,10 @@ frame, ``STATUS.INCOMPLETE`` is set and the frame is still read out.
 ``FRAME_COUNT`` counts finished readouts.
 
 A pair whose index has already run a pass in this frame closes the frame
-when its second capture closes. A lost pair of index 15 therefore ends its
-frame at the next frame's first pair, and no pass of the next frame is
-added into the unfinished image. The closing pair has aligned its trace
+when its second capture closes. A frame whose pair of index 15 is lost
+therefore ends at the next pair whose index has run in it, normally the
+next frame's first pair, and no index adds twice into one image. The
+closing pair has aligned its trace
 and moved its lags like any other pair. It is then held, with its sample
 banks, while the following steps run in order:
 

@@ -59,15 +59,16 @@ selects one at a time. Without it, all five run in sequence.
        once the previous pass can have finished, and the host polls
        ``STATUS``. Every beat of the image, the lags, the counts and the
        sticky bits (``INCOMPLETE`` clear), and the figures below.
-     - 1.8
+     - 1.5
    * - ``lag``
-     - Twelve pairs of one transmit with true lags of whole and fractional
-       samples (5/16 and -27/16 among them) and starting errors of four to
-       seven steps at both signs. The lags after every pair match the
-       model, the bank words of four elements match after the first and last
-       pair, the residual fundamental falls, and every lag ends within one
-       step of its true value.
-     - 2.8
+     - Twelve pairs of one transmit's echoes with true lags of whole and
+       fractional samples (5/16 and -27/16 among them) and starting errors
+       of four to seven steps at both signs. The pairs carry the indices 0
+       to 11, because a repeated index would close the frame. The lags
+       after every pair match the model, the bank words of four elements
+       match after the first and last pair, the residual fundamental falls,
+       and every lag ends within one step of its true value.
+     - 1.9
    * - ``edges``
      - Lags -64, -17, -1, 0, +1, +63 and +64 (and values beyond the range
        in ``LAG_INIT``, which are clamped) with the lag loop off, in two
@@ -80,21 +81,22 @@ selects one at a time. Without it, all five run in sequence.
        runs on random data through a gate window of one word, word 5 in
        the first frame and word 250 in the second. The images and the
        lags after each pair.
-     - 4.8
+     - 4.1
    * - ``markers``
      - A lost opening marker, orphan markers of the other polarity, markers
        in both captures and after a first capture, during a pass and during
-       a readout, a repeated index, frames without index 0 and without
-       index 15, a configuration write in mid-frame, ``OPEN_POL`` = 1, a
+       a readout, a configuration write in mid-frame, ``OPEN_POL`` = 1, a
        waiting pair dropped by clearing ``FRAME_EN`` and a pair that
-       completes after it. Every count, every sticky bit and every image.
-     - 2.0
+       completes after it. Two frames are closed by a repeated index (see
+       Frame closure below). Every count, every sticky bit, the lags after
+       each frame and all four images.
+     - 2.9
    * - ``cadence``
      - Beats one and two cycles after an accepted beat in both captures, and
        gaps of four and six cycles. ``CADENCE`` is set and clears, early
        beats outside a capture leave it clear, and the bank words and the
        image show no dropped or extra sample.
-     - 0.9
+     - 0.8
    * - ``stalls``
      - Three frames with the pass of index 15 alone (``INCOMPLETE`` set). The
        first stalls ``img_ready`` for one to five cycles at every column
@@ -102,13 +104,13 @@ selects one at a time. Without it, all five run in sequence.
        In the third, ``img_ready`` rises only in cycles in which
        ``img_valid`` is already high, and then in two cycles of three, so
        the image must start without waiting for ``img_ready``.
-     - 0.6
+     - 0.7
    * - ``registers``
      - Reset values, every configuration field, byte strobes, readback of
        ``CTRL`` and ``TRACE_SEL``, ``apb_pslverr`` on unmapped addresses
        (which read 0) and on writes to read-only registers (which change
        nothing), and address bits 1:0 ignored.
-     - 0.06
+     - 0.07
    * - ``resets`` ``core``
      - ``rst_n`` alone in a first capture, a pass and a readout. Afterwards
        the counts are 0, the configuration is kept, the lags equal
@@ -118,14 +120,14 @@ selects one at a time. Without it, all five run in sequence.
        ``TRACE_DATA``) return 0 while ``LANES`` keeps its value. A trace
        read is cut by the reset, and an access and a marker arrive in the
        first cycle after the release.
-     - 1.0
+     - 0.9
    * - ``resets`` ``core_sweep``
      - The start of ``rst_n`` walks one ``clk`` cycle at a time across a
        ``CTRL`` write (30 starts), a trace read (40 starts) and a frame
        start's configuration copy (45 starts, two cycles apart). Each
        access completes, a rejected write leaves ``CTRL`` unchanged, and
        the lags, the bank words and the images are right afterwards.
-     - 1.4
+     - 1.3
    * - ``resets`` ``apb``
      - ``presetn`` alone in a pass and in a second capture. The pair, its
        pass and its readout complete on the configuration already copied,
@@ -133,19 +135,19 @@ selects one at a time. Without it, all five run in sequence.
        the core and later markers are not counted. A trace read is cut by
        the reset, and an access in the first ``pclk`` cycle after the
        release completes.
-     - 1.0
+     - 0.7
    * - ``resets`` ``apb_sweep``
      - The start of ``presetn`` walks one ``pclk`` cycle at a time across a
        ``CTRL`` write (14 starts) and a trace read (16 starts), and three
        ``clk`` cycles at a time across a configuration copy (30 starts).
        Configuration writes during a copy complete within 20 ``pclk``
        cycles.
-     - 0.9
+     - 0.7
    * - ``resets`` ``both``
      - Three rounds of random markers, pairs, register writes and stalls,
        cut by both resets at random offsets. Every register then reads its
        power-on value, and the next image is right.
-     - 1.0
+     - 0.6
 
 Every reset is held for the specified minimum, 12 ``clk`` cycles and 4
 ``pclk`` cycles, rounded up to whole cycles of the clock on whose falling
@@ -153,7 +155,55 @@ edge the reset is driven.
 
 The seconds are the wall time of each run in the sign-off bench check's
 Verilator build with assertions on, at 8.333 ns, four runs at a time on a
-shared machine. The twelve runs take 18.2 s together.
+shared machine, in the run at commit ``4e10e24``. The twelve runs take
+16.2 s together.
+
+Frame closure
+~~~~~~~~~~~~~
+
+The ``markers`` run closes two frames by a repeated index and checks each
+step of the closure against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - step of the run
+     - checks
+   * - The frame holds passes 1, 3, 7, 9 and 10. The pair of index 15 is
+       discarded by an opening marker of index 1 in its first capture, and
+       that pair completes.
+     - Image 0 is the unfinished frame of five passes. Its image is armed
+       before the closing capture ends, because the readout starts within
+       the testbench's capture margin.
+   * - A marker 1,000 cycles into the closing readout.
+     - ``OVERRUN`` counts it. ``INCOMPLETE`` is set, ``FRAME_COUNT`` is 1,
+       and the lags keep their tracked values over the frame start.
+   * - The held pass of index 1 opens the next frame, which then runs
+       every other index, 15 last. ``APOD[3]`` was written in the first
+       frame.
+     - Image 1 is the full frame of 16 passes, with the held pass
+       overwriting and the new ``APOD[3]`` in every pass, and
+       ``INCOMPLETE`` stays clear.
+   * - With ``OPEN_POL`` = 1, a pair of index 4 and a second one, which
+       closes the frame. ``FRAME_EN`` falls during the readout.
+     - Image 2 is the frame of one pass. ``FRAME_COUNT`` counts it, and no
+       pass runs for the held pair.
+   * - ``FRAME_EN`` is set again and a pair of index 15 follows.
+     - The lags read ``LAG_INIT``, and image 3 holds the pass of index 15
+       alone, so the dropped pair left nothing in the accumulators.
+
+A closing pair whose second capture is open when ``FRAME_EN`` falls is not
+run. A case holds at most four images, the testbench runs only the cases
+that it names, and the four images of ``markers`` are taken by the steps
+above.
+
+Four-state runs
+~~~~~~~~~~~~~~~
+
+``make check-bench-four-state`` runs the twelve runs in the four-state
+simulator, with the kit's cell and SRAM models and their timing checks off,
+and passes a run only when it exits 0 with ``BENCH PASS`` as its last line.
 
 Figures
 ~~~~~~~
@@ -195,6 +245,23 @@ Review cases
      - ``lag``
    * - S2, sign-weighted discriminator
      - ``lag``
+   * - C2, lags loaded only at frame starts after ``FRAME_EN`` rises or a
+       core reset
+     - ``workload`` and ``markers`` (``LAG`` after a frame start that
+       follows a readout), ``edges`` and ``resets`` part ``core`` (``LAG``
+       after ``FRAME_EN`` is set and after a core reset)
+   * - C3, sample positions outside the trace
+     - ``edges`` and ``workload`` (image 0 of each)
+   * - C4, a lost pair of index 15 merges two frames
+     - ``markers`` (see Frame closure)
+   * - C5, the first alignment writes at a positive lag
+     - ``edges`` (bank words 0 to 3 at lags +16 to +64)
+
+For C2, C3 and C5 each rule was broken in a copy of the RTL outside the
+repository and the named runs were seen to fail in the four-state
+simulator at the checks given in the design review. The clear of the
+previous-sample registers at a capture's opening is the one change there
+that no run catches, and it is listed with C5.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -204,7 +271,10 @@ them change behaviour that the interface specification fixes, and a run
 now fails with each of them. The other two change nothing at the ports,
 so no test can catch them. Each mutant was applied to a copy of the RTL
 and run in the four-state simulator, with the earlier cases (which pass)
-and with the new ones.
+and with the new ones. After the frame-closure change (commit ``4e10e24``)
+the check caught 29 of 30 and 19 of 20 mutants, and its two survivors are
+the ``gather_xbar`` and ``partition_ctrl`` mutants of the table, so no new
+survivor needed a test.
 
 .. list-table::
    :header-rows: 1
