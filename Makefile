@@ -123,7 +123,8 @@ check-floorplan: build/tfm_partition/place.odb
 	grep -q 'FAULT u_ctrl.stray lies in the keep-out' build/tfm_partition/reports/bad_floorplan.txt
 	grep -q 'floorplan and scan: fail' build/tfm_partition/reports/bad_floorplan.txt
 
-CI_STEPS = bench place-tfm_partition equiv-tfm_partition early-tfm_partition early-greenstone_tfm check-floorplan
+CI_STEPS = bench check-bench-four-state place-tfm_partition equiv-tfm_partition equiv-greenstone_tfm early-tfm_partition \
+  early-greenstone_tfm check-floorplan
 
 .PHONY: ci bench
 bench:

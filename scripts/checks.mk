@@ -199,7 +199,7 @@ checks-tfm_partition checks-greenstone_tfm: checks-%:
 # Every check must be seen to fail on a bad input. Each bad-* target passes only where its check
 # fails with the expected fault.
 BAD = $(CHECKS)/bad
-BAD_CASES = insertion flat-timing tm2 floorplan-top scan xprop
+BAD_CASES = insertion flat-timing tm2 floorplan-top scan xprop bench-four-state equiv-greenstone_tfm
 
 .PHONY: check-scripts-fail $(addprefix bad-,$(BAD_CASES))
 check-scripts-fail:
@@ -265,3 +265,29 @@ bad-xprop:
 	! cmp -s rtl/image_out.sv $(BAD)/xprop/image_out.sv
 	! { $(call xprop,$(patsubst rtl/image_out.sv,$(BAD)/xprop/image_out.sv,$(call design_files,greenstone_tfm)),$(BAD)/xprop,$(BAD)/xprop.txt) ; }
 	grep -q 'xprop: img_valid 0 img_last x at' $(BAD)/xprop.txt
+
+# the sequencer with its frame closure taken out, so that a lost pair of index 15 merges two frames
+BAD_SEQUENCER = $(BAD)/rtl/sequencer.sv
+$(BAD_SEQUENCER): rtl/sequencer.sv
+	mkdir -p $(dir $@)
+	sed 's/if (ran\[pair_index\]) begin/if (1'"'"'b0) begin/' $< > $@
+	! cmp -s $< $@
+
+bad-bench-four-state: $(BAD_SEQUENCER)
+	! { $(call bench_four_state,$(patsubst rtl/sequencer.sv,$(BAD_SEQUENCER),$(call design_files,greenstone_tfm)),$(BAD)/bench,+test=markers) ; } > $(BAD)/bench.txt
+	grep -q '^+test=markers: FAIL' $(BAD)/bench.txt
+	grep -q 'FAIL .*image 0 stopped at beat 0' $(BAD)/bench/test-markers.log
+
+# The top's netlist against RTL whose LANES register reads 3 must be found unequal (exit 1), not merely
+# unproved. Against the sequencer above the checker gives no answer (exit 2) in its budget, because the
+# difference lies thousands of cycles from the reset; the target then fails too, but shows no trace.
+BAD_REGISTERS = $(BAD)/rtl/apb_regs.sv
+$(BAD_REGISTERS): rtl/apb_regs.sv
+	mkdir -p $(dir $@)
+	sed 's/read_value\[2:0\] = 3.(LANES);/read_value[2:0] = 3'"'"'(LANES - 1);/' $< > $@
+	! cmp -s $< $@
+
+bad-equiv-greenstone_tfm: $(BAD_REGISTERS) build/greenstone_tfm/synth/greenstone_tfm.v
+	rm -rf $(BAD)/equiv
+	status=0; $(call top_equivalence,$(patsubst rtl/apb_regs.sv,$(BAD_REGISTERS),$(call design_files,greenstone_tfm)),$(BAD)/equiv) || status=$$?; \
+	  test $$status -eq 1
