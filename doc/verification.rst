@@ -205,6 +205,26 @@ Four-state runs
 simulator, with the kit's cell and SRAM models and their timing checks off,
 and passes a run only when it exits 0 with ``BENCH PASS`` as its last line.
 
+Equivalence
+~~~~~~~~~~~
+
+The top's synthesized netlist is proved equal to its RTL by ``make
+equiv-greenstone_tfm``, with the four partitions and the sixteen bank SRAMs
+compared at their pins. Registers may pair freely, both designs start from
+``rst_n`` and ``presetn`` at 0, and glitches and crossings between the two
+clocks are left to sign-off's crossing check. Without the resets the
+check gives no answer, because the sequencer's copy counter could start
+past the last configuration word. At commit ``4e10e24`` the proof took 8.4
+minutes at 4 threads.
+
+``make bad-equiv-greenstone_tfm`` compares the same netlist with RTL whose
+``LANES`` register reads 3, and the check reports the difference at
+``apb_prdata[0]`` in 12 s. Against a sequencer without the frame closure
+it gives no answer within its 15-minute budget (exit 2), because the
+difference lies thousands of cycles after the reset. The target fails in
+that case too, but such a change is found by the bench alone, and the proof
+is no substitute for the ``markers`` run.
+
 Figures
 ~~~~~~~
 
