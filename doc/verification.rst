@@ -222,8 +222,7 @@ minutes at 4 threads.
 ``apb_prdata[0]`` in 12 s. Against a sequencer without the frame closure
 it gives no answer within its 15-minute budget (exit 2), because the
 difference lies thousands of cycles after the reset. The target fails in
-that case too, but such a change is found by the bench alone, and the proof
-is no substitute for the ``markers`` run.
+that case too, so an undecided proof is never taken for a pass.
 
 Figures
 ~~~~~~~
