@@ -293,7 +293,11 @@ and run in the four-state simulator, with the earlier cases (which pass)
 and with the new ones. After the frame-closure change (commit ``4e10e24``)
 the check caught 29 of 30 and 19 of 20 mutants, and its two survivors are
 the ``gather_xbar`` and ``partition_ctrl`` mutants of the table, so no new
-survivor needed a test.
+survivor needed a test. The partition's own check at the same commit
+caught 29 of 30 and 18 of 20 and kept the three survivors of its sign-off
+record (a stuck low bit of lane 3's contribution register, a stuck
+``cfg_addr`` bit in the pixel-step decode, and ``cfg_valid_q`` never
+reset), which still have no test.
 
 .. list-table::
    :header-rows: 1
