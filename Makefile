@@ -148,3 +148,4 @@ signoff-greenstone_tfm: build/greenstone_tfm/final/greenstone_tfm.gds signoff-tf
 
 # the project's own checks
 include scripts/checks.mk
+include flow/handoff.mk

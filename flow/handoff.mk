@@ -1,0 +1,71 @@
+# hand-off views of both levels, and what integration reads from them
+
+HANDOFF = build/handoff
+HANDOFF_LEVELS = tfm_partition greenstone_tfm
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+
+cells.slow = slow_1p08V_125C
+cells.typ = typ_1p20V_25C
+cells.fast = fast_1p32V_m40C
+memory.slow = slow_1p08V_125C
+memory.typ = typ_1p20V_25C
+memory.fast = fast_1p32V_m55C
+
+# The platform's extraction rules hold a single nominal model. The slow and fast parasitics take its
+# capacitance 12% up and down, the spread that sign-off reads at this kit.
+capacitance.slow = 1.12
+capacitance.typ = 1
+capacitance.fast = 0.88
+
+# libraries of one level at one corner: $(call handoff_libs,BLOCK,CORNER)
+handoff_libs.tfm_partition = $(call sram_view,$(SRAM_PARTITION),lib,_$(memory.$(1)).lib)
+handoff_libs.greenstone_tfm = $(call sram_view,$(SRAM_TOP),lib,_$(memory.$(1)).lib) build/tfm_partition/final/tfm_partition_$(1).lib
+handoff_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(cells.$(2)).lib $(call handoff_libs.$(1),$(2))
+
+handoff_env = BLOCK=$(1) $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs,$(1),$(corner))" \
+  HANDOFF_SPEF_$(corner)=build/$(1)/final/$(1)_$(corner).spef)
+
+# one level's parasitics per corner, constraints per mode and, for the top, timing views per corner:
+# $(call handoff_rules,BLOCK)
+define handoff_rules
+$$(call stamp,build/$(1)/stamps/handoff,flow/handoff.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc))
+
+$(foreach corner,$(HANDOFF_CORNERS),build/$(1)/final/$(1)_$(corner).spef): build/$(1)/final/$(1)_%.spef: build/$(1)/final/$(1).def
+	sed '1,20s/^\*C_UNIT .*/*C_UNIT $$(capacitance.$$*) PF/' build/$(1)/final/$(1).spef > $$@.part
+	grep -q '^\*C_UNIT $$(capacitance.$$*) PF$$$$' $$@.part
+	mv $$@.part $$@
+
+$(foreach mode,$(HANDOFF_MODES),build/$(1)/final/$(1)_$(mode).sdc): build/$(1)/final/$(1)_%.sdc: build/$(1)/stamps/handoff \
+  $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/final/$(1)_$(corner).spef) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(1),$(corner)))
+	$(call handoff_env,$(1)) HANDOFF_VIEW=constraints HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SDC=constraints/$(1).$$*.sdc \
+	  HANDOFF_OUT=$$@ $$(call pnr_script,flow/handoff.tcl,build/$(1)/logs/handoff_$$*.log)
+endef
+$(foreach block,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(block))))
+
+# the top's timing views, one corner a session, from the constraints without driving cells that the views stage wrote
+top_timing_views = $(foreach corner,$(HANDOFF_CORNERS),build/greenstone_tfm/final/greenstone_tfm_$(corner).lib)
+$(top_timing_views): build/greenstone_tfm/final/greenstone_tfm_%.lib: build/greenstone_tfm/stamps/handoff \
+  build/greenstone_tfm/final/greenstone_tfm_%.spef build/tfm_partition/final/tfm_partition_%.lib
+	$(call handoff_env,greenstone_tfm) HANDOFF_VIEW=timing HANDOFF_CORNERS=$* HANDOFF_SDC=build/greenstone_tfm/final/greenstone_tfm.views.sdc \
+	  HANDOFF_OUT=$@ $(call pnr_script,flow/handoff.tcl,build/greenstone_tfm/logs/handoff_$*.log)
+
+# the manifest: LEVEL:VIEW:CORNER_OR_MODE:FILE
+handoff_views = $(foreach block,$(HANDOFF_LEVELS), \
+  $(block):gds::build/$(block)/final/$(block).gds \
+  $(block):lef::build/$(block)/final/$(block).lef \
+  $(block):netlist::build/$(block)/final/$(block).v \
+  $(block):def::build/$(block)/final/$(block).def \
+  $(block):database::build/$(block)/eco.odb \
+  $(foreach corner,$(HANDOFF_CORNERS),$(block):liberty:$(corner):build/$(block)/final/$(block)_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(block):spef:$(corner):build/$(block)/final/$(block)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(block):sdc:$(mode):build/$(block)/final/$(block)_$(mode).sdc))
+handoff_files = $(foreach view,$(handoff_views),$(lastword $(subst :, ,$(view))))
+
+$(HANDOFF)/manifest.csv: $(handoff_files) scripts/handoff_manifest.py
+	mkdir -p $(HANDOFF)
+	python3 scripts/handoff_manifest.py --out $@ $(handoff_views)
+
+.PHONY: handoff
+handoff: views-tfm_partition views-greenstone_tfm $(HANDOFF)/manifest.csv
+	cat $(HANDOFF)/manifest.csv
