@@ -69,3 +69,31 @@ $(HANDOFF)/manifest.csv: $(handoff_files) scripts/handoff_manifest.py
 .PHONY: handoff
 handoff: views-tfm_partition views-greenstone_tfm $(HANDOFF)/manifest.csv
 	cat $(HANDOFF)/manifest.csv
+
+# pin tables of both levels, from their final DEFs
+pin_tables = $(foreach block,$(HANDOFF_LEVELS),doc/pins_$(block).rst)
+
+.PHONY: pins $(foreach block,$(HANDOFF_LEVELS),check-pins-$(block))
+pins: $(pin_tables)
+
+define pin_rules
+doc/pins_$(1).rst: build/$(1)/final/$(1).def scripts/pin_table.py
+	python3 scripts/pin_table.py $$< --level $(1) --out $$@
+endef
+$(foreach block,$(HANDOFF_LEVELS),$(eval $(call pin_rules,$(block))))
+
+$(foreach block,$(HANDOFF_LEVELS),check-pins-$(block)): check-pins-%:
+	mkdir -p $(CHECKS)
+	python3 scripts/pin_table.py build/$*/final/$*.def --level $* > $(CHECKS)/pins_$*.txt || { cat $(CHECKS)/pins_$*.txt; exit 1; }
+	cat $(CHECKS)/pins_$*.txt
+
+checks.tfm_partition += check-pins-tfm_partition
+checks.greenstone_tfm += check-pins-greenstone_tfm
+
+# an image pin on the south edge
+BAD_CASES += pins
+.PHONY: bad-pins
+bad-pins:
+	mkdir -p $(BAD)
+	! python3 scripts/pin_table.py tests/cases/top_bad_floorplan.def --level greenstone_tfm > $(BAD)/pins.txt
+	grep -q 'FAULT pin img_valid .* is not on the north edge of the image stream' $(BAD)/pins.txt
