@@ -97,3 +97,19 @@ bad-pins:
 	mkdir -p $(BAD)
 	! python3 scripts/pin_table.py tests/cases/top_bad_floorplan.def --level greenstone_tfm > $(BAD)/pins.txt
 	grep -q 'FAULT pin img_valid .* is not on the north edge of the image stream' $(BAD)/pins.txt
+
+# The partition's port budgets beside their flat slacks at both corners. The flat run also fails on the
+# top's own misses, so its exit status is set aside; the table fails where the rule is broken or a corner
+# did not report.
+.PHONY: port-budgets
+port-budgets:
+	-$(MAKE) --no-print-directory check-flat-timing
+	python3 scripts/port_budgets.py --report slow=$(CHECKS)/flat_timing_slow.txt --report fast=$(CHECKS)/flat_timing_fast.txt \
+	  --out doc/port_budgets.rst
+
+# the flat timing case whose input meets its budget alone and fails flat
+BAD_CASES += port-budgets
+.PHONY: bad-port-budgets
+bad-port-budgets: bad-flat-timing
+	! python3 scripts/port_budgets.py --report slow=$(BAD)/flat_timing.txt --out $(BAD)/port_budgets.rst > $(BAD)/port_budgets.txt
+	grep -q '^FAULT din: 1 path meets its budget alone and fails flat at the slow corner$$' $(BAD)/port_budgets.txt

@@ -59,10 +59,10 @@ FLAT_BLOCK = greenstone_tfm
 flat_partition = $(word 2,$(levels.$(FLAT_BLOCK)))
 
 # $(call flat_timing,CORNER,REPORT,WORDS)
-flat_timing = $(call flat_env,$(flat_partition),$(1)) CHECK_STEP=budget CHECK_SLACKS=$(2:.txt=.alone.tsv) CHECK_REPORT=$(2) \
+flat_timing = rm -f $(2:.txt=.ports.tsv) && $(call flat_env,$(flat_partition),$(1)) CHECK_STEP=budget CHECK_SLACKS=$(2:.txt=.alone.tsv) CHECK_REPORT=$(2) \
     $(STA) -no_splash -exit scripts/flat_timing.tcl > $(2:.txt=.alone.log) 2>&1 && \
   $(call flat_env,$(FLAT_BLOCK),$(1)) CHECK_STEP=flat CHECK_SLACKS=$(2:.txt=.alone.tsv) CHECK_REPORT=$(2) \
-    CHECK_BUDGETS=signoff/$(flat_partition).toml $(3) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(2:.txt=.log) 2>&1
+    CHECK_BUDGETS=signoff/$(flat_partition).toml CHECK_PORTS=$(2:.txt=.ports.tsv) $(3) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(2:.txt=.log) 2>&1
 
 .PHONY: check-flat-timing flat-timing-slow flat-timing-fast
 check-flat-timing:
@@ -209,7 +209,8 @@ bad-flat-timing:
 	! FLAT_LEVELS="flat_top flat_block" FLAT_NETLISTS="$(flat_case)/flat_top.v $(flat_case)/flat_block.v" \
 	  FLAT_SPEFS="$(flat_case)/flat_top.spef $(flat_case)/flat_block.spef" FLAT_LIBS="$(call corner_libs,slow)" \
 	  FLAT_SDC=$(flat_case)/flat_top.sdc CHECK_CORNER=slow CHECK_STEP=flat CHECK_SLACKS=$(BAD)/flat_timing.alone.tsv \
-	  CHECK_BUDGETS=$(flat_case)/flat_block.toml CHECK_REPORT=$(BAD)/flat_timing.txt $(STA) -no_splash -exit scripts/flat_timing.tcl
+	  CHECK_BUDGETS=$(flat_case)/flat_block.toml CHECK_REPORT=$(BAD)/flat_timing.txt CHECK_PORTS=$(BAD)/flat_timing.ports.tsv \
+	  $(STA) -no_splash -exit scripts/flat_timing.tcl
 	grep -q '^  u_block/din setup: .* ns alone, -.* ns flat' $(BAD)/flat_timing.txt
 
 # two 6 um TopMetal2 lines 3 um apart over 60 um, beside three pairs that keep the rule

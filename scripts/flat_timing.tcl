@@ -122,6 +122,7 @@ if {[catch {
 # flat slack of a port: its worst over the pins that the port's net reaches on the far side
 set rows {}
 set broken {}
+set broken_ports {}
 foreach path [dict keys $instances] {
   foreach pin [get_pins $path/*] {
     set name [string range [get_full_name $pin] [string length $path/] end]
@@ -149,6 +150,7 @@ foreach path [dict keys $instances] {
     foreach check {setup hold} alone_slack [list $alone_setup $alone_hold] flat_slack $flat {
       if {$alone_slack >= 0 && $flat_slack < 0} {
         lappend broken [list $flat_slack "$path/$name $check: [shown $alone_slack] ns alone, [shown $flat_slack] ns flat"]
+        dict incr broken_ports [bus $name]
       }
     }
     set key [bus $name]
@@ -189,6 +191,23 @@ foreach key [lsort [dict keys $rows]] {
   lassign [dict get $rows $key] alone_setup flat_setup alone_hold flat_hold
   say [format "%-12s %-4s %8s %8s %8s %8s %8s" $key [string map {input in output out} $direction] $budget \
     [shown $alone_setup] [shown $flat_setup] [shown $alone_hold] [shown $flat_hold]]
+}
+
+# the same rows for the port budget table, one a partition port
+if {[info exists ::env(CHECK_PORTS)]} {
+  set out [open $::env(CHECK_PORTS) w]
+  puts $out [join {port direction budget setup_alone setup_flat hold_alone hold_flat broken} \t]
+  foreach key [lsort [dict keys $rows]] {
+    set direction -
+    set budget -
+    if {[dict exists $budgets $key]} {
+      set direction [lindex [dict get $budgets $key] 0]
+      set budget [lindex [dict get $budgets $key] 1 1]
+    }
+    set count [expr {[dict exists $broken_ports $key] ? [dict get $broken_ports $key] : 0}]
+    puts $out [join [list $key $direction $budget {*}[lmap value [dict get $rows $key] { shown $value }] $count] \t]
+  }
+  close $out
 }
 
 say ""
