@@ -1,0 +1,532 @@
+Greenstone-TFM integration
+==========================
+
+Greenstone-TFM is delivered at two levels. The top ``greenstone_tfm`` is a
+hard macro of 3,640.80 x 1,916.46 um that holds sixteen 256x32 sample banks
+and four placements of the hardened partition ``tfm_partition``, each of
+867.84 x 1,047.06 um with one 512x64 accumulator. An integrator normally
+places the top alone. The partition's views are delivered as well, because
+the top's views and any flat timing of the chip read them.
+
+The figures below name the run and the commit that produced them. The top
+is being laid out again, so its figures are those of the layout recorded at
+commit ``0f56ca8`` (``runs/top_layout_1.rst``) and will be refreshed with
+the final layout. The partition's figures are those of its SIGNOFF PASS run
+at commit ``e252b57`` (``runs/partition_signoff_2.rst``) unless another run
+is named.
+
+Outline
+-------
+
+Both levels have their origin at the lower left corner of the die, which
+is also the origin of their abstracts (``FOREIGN ... 0 0``). Every
+coordinate in this document and in the pin tables is in um from that
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``greenstone_tfm``
+     - ``tfm_partition``
+   * - die
+     - 3,640.80 x 1,916.46
+     - 867.84 x 1,047.06
+   * - core
+     - 3,590.88 x 1,863.54, from (24.96, 26.46)
+     - 860.16 x 1,039.50, from (3.84, 3.78)
+   * - routing layers
+     - Metal2 to TopMetal1, supply on TopMetal2
+     - Metal2 to Metal5, supply pins on TopMetal1
+   * - abstract obstructions
+     - Metal1 to TopMetal2 over the whole die
+     - Metal1 to TopMetal1 over the whole die, TopMetal2 free
+   * - SRAMs
+     - sixteen ``RM_IHPSG13_1P_256x32_c2_bm_bist``, R0 above the central
+       channel and MX below it
+     - one ``RM_IHPSG13_1P_512x64_c2_bm_bist`` at (3.84, 851.94), R0
+
+The partitions stand in the top at x = 24.96, 932.64, 1,840.32 and
+2,748.00 um, all at y = 767.34 um and in orientation R0, with channels of
+39.84 um between them. The bands of the top, from south to north, are the
+capture strip, the lower bank row, the central channel, the upper bank
+row, the crossbar channel, the partition row and the north strip. Their
+heights are derived in the implementation plan (Top floorplan, Outline at
+RTL freeze).
+
+Pins
+----
+
+Every port stands on the edge of its interface. The pin tables
+``doc/pins_greenstone_tfm.rst`` and ``doc/pins_tfm_partition.rst`` give
+every port with its edge, layer, centre, width and depth. They are
+generated from the final DEF by ``make pins``, which fails when a port is
+off its interface's edge, and the copies in the repository were written at
+commit ``f97c2e1`` from the layouts named above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - interface
+     - ports
+     - edge
+     - layer
+   * - top
+     - sample bus
+     - ``afe_valid``, ``afe_data``
+     - south
+     - Metal4
+   * - top
+     - core clock and reset
+     - ``clk`` (x = 1,820.40, the middle of the edge), ``rst_n``
+     - south
+     - Metal4
+   * - top
+     - firing markers
+     - ``fire_valid``, ``fire_polarity``, ``fire_index``
+     - west
+     - Metal3
+   * - top
+     - image stream
+     - ``img_valid``, ``img_data``, ``img_last``, ``img_ready``
+     - north
+     - Metal4
+   * - top
+     - APB
+     - ``apb_*``, ``pclk``, ``presetn``
+     - north
+     - Metal4
+   * - top
+     - test
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - east
+     - Metal3
+   * - partition
+     - readout
+     - ``read_start``, ``out_valid``, ``out_data``, ``out_last``,
+       ``out_credit``
+     - north, east of the SRAM
+     - Metal4
+   * - partition
+     - crossbar, configuration and pass, clock, reset, index and test
+     - every other port
+     - south
+     - Metal4
+
+Signal pins are 0.20 um wide and 0.72 um deep, the clock pins 0.30 by
+1.00 um.
+
+Power
+-----
+
+The top has one supply pair, ``VDD`` and ``VSS``, on horizontal TopMetal2
+straps 10 um wide and 90 um apart, so that a strap of each net lies every
+45 um. The straps land on the partitions' TopMetal1 supply straps and, over
+the top's own logic and bank rows, on its TopMetal1 and Metal5 grid. The
+chip feeds the top at both ends of every strap, on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps (y of the centre line, um)
+     - feed points
+   * - ``VDD``
+     - 101.46 to 1,811.46 every 90 um, and 1,834.00
+     - x = 5.00 and 3,635.80 on each strap. The strap at 1,834.00 ends at
+       the core and is fed at x = 29.96 and 3,610.84
+   * - ``VSS``
+     - 56.46 to 1,856.46 every 90 um
+     - x = 5.00 and 3,635.80 on each strap
+
+Each strap that reaches the die edges ends in a 2 x 10 um pin shape on
+both edges, 40 on ``VDD`` and 42 on ``VSS``. TopMetal2
+lines wider than 5 um keep 5 um from any parallel line that runs beside
+them for over 50 um (the kit's rule TM2.bR), and the chip's own TopMetal2
+near the top's edges must keep that rule too.
+
+The partition's supply pins are 17 vertical TopMetal1 straps a net,
+2.20 um wide and 50.40 um apart, over the whole height of the partition.
+Metal5 straps carry the supply down to the SRAM's Metal4 pins.
+
+The 3% static drop per rail is shared as 1.5% (18 mV at the typical
+corner's 1.20 V) to each level, because the drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - static IR drop
+     - run
+   * - ``tfm_partition``
+     - 0.031% (0.373 mV) on ``VSS``, 0.030% (0.365 mV) on ``VDD``, fed at
+       the 17 TopMetal1 pin shapes of each net, at 21.67 mW on the
+       workload at the typical corner
+     - whole sign-off at ``c69f8b6`` (``runs/partition_signoff_1.rst``),
+       passed again on the same layout at ``e252b57``
+   * - ``greenstone_tfm``
+     - no figure recorded. The first whole run passed it at 1.5% with
+       160 mW, on the layout before the last change to the scan stitching,
+       and the run at ``0f56ca8`` did not judge it
+     - ``runs/top_layout_1.rst``
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period, ``func``
+     - period, ``shift``
+     - setup and hold uncertainty
+   * - ``clk``
+     - south edge, x = 1,820.40
+     - 8.333 ns (120 MHz)
+     - 40 ns
+     - 0.25 and 0.05 ns
+   * - ``pclk``
+     - north edge, x = 1,820.40
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 40 ns
+     - 0.25 and 0.05 ns
+
+Every flop and SRAM clock pin of both levels must see 4.4 to 5.1 ns of
+insertion delay from the top's clock port at the slow corner, with at most
+0.7 ns of skew, for ``clk`` and ``pclk`` alike. The top's trees begin with
+a delay line at each clock port, so the chip's clock tree ends at the top's
+clock pins and counts the top's latency from its Liberty views. The
+partition's own tree is 1.02 to 1.24 ns at the slow corner (mean 1.171 ns,
+0.486 ns fast) in ``runs/partition_layout_2.rst``, and the top balances
+its branch to each partition on that latency.
+
+Measured flat across both levels with extracted parasitics and without
+derates, by ``make check-insertion-greenstone_tfm`` at commit ``d7735a7``
+(``runs/excerpts/greenstone_tfm_flat_checks_1.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - sinks
+     - insertion delay (ns)
+     - mean (ns)
+     - skew (ns)
+     - result
+   * - ``clk``, slow
+     - 18,718
+     - 4.605 to 5.314
+     - 5.029 at the top's own sinks
+     - 0.709
+     - miss, 1,621 sinks over 5.1 ns and skew over 0.7 ns
+   * - ``pclk``, slow
+     - 898
+     - 4.803 to 4.848
+     - 4.820
+     - 0.045
+     - met
+   * - ``clk``, fast
+     - 18,718
+     - 1.926 to 2.278
+     - 2.124 at the top's own sinks
+     - 0.352
+     - window missed, skew met
+   * - ``pclk``, fast
+     - 898
+     - 1.977 to 2.020
+     - 1.992
+     - 0.043
+     - window missed, skew met
+
+The slow-corner miss comes from the top's tree being balanced on its own
+sinks and the partitions' pins rather than on the flat arrivals. The
+north strip's ``image_out`` and banks 9 and 11 arrive latest and partition
+0's SRAM earliest. The fast-corner miss cannot be closed with this kit
+(design review R12). Cell delays at the fast corner fall to about 0.45 of
+their slow values while wire RC changes by about 11%, so a tree at 4.75 ns
+slow reads about 2.2 ns fast, and the window would need a slow-to-fast
+ratio of 0.86 against the kit's 0.42 to 0.49. The window is therefore met
+at the slow corner, skew is held at both, and the fast figure is listed as
+a miss.
+
+Port timing
+-----------
+
+Every port budget is an input or output delay against the mean clock
+arrival at the block's registers, not against the clock port. An input of
+budget B may arrive as late as B after the clock edge as the block's
+registers see it on average, and an output of budget B must be valid B
+before the next such edge, which leaves B to the logic outside. The SDC of each mode states this with ``-reference_pin`` on the
+register whose arrival lies nearest the mean at every corner, so the
+written constraints need no helper script. On the current layout the mean
+``clk`` arrival at the top's registers is 5.029 ns slow and 2.124 ns fast,
+and the mean ``pclk`` arrival 4.820 ns and 1.992 ns (the flat run above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports of ``greenstone_tfm``
+     - clock
+     - ``func`` (ns)
+     - ``shift`` (ns)
+   * - ``afe_valid``, ``afe_data``
+     - ``clk``
+     - input 3.3
+     - input 3.3
+   * - ``fire_valid``, ``fire_polarity``, ``fire_index``
+     - ``clk``
+     - input 3.7
+     - input 3.7
+   * - ``img_ready``, and ``img_valid``, ``img_data``, ``img_last``
+     - ``clk``
+     - input 4.2, output 4.2
+     - input 4.2, output 4.2
+   * - ``apb_*``
+     - ``pclk``
+     - input 9.0, output 9.0
+     - input 9.0, output 9.0
+   * - ``scan_in[0]`` to ``[32]``, ``scan_out[0]`` to ``[32]``
+     - ``clk``
+     - 1.0, timed only in the layout
+     - input 16.0, output 16.0
+   * - ``scan_in[33]``, ``[34]``, ``scan_out[33]``, ``[34]``
+     - ``pclk``
+     - 9.0, timed only in the layout
+     - input 16.0, output 16.0
+   * - ``rst_n``, ``presetn``
+     - none
+     - at most 8.333 to the synchronizers, no hold check
+     - at most 20.0, no hold check
+   * - ``test_mode``, ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+
+Minimum delays are 0 for every input and output. The drivers are
+``sg13g2_buf_4`` and the loads 15 fF in both modes. Words that cross
+between ``clk`` and ``pclk`` keep a bound of 8.0 ns without clock latency
+and no hold check.
+
+The partition's budgets, with the reason for each, are in the
+implementation plan (Partition port budgets). ``make port-budgets`` writes
+the table ``doc/port_budgets.rst`` from the flat timing run at the slow and
+fast corners, with each port's budget beside its slack alone and flat, and
+fails where a path meets its budget alone yet fails flat. That table is
+committed with the final layouts. On the current layouts the run of
+``make port-budgets`` at commit ``d29c9d7`` found no such path at either
+corner. Its narrowest flat setup slacks at the slow corner were 1.244 ns on
+``scan_out``, 1.985 ns on ``scan_in`` and 2.046 ns on ``rst_n``, as in
+``runs/excerpts/greenstone_tfm_flat_checks_1.txt``.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB register file. Each
+asserts at once and releases through a two-stage synchronizer of its own
+clock. The core reset then reaches every core register of the top and the
+``rst_n`` port of every partition through one pipeline stage, so the whole
+core leaves reset in the same ``clk`` cycle. A partition's ``rst_n`` is
+this synchronized reset, not the chip's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``rst_n``
+     - 12 ``clk`` cycles and 4 ``pclk`` cycles
+   * - ``presetn``
+     - 4 ``pclk`` cycles and 12 ``clk`` cycles
+
+Both clocks must run during a reset. No order between the two resets is
+required. Asserted together, they leave the block as after power-on,
+whatever state it started in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``rst_n`` alone, in a frame
+     - capture, pass and readout stop, any partial image is lost, and
+       ``img_valid`` is 0 from the first ``clk`` edge of the reset. After
+       release the core starts a new frame if ``FRAME_EN`` is 1, with the
+       configuration it had and the lags from ``LAG_INIT``
+   * - APB access while the core is in reset
+     - configuration writes complete normally. Command writes (``CTRL``,
+       ``STATUS``, ``TRACE_SEL``) complete with ``apb_pslverr`` and change
+       nothing, and status reads, ``TRACE_DATA`` included, return reset
+       values
+   * - ``presetn`` alone
+     - the APB port stays quiet (``apb_pready`` 0) until release. The core
+       sees ``FRAME_EN`` fall, completes what is running and opens no new
+       pair. A configuration copy in progress completes with what the
+       registers then hold, and the next frame start copies again
+   * - access in the first ``pclk`` cycle after ``presetn`` releases
+     - ``apb_pready`` stays 0 until the register file has left reset, then
+       the access completes
+
+``test_mode`` at 1 bypasses both synchronizers and must be 0 in functional
+operation. A gate-level simulation of the chip from a random or all-ones
+start should start both resets high and drop them before the first clock
+edge, with ``test_mode`` at 1 until after the drop, as the project's
+testbench does, so that every reset stage sees a falling edge.
+
+Scan
+----
+
+Full scan with muxed-D flops. Chains never mix ``clk`` and ``pclk``, hold
+at most 800 flops, and no chain ends on a synchronizer's first stage. The
+clock gates (``sg13g2_slgcp_1``) take their test enable from ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits of the top
+     - chain
+     - clock
+     - flops
+   * - 6p to 6p+5, p = 0 to 3
+     - partition ``u_partition_p``, its chains 0 to 5
+     - ``clk``
+     - 515 on chains 0 to 4 and 510 on chain 5
+   * - 24 to 31
+     - the top's chains
+     - ``clk``
+     - 707 each
+   * - 32
+     - the top's chain
+     - ``clk``
+     - 702
+   * - 33 and 34
+     - the top's chains
+     - ``pclk``
+     - 449 each
+
+The flop counts are those that the scan stitching reported on the
+partition's layout and on the top's layout recorded at ``0f56ca8``. That
+top has 7,256 registers, 6,358 on ``clk`` and 898 on ``pclk``. A partition's
+chains run straight through the top to the scan ports, so the 35 chains
+are all reached from the top's east edge.
+
+In the ``shift`` mode both clocks run at 40 ns (25 MHz), ``scan_en`` and
+``test_mode`` are held at 1, the scan ports have 16.0 ns of the cycle in
+and out, and the resets are bounded at 20.0 ns, since with the
+synchronizers bypassed they reach every register straight from the ports
+and stay high while shifting. The crossings between the two clocks keep
+their functional bound. In the ``func`` mode ``scan_en`` and ``test_mode``
+are held at 0, and only the layout flow, which leaves them free, times the
+scan paths and the test ports.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view of both levels from a clean checkout,
+rebuilding only what its inputs require, and writes the manifest
+``build/handoff/manifest.csv``. The manifest lists each file with its
+level, view, corner or mode, size, SHA-256 and the commit of the checkout
+whose inputs built it. Stamps hold every view's inputs to that checkout's
+content, and a commit marked ``+changes`` had uncommitted edits to tracked
+files. None of the views is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file under ``build/<level>/``
+     - how it is made
+   * - GDS
+     - ``final/<level>.gds``
+     - the final DEF streamed with the cell and SRAM layouts and, at the
+       top, the partition's GDS
+   * - LEF abstract
+     - ``final/<level>.lef``
+     - written from the routed database, every occupied layer obstructed
+       over the die
+   * - Liberty, ``slow``, ``typ``, ``fast``
+     - ``final/<level>_<corner>.lib``
+     - one corner a session, from the functional constraints without their
+       ``set_driving_cell`` lines, which would count the slow library's
+       driver into every arc. The partition's views read its nominal
+       extraction, the top's read the corner's SPEF
+   * - netlist
+     - ``final/<level>.v``
+     - written from the routed database
+   * - DEF
+     - ``final/<level>.def``
+     - written from the routed database
+   * - SPEF, ``slow``, ``typ``, ``fast``
+     - ``final/<level>_<corner>.spef``
+     - the nominal extraction with its capacitance scaled by 1.12, 1 and
+       0.88. The platform's extraction rules hold a single nominal model,
+       and this is the spread that sign-off reads at this kit
+   * - SDC, ``func``, ``shift``
+     - ``final/<level>_<mode>.sdc``
+     - the committed constraints of the mode, read on the routed database
+       with the three corners' parasitics and written out with every port
+       budget on its reference pin
+   * - routed database
+     - ``eco.odb``
+     - the router's own database, which other tools take as the DEF
+
+The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and
+``fast`` (1.32 V, -40 C, the SRAMs' views at -55 C).
+
+Open items
+----------
+
+Each item below is open at the time of writing. The first seven are rows of
+``signoff/pending`` with their figures. The others concern the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - top recovery slack
+     - -7.78 ns at the slow corner and -1.96 ns at the typical one, from
+       ``u_reset_regs.stage`` to the register file's ``clk``-side
+       registers (15 of 2,743 ends). The limit repair on extracted wires
+       strings the reset nets through chains of about a hundred buffers
+   * - top setup slack
+     - -0.95 ns from ``rst_n`` to the reset bypass muxes' data inputs (44
+       of 15,937 ends), on the same buffer chains
+   * - top electrical limits
+     - SRAM inputs up to 0.68 ns against their 0.595 ns slew limit, gates
+       behind the SRAM read registers at 2.81 ns against 2.51 ns, and
+       repair buffers driving up to 415 fF against 300 fF at the slow
+       corner, on wires over the bank rows
+   * - top power, IR drop and levels
+     - not judged in the top's last whole run, which could not read the
+       partition's report. The run before passed power and IR drop
+   * - flat insertion delay, slow corner
+     - ``clk`` 4.605 to 5.314 ns, 1,621 of 18,718 sinks over 5.1 ns, skew
+       0.709 ns over 0.7 ns. ``pclk`` passes
+   * - flat insertion delay, fast corner
+     - ``clk`` 1.926 to 2.278 ns and ``pclk`` about 1.99 ns, every sink
+       under 4.4 ns, skew 0.352 ns met (design review R12)
+   * - flat timing
+     - -7.783 ns on the recovery of the register file's ``clk``-side
+       synchronizers, the top recovery item above. No path meets its
+       budget yet fails flat
+   * - top's views
+     - every view of the top comes from a layout that is being redone, and
+       the pin tables and port budget table are regenerated from the final
+       layouts
+   * - Liberty corners
+     - the partition's Liberty views are timed on the nominal extraction at
+       every corner, while its slow and fast SPEF carry 12% more and less
+       capacitance. The top's views use the scaled SPEF. Writing the
+       partition's views the same way rebuilds its views and so the top's
+       layout, and waits for the next rebuild of the partition
+   * - top's Liberty exceptions
+     - the timing model leaves out path exceptions given with ``-through``
+       or ``-to``, so the clock crossings' 8.0 ns bounds are absent from
+       the top's Liberty views and its arcs may be tighter than sign-off's.
+       Chip timing that needs them should read the netlist, the SPEF and
+       the SDC
+   * - flat parasitics
+     - the flat timing and insertion-delay runs report 38 drivers without
+       parasitics
