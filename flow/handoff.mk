@@ -99,7 +99,7 @@ bad-pins:
 	grep -q 'FAULT pin img_valid .* is not on the north edge of the image stream' $(BAD)/pins.txt
 
 # The partition's port budgets beside their flat slacks at both corners. The flat run also fails on the
-# top's own misses, so its exit status is set aside; the table fails where the rule is broken or a corner
+# top's own misses, so its exit status is set aside. The table fails where the rule is broken or a corner
 # did not report.
 .PHONY: port-budgets
 port-budgets:
