@@ -316,7 +316,7 @@ fast corners, with each port's budget beside its slack alone and flat, and
 fails where a path meets its budget alone yet fails flat. That table is
 committed with the final layouts. On the current layouts the run of
 ``make port-budgets`` at commit ``d29c9d7`` found no such path at either
-corner. Its narrowest flat setup slacks at the slow corner were 1.244 ns on
+corner (``runs/excerpts/greenstone_tfm_port_budgets_1.txt``). Its narrowest flat setup slacks at the slow corner were 1.244 ns on
 ``scan_out``, 1.985 ns on ``scan_in`` and 2.046 ns on ``rst_n``, as in
 ``runs/excerpts/greenstone_tfm_flat_checks_1.txt``.
 
