@@ -30,6 +30,11 @@ foreach {name master orient} [list lower_banks $bank_sram MX upper_banks $bank_s
   lappend bands [list $name $low $high]
 }
 set bands [lsort -integer -index 1 $bands]
+set sram_group 7
+if {[llength $bands] > $sram_group} {
+  puts "PICTURE-FAIL [llength $bands] bands, but only $sram_group highlight groups are left for them"
+  exit 1
+}
 
 # one highlight group a band, the SRAMs in the last
 set group 0
@@ -37,7 +42,6 @@ foreach band $bands {
   dict set colour [lindex $band 0] $group
   incr group
 }
-set sram_group 7
 
 # The partition's abstract hides its SRAM, so the picture alone places a copy of it in each partition,
 # where the partition's own DEF has it.
