@@ -135,7 +135,8 @@ chip feeds the top at both ends of every strap, on the west and east edges.
    * - ``VDD``
      - 101.46 to 1,811.46 every 90 um, and 1,834.00
      - x = 5.00 and 3,635.80 on each strap. The strap at 1,834.00 ends at
-       the core and is fed at x = 29.96 and 3,610.84
+       the core edges, 24.96 um inside the die, and takes its current
+       through the top's own grid
    * - ``VSS``
      - 56.46 to 1,856.46 every 90 um
      - x = 5.00 and 3,635.80 on each strap
@@ -527,6 +528,11 @@ Each item below is open at the time of writing. The first seven are rows of
        the top's Liberty views and its arcs may be tighter than sign-off's.
        Chip timing that needs them should read the netlist, the SPEF and
        the SDC
+   * - ``VDD`` strap at y = 1,834.00
+     - the strap ends 24.96 um inside both edges, where the abstract
+       obstructs TopMetal2, so the chip cannot feed it. The sign-off's
+       power sources feed it at x = 29.96 and 3,610.84, so the top's IR
+       drop is judged with two feed points that the chip cannot give
    * - flat parasitics
      - the flat timing and insertion-delay runs report 38 drivers without
        parasitics
