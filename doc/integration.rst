@@ -26,7 +26,7 @@ corner.
 .. list-table::
    :header-rows: 1
 
-   * - item
+   * - item (um)
      - ``greenstone_tfm``
      - ``tfm_partition``
    * - die
