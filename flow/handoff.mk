@@ -1,0 +1,133 @@
+# hand-off views of both levels, the tables that integration reads, and the README's picture
+
+HANDOFF = build/handoff
+HANDOFF_LEVELS = tfm_partition greenstone_tfm
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+
+cells.slow = slow_1p08V_125C
+cells.typ = typ_1p20V_25C
+cells.fast = fast_1p32V_m40C
+memory.slow = slow_1p08V_125C
+memory.typ = typ_1p20V_25C
+memory.fast = fast_1p32V_m55C
+
+# The platform's extraction rules hold a single nominal model. The slow and fast parasitics take its
+# capacitance 12% up and down, the spread that sign-off reads at this kit.
+capacitance.slow = 1.12
+capacitance.typ = 1
+capacitance.fast = 0.88
+
+# libraries of one level at one corner: $(call handoff_libs,BLOCK,CORNER)
+handoff_libs.tfm_partition = $(call sram_view,$(SRAM_PARTITION),lib,_$(memory.$(1)).lib)
+handoff_libs.greenstone_tfm = $(call sram_view,$(SRAM_TOP),lib,_$(memory.$(1)).lib) build/tfm_partition/final/tfm_partition_$(1).lib
+handoff_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(cells.$(2)).lib $(call handoff_libs.$(1),$(2))
+
+handoff_env = BLOCK=$(1) $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs,$(1),$(corner))" \
+  HANDOFF_SPEF_$(corner)=build/$(1)/final/$(1)_$(corner).spef)
+
+# one level's parasitics per corner, constraints per mode and, for the top, timing views per corner:
+# $(call handoff_rules,BLOCK)
+define handoff_rules
+$$(call stamp,build/$(1)/stamps/handoff,flow/handoff.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc))
+
+$(foreach corner,$(HANDOFF_CORNERS),build/$(1)/final/$(1)_$(corner).spef): build/$(1)/final/$(1)_%.spef: build/$(1)/final/$(1).def
+	sed '1,20s/^\*C_UNIT .*/*C_UNIT $$(capacitance.$$*) PF/' build/$(1)/final/$(1).spef > $$@.part
+	grep -q '^\*C_UNIT $$(capacitance.$$*) PF$$$$' $$@.part
+	mv $$@.part $$@
+
+$(foreach mode,$(HANDOFF_MODES),build/$(1)/final/$(1)_$(mode).sdc): build/$(1)/final/$(1)_%.sdc: build/$(1)/stamps/handoff \
+  $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/final/$(1)_$(corner).spef) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(1),$(corner)))
+	$(call handoff_env,$(1)) HANDOFF_VIEW=constraints HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SDC=constraints/$(1).$$*.sdc \
+	  HANDOFF_OUT=$$@ $$(call pnr_script,flow/handoff.tcl,build/$(1)/logs/handoff_$$*.log)
+endef
+$(foreach block,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(block))))
+
+# the top's timing views, one corner a session, from the constraints without driving cells that the views stage wrote
+top_timing_views = $(foreach corner,$(HANDOFF_CORNERS),build/greenstone_tfm/final/greenstone_tfm_$(corner).lib)
+$(top_timing_views): build/greenstone_tfm/final/greenstone_tfm_%.lib: build/greenstone_tfm/stamps/handoff \
+  build/greenstone_tfm/final/greenstone_tfm_%.spef build/tfm_partition/final/tfm_partition_%.lib
+	$(call handoff_env,greenstone_tfm) HANDOFF_VIEW=timing HANDOFF_CORNERS=$* HANDOFF_SDC=build/greenstone_tfm/final/greenstone_tfm.views.sdc \
+	  HANDOFF_OUT=$@ $(call pnr_script,flow/handoff.tcl,build/greenstone_tfm/logs/handoff_$*.log)
+
+# the manifest: LEVEL:VIEW:CORNER_OR_MODE:FILE
+handoff_views = $(foreach block,$(HANDOFF_LEVELS), \
+  $(block):gds::build/$(block)/final/$(block).gds \
+  $(block):lef::build/$(block)/final/$(block).lef \
+  $(block):netlist::build/$(block)/final/$(block).v \
+  $(block):def::build/$(block)/final/$(block).def \
+  $(block):database::build/$(block)/eco.odb \
+  $(foreach corner,$(HANDOFF_CORNERS),$(block):liberty:$(corner):build/$(block)/final/$(block)_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(block):spef:$(corner):build/$(block)/final/$(block)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(block):sdc:$(mode):build/$(block)/final/$(block)_$(mode).sdc))
+handoff_files = $(foreach view,$(handoff_views),$(lastword $(subst :, ,$(view))))
+
+$(HANDOFF)/manifest.csv: $(handoff_files) scripts/handoff_manifest.py
+	mkdir -p $(HANDOFF)
+	python3 scripts/handoff_manifest.py --out $@ $(handoff_views)
+
+.PHONY: handoff
+handoff: views-tfm_partition views-greenstone_tfm $(HANDOFF)/manifest.csv
+	cat $(HANDOFF)/manifest.csv
+
+# pin tables of both levels, from their final DEFs
+pin_tables = $(foreach block,$(HANDOFF_LEVELS),doc/pins_$(block).rst)
+
+.PHONY: pins $(foreach block,$(HANDOFF_LEVELS),check-pins-$(block))
+pins: $(pin_tables)
+
+define pin_rules
+doc/pins_$(1).rst: build/$(1)/final/$(1).def scripts/pin_table.py
+	python3 scripts/pin_table.py $$< --level $(1) --out $$@
+endef
+$(foreach block,$(HANDOFF_LEVELS),$(eval $(call pin_rules,$(block))))
+
+$(foreach block,$(HANDOFF_LEVELS),check-pins-$(block)): check-pins-%:
+	mkdir -p $(CHECKS)
+	python3 scripts/pin_table.py build/$*/final/$*.def --level $* > $(CHECKS)/pins_$*.txt || { cat $(CHECKS)/pins_$*.txt; exit 1; }
+	cat $(CHECKS)/pins_$*.txt
+
+checks.tfm_partition += check-pins-tfm_partition
+checks.greenstone_tfm += check-pins-greenstone_tfm
+
+# an image pin on the south edge
+BAD_CASES += pins
+.PHONY: bad-pins
+bad-pins:
+	mkdir -p $(BAD)
+	! python3 scripts/pin_table.py tests/cases/top_bad_floorplan.def --level greenstone_tfm > $(BAD)/pins.txt
+	grep -q 'FAULT pin img_valid .* is not on the north edge of the image stream' $(BAD)/pins.txt
+
+# The partition's port budgets beside their flat slacks at both corners. The flat run also fails on the
+# top's own misses, so its exit status is set aside. The table fails where the rule is broken or a corner
+# did not report.
+.PHONY: port-budgets
+port-budgets:
+	-$(MAKE) --no-print-directory check-flat-timing
+	python3 scripts/port_budgets.py --report slow=$(CHECKS)/flat_timing_slow.txt --report fast=$(CHECKS)/flat_timing_fast.txt \
+	  --out doc/port_budgets.rst
+
+# the flat timing case whose input meets its budget alone and fails flat
+BAD_CASES += port-budgets
+.PHONY: bad-port-budgets
+bad-port-budgets: bad-flat-timing
+	! python3 scripts/port_budgets.py --report slow=$(BAD)/flat_timing.txt --out $(BAD)/port_budgets.rst > $(BAD)/port_budgets.txt
+	grep -q '^FAULT din: 1 path meets its budget alone and fails flat at the slow corner$$' $(BAD)/port_budgets.txt
+
+# The README's picture: the routed top without wires, supply straps or pins, its cells coloured by band.
+# An error in a script leaves openroad's window open, so the run has a time limit.
+picture_lefs = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(call sram_lef,$(SRAM_TOP)) \
+  $(call sram_lef,$(SRAM_PARTITION)) $(PARTITION_LEF)
+
+.PHONY: picture-bands
+picture-bands: doc/images/greenstone_tfm_bands.png
+
+doc/images/greenstone_tfm_bands.png: build/greenstone_tfm/final/greenstone_tfm.def build/tfm_partition/final/tfm_partition.def \
+  flow/band_picture.tcl
+	mkdir -p doc/images build/greenstone_tfm/logs
+	rm -f build/greenstone_tfm/final/bands.png
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=900 PICTURE=build/greenstone_tfm/final/bands.png PICTURE_DEF=$< \
+	  PICTURE_PARTITION_DEF=build/tfm_partition/final/tfm_partition.def PICTURE_LEFS="$(picture_lefs)" \
+	  timeout 600 openroad -gui -no_splash flow/band_picture.tcl > build/greenstone_tfm/logs/picture_bands.log 2>&1
+	convert build/greenstone_tfm/final/bands.png -colors 32 -set comment "generated by flow/band_picture.tcl (make picture-bands)" \
+	  -define png:exclude-chunks=date,time PNG8:$@
