@@ -12,7 +12,7 @@ TOP_STAGES = floorplan pdn place clock route eco
 top_stages = $(foreach stage,$(TOP_STAGES),build/greenstone_tfm/$(stage).odb)
 
 # every stage reads the bands' procedures and the router's own settings
-block_inputs.greenstone_tfm = flow/greenstone_tfm/bands.tcl tools/pnr_hooks.tcl
+block_inputs.greenstone_tfm = flow/greenstone_tfm/bands.tcl flow/greenstone_tfm/sinks.tcl tools/pnr_hooks.tcl
 $(foreach stage,$(TOP_STAGES),$(eval $(call stage_rules,greenstone_tfm,$(stage))))
 $(top_stages): $(partition_views)
 $(top_stages): export PARTITION_LEF := $(PARTITION_LEF)

@@ -5,31 +5,11 @@ clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_s
   -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
-# clock arrival of every flop and SRAM clock pin, and of the partitions' flops through their pins,
-# as pairs of pin and time
-proc clock_sinks {clock} {
-  set sinks {}
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} continue
-    set time [expr {[$path arrival] * 1e9}]
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::partition} {
-      set time [expr {$time + $::partition_clock_latency}]
-    }
-    lappend sinks [list $pin $time]
-  }
-  return $sinks
-}
-
-proc latency_summary {clock} {
-  set times [lsort -real [lmap sink [clock_sinks $clock] {lindex $sink 1}]]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  list [lindex $times 0] $mean [lindex $times end] [llength $times]
-}
+source flow/greenstone_tfm/sinks.tcl
 
 # The delay line is shared by every sink, so clock reconvergence pessimism removal takes its
-# derate back out. Stages go in at the port until the mean arrival at the slow corner reaches
-# the target, with the tree's own spread on either side.
+# derate back out. Stages go in at the port until the middle of the sinks' spread at the slow
+# corner reaches the target, since the window binds the earliest and the latest sink.
 proc delay_line {clock x y} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $clock] getNet]
@@ -46,15 +26,15 @@ proc delay_line {clock x y} {
   lassign [latency_summary $clock] least mean most
   set stages 0
   set step 0.0
-  while {$mean + $step / 2 < $::clock_target} {
+  while {($least + $most) / 2 + $step / 2 < $::clock_target} {
     set buffer [insert_buffer -buffer_cell $::line_cell -net $port_net -location [list $x $y] \
       -buffer_name ${clock}_line_$stages -net_name ${clock}_line_$stages]
     set_dont_touch $buffer
     incr stages
     estimate_parasitics -placement
-    set before $mean
+    set before [expr {$least + $most}]
     lassign [latency_summary $clock] least mean most
-    set step [expr {$mean - $before}]
+    set step [expr {($least + $most - $before) / 2}]
   }
   puts [format "clock: %s line of %d stages, sinks at %.3f to %.3f ns, mean %.3f" $clock $stages $least $most $mean]
 }
@@ -68,7 +48,8 @@ proc trim_early_leaves {clock} {
   set leaves [dict create]
   set times {}
   foreach sink [clock_sinks $clock] {
-    lassign $sink pin time
+    lassign $sink pin earliest latest
+    set time [expr {($earliest + $latest) / 2}]
     dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list $time $pin]
     lappend times $time
   }

@@ -11,18 +11,56 @@ foreach region [[ord::get_db_block] getRegions] {
   $region setRegionType INCLUSIVE
 }
 
-# Sign-off's extraction read slews at SRAM inputs and loads on long outputs beyond what the
-# repair at global route saw, so limits and timing are repaired again on extracted wires. The
-# router's extraction reads about a tenth less wire capacitance than sign-off's on the same
-# layout (0.112 against 0.124 pF on a long crossbar net), so the repair counts that much more.
-set extraction_pessimism 0.12
-set eco_setup_margin 0.05
+# extracted wires at each corner, with sign-off's capacitance scale
+proc read_corner_parasitics {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set extracted $::build/reports/eco.extracted.spef
+  write_spef $extracted
+  set file [open $extracted]
+  set text [read $file]
+  close $file
+  foreach {corner scale} $::wire_cap_scale {
+    set scaled $::build/reports/eco.$corner.spef
+    set file [open $scaled w]
+    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $file
+    read_spef -corner $corner $scaled
+  }
+}
+
+proc limit_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+
 remove_fillers
-repair_on_extracted $platform/rcx_patterns.rules $extraction_pessimism $eco_setup_margin $hold_margin $design_margin 64
+
+# Sign-off read slews at SRAM inputs and loads on long outputs beyond what the repair at global
+# route saw, so limits and timing are repaired again on extracted wires, in rounds that end once
+# both meet with the margins.
+set eco_rounds 3
+set eco_setup_margin 0.05
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  read_corner_parasitics
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set limits [limit_violations]
+  puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d limit violations" $round [expr {$setup * 1e9}] [expr {$hold * 1e9}] $limits]
+  if {$setup * 1e9 >= $eco_setup_margin && $hold * 1e9 >= $hold_margin && !$limits} break
+
+  global_route -start_incremental
+  repair_design -slew_margin $design_margin -cap_margin $design_margin
+  repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  repair_antennas $antenna_cell -ratio_margin 10
+  detailed_route -output_drc [stage_report drc] -droute_end_iter 64
+}
 
 filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name [stage_report placement]
 check_antennas -report_file [stage_report antenna]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_corner_parasitics
 report_stage_timing
+puts "eco: [limit_violations] limit violations on extracted wires"

@@ -37,6 +37,18 @@ foreach {cut ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.
   set_layer_rc -via $cut -resistance [expr {$ohms / 1000.0}]
   [[ord::get_db_tech] findLayer $cut] setResistance $ohms
 }
+
+# Sign-off scales wire capacitance by corner, by 1.12 at the slow corner and 0.88 at the fast one
+# (the C_UNIT of its parasitics files), so the estimates take the platform's values so scaled.
+set wire_cap_scale {slow 1.12 fast 0.88}
+set rc_file [open $platform/setRC.tcl]
+foreach line [split [read $rc_file] \n] {
+  if {![regexp {^set_(layer|wire)_rc .*-capacitance ([0-9.eE+-]+)} $line -> kind capacitance]} continue
+  foreach {corner scale} $wire_cap_scale {
+    eval [regsub -- {-capacitance [^ ]+} $line "-capacitance [expr {$capacitance * $scale}]"] -corner $corner
+  }
+}
+close $rc_file
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }
@@ -99,14 +111,17 @@ set routing_layers Metal2-TopMetal1
 set place_density 0.45
 
 # clock tree: every flop and SRAM clock pin of both levels at 4.4 to 5.1 ns from its port at the
-# slow corner; the partition's own tree, about 1.2 ns, is taken from its timing view
+# slow corner, the partitions' own trees counted from their clock pins
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 # a balanced tree with no skew on purpose, which timing repair then keeps
 set cts_max_skew 0
-set clock_target 4.75
-set partition_clock_latency 1.2
+# The middle of the sinks' spread read 0.07 ns earlier on extracted wires than the estimate at
+# the clock stage had it, so the line aims that much above the window's middle of 4.75 ns.
+set clock_target 4.82
+# the partition's own tree, to its SRAM and to its latest flop (its insertion-delay check, slow corner)
+set partition_clock_latency {1.02 1.24}
 set line_cell sg13g2_buf_4
 set leaf_trim 0.15
 set trim_rounds 3
