@@ -72,6 +72,37 @@ partition does not register its ``rst_n`` port. Configuration lives on
 ``pclk`` and is copied into the core at every frame start, so a core reset
 alone loses no configuration.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Each unit has its own reset stage (``u_reset_sequencer``, ``u_reset_regs``,
+``u_reset_capture``, ``u_reset_align``, ``u_reset_xbar``,
+``u_reset_image`` and one per partition), and each stage drives its unit's
+tree through its bypass mux. The stage and the mux stand in the band of
+their unit, so no unit's tree crosses a bank row or the partition row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - reset stages
+   * - capture strip
+     - ``u_reset_capture``
+   * - central channel
+     - ``u_reset_core``, ``u_reset_align``, ``u_reset_xbar``
+   * - crossbar channel
+     - ``u_reset_sequencer``, ``u_reset_regs``, ``u_reset_apb``, the
+       four partition stages
+   * - north strip
+     - ``u_reset_image``
+
+Only the synchronizer's output (to the eleven stages) and the ``rst_n``
+port's net (to the synchronizer and the eleven bypass muxes) span the die,
+each with a dozen loads. The trees are built by the placement's repair of
+fanout and slew and kept by the later repairs. Recovery and removal are
+timed like any path of ``clk`` or ``pclk``, and the ports' bound of one
+``clk`` period ends at the bypass muxes in functional mode.
+
 Data flow and throughput
 ------------------------
 
@@ -346,11 +377,18 @@ insertion delay from its clock port at the slow corner, with at most 0.7 ns
 of skew, for ``pclk`` as well as ``clk``. The ``clk`` pin sits at the middle
 of the south edge and feeds one delay line in the middle of the central
 channel, then a balanced trunk to the top's sinks, the sixteen bank SRAMs
-and the four partition clock pins. The partition's own tree latency, read
-from its timing views, is subtracted from its branch. The delay line's
-length is 4.75 ns less the longest branch of a trial tree (about 2.4 ns),
-so that no branch overshoots 5.1 ns. ``pclk`` gets its own short delay line
-in the north strip. A common delay keeps the shared part of every clock
+and the four partition clock pins. The partition's own tree, 1.02 ns to
+its SRAM and 1.24 ns to its latest flop at the slow corner, is counted
+behind its clock pin. Stages of the delay line go in until the middle of
+all sinks' spread reaches the target, so that neither end of the spread
+leaves the window. ``pclk`` gets its own delay line beside the register
+file in the crossbar channel.
+
+The flow's estimates and extraction take the wire values that sign-off
+takes: the technology LEF's 20 ohm for each cut of Via1 to Via4 (the
+platform's estimate files give 2 ohm), and the capacitance scaled by 1.12 at
+the slow corner and 0.88 at the fast one. With the platform's values the
+routed tree read up to 0.3 ns faster than sign-off found it. A common delay keeps the shared part of every clock
 path as long as possible, which is what clock reconvergence pessimism
 removal takes back out of the 5% derate.
 

@@ -4,13 +4,6 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The fences served placement. On the routed top a repair buffer is legalized beside its net,
-# where an exclusive fence would send it to the nearest free row outside, so the fences now hold
-# only their own cells.
-foreach region [[ord::get_db_block] getRegions] {
-  $region setRegionType INCLUSIVE
-}
-
 # extracted wires at each corner, with sign-off's capacitance scale
 proc read_corner_parasitics {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -39,6 +32,7 @@ remove_fillers
 # both meet with the margins.
 set eco_rounds 3
 set eco_setup_margin 0.05
+set sram_input_buffer sg13g2_buf_4
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   read_corner_parasitics
   set setup [sta::worst_slack_cmd max]
@@ -50,11 +44,55 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $design_margin -cap_margin $design_margin
   repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin
+  join_fences
+  keep_off_blocks
   detailed_placement
   global_connect
   global_route -end_incremental
   repair_antennas $antenna_cell -ratio_margin 10
   detailed_route -output_drc [stage_report drc] -droute_end_iter 64
+}
+
+# The last SRAM inputs over their slew limit each get a buffer of their own beside the pin,
+# where the repair rounds left their buffers away from the SRAM edge.
+read_corner_parasitics
+set report [stage_report slew]
+report_check_types -max_slew -violators > $report
+set file [open $report]
+set violators {}
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+    lappend violators $name
+  }
+}
+close $file
+set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set buffered 0
+global_route -start_incremental
+foreach name [lsort -unique $violators] {
+  set pin [sta::find_pin $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set sram [$iterm getInst]
+  if {[[$sram getMaster] getName] ne $bank_sram || ![$iterm isInputSignal]} continue
+  set box [$sram getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - 3 * $row_height : [$box yMax] + 3 * $row_height}]
+  set buffer [insert_buffer -buffer_cell $sram_input_buffer -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name sram_input_$buffered -net_name sram_input_$buffered]
+  set_dont_touch $buffer
+  incr buffered
+}
+puts "eco: $buffered SRAM inputs over their slew limit buffered at their pins"
+if {$buffered} {
+  join_fences
+  keep_off_blocks
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc [stage_report drc] -droute_end_iter 64
+} else {
+  global_route -end_incremental
 }
 
 filler_placement $fill_cells
