@@ -211,7 +211,10 @@ Beats outside a capture are ignored.
 
 After beat 255 the capture writes the words that the beats could not reach
 in up to five flush slots, three cycles apart, and then closes. The first
-capture finishes and the second capture closes at that point.
+capture finishes and the second capture closes at that point. A marker 12
+or more cycles after the cycle of the first capture's beat 255 finds the
+first capture finished, and a marker 24 or more cycles after the second
+capture's beat 255 finds the second capture closed.
 
 Sample banks
 ~~~~~~~~~~~~
@@ -402,7 +405,7 @@ Configuration registers reset to 0 unless stated. Status registers are
 copies of core state, refreshed at least every 64 ``pclk`` cycles, so a
 read can return a value up to that old. Counts and sticky bits clear when
 ``STATUS`` is written with the bit set: bits 0 to 2 clear the matching
-count too. An event counted in the same cycle as the clear stays counted.
+count too.
 ``CTRL`` and ``TRACE_SEL`` read back the values last written. ``LANES`` is
 fixed and reads its value at all times, also while the core is in reset.
 
@@ -458,6 +461,70 @@ Minimum lengths: ``rst_n`` low for at least 12 ``clk`` cycles and 4
 ``clk`` cycles. Both clocks run during a reset. These lengths cover each
 synchronizer, the core reset pipeline, and the other side of each
 handshake between the clocks.
+
+Simultaneous events
+-------------------
+
+Where two events meet in one cycle, or on one register or bank, the outcome
+is the following. A marker's cycle is the ``clk`` cycle in which
+``fire_valid`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - events
+     - outcome
+   * - a marker in the cycle in which a capture closes (see Sample
+       capture)
+     - The capture counts as closed. A marker one cycle earlier finds it
+       open.
+   * - a marker in the last cycle of a pass
+     - The marker is dropped and ``OVERRUN`` counts. A pass starts in the
+       cycle in which its second capture closes, and the block takes
+       markers again at most 8 cycles after the last accumulator write
+       that ``PASS_CYCLES`` counts to.
+   * - a marker in the cycle in which a readout ends
+     - The marker is dropped and ``OVERRUN`` counts, as in the
+       configuration copy that follows while ``FRAME_EN`` is 1.
+   * - markers while the core sees ``FRAME_EN`` rise
+     - Markers are ignored before that cycle and dropped with ``OVERRUN``
+       from it until the copy has ended. The cycle follows the ``CTRL``
+       write by the synchronizer's delay, so it is not fixed at the ports.
+   * - ``FRAME_EN`` falls in a first capture
+     - The capture completes and writes the banks, and the pair is dropped
+       without a count when the capture closes. If ``FRAME_EN`` is set
+       again before the close, the new frame starts at the close and loads
+       the lags from ``LAG_INIT``.
+   * - ``FRAME_EN`` falls in a frame start
+     - A copy that has begun completes, one that has not begun is not made,
+       and the block stops. Either way the next frame start copies the
+       registers and loads the lags.
+   * - a configuration write and a frame start's copy
+     - A write whose access completes before the copy begins is in the
+       copy. A write that meets the copy waits for its end and takes effect
+       at the next frame start. A copy never holds part of a write.
+   * - a status read and a count in the same ``clk`` cycle
+     - All status registers are copied from one snapshot of the core, taken
+       in one ``clk`` cycle. An event in that cycle is in the next
+       snapshot. Two reads can return different snapshots.
+   * - a ``STATUS`` write and an event of a bit that it clears, in the same
+       ``clk`` cycle
+     - The event is counted after the clear and sets its sticky bit again.
+   * - a trace read and a capture
+     - The read waits while the capture is open, so it returns the word
+       from before the capture or the word that the capture wrote.
+   * - ``img_ready`` low on the last beat of a column or of the image
+     - The beat holds. The readout ends in the cycle after beat 2,047 moves,
+       and the next frame start follows while ``FRAME_EN`` is 1. Until then
+       markers count ``OVERRUN``.
+   * - ``rst_n`` falls during an APB access
+     - A configuration write completes normally. A command write, the
+       ``STATUS`` clear included, that the register file takes while the
+       core is in reset completes with ``apb_pslverr`` and changes nothing.
+       A ``TRACE_DATA`` read returns the word, or 0 if the reset cuts it.
+   * - a marker in the first cycles after ``rst_n`` releases
+     - With ``FRAME_EN`` at 1 the marker meets the frame start's copy and
+       ``OVERRUN`` counts, unless the reset still covered its cycle.
 
 Test
 ----
@@ -568,7 +635,9 @@ own 32-bit half through the bit mask.
 
 Readout. After ``read_start`` the partition sends its 512 words in address
 order, one beat per credit. It starts with 4 credits after reset, and
-``out_credit`` returns one. ``out_last`` marks word 511.
+``out_credit`` returns one. A credit that returns in the cycle in which a
+beat leaves is counted with it, so the count stays exact. ``out_last``
+marks word 511.
 
 Shared resources
 ----------------
