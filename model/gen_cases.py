@@ -7,8 +7,8 @@ import tfm_model as tfm
 import traces
 from tfm_model import (
     APOD, CONFIG, CTRL, DISCARDED, ELEM_X, ELEMENTS, FRAME_COUNT, GATE, LAG, LAG_INIT,
-    OVERRUN, PASS_CYCLES, PIX_DX, PIX_DZ, PIX_X0, PIX_Z0, SAMPLES, STATUS, T0, TRACE_DATA,
-    TRACE_SEL, UNPAIRED,
+    FIRST_CLOSE, OVERRUN, PASS_CYCLES, PIX_DX, PIX_DZ, PIX_X0, PIX_Z0, SAMPLES, SECOND_CLOSE, STATUS,
+    T0, TRACE_DATA, TRACE_SEL, UNPAIRED,
 )
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -33,13 +33,29 @@ OP_RESIDUAL_FALLS = 0x0E
 OP_LAG_NEAR = 0x0F
 OP_SETTLE = 0x10
 OP_SECTION = 0x11
-OP_PULSER = 0x12
 OP_EARLY_BEAT = 0x13
 OP_GAP = 0x14
 OP_READY = 0x15
 OP_WRITE_STROBE = 0x16
+OP_BURST_START = 0x17
+OP_BURST_STOP = 0x18
+OP_WAIT_HELD = 0x19
 
 NO_BLOCK = 0xFFFFFFFF
+
+# fire phases: with a beat, one or two cycles after one, at once, a given number of cycles
+# after the open capture's beat 255, and that many cycles plus the measured pass
+PHASE_AFTER_BEAT = 4
+PHASE_AFTER_PASS = 5
+
+# bursts of markers of the other polarity, one in every cycle, each checked by the testbench
+BURST_PASS = 1
+BURST_ENABLE = 2
+BURST_CLEAR = 3
+BURST_READOUT = 4
+
+# long enough to cover a pass with two lanes
+PROBE_CYCLES = 9216
 
 # compare masks of OP_READ, by code in aux
 MASKS = [0xFFFFFFFF, 0xFF, 0xFFFF, 0x00FF00FF, 0x3, 0x1, 0x101F, 0x7, 0x1F1F, 0xFFF]
@@ -49,6 +65,7 @@ READY_ALWAYS = 0
 READY_RANDOM = 1
 READY_COLUMNS = 2
 READY_AFTER_VALID = 3
+READY_HOLD_LAST = 4
 
 # residual weights of the 5 MHz component, 8 samples a cycle, scaled by 256
 COSINE = [256, 181, 0, -181, -256, -181, 0, 181]
@@ -163,6 +180,41 @@ class Scenario:
         self.op(OP_FIRE, (phase << 8) | (polarity << 4) | index, 0, number)
         return opens
 
+    def fire_after(self, polarity, index, offset, beats=None):
+        """A marker offset cycles after the open capture's beat 255."""
+        image, closed, opens = self.block.marker_after(polarity, index, offset, beats)
+        number = self.add_block(beats) if opens else NO_BLOCK
+        self.op(OP_FIRE, (PHASE_AFTER_BEAT << 8) | (polarity << 4) | index, offset, number)
+        if image is not None:
+            self.arm(image)
+        return closed, opens
+
+    def fire_after_pass(self, polarity, index, beats):
+        """A marker in the first cycle after the last pass in which the block takes one."""
+        if self.block.state == tfm.BUSY:
+            self.block.idle()
+        assert self.block.marker(polarity, index, beats)
+        self.op(OP_FIRE, (PHASE_AFTER_PASS << 8) | (polarity << 4) | index, SECOND_CLOSE,
+                self.add_block(beats))
+
+    def burst_start(self, mode, offset=None, length=0, polarity=None):
+        assert self.block.state in (tfm.IDLE, tfm.SECOND, tfm.BUSY)
+        assert self.block.counts[UNPAIRED] == 0 and self.block.counts[OVERRUN] == 0
+        if polarity is None:
+            polarity = 1 - self.block.open_polarity()
+        after = offset is not None
+        self.op(OP_BURST_START, mode | (polarity << 4) | (after << 5), offset or 0, length)
+
+    def burst_stop(self, mode, low=0, high=0):
+        # the testbench clears both counts after its checks
+        self.op(OP_BURST_STOP, mode, 0, (high << 16) | low)
+        self.block.write(STATUS, 0x05)
+
+    def arm(self, image):
+        self.op(OP_IMAGE, data=len(self.images))
+        self.images.append(image)
+        self.pending_image = True
+
     def wait_beats(self, count):
         self.op(OP_WAIT_BEATS, data=count)
 
@@ -170,9 +222,7 @@ class Scenario:
         self.op(OP_WAIT_CAPTURE)
         image = self.block.capture_done()
         if image is not None:
-            self.op(OP_IMAGE, data=len(self.images))
-            self.images.append(image)
-            self.pending_image = True
+            self.arm(image)
 
     def wait_idle(self):
         if self.pending_image:
@@ -182,10 +232,8 @@ class Scenario:
         if self.block.state == tfm.BUSY:
             self.block.idle()
 
-    def pair(self, index, first, second, phases=(0, 0), pulser=False):
+    def pair(self, index, first, second, phases=(0, 0)):
         opening = self.block.open_polarity()
-        if pulser:
-            self.op(OP_PULSER)
         self.fire(opening, index, first, phases[0])
         self.wait_capture()
         self.fire(1 - opening, index, second, phases[1])
@@ -286,10 +334,39 @@ def workload():
     case = Scenario("workload")
     lag_init = [t + d for t, d in zip(WORKLOAD_TRUE, WORKLOAD_ERROR)]
     case.configure(imaging_config(config=0x2, gate=(20, 230), lag_init=lag_init))
+
+    # markers are ignored until the core sees FRAME_EN and refused while the copy runs
+    case.burst_start(BURST_ENABLE, polarity=1)
     case.write(CTRL, 1)
+    case.burst_stop(BURST_ENABLE, 29, 64)
+
     for transmit in range(16):
         first, second = echo_pair(transmit, WORKLOAD_TRUE, 100 + transmit)
-        case.pair(transmit, first, second, phases=(transmit % 3, (transmit + 1) % 3), pulser=True)
+        if transmit < 2:
+            case.fire(0, transmit, first, transmit % 3)
+        else:
+            # the pulser fires each pair as soon as the block takes it
+            case.fire_after_pass(0, transmit, first)
+        case.wait_capture()
+        case.fire(1, transmit, second, (transmit + 1) % 3)
+        if transmit:
+            case.wait_capture()
+            continue
+
+        # the pass, measured from the close of the second capture to the first marker taken
+        case.burst_start(BURST_PASS, offset=SECOND_CLOSE, length=PROBE_CYCLES)
+        case.block.capture_done()
+        case.burst_stop(BURST_PASS, 1, PROBE_CYCLES - 1)
+        case.block.idle()
+
+        # a clear of UNPAIRED while it counts in every cycle
+        case.burst_start(BURST_CLEAR)
+        case.op(OP_WAIT_CYCLES, data=100)
+        case.write(STATUS, 0x01)
+        case.op(OP_WAIT_CYCLES, data=100)
+        case.burst_stop(BURST_CLEAR)
+        case.expect_counts()
+    case.wait_idle()
     case.expect_counts()
     case.expect_lags()
     moved = sum(1 for e in range(ELEMENTS) if case.block.lags[e] != lag_init[e])
@@ -562,12 +639,78 @@ def cadence():
     case.expect_counts()
     for e in (1, 8):
         case.trace(e, 0, SAMPLES)
+
+    # markers at the close of each capture
+    data = {k: echo_pair(k, CADENCE_LAGS, 960 + k) for k in (3, 5, 7, 9)}
+    case.fire(0, 3, data[3][0], phase=1)
+    case.fire_after(1, 3, FIRST_CLOSE - 1)
+    case.expect_counts()
+    case.fire(0, 3, data[3][0], phase=2)
+    case.fire_after(1, 3, FIRST_CLOSE, data[3][1])
+    case.wait_capture()
+    case.wait_idle()
+    for e in (3, 12):
+        case.trace(e, 0, SAMPLES)
+    case.fire(0, 5, data[5][0], phase=0)
+    case.wait_capture()
+    case.fire(1, 5, data[5][1], phase=1)
+    case.fire_after(1, 5, SECOND_CLOSE - 1)
+    case.expect_counts()
+    case.fire(0, 5, data[5][0], phase=2)
+    case.wait_capture()
+    case.fire(1, 5, data[5][1], phase=0)
+    case.fire_after(0, 6, SECOND_CLOSE)
+    case.wait_idle()
+    case.expect_counts()
+    for e in (5, 14):
+        case.trace(e, 0, SAMPLES)
+
+    # a trace read in a first capture waits for its close and returns the new word
+    case.fire(0, 9, data[9][0], phase=1)
+    case.wait_beats(40)
+    case.block.capture_done()
+    case.trace(4, 100, 2)
+    case.op(OP_WAIT_CAPTURE)
+    case.fire(1, 9, data[9][1], phase=2)
+    case.wait_capture()
+    case.wait_idle()
+
+    # FRAME_EN falls in a first capture: the pair is dropped, uncounted, when the capture closes
+    case.fire(0, 7, data[7][0], phase=0)
+    case.wait_beats(100)
+    case.write(CTRL, 0)
+    case.wait_capture()
+    case.op(OP_SETTLE)
+    case.expect(STATUS, code=MASK_BUSY)
+    case.write(CTRL, 1)
+    case.fire(1, 7, phase=1)
+    case.expect_counts()
+
+    # FRAME_EN falls and rises again in a first capture: the new frame starts at the close
+    case.write(LAG_INIT + 4 * 2, 0x21)
+    case.fire(0, 7, data[7][0], phase=2)
+    case.wait_beats(100)
+    case.write(CTRL, 0)
+    case.write(CTRL, 1, settle=False)
+    case.wait_capture()
+    case.op(OP_SETTLE)
+    case.expect(STATUS, code=MASK_BUSY)
+    case.expect_lags()
+    case.fire(1, 7, phase=0)
+    case.expect_counts()
     return case
+
+
+# odd weights, so that the lowest bit of every contribution can be 1
+ODD_APODIZATION = [weight | 1 for weight in APODIZATION]
 
 
 def stalls():
     case = Scenario("stalls")
-    case.configure(imaging_config(lag_init=CADENCE_LAGS))
+    settings = imaging_config(lag_init=CADENCE_LAGS)
+    for e in range(ELEMENTS):
+        settings[APOD + 4 * e] = ODD_APODIZATION[e]
+    case.configure(settings)
     case.write(CTRL, 1)
     first, second = echo_pair(15, CADENCE_LAGS, 950)
     case.op(OP_READY, data=READY_COLUMNS)
@@ -578,6 +721,25 @@ def stalls():
     case.expect_counts()
     case.op(OP_READY, data=READY_AFTER_VALID)
     case.pair(15, first, second, phases=(1, 2))
+    case.expect_counts()
+
+    # the sink holds the last beat: the readout runs until it moves, and the copy follows
+    case.op(OP_READY, data=READY_HOLD_LAST)
+    case.fire(0, 15, first, phase=2)
+    case.wait_capture()
+    case.fire(1, 15, second, phase=0)
+    case.wait_capture()
+    case.op(OP_WAIT_HELD)
+    case.fire(1, 4, phase=3)
+    case.expect_counts()
+    case.expect(STATUS, case.block.status() | 1 << 11, code=MASK_BUSY)
+    case.write(STATUS, 0x04)
+    case.burst_start(BURST_READOUT)
+    case.op(OP_WAIT_CYCLES, data=50)
+    case.op(OP_READY, data=READY_ALWAYS)
+    case.op(OP_WAIT_CYCLES, data=300)
+    case.burst_stop(BURST_READOUT, 0, 64)
+    case.wait_idle()
     case.expect_counts()
     return case
 

@@ -55,6 +55,10 @@ STICKY_INCOMPLETE = 1 << 3
 STICKY_CADENCE = 1 << 4
 STATUS_FRAME_ENABLED = 1 << 12
 
+# cycles from a capture's beat 255 to the first cycle in which a marker finds it closed
+FIRST_CLOSE = 12
+SECOND_CLOSE = 24
+
 
 def signed(value, bits):
     value &= (1 << bits) - 1
@@ -215,6 +219,8 @@ class Block:
         self.accumulator = None
         self.passes = []
         self.readout = None
+        self.drop_at_close = False
+        self.start_at_close = False
         self.geometry_cache = {}
 
     # apb side
@@ -222,16 +228,23 @@ class Block:
     def write(self, address, data):
         if address == CTRL:
             enable = data & 1
-            if enable and not self.frame_enable:
+            if enable and not self.frame_enable and self.state == FIRST:
+                # the new frame starts when the first capture closes
+                self.frame_enable = 1
+                self.start_at_close = True
+            elif enable and not self.frame_enable:
                 assert self.state == IDLE
                 self.frame_enable = 1
                 self.start_frame(load_lags=True)
             elif not enable:
-                # a pair waiting for its second marker is dropped uncounted
-                assert self.state in (IDLE, FIRST_DONE, SECOND, BUSY)
+                # a pair waiting for its second marker is dropped uncounted, and so is
+                # one in its first capture once that capture closes
+                assert self.state in (IDLE, FIRST, FIRST_DONE, SECOND, BUSY)
                 if self.state == FIRST_DONE:
                     self.state = IDLE
                     self.pair_index = None
+                if self.state == FIRST:
+                    self.drop_at_close = True
                 self.frame_enable = 0
         elif address == TRACE_SEL:
             self.trace_select = data & 0xFFF
@@ -311,6 +324,17 @@ class Block:
             return self.open_pair(index, data)
         return False
 
+    def marker_after(self, polarity, index, offset, data=None):
+        """A marker offset cycles after the open capture's beat 255; returns (closed, opens)."""
+        closes = FIRST_CLOSE if self.state == FIRST else SECOND_CLOSE
+        assert self.state in (FIRST, SECOND)
+        closed = offset >= closes
+        if closed:
+            image = self.capture_done()
+        else:
+            image = None
+        return image, closed, self.marker(polarity, index, data)
+
     def open_pair(self, index, data):
         self.state = FIRST
         self.pair_index = index
@@ -324,6 +348,13 @@ class Block:
             self.banks = [first_capture([beat[e] for beat in self.capture_data]) for e in range(ELEMENTS)]
             self.banks_known = True
             self.state = FIRST_DONE
+            if self.drop_at_close:
+                self.state = IDLE
+                self.pair_index = None
+                self.drop_at_close = False
+                if self.start_at_close:
+                    self.start_at_close = False
+                    self.start_frame(load_lags=True)
             return None
         assert self.state == SECOND
         config = self.core_config

@@ -25,6 +25,8 @@ module greenstone_tfm_tb;
   localparam int CAPTURE_MARGIN = 60;
   localparam int SETTLE_PCLK = 80;
   localparam int APB_TIMEOUT = 4000;
+  localparam int STATUS_AGE_PCLK = 64;
+  localparam int PASS_TOLERANCE = 8;
 
   // clocks
 
@@ -198,7 +200,16 @@ module greenstone_tfm_tb;
   logic [3:0] fire_request_index;
   int fire_request_phase;
   int fire_request_block;
+  longint fire_request_at;
   longint fire_cycle = 0;
+
+  // a burst drives a marker in every cycle from burst_from to burst_to (-1 until stopped)
+  bit burst_on = 1'b0;
+  bit burst_polarity;
+  longint burst_from;
+  longint burst_to;
+  int burst_count = 0;
+  int pass_measured = 0;
 
   function automatic logic [191:0] noise_beat();
     logic [191:0] value;
@@ -212,17 +223,27 @@ module greenstone_tfm_tb;
     bit beat_now;
     bit extra_now;
     bit fire_now;
+    bit burst_now;
     beat_now = clk_cycle == next_beat;
     extra_now = clk_cycle == early_at;
+    burst_now = burst_on && clk_cycle >= burst_from && (burst_to < 0 || clk_cycle <= burst_to);
     fire_now = 1'b0;
     if (fire_request) begin
       if (fire_request_phase == 3) begin
         fire_now = 1'b1;
       end else if (fire_request_phase == 0) begin
         fire_now = beat_now;
+      end else if (fire_request_phase >= 4) begin
+        fire_now = clk_cycle == fire_request_at;
+        if (clk_cycle > fire_request_at) begin
+          fatal($sformatf("marker requested for cycle %0d at cycle %0d", fire_request_at, clk_cycle));
+        end
       end else begin
         fire_now = !beat_now && clk_cycle == last_beat + fire_request_phase;
       end
+    end
+    if (fire_now && burst_now) begin
+      fatal("a marker was requested during a burst");
     end
 
     afe_valid <= beat_now || extra_now;
@@ -245,6 +266,11 @@ module greenstone_tfm_tb;
       beats_given = 0;
       fire_cycle = clk_cycle;
       fire_request = 1'b0;
+    end else if (burst_now) begin
+      fire_valid <= 1'b1;
+      fire_polarity <= burst_polarity;
+      fire_index <= 4'(random32());
+      burst_count = burst_count + 1;
     end else begin
       fire_polarity <= 1'(random32());
       fire_index <= 4'(random32());
@@ -261,7 +287,18 @@ module greenstone_tfm_tb;
     end
   end
 
-  task automatic fire(bit polarity, logic [3:0] index, int block, int phase);
+  // phase 4 fires offset cycles after the open capture's beat 255, phase 5 that many
+  // cycles plus the measured pass after the last capture's beat 255
+  task automatic fire(bit polarity, logic [3:0] index, int block, int phase, int offset = 0);
+    if (phase == 4) begin
+      wait_beats(256);
+      fire_request_at = capture_done_cycle + offset;
+    end else if (phase == 5) begin
+      if (pass_measured <= 0) begin
+        fatal("the pulser has no measured pass");
+      end
+      fire_request_at = capture_done_cycle + offset + pass_measured;
+    end
     fire_request_polarity = polarity;
     fire_request_index = index;
     fire_request_block = block;
@@ -304,6 +341,7 @@ module greenstone_tfm_tb;
   logic hold_last;
   int stall_left = 0;
   int reset_edges = 0;
+  longint last_move_cycle = 0;
 
   always @(negedge clk) begin
     case (ready_mode)
@@ -318,6 +356,8 @@ module greenstone_tfm_tb;
       end
       // a sink that waits for img_valid before it raises img_ready
       3: img_ready <= img_valid === 1'b1 && random_range(0, 2) != 0;
+      // a sink that holds the image's last beat
+      4: img_ready <= !(img_valid === 1'b1 && img_last === 1'b1);
       default: img_ready <= 1'b1;
     endcase
   end
@@ -366,6 +406,7 @@ module greenstone_tfm_tb;
           end
           if (image_beat == 2047) begin
             image_armed <= 1'b0;
+            last_move_cycle <= clk_cycle;
           end
           image_beat <= image_beat + 1;
         end
@@ -487,8 +528,11 @@ module greenstone_tfm_tb;
   int sine [8] = '{0, 181, 256, 181, 0, -181, -256, -181};
 
   // either outcome is allowed while a reset cuts the access
+  bit trace_select_refused;
+
   task automatic trace_read_any(int element, int word);
     apb_access(1'b1, TRACE_SEL, 32'((element << 8) | word), 4'hF);
+    trace_select_refused = apb_aborted || apb_error;
     if (!apb_aborted) begin
       apb_access(1'b0, TRACE_DATA, 32'h0, 4'h0);
     end
@@ -543,11 +587,183 @@ module greenstone_tfm_tb;
     end
   endtask
 
+  // marker bursts
+
+  localparam int READS_KEPT = 1024;
+
+  int burst_mode;
+  bit burst_reading = 1'b0;
+  int clear_from = -1;
+  int clear_to = -1;
+  int reads = 0;
+  longint read_start [READS_KEPT];
+  longint read_end [READS_KEPT];
+  logic [15:0] read_value [READS_KEPT];
+
+  // burst markers sampled at or before the clk edge at which clk_cycle reads edge_cycle
+  function automatic int burst_markers(longint edge_cycle);
+    longint count;
+    count = edge_cycle - burst_from;
+    if (count < 0) begin
+      count = 0;
+    end
+    if (count > burst_count) begin
+      count = burst_count;
+    end
+    return int'(count);
+  endfunction
+
+  task automatic burst_begin(int mode, bit polarity, bit after_beat, int offset, int length);
+    if (burst_on) begin
+      fatal("a burst started during a burst");
+    end
+    burst_mode = mode;
+    burst_polarity = polarity;
+    burst_count = 0;
+    clear_from = -1;
+    clear_to = -1;
+    reads = 0;
+    if (after_beat) begin
+      wait_beats(256);
+      burst_from = capture_done_cycle + offset;
+    end else begin
+      burst_from = clk_cycle + 2;
+    end
+    burst_to = length == 0 ? -1 : burst_from + length - 1;
+    burst_on = 1'b1;
+    if (mode == 1) begin
+      burst_reading = 1'b1;
+      fork
+        begin
+          logic [31:0] value;
+          longint started;
+          while (clk_cycle <= burst_to) begin
+            started = clk_cycle;
+            apb_read(OVERRUN, value);
+            if (reads < READS_KEPT) begin
+              read_start[reads] = started;
+              read_end[reads] = clk_cycle;
+              read_value[reads] = value[15:0];
+              reads++;
+            end
+            wait_pclk(random_range(0, 30));
+          end
+          burst_reading = 1'b0;
+        end
+      join_none
+    end
+  endtask
+
+  // counts that the burst left, checked by mode, then cleared
+  task automatic burst_end(int mode, int low, int high);
+    logic [31:0] unpaired;
+    logic [31:0] discarded;
+    logic [31:0] overrun;
+    logic [31:0] status;
+    int total;
+    int refused;
+    int age;
+    if (!burst_on || mode != burst_mode) begin
+      fatal($sformatf("burst of mode %0d stopped while none of that mode runs", mode));
+    end
+    if (burst_to < 0) begin
+      burst_to = clk_cycle;
+    end
+    while (clk_cycle <= burst_to + 2 || burst_reading) begin
+      @(negedge clk);
+    end
+    burst_on = 1'b0;
+    total = burst_count;
+    wait_clk(20);
+    settle();
+    apb_read(UNPAIRED, unpaired);
+    apb_read(DISCARDED, discarded);
+    apb_read(OVERRUN, overrun);
+    apb_read(STATUS, status);
+    $display("burst of mode %0d: %0d markers, UNPAIRED %0d, OVERRUN %0d", mode, total, unpaired[15:0],
+             overrun[15:0]);
+    if (discarded[15:0] != 0 || status[9:8] != 2'b00) begin
+      fail($sformatf("a burst of the other polarity opened a pair: DISCARDED %0d, STATUS %h", discarded[15:0], status));
+    end
+    case (mode)
+      // refused while the core copies the configuration, ignored before it sees FRAME_EN
+      2: begin
+        if (int'(unpaired[15:0]) + int'(overrun[15:0]) > total || overrun[15:0] < low || overrun[15:0] > high
+            || unpaired[15:0] == 0) begin
+          fail($sformatf("markers across the frame start: OVERRUN %0d, expected %0d to %0d", overrun[15:0], low, high));
+        end
+      end
+      // counted again from the cycle of the clear on
+      3: begin
+        if (clear_to < 0 || overrun[15:0] != 0 || status[0] !== 1'b1 || unpaired[15:0] == 0
+            || int'(unpaired[15:0]) > total - clear_from || int'(unpaired[15:0]) < total - clear_to) begin
+          fail($sformatf("clear during a burst: UNPAIRED %0d, %0d markers after the clear began and %0d after it ended, STATUS %h",
+                         unpaired[15:0], total - clear_from, total - clear_to, status));
+        end
+      end
+      default: begin
+        if (int'(unpaired[15:0]) + int'(overrun[15:0]) != total || unpaired[15:0] == 0) begin
+          fail($sformatf("burst of %0d markers: UNPAIRED %0d and OVERRUN %0d", total, unpaired[15:0], overrun[15:0]));
+        end
+        if (mode == 1 && (overrun[15:0] < low || overrun[15:0] > high)) begin
+          fail($sformatf("pass probe: OVERRUN %0d outside %0d to %0d", overrun[15:0], low, high));
+        end
+        // refused until the last image beat moves, then while the copy runs
+        if (mode == 4) begin
+          refused = burst_markers(last_move_cycle);
+          $display("markers across the readout's end: %0d before the last beat moved", refused);
+          if (overrun[15:0] < refused || overrun[15:0] > refused + high) begin
+            fail($sformatf("markers across the readout's end: OVERRUN %0d, %0d before the last beat moved",
+                           overrun[15:0], refused));
+          end
+        end
+      end
+    endcase
+
+    // every OVERRUN read during the pass lies between the count STATUS_AGE_PCLK cycles before
+    // the access and the count at its end
+    if (mode == 1) begin
+      pass_measured = int'(overrun[15:0]);
+      age = int'($ceil(real'(STATUS_AGE_PCLK) * 20.0 / period_ns)) + 4;
+      for (int i = 0; i < reads; i++) begin
+        int lower;
+        int upper;
+        lower = burst_markers(read_start[i] - age);
+        upper = burst_markers(read_end[i]);
+        lower = lower > pass_measured ? pass_measured : lower;
+        upper = upper > pass_measured ? pass_measured : upper;
+        if (read_value[i] < lower || read_value[i] > upper) begin
+          fail($sformatf("OVERRUN read %0d during the pass returned %0d, expected %0d to %0d", i, read_value[i],
+                         lower, upper));
+        end
+      end
+      if (reads < 20) begin
+        fail($sformatf("only %0d OVERRUN reads during the pass", reads));
+      end
+      $display("pass probe: %0d markers refused after the second capture closed, %0d reads during it", pass_measured,
+               reads);
+    end
+    apb_write(STATUS, 32'h5);
+  endtask
+
+  task automatic wait_held();
+    longint limit;
+    limit = clk_cycle + 120000;
+    while (!(image_armed && img_valid === 1'b1 && img_last === 1'b1)) begin
+      if (clk_cycle > limit) begin
+        fatal("the image's last beat did not arrive");
+      end
+      @(negedge clk);
+    end
+    wait_clk(100);
+    if (!(image_armed && img_valid === 1'b1 && img_last === 1'b1)) begin
+      fail("the held last beat moved");
+    end
+  endtask
+
   // script interpreter
 
   int lanes = 4;
-  int pulser_period = 0;
-  longint pulser_mark = -1000000;
   logic [31:0] masks [10] = '{32'hFFFF_FFFF, 32'hFF, 32'hFFFF, 32'h00FF_00FF, 32'h3, 32'h1, 32'h101F, 32'h7,
                               32'h1F1F, 32'hFFF};
 
@@ -564,7 +780,15 @@ module greenstone_tfm_tb;
       pc++;
       case (code)
         8'h00, 8'h11: break;
-        8'h01: apb_write(address, data);
+        8'h01: begin
+          if (burst_on && address == STATUS) begin
+            clear_from = burst_count;
+            apb_write(address, data);
+            clear_to = burst_count;
+          end else begin
+            apb_write(address, data);
+          end
+        end
         8'h02: apb_expect(address, data, masks[aux], "");
         8'h03: apb_write(address, data, 1'b1);
         8'h04: begin
@@ -573,7 +797,7 @@ module greenstone_tfm_tb;
             fail($sformatf("unmapped read of %h returned %h", address, value));
           end
         end
-        8'h05: fire(aux[4], aux[3:0], data == 32'hFFFF_FFFF ? NO_BLOCK : int'(data), int'(aux[11:8]));
+        8'h05: fire(aux[4], aux[3:0], data == 32'hFFFF_FFFF ? NO_BLOCK : int'(data), int'(aux[11:8]), int'(address));
         8'h06: wait_beats(int'(data));
         8'h07: wait_capture();
         8'h08: wait_idle();
@@ -600,12 +824,6 @@ module greenstone_tfm_tb;
           end
         end
         8'h10: settle();
-        8'h12: begin
-          while (clk_cycle < pulser_mark + pulser_period) begin
-            @(negedge clk);
-          end
-          pulser_mark = clk_cycle;
-        end
         8'h13: begin
           early_pending = int'(data);
           early_armed = 1'b1;
@@ -618,6 +836,9 @@ module greenstone_tfm_tb;
             fail($sformatf("strobed write to %h: apb_pslverr", address));
           end
         end
+        8'h17: burst_begin(int'(aux[3:0]), aux[4], aux[5], int'(address), int'(data));
+        8'h18: burst_end(int'(aux[3:0]), int'(data[15:0]), int'(data[31:16]));
+        8'h19: wait_held();
         default: fatal($sformatf("script %s: unknown operation %h at %0d", case_name, code, pc - 1));
       endcase
     end
@@ -713,15 +934,18 @@ module greenstone_tfm_tb;
       fail($sformatf("LANES reads %0d", value));
       lanes = 2;
     end
-    // the pulser fires a pair once the previous pass can have finished
-    pulser_period = 2 * (256 * 3 + CAPTURE_MARGIN) + 16384 / lanes + 64 + 400;
     run_script(0);
     apb_read(PASS_CYCLES, value);
-    $display("FIGURE lanes %0d", lanes);
-    $display("FIGURE pass_cycles %0d", value[15:0]);
-    if (value[15:0] == 16'h0) begin
-      fail("PASS_CYCLES reads 0 after a frame");
+    if (pass_measured <= 0) begin
+      fail("the workload measured no pass");
     end
+    // the counter stops at the last accumulator write, a few cycles before the block takes a marker
+    $display("PASS_CYCLES reads %0d, the pass measured %0d", value[15:0], pass_measured);
+    if (pass_measured - int'(value[15:0]) < 0 || pass_measured - int'(value[15:0]) > PASS_TOLERANCE) begin
+      fail($sformatf("PASS_CYCLES reads %0d, the measured pass is %0d cycles", value[15:0], pass_measured));
+    end
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE pass_cycles %0d", pass_measured);
   endtask
 
   task automatic registers();
@@ -877,13 +1101,32 @@ module greenstone_tfm_tb;
           core_reset();
         end
       join
+      expected = expected_words[32 + 9];
+      // a read that the reset cuts returns the reset value, else the word
+      if (!trace_select_refused && !apb_aborted && apb_data !== 32'h0 && apb_data !== expected) begin
+        fail($sformatf("a trace read cut by the reset %0d cycles in returned %h, expected 0 or %h", offset,
+                       apb_data, expected));
+      end
       wait_clk(40);
       trace_read(11, 9, value);
-      expected = expected_words[32 + 9];
       if (value !== expected) begin
         fail($sformatf("bank 11 word 9 reads %h after the reset %0d cycles into a trace read, expected %h",
                        value, offset, expected));
       end
+    end
+
+    // a clear that the reset cuts completes, with or without apb_pslverr
+    for (int offset = 0; offset < 24; offset++) begin
+      fork
+        apb_access(1'b1, STATUS, 32'h1F, 4'hF);
+        begin
+          wait_clk(offset);
+          core_reset();
+        end
+      join
+      wait_clk(40);
+      settle();
+      apb_expect(STATUS, 32'h1000, 32'h1F1F, $sformatf(" after the reset %0d cycles into a clear", offset));
     end
 
     apb_write(CTRL, 32'h0);
@@ -979,6 +1222,11 @@ module greenstone_tfm_tb;
   task automatic apb_reset_sweeps();
     logic [31:0] value;
     logic [31:0] expected;
+    logic [7:0] lag_old;
+    logic [7:0] lag_new;
+    int landed;
+    int waited;
+    int write_waits;
     load_case("resets");
     run_section(0);
     run_section(1);
@@ -1021,17 +1269,38 @@ module greenstone_tfm_tb;
       end
     end
 
-    // configuration writes during a copy wait for its end
+    // a configuration write across a frame start lands before the copy, or waits for its end
+    // and is left for the next frame start
     run_section(12);
-    for (int write = 0; write < 4; write++) begin
+    lag_old = 8'd9;
+    landed = 0;
+    waited = 0;
+    for (int write = 0; write < 16; write++) begin
+      lag_new = 8'(20 + write);
       apb_write(CTRL, 32'h0);
       wait_clk(100);
       apb_write(CTRL, 32'h1);
-      wait_clk(write * 5);
-      apb_write(12'h0C0, 32'd9);
-      if (apb_waits + 1 > 20) begin
-        fail($sformatf("configuration write during a copy took %0d pclk cycles", apb_waits + 1));
+      wait_clk(write * 3);
+      apb_write(12'h0C0, 32'(lag_new));
+      write_waits = apb_waits;
+      if (write_waits + 1 > 20) begin
+        fail($sformatf("configuration write during a copy took %0d pclk cycles", write_waits + 1));
       end
+      settle();
+      apb_read(LAG, value);
+      if (value[7:0] == lag_new && write_waits <= 1) begin
+        landed++;
+      end else if (value[7:0] == lag_old) begin
+        waited += write_waits > 1;
+      end else begin
+        fail($sformatf("LAG[0] reads %0d after a LAG_INIT write %0d cycles into a frame start (%0d waits), expected %0d or %0d",
+                       $signed(value[7:0]), write * 3, write_waits, lag_old, lag_new));
+      end
+      lag_old = lag_new;
+    end
+    $display("LAG_INIT writes across a frame start: %0d in the copy, %0d waited for it", landed, waited);
+    if (landed == 0 || waited == 0) begin
+      fail("the LAG_INIT writes did not fall on both sides of the copy");
     end
 
     for (int offset = 0; offset < 90; offset += 3) begin
@@ -1041,6 +1310,16 @@ module greenstone_tfm_tb;
       apb_reset();
       settle();
       apb_expect(STATUS, 32'h0, 32'h1000, $sformatf(" after the register file reset %0d cycles into a frame start", offset));
+    end
+
+    // FRAME_EN falls at each point of a frame start: the block stops, and the next start copies again
+    run_section(12);
+    for (int offset = 0; offset < 64; offset += 4) begin
+      apb_write(CTRL, 32'h1);
+      wait_clk(offset);
+      apb_write(CTRL, 32'h0);
+      settle();
+      apb_expect(STATUS, 32'h0, 32'h1F00, $sformatf(" after FRAME_EN fell %0d cycles into a frame start", offset));
     end
     run_section(0);
     run_section(2);
