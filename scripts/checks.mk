@@ -159,10 +159,31 @@ xprop = mkdir -p $(2) && \
 check-xprop:
 	$(call xprop,$(call design_files,greenstone_tfm),$(CHECKS)/xprop,$(CHECKS)/xprop.txt)
 
+# the testbench's runs in the four-state simulator, with the kit's SRAM and cell models
+bench_plusargs = python3 -c 'import json; print("\n".join(json.load(open("designs/greenstone_tfm.json"))["bench"]["plusargs"]))'
+
+# $(call bench_four_state,RTL_FILES,FOLDER,RUN_FILTER), one shell command
+bench_four_state = mkdir -p $(2) && \
+  printf '%s\n' $(1) $(XPROP_MODELS) tb/greenstone_tfm_tb.sv > $(2)/files.f && \
+  $(bench_plusargs) | grep -e '$(3)' > $(2)/runs.txt && \
+  passed=0; failed=0; \
+  while read -r run; do \
+    name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+    if $(call simulate_untimed,$(2)/files.f,greenstone_tfm_tb,1) $$run < /dev/null > "$(2)/$$name.log" 2>&1 && \
+      test "$$(tail -n 1 "$(2)/$$name.log")" = "BENCH PASS"; then passed=$$((passed + 1)); echo "$$run: pass"; \
+    else failed=$$((failed + 1)); echo "$$run: fail, see $(2)/$$name.log"; fi; \
+  done < $(2)/runs.txt; \
+  echo "four-state bench: $$passed passed, $$failed failed"; \
+  test $$failed -eq 0 && test $$passed -gt 0
+
+.PHONY: check-bench-four-state
+check-bench-four-state:
+	$(call bench_four_state,$(call design_files,greenstone_tfm),$(CHECKS)/bench,test=)
+
 # every check of a level, with a count at the end
 checks.tfm_partition = check-insertion-tfm_partition check-tm2-tfm_partition check-scan-tfm_partition
 checks.greenstone_tfm = check-insertion-greenstone_tfm check-flat-timing check-tm2-greenstone_tfm \
-  check-floorplan-top check-scan-greenstone_tfm check-xprop
+  check-floorplan-top check-scan-greenstone_tfm check-xprop check-bench-four-state
 
 .PHONY: checks-tfm_partition checks-greenstone_tfm
 checks-tfm_partition checks-greenstone_tfm: checks-%:
@@ -177,7 +198,7 @@ checks-tfm_partition checks-greenstone_tfm: checks-%:
 # Every check must be seen to fail on a bad input. Each bad-* target passes only where its check
 # fails with the expected fault.
 BAD = $(CHECKS)/bad
-BAD_CASES = insertion flat-timing tm2 floorplan-top scan xprop
+BAD_CASES = insertion flat-timing tm2 floorplan-top scan xprop bench-four-state
 
 .PHONY: check-scripts-fail $(addprefix bad-,$(BAD_CASES))
 check-scripts-fail:
@@ -243,3 +264,11 @@ bad-xprop:
 	! cmp -s rtl/image_out.sv $(BAD)/xprop/image_out.sv
 	! { $(call xprop,$(patsubst rtl/image_out.sv,$(BAD)/xprop/image_out.sv,$(call design_files,greenstone_tfm)),$(BAD)/xprop,$(BAD)/xprop.txt) ; }
 	grep -q 'xprop: img_valid 0 img_last x at' $(BAD)/xprop.txt
+
+# the stalls run with the lowest bit of every lane's contribution stuck at 0
+bad-bench-four-state:
+	mkdir -p $(BAD)/bench
+	sed 's/contribution <= sample \* \(.*\);/contribution <= sample * \1 \& ~24'"'"'sd1;/' rtl/interp_lane.sv > $(BAD)/bench/interp_lane.sv
+	! cmp -s rtl/interp_lane.sv $(BAD)/bench/interp_lane.sv
+	! { $(call bench_four_state,$(patsubst rtl/interp_lane.sv,$(BAD)/bench/interp_lane.sv,$(call design_files,greenstone_tfm)),$(BAD)/bench,test=stalls) ; }
+	grep -q '^FAIL .*: image 0 beat 0 ' $(BAD)/bench/test=stalls,seed=3.log
