@@ -654,12 +654,14 @@ def cadence():
     case.fire(0, 5, data[5][0], phase=0)
     case.wait_capture()
     case.fire(1, 5, data[5][1], phase=1)
-    case.fire_after(1, 5, SECOND_CLOSE - 1)
-    case.expect_counts()
-    case.fire(0, 5, data[5][0], phase=2)
+    case.fire_after(0, 5, SECOND_CLOSE - 1, data[5][0])
     case.wait_capture()
+    case.expect_counts()
     case.fire(1, 5, data[5][1], phase=0)
     case.fire_after(0, 6, SECOND_CLOSE)
+
+    # a trace read in a pass waits for its end
+    case.trace(5, 17, 1)
     case.wait_idle()
     case.expect_counts()
     for e in (5, 14):
