@@ -496,9 +496,10 @@ is the following. A marker's cycle is the ``clk`` cycle in which
        again before the close, the new frame starts at the close and loads
        the lags from ``LAG_INIT``.
    * - ``FRAME_EN`` falls in a frame start
-     - A copy that has begun completes, one that has not begun is not made,
-       and the block stops. Either way the next frame start copies the
-       registers and loads the lags.
+     - A copy that has begun completes, and the block stops. A copy that
+       has not begun may be made or not, which only ``LAG`` can show,
+       because the next frame start copies the registers and loads the lags
+       either way.
    * - a configuration write and a frame start's copy
      - A write whose access completes before the copy begins is in the
        copy. A write that meets the copy waits for its end and takes effect
