@@ -38,6 +38,16 @@ The following checks hold in every run:
 
 The testbench waits for the block to become idle by reading ``STATUS`` until
 bits 8 to 11 are 0. A run passes when its last line is ``BENCH PASS``.
+Every run also passes in the four-state simulator with the kit's SRAM and
+cell models (``make check-bench-four-state``).
+
+Some runs place a marker a given number of cycles after a capture's beat
+255. Others drive a burst, which is a marker of the other polarity in every
+cycle. The markers of a burst never open a pair, so each one counts either
+``UNPAIRED`` (the block is idle) or ``OVERRUN`` (it is busy), and the split
+shows the cycle in which the block began to take markers again. After a
+burst the testbench checks that no pair opened, checks the counts against
+the burst's rule and clears them.
 
 Runs
 ~~~~
@@ -55,11 +65,17 @@ selects one at a time. Without it, all five run in sequence.
      - seconds
    * - ``workload``
      - A frame of the 16 transmits in order, with the lag loop on and every
-       lag three to five steps from its true value. The pulser fires a pair
-       once the previous pass can have finished, and the host polls
-       ``STATUS``. Every beat of the image, the lags, the counts and the
-       sticky bits (``INCOMPLETE`` clear), and the figures below.
-     - 1.8
+       lag three to five steps from its true value. A burst across the
+       ``CTRL`` write that enables the frame (``OVERRUN`` 29 to 64, the
+       frame start's copy). A burst from the close of the first pair's second
+       capture over 9,216 cycles measures the pass, while ``OVERRUN`` is
+       read at random and must lie between the count 64 ``pclk`` cycles
+       before the read and the count at its end. A clear of ``UNPAIRED``
+       during a burst. Pairs 2 to 15 open in the first cycle in which the
+       measurement says the block takes a marker, and ``OVERRUN`` must stay
+       0. Every beat of the image, the lags, the counts and the sticky bits
+       (``INCOMPLETE`` clear), and the figures below.
+     - 1.3
    * - ``lag``
      - Twelve pairs of one transmit with true lags of whole and fractional
        samples (5/16 and -27/16 among them) and starting errors of four to
@@ -67,7 +83,7 @@ selects one at a time. Without it, all five run in sequence.
        model, the bank words of four elements match after the first and last
        pair, the residual fundamental falls, and every lag ends within one
        step of its true value.
-     - 2.8
+     - 1.5
    * - ``edges``
      - Lags -64, -17, -1, 0, +1, +63 and +64 (and values beyond the range
        in ``LAG_INIT``, which are clamped) with the lag loop off, in two
@@ -80,7 +96,7 @@ selects one at a time. Without it, all five run in sequence.
        runs on random data through a gate window of one word, word 5 in
        the first frame and word 250 in the second. The images and the
        lags after each pair.
-     - 4.8
+     - 3.6
    * - ``markers``
      - A lost opening marker, orphan markers of the other polarity, markers
        in both captures and after a first capture, during a pass and during
@@ -88,27 +104,37 @@ selects one at a time. Without it, all five run in sequence.
        index 15, a configuration write in mid-frame, ``OPEN_POL`` = 1, a
        waiting pair dropped by clearing ``FRAME_EN`` and a pair that
        completes after it. Every count, every sticky bit and every image.
-     - 2.0
+     - 1.3
    * - ``cadence``
      - Beats one and two cycles after an accepted beat in both captures, and
        gaps of four and six cycles. ``CADENCE`` is set and clears, early
        beats outside a capture leave it clear, and the bank words and the
-       image show no dropped or extra sample.
-     - 0.9
+       image show no dropped or extra sample. Markers 11 and 12 cycles after
+       a first capture's beat 255 and 23 and 24 cycles after a second
+       capture's, the one at 23 of the opening polarity, with the counts and
+       the bank words after each. A trace read in a first capture and one in
+       a pass. ``FRAME_EN`` cleared in a first capture, and cleared and set
+       again in one, with the counts, ``STATUS`` and the lags after the
+       close.
+     - 1.2
    * - ``stalls``
-     - Three frames with the pass of index 15 alone (``INCOMPLETE`` set). The
-       first stalls ``img_ready`` for one to five cycles at every column
-       boundary and at random, the second at random in half the cycles.
-       In the third, ``img_ready`` rises only in cycles in which
-       ``img_valid`` is already high, and then in two cycles of three, so
-       the image must start without waiting for ``img_ready``.
-     - 0.6
+     - Four frames with the pass of index 15 alone (``INCOMPLETE`` set) and
+       odd apodization weights. The first stalls ``img_ready`` for one to
+       five cycles at every column boundary and at random, the second at
+       random in half the cycles. In the third, ``img_ready`` rises only in
+       cycles in which ``img_valid`` is already high, and then in two cycles
+       of three, so the image must start without waiting for ``img_ready``.
+       In the fourth the sink holds beat 2,047 while a marker counts
+       ``OVERRUN`` and ``STATUS`` reads with bit 11 set, and a burst across
+       the release must count ``OVERRUN`` for every marker before the beat
+       moved and for at most 64 cycles after it.
+     - 0.5
    * - ``registers``
      - Reset values, every configuration field, byte strobes, readback of
        ``CTRL`` and ``TRACE_SEL``, ``apb_pslverr`` on unmapped addresses
        (which read 0) and on writes to read-only registers (which change
        nothing), and address bits 1:0 ignored.
-     - 0.06
+     - 0.04
    * - ``resets`` ``core``
      - ``rst_n`` alone in a first capture, a pass and a readout. Afterwards
        the counts are 0, the configuration is kept, the lags equal
@@ -118,14 +144,15 @@ selects one at a time. Without it, all five run in sequence.
        ``TRACE_DATA``) return 0 while ``LANES`` keeps its value. A trace
        read is cut by the reset, and an access and a marker arrive in the
        first cycle after the release.
-     - 1.0
+     - 0.5
    * - ``resets`` ``core_sweep``
      - The start of ``rst_n`` walks one ``clk`` cycle at a time across a
-       ``CTRL`` write (30 starts), a trace read (40 starts) and a frame
-       start's configuration copy (45 starts, two cycles apart). Each
-       access completes, a rejected write leaves ``CTRL`` unchanged, and
-       the lags, the bank words and the images are right afterwards.
-     - 1.4
+       ``CTRL`` write (30 starts), a trace read (40 starts), a ``STATUS``
+       clear (24 starts) and a frame start's configuration copy (45 starts,
+       two cycles apart). Each access completes, a rejected write leaves
+       ``CTRL`` unchanged, a cut trace read returns 0 or the word, and the
+       lags, the bank words and the images are right afterwards.
+     - 1.1
    * - ``resets`` ``apb``
      - ``presetn`` alone in a pass and in a second capture. The pair, its
        pass and its readout complete on the configuration already copied,
@@ -133,27 +160,32 @@ selects one at a time. Without it, all five run in sequence.
        the core and later markers are not counted. A trace read is cut by
        the reset, and an access in the first ``pclk`` cycle after the
        release completes.
-     - 1.0
+     - 0.6
    * - ``resets`` ``apb_sweep``
      - The start of ``presetn`` walks one ``pclk`` cycle at a time across a
        ``CTRL`` write (14 starts) and a trace read (16 starts), and three
        ``clk`` cycles at a time across a configuration copy (30 starts).
-       Configuration writes during a copy complete within 20 ``pclk``
-       cycles.
-     - 0.9
+       A ``LAG_INIT`` write walks three ``clk`` cycles at a time across a
+       frame start (16 starts). It must complete within 20 ``pclk`` cycles,
+       ``LAG`` must read the old or the new value, the new one only if the
+       write did not wait, and both outcomes must occur. ``FRAME_EN`` falls
+       at 16 points of a frame start, after which the block must be stopped
+       and the next frame right.
+     - 0.7
    * - ``resets`` ``both``
      - Three rounds of random markers, pairs, register writes and stalls,
        cut by both resets at random offsets. Every register then reads its
        power-on value, and the next image is right.
-     - 1.0
+     - 0.5
 
 Every reset is held for the specified minimum, 12 ``clk`` cycles and 4
 ``pclk`` cycles, rounded up to whole cycles of the clock on whose falling
 edge the reset is driven.
 
-The seconds are the wall time of each run in the sign-off bench check's
-Verilator build with assertions on, at 8.333 ns, four runs at a time on a
-shared machine. The twelve runs take 18.2 s together.
+The seconds are the processor time of each run in the sign-off bench
+check's Verilator build with assertions on, at 8.333 ns, four runs at a
+time on a shared machine, in the sign-off run ``build/top-verif`` at commit
+``265cbfe``. The twelve runs take 13.0 s together.
 
 Figures
 ~~~~~~~
@@ -168,8 +200,190 @@ The workload run prints two figures.
    * - ``FIGURE lanes N``
      - ``LANES``, the interpolation lanes per partition
    * - ``FIGURE pass_cycles N``
-     - ``PASS_CYCLES`` after the last pass of the frame, the cycles from its
-       start to its last accumulator write
+     - the cycles from the close of a second capture to the first cycle in
+       which the block takes a marker again, as measured at the ports
+
+The pass is measured by a burst that starts 24 cycles after the second
+capture's beat 255, in the cycle in which the capture closes and the pass
+starts. Every marker until the block is idle again counts ``OVERRUN``, so
+the count is the figure. If the capture closed any later, the burst's first
+marker would discard the pair, which the run reports. The workload then
+opens each of pairs 2 to 15 exactly in the first cycle that the
+measurement allows, and its counts show ``OVERRUN`` still at 0. This is the
+pair rate that the block sustains.
+
+The design's ``PASS_CYCLES`` counts from the start of the pass to its last
+accumulator write. The sequencer sees that write three cycles late and
+leaves the pass a cycle after, so it takes markers again a few cycles
+after the count ends. The run fails unless ``PASS_CYCLES`` after the frame lies
+between the measured figure less 8 and the measured figure. In the sign-off
+run ``build/top-verif`` (commit ``265cbfe``) the testbench measured 4,131
+cycles and ``PASS_CYCLES`` read 4,126, and the four-state simulator gave the
+same. With four lanes the goal's pass_lane_cycles is then
+(4,131 - 64) x 4 = 16,268, within its 16,384.
+
+Simultaneous events
+~~~~~~~~~~~~~~~~~~~
+
+Each case of the specification's section Simultaneous events was worked
+through the RTL and, where the ports show it, run. The outcome column
+gives what the RTL does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - case
+     - outcome in the RTL
+     - run that checks it
+   * - marker in the cycle in which a first or second capture closes
+     - The first capture closes 12 cycles after its beat 255 and the second
+       24. At 11 and 23 cycles the pair is discarded, and the opening marker
+       at 23 opens the next pair. At 12 the second capture opens, and at 24
+       ``OVERRUN`` counts and the pass runs.
+     - ``cadence``, and the workload's burst, whose first marker falls in
+       the close
+   * - marker in the last cycle of a pass
+     - ``OVERRUN``. The block takes markers again 4,131 cycles after the
+       close, 5 cycles after the ``PASS_CYCLES`` count ends.
+     - ``workload`` (burst, and pairs 2 to 15 at the first cycle allowed)
+   * - marker in the cycle in which a readout ends
+     - ``OVERRUN``, and so are markers in the copy that follows (36 markers
+       after the beat moved, in the run).
+     - ``stalls``, fourth frame
+   * - markers while the core sees ``FRAME_EN`` rise
+     - Ignored while ``FRAME_EN`` is low in the core, then ``OVERRUN`` in
+       the copy, 40 markers in the run.
+     - ``workload``, first burst
+   * - ``FRAME_EN`` falls in a first capture, or falls and rises
+     - The capture writes the banks and the pair is dropped at the close
+       without a count. When it rose again, a frame starts at the close and
+       the lags are loaded.
+     - ``cadence``
+   * - ``FRAME_EN`` falls in a frame start
+     - The copy completes and the block stops. A ``CTRL`` write of 0 right
+       after the write of 1 reaches the core 12 cycles after the copy was
+       requested, when the copy has begun, and ``presetn`` lets the copy
+       go ahead, so the sequencer's branch from the request back to
+       stopped is never taken (coverage lists ``sequencer.sv`` line 174).
+     - ``resets`` ``apb_sweep`` (``CTRL`` writes, and ``presetn``)
+   * - configuration write against a frame start's copy
+     - The write lands before the copy or waits for its end, and a write
+       that waited is left for the next frame start.
+     - ``resets`` ``apb_sweep``
+   * - status read against a count
+     - One snapshot of every status register is taken in one ``clk`` cycle.
+       Reads during a burst were never older than the rule allows.
+     - ``workload`` (reads during the pass)
+   * - ``STATUS`` clear against an event of the same bit
+     - The event wins, in the counters and in the sticky bits (the
+       sequencer's flag and count logic). The testbench sees a clear take
+       effect while the count rises in every cycle, but cannot place the
+       clear in a known ``clk`` cycle, so the order within one cycle rests on
+       the RTL and not on a run.
+     - ``workload``, burst with a clear (partly)
+   * - read of ``STATUS`` right after a clear
+     - The read can still return the cleared bits. This is open, see below.
+     - none yet
+   * - trace read against a capture
+     - The read waits for the close and returns the capture's word.
+     - ``cadence``
+   * - trace read against a pass
+     - The read waits for the end of the pass and returns the bank word.
+     - ``cadence``, and ``resets`` ``core``, where a reset cuts such a read
+   * - ``img_ready`` low on a column's last beat
+     - The beat holds, and the partitions' credits and the top's FIFOs lose
+       nothing.
+     - ``stalls``, first frame (stalls after beats 30 and 31 of every
+       column), and the image output's FIFO assertion
+   * - ``img_ready`` low on beat 2,047
+     - The readout runs until the beat moves, then the copy follows.
+     - ``stalls``, fourth frame
+   * - ``rst_n`` against an APB access in flight
+     - Every access completes. A command write and a ``STATUS`` clear taken
+       in reset end with ``apb_pslverr``, and a cut trace read returns 0.
+     - ``resets`` ``core_sweep``
+   * - ``presetn`` against an APB access in flight
+     - The host drops the access, and ``apb_pready`` stays 0 until the
+       release.
+     - ``resets`` ``apb_sweep``
+   * - marker in the first cycle after ``rst_n`` releases
+     - ``OVERRUN`` at most once, in the frame start's copy.
+     - ``resets`` ``core``
+
+The sign-off runs ``build/top-verif`` and ``build/part-verif`` at commit
+``265cbfe`` (design, bench, coverage and mutants) pass on both levels. The
+top covers 99.49% of lines and 98.64% of branches and catches 29 of 30 and
+19 of 20 mutants, and the partition covers all of its lines and branches
+and catches 30 of 30 and 18 of 20.
+
+Each of these checks was seen to fail on a bad input, made in a copy of the
+sources outside the repository and run in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - bad input
+     - run
+     - what failed
+   * - model with the first capture closing at 13 cycles
+     - ``cadence``
+     - ``DISCARDED`` and ``STATUS`` after the marker at 12 cycles
+   * - ``PASS_CYCLES`` 10 cycles short
+     - ``workload``
+     - the counter against the measurement (4,116 against 4,131)
+   * - pulser one cycle early
+     - ``workload``
+     - every image beat, as the pairs were lost to ``OVERRUN``
+   * - status snapshot taken only every 256 ``pclk`` cycles
+     - ``workload``
+     - the ``OVERRUN`` reads during the pass, and the first burst
+   * - the frame start's copy expected within 35 cycles
+     - ``workload``
+     - the first burst (``OVERRUN`` 40)
+   * - a ``STATUS`` clear that leaves the ``UNPAIRED`` count
+     - ``workload``
+     - the burst with a clear
+   * - the readout ending when beat 2,047 is presented, not moved
+     - ``stalls``
+     - the counts after the marker on the held beat, and the burst across
+       the release
+   * - trace reads allowed in a first capture
+     - ``cadence``
+     - the trace read in the first capture (the old word)
+   * - trace reads allowed in a pass
+     - ``cadence``
+     - the trace read in the pass (the crossbar's word)
+   * - model that loads no lags when ``FRAME_EN`` rises again in a first
+       capture
+     - ``cadence``
+     - ``LAG[2]``
+   * - a trace read cut by the core reset returning 0xDEADBEEF
+     - ``resets`` ``core_sweep``
+     - the cut trace reads
+   * - configuration writes that never wait for the copy
+     - ``resets`` ``apb_sweep``
+     - the ``LAG_INIT`` writes, none of which waited
+   * - a ``CTRL`` write of 0 dropped while the copy is acknowledged
+     - ``resets`` ``apb_sweep``
+     - ``STATUS`` after ``FRAME_EN`` fell in a frame start
+
+Open items
+~~~~~~~~~~
+
+* A read of ``STATUS`` that follows a completed ``STATUS`` clear can still
+  return the sticky bit that the clear removed. The status copy on ``pclk``
+  is loaded from a snapshot that was taken in ``clk`` before the clear
+  reached the core and whose acknowledge arrives after the clear's. In a
+  probe that counted one ``UNPAIRED`` marker, waited 80 ``pclk`` cycles,
+  wrote ``STATUS`` with 0x1F and read ``STATUS`` 0 to 6 ``pclk`` cycles after
+  the write completed, 11 of 60 reads returned 0x1001. The specification's
+  rule on the age of status registers allows this, but a host that clears
+  and then reads back would not expect it. The testbench reads status
+  registers only after 80 ``pclk`` cycles, so no run fails. Either the
+  specification states it, or the register file takes a new snapshot before
+  it completes the clear.
 
 Review cases
 ~~~~~~~~~~~~
@@ -199,9 +413,10 @@ Review cases
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The sign-off mutant check left five mutants that no run caught. Three of
+The top's sign-off mutant check left the first five mutants below that no
+run caught, and the partition's last sign-off run the last three. Four of
 them change behaviour that the interface specification fixes, and a run
-now fails with each of them. The other two change nothing at the ports,
+now fails with each of them. The other four change nothing at the ports,
 so no test can catch them. Each mutant was applied to a copy of the RTL
 and run in the four-state simulator, with the earlier cases (which pass)
 and with the new ones.
@@ -243,6 +458,31 @@ and with the new ones.
        ``T0``, but every configuration copy writes words 0 to 28 in
        consecutive cycles and ends with ``T0``. Only a core reset can cut a
        copy, and it clears the partition as well.
+     - none
+   * - ``tfm_partition``, lane 3: bit 0 of ``contribution`` stuck at 0
+     - Lane 3 serves elements 12 to 15, whose weights were all even in every
+       case, so the bit was always 0. With odd weights the pixel sums lose 1
+       wherever an interpolated sample of those elements is odd.
+     - ``stalls``, every frame (the image differs from beat 0), also in the
+       partition's sign-off run ``build/part-verif``
+   * - ``tfm_partition``: ``cfg_addr_q[3]`` stuck at 1 in the decode of
+       ``pix_dx``
+     - None. Configuration word 17 (``APOD[2]`` and ``APOD[3]``) also writes
+       the partition's ``PIX_DX``, but the copy writes word 25 eight cycles
+       later. ``PIX_DX`` is read only while a pass runs, no pass can start
+       during a copy, and only a core reset, which clears the partition,
+       can cut one.
+     - none
+   * - ``tfm_partition``: ``cfg_valid_q`` has no reset
+     - None. The register takes ``cfg_valid`` at every ``clk`` edge. The
+       sequencer drives ``cfg_valid`` from a register that its own reset
+       stage clears, and that stage and the partitions' stages hang on the
+       same synchronizer with the same depth, so all of them enter and leave
+       reset together. ``clk`` runs through the reset, which lasts at least 12
+       cycles, so the register holds 0 from the first edge of the reset, and
+       the configuration registers that it enables stay in reset until then.
+       Only a partition whose ``cfg_valid`` is high in the last cycle of its
+       reset would differ, and the top never drives that.
      - none
 
 Resolved results
