@@ -181,7 +181,7 @@ check-bench-four-state:
 # every check of a level, with a count at the end
 checks.tfm_partition = check-insertion-tfm_partition check-tm2-tfm_partition check-scan-tfm_partition
 checks.greenstone_tfm = check-insertion-greenstone_tfm check-flat-timing check-tm2-greenstone_tfm \
-  check-floorplan-top check-scan-greenstone_tfm check-xprop
+  check-floorplan-top check-scan-greenstone_tfm check-xprop check-bench-four-state
 
 .PHONY: checks-tfm_partition checks-greenstone_tfm
 checks-tfm_partition checks-greenstone_tfm: checks-%:
