@@ -8,12 +8,11 @@ and four placements of the hardened partition ``tfm_partition``, each of
 places the top alone. The partition's views are delivered as well, because
 the top's views and any flat timing of the chip read them.
 
-The figures below name the run and the commit that produced them. The top
-is being laid out again, so its figures are those of the layout recorded at
-commit ``0f56ca8`` (``runs/top_layout_1.rst``) and will be refreshed with
-the final layout. The partition's figures are those of its SIGNOFF PASS run
-at commit ``e252b57`` (``runs/partition_signoff_2.rst``) unless another run
-is named.
+The figures below name the run and the commit that produced them. The
+top's figures are those of its whole sign-off run on the layout of commit
+``a5ed100`` (``runs/top_layout_2.rst``), and the partition's those of its
+SIGNOFF PASS runs at commits ``e252b57`` (``runs/partition_signoff_2.rst``)
+and ``ac9cfe8``, unless another run is named.
 
 Outline
 -------
@@ -167,10 +166,9 @@ corner's 1.20 V) to each level, because the drops add.
      - whole sign-off at ``c69f8b6`` (``runs/partition_signoff_1.rst``),
        passed again on the same layout at ``e252b57``
    * - ``greenstone_tfm``
-     - no figure recorded. The first whole run passed it at 1.5% with
-       160 mW, on the layout before the last change to the scan stitching,
-       and the run at ``0f56ca8`` did not judge it
-     - ``runs/top_layout_1.rst``
+     - 0.45% at 159.9 mW on the workload at the typical corner, fed at both
+       ends of each TopMetal2 strap
+     - whole sign-off at ``a5ed100`` (``runs/top_layout_2.rst``)
 
 Clocks
 ------
@@ -203,9 +201,9 @@ partition's own tree is 1.02 to 1.24 ns at the slow corner (mean 1.171 ns,
 0.486 ns fast) in ``runs/partition_layout_2.rst``, and the top balances
 its branch to each partition on that latency.
 
-Measured flat across both levels with extracted parasitics and without
-derates, by ``make check-insertion-greenstone_tfm`` at commit ``d7735a7``
-(``runs/excerpts/greenstone_tfm_flat_checks_1.txt``):
+Measured flat across both levels with sign-off's parasitics and without
+derates, by ``make check-insertion-greenstone_tfm`` on the layouts of commit
+``a5ed100`` (``runs/excerpts/greenstone_tfm_flat_checks_2.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -218,39 +216,38 @@ derates, by ``make check-insertion-greenstone_tfm`` at commit ``d7735a7``
      - result
    * - ``clk``, slow
      - 18,718
-     - 4.605 to 5.314
-     - 5.029 at the top's own sinks
-     - 0.709
-     - miss, 1,621 sinks over 5.1 ns and skew over 0.7 ns
+     - 4.408 to 4.958
+     - 4.725
+     - 0.550
+     - met
    * - ``pclk``, slow
      - 898
-     - 4.803 to 4.848
-     - 4.820
-     - 0.045
+     - 4.890 to 4.933
+     - 4.906
+     - 0.043
      - met
    * - ``clk``, fast
      - 18,718
-     - 1.926 to 2.278
-     - 2.124 at the top's own sinks
-     - 0.352
+     - 1.864 to 2.111
+     - 1.990
+     - 0.246
      - window missed, skew met
    * - ``pclk``, fast
      - 898
-     - 1.977 to 2.020
-     - 1.992
-     - 0.043
+     - 2.036 to 2.064
+     - 2.048
+     - 0.028
      - window missed, skew met
 
-The slow-corner miss comes from the top's tree being balanced on its own
-sinks and the partitions' pins rather than on the flat arrivals. The
-north strip's ``image_out`` and banks 9 and 11 arrive latest and partition
-0's SRAM earliest. The fast-corner miss cannot be closed with this kit
-(design review R12). Cell delays at the fast corner fall to about 0.45 of
-their slow values while wire RC changes by about 11%, so a tree at 4.75 ns
-slow reads about 2.2 ns fast, and the window would need a slow-to-fast
-ratio of 0.86 against the kit's 0.42 to 0.49. The window is therefore met
-at the slow corner, skew is held at both, and the fast figure is listed as
-a miss.
+At the slow corner the earliest sink is partition 0's SRAM, 8 ps inside the
+window, and the latest a flop of partition 2. The partitions' clock pins
+spread over about 0.33 ns on the routed top, which is most of the skew.
+The fast-corner miss cannot be closed with this kit (design review R12).
+Cell delays at the fast corner fall to about 0.45 of their slow values
+while wire RC changes by about 11%, so a tree at 4.75 ns slow reads about
+2.2 ns fast, and the window would need a slow-to-fast ratio of 0.86 against
+the kit's 0.42 to 0.49. The window is therefore met at the slow corner,
+skew is held at both, and the fast figure is listed as a miss.
 
 Port timing
 -----------
@@ -407,7 +404,7 @@ clock gates (``sg13g2_slgcp_1``) take their test enable from ``scan_en``.
      - 449 each
 
 The flop counts are those that the scan stitching reported on the
-partition's layout and on the top's layout recorded at ``0f56ca8``. That
+partition's layout and on the top's layout of commit ``a5ed100``. That
 top has 7,256 registers, 6,358 on ``clk`` and 898 on ``pclk``. A partition's
 chains run straight through the top to the scan ports, so the 35 chains
 are all reached from the top's east edge.
@@ -478,44 +475,24 @@ The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and
 Open items
 ----------
 
-Each item below is open at the time of writing. The first seven are rows of
-``signoff/pending`` with their figures. The others concern the views.
+Each item below is open at the time of writing. The first is the only row
+of ``signoff/pending``. The others concern the layout and the views.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
-   * - top recovery slack
-     - -7.78 ns at the slow corner and -1.96 ns at the typical one, from
-       ``u_reset_regs.stage`` to the register file's ``clk``-side
-       registers (15 of 2,743 ends). The limit repair on extracted wires
-       strings the reset nets through chains of about a hundred buffers
-   * - top setup slack
-     - -0.95 ns from ``rst_n`` to the reset bypass muxes' data inputs (44
-       of 15,937 ends), on the same buffer chains
-   * - top electrical limits
-     - SRAM inputs up to 0.68 ns against their 0.595 ns slew limit, gates
-       behind the SRAM read registers at 2.81 ns against 2.51 ns, and
-       repair buffers driving up to 415 fF against 300 fF at the slow
-       corner, on wires over the bank rows
-   * - top power, IR drop and levels
-     - not judged in the top's last whole run, which could not read the
-       partition's report. The run before passed power and IR drop
-   * - flat insertion delay, slow corner
-     - ``clk`` 4.605 to 5.314 ns, 1,621 of 18,718 sinks over 5.1 ns, skew
-       0.709 ns over 0.7 ns. ``pclk`` passes
    * - flat insertion delay, fast corner
-     - ``clk`` 1.926 to 2.278 ns and ``pclk`` about 1.99 ns, every sink
-       under 4.4 ns, skew 0.352 ns met (design review R12)
-   * - flat timing
-     - -7.783 ns on the recovery of the register file's ``clk``-side
-       synchronizers, the top recovery item above. No path meets its
-       budget yet fails flat
-   * - top's views
-     - every view of the top comes from a layout that is being redone, and
-       the pin tables and port budget table are regenerated from the final
-       layouts
+     - ``clk`` 1.864 to 2.111 ns and ``pclk`` 2.036 to 2.064 ns, every sink
+       under 4.4 ns, skew 0.246 ns met (design review R12)
+   * - slow-corner window margin
+     - the earliest flat sink lies 8 ps inside 4.4 ns, so a change of the
+       top's tree or the partition's can break the window
+   * - global-route overflow
+     - 346 tracks on 211 gcell edges before detailed routing, at the
+       corridor mouths under the upper bank row and between paired SRAMs;
+       detailed routing ends with no violation (``runs/top_layout_2.rst``)
    * - Liberty corners
      - the partition's Liberty views are timed on the nominal extraction at
        every corner, while its slow and fast SPEF carry 12% more and less
@@ -535,4 +512,6 @@ Each item below is open at the time of writing. The first seven are rows of
        drop is judged with two feed points that the chip cannot give
    * - flat parasitics
      - the flat timing and insertion-delay runs report 38 drivers without
-       parasitics
+       parasitics: the 14 unread APB inputs, which have no load, and six
+       buffers in each partition (``_0743_`` to ``_0748_``) whose outputs
+       drive nothing

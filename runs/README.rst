@@ -4,8 +4,10 @@ Runs
 Each row is one run of the flow from a clean build. Slacks are at the slow
 corner for setup and the fast corner for hold, with 5% derates and 0.25 ns
 of setup uncertainty. Placement slack is read with ideal clocks and
-estimated wires, routed slack by sign-off on extracted parasitics. Areas
-are cell areas with the SRAM and without fill.
+estimated wires, routed slack by sign-off on extracted parasitics, unless
+a row says that the flow read it. Areas are cell areas without fill, and
+each row says whether its SRAMs are counted. Overflow is that of global
+routing before detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +98,7 @@ are cell areas with the SRAM and without fill.
      - -7.783
      - not read
      - +0.028
-     - 30 edges short
+     - 122 tracks
      - 0
      - 862,613 (without SRAMs)
      - ``top_layout_1.rst``
@@ -120,3 +122,33 @@ are cell areas with the SRAM and without fill.
      - 0
      - 506,100
      - ``partition_signoff_2.rst``
+   * - 11
+     - ``tfm_partition``
+     - whole sign-off at ``ac9cfe8``, SIGNOFF PASS
+     - +0.926
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 355,967 (without the SRAM)
+     - ``top_layout_2.rst``
+   * - 12
+     - ``greenstone_tfm``
+     - routed, ECO on scaled parasitics (``a5ed100``)
+     - +0.105 (flow)
+     - 0
+     - +0.100 (flow)
+     - 346 tracks on 211 edges
+     - 0
+     - not read
+     - ``top_layout_2.rst``
+   * - 13
+     - ``greenstone_tfm``
+     - whole sign-off at ``a5ed100``, fails only on stale pending rows
+     - +0.351
+     - 0
+     - +0.082
+     - 346 tracks on 211 edges
+     - 0
+     - 832,980 (without SRAMs)
+     - ``top_layout_2.rst``

@@ -77,14 +77,76 @@ slack,electrical,clocks``)::
             fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row greenstone_tfm:slack:setup/func/slow_1p08V_125C: remove the row
 
 The ECO now ends with a scripted step that gives each SRAM input still over
-its slew limit a buffer of its own beside the pin.
+its slew limit a buffer of its own beside the pin. Its first version set the
+buffer's place but left the buffer outside the fences, and the legalizer
+took it 420 um away to a corridor, where the pin read 1.42 ns; repair
+buffers of the ECO now join the fence they stand in, as at the route stage,
+and the buffer stands 15 um from its pin. The ECO then read setup +0.105
+ns, hold +0.100 ns and no limit violation on the scaled parasitics, with no
+routing violation (commit ``a5ed100``).
+
+Whole sign-off
+--------------
+
+The partition's whole run at commit ``ac9cfe8`` (its RTL unchanged, its
+testbench cases regenerated) gives ``SIGNOFF PASS tfm_partition: 30
+passed``, with the figures of its earlier record. The top's whole run at
+``a5ed100`` passed every check and failed only on the pending rows that
+no longer failed, which were then taken out::
+
+    PASS  bench        16 of 16 items passed
+    FAIL  electrical   19 of 20 items passed
+            fail pending/*: nothing fails under the pending row greenstone_tfm:electrical: remove the row
+    FAIL  slack        45 of 47 items passed
+            fail pending/recovery/func/*: nothing fails under the pending row greenstone_tfm:slack:recovery/func/*: remove the row
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    figures: synth_cells=29744 cell_area_um2=8.3298e+05 power_mw=159.89 setup_slack_ns=0.35068 hold_slack_ns=0.081765
+
+Power and IR rows failed in the same way: 159.9 mW and 0.45% drop pass
+their limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first layout (``0f56ca8``)
+     - this layout (``a5ed100``)
+   * - setup, slow corner
+     - -7.78 ns (recovery)
+     - +0.351 ns
+   * - hold, fast corner
+     - +0.028 ns
+     - +0.082 ns
+   * - pins over slew or load limits
+     - 12 items, up to 7 pins
+     - none
+   * - power, IR drop
+     - not judged
+     - 159.9 mW, 0.45%
+   * - flat ``clk`` sinks, slow corner
+     - 4.605 to 5.314 ns, skew 0.709 ns
+     - 4.408 to 4.958 ns, skew 0.550 ns
+   * - flat timing, worst setup and hold, slow corner
+     - -7.783 ns, +0.027 ns
+     - +0.351 ns, +0.223 ns
+
+The flat checks are in ``excerpts/greenstone_tfm_flat_checks_2.txt``. The
+earliest flat sink, partition 0's SRAM at 4.408 ns, lies 8 ps inside the
+window, so the slow-corner window holds with almost no margin. The 38
+drivers without parasitics in the flat session are the 14 unread APB
+inputs (``apb_pprot``, ``apb_paddr[1:0]``, ``apb_pstrb[3]``,
+``apb_pwdata[31:24]``), which have no load, and six buffers in each
+partition (``_0743_`` to ``_0748_``) whose outputs drive nothing.
 
 Clock
 -----
 
-On the routed top with sign-off's slow-corner scale, the ``clk`` sinks of
-both levels arrive at 4.563 to 5.090 ns (skew 0.527 ns), the partitions'
-own trees counted from 1.02 to 1.24 ns behind their pins. The partition
+On the routed top with sign-off's slow-corner scale, the flow's own
+extraction put the ``clk`` sinks of both levels at 4.563 to 5.090 ns (skew
+0.527 ns), the partitions' own trees counted from 1.02 to 1.24 ns behind
+their pins. Sign-off's parasitics in the flat check read 0.1 to 0.15 ns
+earlier (below). The partition
 clock pins spread over 0.31 ns (3.543 to 3.849 ns), which the estimate at
 the clock stage had balanced. ``pclk`` arrives at 4.929 to 4.985 ns.
 
