@@ -311,12 +311,10 @@ The partition's budgets, with the reason for each, are in the
 implementation plan (Partition port budgets). ``make port-budgets`` writes
 the table ``doc/port_budgets.rst`` from the flat timing run at the slow and
 fast corners, with each port's budget beside its slack alone and flat, and
-fails where a path meets its budget alone yet fails flat. That table is
-committed with the final layouts. On the current layouts the run of
-``make port-budgets`` at commit ``d29c9d7`` found no such path at either
-corner (``runs/excerpts/greenstone_tfm_port_budgets_1.txt``). Its narrowest flat setup slacks at the slow corner were 1.244 ns on
-``scan_out``, 1.985 ns on ``scan_in`` and 2.046 ns on ``rst_n``, as in
-``runs/excerpts/greenstone_tfm_flat_checks_1.txt``.
+fails where a path meets its budget alone yet fails flat. On the layouts of
+commit ``a5ed100`` no path does so at either corner. The narrowest flat
+setup slacks at the slow corner are 1.669 ns on ``out_data``, 1.957 ns on
+``scan_in`` and 2.060 ns on ``read_start``.
 
 Resets
 ------
