@@ -27,6 +27,88 @@ proc inside {box x y} {
   expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}
 }
 
+# rows of blocks, the two bank rows and the partition row, by their bottom and top
+proc block_rows {} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend rows [list [$box yMin] [$box yMax]]
+    }
+  }
+  lsort -unique $rows
+}
+
+# No fence covers the rows of blocks, and repair legalized buffers of block pins and tie cells
+# into their corridors and channels, up to 800 um from their pins. Their wires turned back
+# through the corridor mouths. Each cluster of such cells that are wired to each other moves to
+# the fence on the side of the row where all its other connections lie, at their median x.
+# Clusters that cross a row or drive a port or a clock stay where they are.
+proc leave_rows {fences} {
+  set rows [block_rows]
+  set free [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] x y
+    foreach row $rows {
+      lassign $row bottom top
+      if {$y >= $bottom && $y < $top} {
+        dict set free $inst $row
+      }
+    }
+  }
+
+  set seen [dict create]
+  set moved 0
+  dict for {start row} $free {
+    if {[dict exists $seen $start]} continue
+    dict set seen $start 1
+    set cluster [list $start]
+    set outside {}
+    set stays 0
+    for {set i 0} {$i < [llength $cluster]} {incr i} {
+      foreach iterm [[lindex $cluster $i] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+          set stays 1
+        }
+        foreach other [$net getITerms] {
+          set inst [$other getInst]
+          if {[dict exists $free $inst] && [dict get $free $inst] eq $row} {
+            if {![dict exists $seen $inst]} {
+              dict set seen $inst 1
+              lappend cluster $inst
+            }
+          } else {
+            lappend outside [lrange [$other getAvgXY] 1 2]
+          }
+        }
+      }
+    }
+
+    lassign $row bottom top
+    set sides [lsort -unique [lmap point $outside {expr {[lindex $point 1] < ($bottom + $top) / 2}}]]
+    if {$stays || [llength $sides] != 1} continue
+    set edge ""
+    foreach {box group} $fences {
+      lassign $box - y0 - y1
+      if {$sides && $y1 <= $bottom && ($edge eq "" || $y1 > $edge)} {
+        set edge $y1
+      } elseif {!$sides && $y0 >= $top && ($edge eq "" || $y0 < $edge)} {
+        set edge $y0
+      }
+    }
+    if {$edge eq ""} continue
+    set x [lindex [lsort -integer -index 0 $outside] [expr {[llength $outside] / 2}] 0]
+    foreach inst $cluster {
+      $inst setLocation $x [expr {$sides ? $edge - [[$inst getMaster] getHeight] : $edge}]
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # Repair and clock buffers belong to no group, and the legalizer would move them out of the
 # fence they were put in. Each joins the group of the fence that holds it, and a port buffer
 # outside the core joins the fence beside it.
@@ -38,6 +120,7 @@ proc join_fences {} {
     set box [lindex [$region getBoundaries] 0]
     lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [lindex [$region getGroups] 0]
   }
+  set moved [leave_rows $fences]
   set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
@@ -52,7 +135,7 @@ proc join_fences {} {
       }
     }
   }
-  puts "bands: $joined new cells joined their fences"
+  puts "bands: $joined new cells joined their fences, $moved of them from the rows of blocks"
 }
 
 # density of each band: the cells that stand in it over its area
