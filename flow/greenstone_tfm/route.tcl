@@ -57,7 +57,7 @@ global_connect
 global_route -allow_congestion -congestion_report_file [stage_report congestion]
 
 repair_antennas $antenna_cell -ratio_margin 10
-join_fences
+join_fences in_place
 global_connect
 check_placement -verbose -report_file_name [stage_report antenna_placement]
 
