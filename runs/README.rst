@@ -120,3 +120,13 @@ are cell areas with the SRAM and without fill.
      - 0
      - 506,100
      - ``partition_signoff_2.rst``
+   * - 11
+     - ``greenstone_tfm``
+     - route stage, flow timing
+     - +0.047
+     - 0
+     - +0.009
+     - 77
+     - 0
+     - not read
+     - Top, routing congestion
