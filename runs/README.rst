@@ -152,3 +152,13 @@ routing before detailed routing.
      - 0
      - 832,980 (without SRAMs)
      - ``top_layout_2.rst``
+   * - 14
+     - ``greenstone_tfm``
+     - route stage, flow timing
+     - +0.047
+     - 0
+     - +0.009
+     - 77 tracks
+     - 0
+     - not read
+     - ``top_routing_1.rst``
