@@ -50,14 +50,11 @@ join_fences
 keep_off_blocks
 detailed_placement
 global_connect
-
-# Cells that the repair put into the rows of blocks move to their fences, and an incremental
-# update reroutes only the nets that moved, leaving the overflow of the others. The design is
-# routed again in full.
-global_route -allow_congestion -congestion_report_file [stage_report congestion]
+global_route -start_incremental
+global_route -end_incremental
 
 repair_antennas $antenna_cell -ratio_margin 10
-join_fences in_place
+join_fences
 global_connect
 check_placement -verbose -report_file_name [stage_report antenna_placement]
 
