@@ -169,7 +169,9 @@ signoff-tfm_partition: views-tfm_partition
 	signoff run signoff/tfm_partition.toml -j $(THREADS)
 	python3 scripts/check_floorplan.py build/tfm_partition/place.def --floorplan build/tfm_partition/floorplan.def
 
-signoff-greenstone_tfm: build/greenstone_tfm/final/greenstone_tfm.gds signoff-tfm_partition
+# The top's levels check reads the partition's report, which make signoff writes first. As a
+# prerequisite, the partition's run was made a second time inside the top's target.
+signoff-greenstone_tfm: build/greenstone_tfm/final/greenstone_tfm.gds
 	signoff run signoff/greenstone_tfm.toml -j $(THREADS)
 
 # the project's own checks
