@@ -162,3 +162,13 @@ routing before detailed routing.
      - 0
      - not read
      - ``top_routing_1.rst``
+   * - 15
+     - ``greenstone_tfm``
+     - whole sign-off at ``e1b29cd`` (not kept: flat clk skew 0.978 ns)
+     - +0.253
+     - 0
+     - +0.091
+     - 77 tracks on 51 edges
+     - 0
+     - 838,140 (without SRAMs)
+     - ``top_routing_1.rst``

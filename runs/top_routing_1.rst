@@ -191,3 +191,32 @@ bank rows, and the grid was left as it is.
 Sign-off was not run on these layouts. Hold at the route stage of run D is
 +0.009 ns, which is met but under the 0.1 ns margin that repair aims at, and
 the ECO stage restores +0.100 ns.
+
+Third layout and the clock
+--------------------------
+
+The change of run D was then laid out with the sequencer of review case
+C4 and the delay line aimed at 4.89 ns (commit ``e1b29cd`` with the ECO's
+last step widened to partition outputs). The ECO ended with setup +0.204
+ns, hold +0.101 ns and no limit violation on scaled parasitics, and global
+routing before detailed routing with 77 tracks on 51 edges. The top's
+whole sign-off run passed every check but the record, whose wire length
+(5.72 m against the recorded 6.16 m) had moved by more than its tolerance::
+
+    figures: bench_pass_cycles=4131 synth_cells=29744 cell_area_um2=8.3814e+05 wire_length_um=5.7242e+06 power_mw=159.02 setup_slack_ns=0.25269 hold_slack_ns=0.090776
+    SIGNOFF FAIL greenstone_tfm (not signed off): 30 passed; failed: record
+
+The flat insertion-delay check failed on it at the slow corner::
+
+    clk    greenstone_tfm                   6374   4.634   5.613   4.909   0.978
+    clk    u_partition_3 (tfm_partition)    3086   5.090   5.310   5.230   0.220
+           latest   g_bank[12].u_bank.u_sram/A_CLK 5.613
+    FAULT clk skew 0.978 ns is over 0.7 ns
+    FAULT clk: 0 sinks under 4.4 ns and 3313 over 5.1 ns
+
+The clock leaves of bank 12's SRAM and of partition 3 came out 0.6 ns
+later than the rest, which the second layout did not show. The moves of
+the repair cells out of the block rows also reach the clock stage's
+legalization, and the clock tree was not read further. The change was
+taken out, and the release runs on the flow of the second layout
+(``top_layout_2.rst``), with the overflow of 346 tracks listed as open.
