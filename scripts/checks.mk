@@ -185,6 +185,7 @@ checks.greenstone_tfm = check-insertion-greenstone_tfm check-flat-timing check-t
 
 .PHONY: checks-tfm_partition checks-greenstone_tfm
 checks-tfm_partition checks-greenstone_tfm: checks-%:
+	@mkdir -p $(CHECKS)
 	@passed=0; failed=0; \
 	for check in $(checks.$*); do \
 	  if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then passed=$$((passed + 1)); echo "$$check: pass"; \
@@ -200,6 +201,7 @@ BAD_CASES = insertion flat-timing tm2 floorplan-top scan xprop bench-four-state 
 
 .PHONY: check-scripts-fail $(addprefix bad-,$(BAD_CASES))
 check-scripts-fail:
+	@mkdir -p $(CHECKS)
 	@passed=0; failed=0; \
 	for case in $(BAD_CASES); do \
 	  if $(MAKE) --no-print-directory bad-$$case > $(BAD)-$$case.log 2>&1; then passed=$$((passed + 1)); echo "bad input: $$case fails as it must"; \
