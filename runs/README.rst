@@ -172,3 +172,23 @@ routing before detailed routing.
      - 0
      - 838,140 (without SRAMs)
      - ``top_routing_1.rst``
+   * - 16
+     - ``tfm_partition``
+     - release, clean checkout of ``1721573``, SIGNOFF PASS
+     - +0.926
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 355,967 (without the SRAM)
+     - ``release_1.rst``
+   * - 17
+     - ``greenstone_tfm``
+     - release, clean checkout of ``1721573``, SIGNOFF PASS
+     - +0.351
+     - 0
+     - +0.082
+     - 346 tracks on 211 edges
+     - 0
+     - 832,980 (without SRAMs)
+     - ``release_1.rst``
