@@ -77,7 +77,24 @@ under 4.4 ns). At the slow corner the same check passes with the figures of
 0.550 ns), and flat timing passes at both corners. ``make signoff``
 therefore exits with a failure, as it must while a check fails.
 
+Hand-off views
+--------------
+
+``make handoff`` in the same build folder, at commit ``5d0ca51``, wrote the
+26 views of both levels and ``build/handoff/manifest.csv`` in 27 s without
+rerunning any stage of the layout.
+
 Release bars
 ------------
 
-RELEASE_BARS
+``signoff run --release`` on each level, in the release's build folder at
+commit ``5d0ca51`` (whose flow, constraints, RTL and testbench are those of
+``1721573``), each with an output folder of its own::
+
+    SIGNOFF PASS tfm_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS greenstone_tfm: 31 passed; not applicable: frozen, rebuilt, faults
+    figures: bench_pass_cycles=4131 synth_cells=29744 power_mw=160.69 setup_slack_ns=0.35068 hold_slack_ns=0.081765 pass_lane_cycles=16268
+
+Both levels meet the release bars. The fast-corner insertion window stays a
+listed miss of the project's own check (design review R12), which the
+sign-off command does not judge.
