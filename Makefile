@@ -47,13 +47,17 @@ build/$(1)/$(2).odb: build/$(1)/stamps/$(2) $(call stage_needs,$(1),$(2))
 $(2)-$(1): build/$(1)/$(2).odb
 endef
 
+# parasitics of a routed DEF as sign-off extracts them: $(call extract,LEFS,DEF,SPEF,LOG)
+extract = EXTRACT_LEFS="$(1)" EXTRACT_DEF=$(2) EXTRACT_SPEF=$(3) openroad -exit -no_splash -threads $(THREADS) flow/extract.tcl > $(4) 2>&1
+
 # hand-off views of one block, each timing view in a session of its own: $(call view_rules,BLOCK,GDS_FILES)
 define view_rules
-$$(call stamp,build/$(1)/stamps/views,$(flow_common) flow/$(1)/setup.tcl flow/views.tcl flow/gds.py constraints/$(1).func.sdc)
+$$(call stamp,build/$(1)/stamps/views,$(flow_common) flow/$(1)/setup.tcl flow/views.tcl flow/extract.tcl flow/gds.py constraints/$(1).func.sdc)
 build/$(1)/final/$(1).def: build/$(1)/stamps/views build/$(1)/eco.odb
 	mkdir -p build/$(1)/final build/$(1)/logs
 	grep -v set_driving_cell constraints/$(1).func.sdc > build/$(1)/final/$(1).views.sdc
 	$$(call pnr,$(1),views,build/$(1)/logs/views.log)
+	$$(call extract,$$($(1)_lefs),build/$(1)/final/$(1).def,build/$(1)/final/$(1).spef,build/$(1)/logs/extract.log)
 	$(foreach corner,slow typ fast,CORNER=$(corner) $$(call pnr,$(1),views,build/$(1)/logs/views_$(corner).log)
 	)
 

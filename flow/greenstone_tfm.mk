@@ -21,12 +21,13 @@ $(top_stages): export PARTITION_LIB_FAST := $(PARTITION_LIB_FAST)
 $(top_stages): export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # hand-off: the routed DEF, netlist and parasitics, and the GDS with the partitions and SRAMs merged
-$(call stamp,build/greenstone_tfm/stamps/views,$(flow_common) flow/greenstone_tfm/setup.tcl flow/views.tcl flow/gds.py constraints/greenstone_tfm.func.sdc)
+$(call stamp,build/greenstone_tfm/stamps/views,$(flow_common) flow/greenstone_tfm/setup.tcl flow/views.tcl flow/extract.tcl flow/gds.py constraints/greenstone_tfm.func.sdc)
 build/greenstone_tfm/final/greenstone_tfm.def: build/greenstone_tfm/stamps/views build/greenstone_tfm/eco.odb $(partition_views)
 	mkdir -p build/greenstone_tfm/final build/greenstone_tfm/logs
 	grep -v set_driving_cell constraints/greenstone_tfm.func.sdc > build/greenstone_tfm/final/greenstone_tfm.views.sdc
 	PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_LIB_FAST) \
 	  $(call pnr,greenstone_tfm,views,build/greenstone_tfm/logs/views.log)
+	$(call extract,$(top_lefs),build/greenstone_tfm/final/greenstone_tfm.def,build/greenstone_tfm/final/greenstone_tfm.spef,build/greenstone_tfm/logs/extract.log)
 
 top_lefs = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(call sram_lef,$(SRAM_TOP)) $(abspath $(PARTITION_LEF))
 top_layouts = $(PLATFORM)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_TOP).gds build/tfm_partition/final/tfm_partition.gds

@@ -29,6 +29,42 @@ proc read_constraints {built} {
   }
 }
 
+# The platform's wire values give Via1 to Via4 a tenth of the 20 ohm a cut that the technology
+# LEF states, and sign-off extracts with the LEF's values. Estimates and the flow's extraction
+# take these too, or the tree and the long nets read faster than sign-off finds them.
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+proc lef_via_resistance {} {
+  foreach {cut ohms} $::via_resistance {
+    set_layer_rc -via $cut -resistance [expr {$ohms / 1000.0}]
+    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+  }
+}
+
+# the kit's extraction rules, which sign-off reads too
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Sign-off scales the extracted wire capacitance by corner, and writes the scale as the C_UNIT
+# of its parasitics files.
+set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# nominal parasitics read at each corner with that corner's capacitance scale
+proc read_scaled_parasitics {extracted corners} {
+  set file [open $extracted]
+  set text [read $file]
+  close $file
+  foreach corner $corners {
+    set scale [dict get $::wire_cap_scale $corner]
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled_text]} {
+      fail "$extracted has no C_UNIT of 1 PF"
+    }
+    set scaled $::build/reports/$::stage.$corner.spef
+    set file [open $scaled w]
+    puts -nonewline $file $scaled_text
+    close $file
+    read_spef -corner $corner $scaled
+  }
+}
+
 proc stage_report {name} {
   return $::build/reports/$::stage.$name.rpt
 }
@@ -36,6 +72,39 @@ proc stage_report {name} {
 proc fail {message} {
   puts "FLOW-FAIL $::block $::stage: $message"
   exit 1
+}
+
+# cells whose outputs drive nothing are removed, and then the drivers that this leaves unloaded
+proc remove_unloaded {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {[llength $names]} {
+    set inst [$block findInst [lindex $names 0]]
+    set names [lrange $names 1 end]
+    if {$inst eq "NULL"} continue
+    set loaded 0
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+      if {![$iterm isOutputSignal]} {
+        lappend inputs $net
+      } elseif {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        set loaded 1
+      }
+    }
+    if {$loaded} continue
+    odb::dbInst_destroy $inst
+    incr removed
+    foreach net $inputs {
+      if {[llength [$net getBTerms]]} continue
+      set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { [$iterm getInst] getName } else continue }]
+      if {[llength $drivers] == [llength [$net getITerms]]} {
+        lappend names {*}$drivers
+      }
+    }
+  }
+  puts "$::stage: $removed cells left driving nothing are removed"
 }
 
 proc check_constrained {} {

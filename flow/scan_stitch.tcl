@@ -41,20 +41,17 @@ proc port_net {block port} {
   return $net
 }
 
-# the RTL ties scan outputs low until the chains exist
+# The RTL ties scan outputs low until the chains exist. The port's old driver goes, with every
+# cell that is then left driving nothing.
 proc free_output {block net} {
+  set drivers {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    $iterm disconnect
-    set used 0
-    foreach other [$driver getITerms] {
-      if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL"} { set used 1 }
-    }
-    if {!$used} {
-      odb::dbInst_destroy $driver
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      lappend drivers [[$iterm getInst] getName]
     }
   }
+  remove_unloaded $drivers
 }
 
 set total 0

@@ -1,14 +1,12 @@
 set final $build/final
-set rules $platform/rcx_patterns.rules
 
+# each corner's view is timed on sign-off's extraction with its capacitance scale
 if {[info exists ::env(CORNER)]} {
-  extract_parasitics -ext_model_file $rules -for_timing
+  read_scaled_parasitics $final/$block.spef $::env(CORNER)
   write_timing_model -corner $::env(CORNER) -library_name ${block}_$::env(CORNER) $final/${block}_$::env(CORNER).lib
 } else {
-  extract_parasitics -ext_model_file $rules
   write_def $final/$block.def
   write_verilog $final/$block.v
   write_abstract_lef -bloat_occupied_layers $final/$block.lef
-  write_spef $final/$block.spef
   write_sdc $final/$block.sdc
 }

@@ -33,6 +33,7 @@ if {$stage eq "floorplan"} {
   read_db $build/[previous_stage $stage].odb
 }
 source $platform/setRC.tcl
+lef_via_resistance
 
 # cells kept out of repair and clock trees
 set dont_use {
