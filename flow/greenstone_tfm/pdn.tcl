@@ -33,10 +33,42 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# The grid builder adds a VDD strap across the north band, whose straps meet no other VDD strap
+# there, and stops it at the core's edge. It runs out to both die edges like the others, with a
+# pin shape at each end, so that the chip can feed it.
+set block_db [ord::get_db_block]
+set die [$block_db getDieArea]
+set pin_end [expr {2 * [$block_db getDbUnitsPerMicron]}]
+foreach net {VDD VSS} {
+  set net_db [$block_db findNet $net]
+  set short {}
+  foreach swire [$net_db getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} continue
+      if {[$wire xMin] > [$die xMin] || [$wire xMax] < [$die xMax]} {
+        lappend short [list $swire $wire]
+      }
+    }
+  }
+  foreach pair $short {
+    lassign $pair swire wire
+    set layer [$wire getTechLayer]
+    set y0 [$wire yMin]
+    set y1 [$wire yMax]
+    odb::dbSBox_destroy $wire
+    odb::dbSBox_create $swire $layer [$die xMin] $y0 [$die xMax] $y1 STRIPE
+    foreach x [list [$die xMin] [expr {[$die xMax] - $pin_end}]] {
+      set pin [odb::dbBPin_create [lindex [$net_db getBTerms] 0]]
+      odb::dbBox_create $pin $layer $x $y0 [expr {$x + $pin_end}] $y1
+      $pin setPlacementStatus FIRM
+    }
+    puts [format "pdn: %s strap at y = %.2f runs to both die edges" $net [expr {($y0 + $y1) / 2.0 / [$block_db getDbUnitsPerMicron]}]]
+  }
+}
+
 check_supplies {VDD VSS} -floorplanning
 
 # feed points at both ends of every TopMetal2 strap, in the form of the sign-off's power sources
-set block_db [ord::get_db_block]
 set dbu [$block_db getDbUnitsPerMicron]
 set sources [open [stage_report sources] w]
 foreach net {VDD VSS} {
