@@ -85,10 +85,13 @@ proc report_bands {} {
 # Repair buffers follow the straight line of their net, which can lie over a partition or an
 # SRAM, and the legalizer then takes them far away. A buffer over a block moves sideways to the
 # middle of the nearest gap between the blocks of its row, where its wire has to pass anyway.
+# One at a pin on a block's edge, as hold buffers are put, steps out over that edge instead:
+# sent sideways, 130 of them filled the mouth of one partition channel and the router failed.
 proc keep_off_blocks {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set narrowest [expr {10 * [$block getDbUnitsPerMicron]}]
+  set edge_band [expr {round($::block_edge_band * [$block getDbUnitsPerMicron])}]
   set blocks {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -108,6 +111,19 @@ proc keep_off_blocks {} {
       }
     }
     if {$over eq ""} continue
+
+    lassign $over x0 y0 x1 y1
+    set height [[$inst getMaster] getHeight]
+    if {$y - $y0 < $edge_band && $y0 - $height >= [$core yMin]} {
+      $inst setLocation $x [expr {$y0 - $height}]
+      incr moved
+      continue
+    }
+    if {$y1 - $y < $edge_band && $y1 + $height <= [$core yMax]} {
+      $inst setLocation $x $y1
+      incr moved
+      continue
+    }
 
     # gaps between the blocks that share this row, core edges included
     lassign $over - row_bottom - row_top
@@ -133,4 +149,5 @@ proc keep_off_blocks {} {
     }
   }
   puts "bands: $moved buffers moved off the blocks"
+  join_fences
 }

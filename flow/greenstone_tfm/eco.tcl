@@ -6,19 +6,10 @@ foreach {layer adjustment} $layer_adjustments {
 
 # extracted wires at each corner, with sign-off's capacitance scale
 proc read_corner_parasitics {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::extraction_rules
   set extracted $::build/reports/eco.extracted.spef
   write_spef $extracted
-  set file [open $extracted]
-  set text [read $file]
-  close $file
-  foreach {corner scale} $::wire_cap_scale {
-    set scaled $::build/reports/eco.$corner.spef
-    set file [open $scaled w]
-    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-    close $file
-    read_spef -corner $corner $scaled
-  }
+  read_scaled_parasitics $extracted {slow fast}
 }
 
 proc limit_violations {} {
@@ -26,6 +17,171 @@ proc limit_violations {} {
 }
 
 remove_fillers
+
+# The tree was balanced on estimates, and the partitions' branch and the top's own tree read up to
+# 0.2 ns apart on extracted wires. On sign-off's extraction the partitions' line gains or loses
+# stages until the middle of the partitions' sinks meets that of the top's own, and each delay
+# line until the middle of all its sinks sits at the window's middle.
+source flow/greenstone_tfm/sinks.tcl
+
+proc read_signoff_parasitics {} {
+  set def $::build/reports/eco.balance.def
+  set spef $::build/reports/eco.balance.spef
+  write_def $def
+  exec env EXTRACT_LEFS=$::lef_files EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+    openroad -exit -no_splash -threads 1 flow/extract.tcl > $::build/logs/eco_extract.log 2>@1
+  read_scaled_parasitics $spef {slow fast}
+  unset_timing_derate
+}
+
+# earliest and latest sink of a clock, of all, of the partitions' and of the top's own
+proc sink_ranges {clock} {
+  set times {all {} partitions {} top {}}
+  foreach sink [clock_sinks $clock] {
+    lassign $sink pin earliest latest
+    set group [expr {[get_property [get_cells -of_objects $pin] ref_name] eq $::partition ? "partitions" : "top"}]
+    foreach key [list all $group] {
+      dict lappend times $key $earliest $latest
+    }
+  }
+  dict map {key values} $times {
+    if {![llength $values]} continue
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+  }
+}
+
+proc middle {range} {
+  expr {([lindex $range 0] + [lindex $range 1]) / 2}
+}
+
+# the first stage of a line: the one of its cells whose input lies on the net that feeds it
+proc line_head {net pattern} {
+  foreach iterm [$net getITerms] {
+    if {[string match $pattern [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc add_stage {net pattern name} {
+  set head [line_head $net $pattern]
+  lassign [$head getLocation] x y
+  $head setDoNotTouch 0
+  set buffer [insert_buffer -buffer_cell $::line_cell -load_pins [get_pins [$head getName]/A] \
+    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] -buffer_name $name -net_name $name]
+  set_dont_touch $buffer
+  $head setDoNotTouch 1
+}
+
+proc remove_stage {net pattern} {
+  set head [line_head $net $pattern]
+  if {$head eq ""} {
+    return 0
+  }
+  set driven [[$head findITerm X] getNet]
+  $head setDoNotTouch 0
+  foreach iterm [$driven getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $head} continue
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $load setDoNotTouch $kept
+  }
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $driven
+  return 1
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set window_middle [expr {([lindex $insertion_window 0] + [lindex $insertion_window 1]) / 2}]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  read_signoff_parasitics
+  set changes 0
+  global_route -start_incremental
+
+  set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+  set feed [[[line_head $port_net clk_line*] findITerm X] getNet]
+  while {[line_head $feed clk_line*] ne ""} {
+    set feed [[[line_head $feed clk_line*] findITerm X] getNet]
+  }
+  set ranges [sink_ranges clk]
+  set partition_stages [expr {round(([middle [dict get $ranges top]] - [middle [dict get $ranges partitions]]) / $line_step)}]
+  puts [format "eco: balance round %d, clk partitions at %.3f to %.3f ns, top at %.3f to %.3f ns, %+d partition stages" \
+    $round {*}[dict get $ranges partitions] {*}[dict get $ranges top] $partition_stages]
+  for {set count 0} {$count < abs($partition_stages)} {incr count} {
+    if {$partition_stages > 0} {
+      add_stage $feed clk_partition_line* clk_partition_line_eco_$round
+      incr changes
+    } else {
+      incr changes [remove_stage $feed clk_partition_line*]
+    }
+  }
+
+  # the whole spread as the partitions' stages will leave it
+  set shift [expr {$partition_stages * $line_step}]
+  lassign [dict get $ranges top] least most
+  lassign [dict get $ranges partitions] partition_least partition_most
+  set spread(clk) [list [expr {min($least, $partition_least + $shift)}] [expr {max($most, $partition_most + $shift)}]]
+  set spread(pclk) [dict get [sink_ranges pclk] all]
+
+  foreach clock {clk pclk} {
+    set line_stages [expr {round(($window_middle - [middle $spread($clock)]) / $line_step)}]
+    puts [format "eco: balance round %d, %s at %.3f to %.3f ns, %+d line stages" $round $clock {*}$spread($clock) $line_stages]
+    set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
+    for {set count 0} {$count < abs($line_stages)} {incr count} {
+      if {$line_stages > 0} {
+        add_stage $port_net ${clock}_line* ${clock}_line_eco_$round
+        incr changes
+      } else {
+        incr changes [remove_stage $port_net ${clock}_line*]
+      }
+    }
+  }
+
+  # Whole stages move the sinks 0.125 ns, so with none left to add the last stage of each line
+  # takes the size that leaves its sinks the widest margin to the window, on the same wires.
+  if {!$changes} {
+    foreach clock {clk pclk} {
+      set feed [[[ord::get_db_block] findBTerm $clock] getNet]
+      while {[line_head $feed ${clock}_line*] ne ""} {
+        set last [line_head $feed ${clock}_line*]
+        set feed [[$last findITerm X] getNet]
+      }
+      set best ""
+      foreach cell $line_trim_cells {
+        $last setDoNotTouch 0
+        $last swapMaster [[ord::get_db] findMaster $cell]
+        $last setDoNotTouch 1
+        lassign [dict get [sink_ranges $clock] all] least most
+        set margin [expr {min($least - [lindex $insertion_window 0], [lindex $insertion_window 1] - $most)}]
+        if {$best eq "" || $margin > $best_margin + 0.001} {
+          set best $cell
+          set best_margin $margin
+        }
+      }
+      $last setDoNotTouch 0
+      $last swapMaster [[ord::get_db] findMaster $best]
+      $last setDoNotTouch 1
+      if {$best ne $line_cell} {
+        incr changes
+      }
+      puts [format "eco: balance round %d, %s line's last stage %s, margin %.3f ns to the window" $round $clock $best $best_margin]
+    }
+  }
+  if {!$changes} {
+    global_route -end_incremental
+    break
+  }
+  join_fences
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc [stage_report drc] -droute_end_iter 64
+}
+
 
 # Sign-off read slews at SRAM inputs and loads on long outputs beyond what the repair at global
 # route saw, so limits and timing are repaired again on extracted wires, in rounds that end once

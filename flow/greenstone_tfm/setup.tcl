@@ -30,21 +30,14 @@ if {$stage eq "floorplan"} {
 }
 source $platform/setRC.tcl
 
-# The platform's wire values give Via1 to Via4 a tenth of the 20 ohm a cut that the technology
-# LEF states, and sign-off extracts with the LEF's values. Estimates and the flow's extraction
-# take these too, or the tree and the long nets read faster than sign-off finds them.
-foreach {cut ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  set_layer_rc -via $cut -resistance [expr {$ohms / 1000.0}]
-  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
-}
+lef_via_resistance
 
-# Sign-off scales wire capacitance by corner, by 1.12 at the slow corner and 0.88 at the fast one
-# (the C_UNIT of its parasitics files), so the estimates take the platform's values so scaled.
-set wire_cap_scale {slow 1.12 fast 0.88}
+# The estimates take the platform's wire capacitance with sign-off's scale at each corner.
 set rc_file [open $platform/setRC.tcl]
 foreach line [split [read $rc_file] \n] {
   if {![regexp {^set_(layer|wire)_rc .*-capacitance ([0-9.eE+-]+)} $line -> kind capacitance]} continue
-  foreach {corner scale} $wire_cap_scale {
+  foreach corner {slow fast} {
+    set scale [dict get $wire_cap_scale $corner]
     eval [regsub -- {-capacitance [^ ]+} $line "-capacitance [expr {$capacitance * $scale}]"] -corner $corner
   }
 }
@@ -78,6 +71,8 @@ set bank_gap 4.8
 # the corridors at the bank row ends carried a third of the crossings of the inner ones at global route
 set end_corridor_share 0.3
 set corridor_mouth 20.0
+# buffers this close to a block's edge leave it over that edge
+set block_edge_band 10.0
 set macro_orientations {R0 MX}
 set macro_halo {2.4 0.84}
 set pin_spacing_tracks 2
@@ -117,12 +112,22 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 # a balanced tree with no skew on purpose, which timing repair then keeps
 set cts_max_skew 0
-# The middle of the sinks' spread read 0.07 ns earlier on extracted wires than the estimate at
-# the clock stage had it, so the line aims that much above the window's middle of 4.75 ns.
-set clock_target 4.82
-# the partition's own tree, to its SRAM and to its latest flop (its insertion-delay check, slow corner)
-set partition_clock_latency {1.02 1.24}
+# The middle of the sinks' spread read 0.1 ns later on sign-off's extraction than the estimate at
+# the clock stage had it, so the line aims that much below the window's middle of 4.75 ns.
+set clock_target 4.65
+# The partition's own tree, to its SRAM and to its latest flop, at the slow corner. Driven by the
+# branch's leaf buffer it reads 0.09 ns less than in its own check, whose clock port has the
+# SDC's driving cell.
+set partition_clock_latency {0.90 1.15}
 set line_cell sg13g2_buf_4
+# the delay of one line stage, and the rounds of balancing on extracted wires after routing
+set line_step 0.125
+set balance_rounds 3
+set line_trim_cells {sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_2}
+set insertion_window {4.4 5.1}
+set branch_cell sg13g2_buf_16
+set branch_repeater_cell sg13g2_buf_8
+set branch_leaf_cell sg13g2_buf_8
 set leaf_trim 0.15
 set trim_rounds 3
 set hold_margin 0.1
