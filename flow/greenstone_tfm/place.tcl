@@ -36,6 +36,8 @@ puts "place: [llength $read_registers] bank read registers fixed at their SRAM p
 # row, inside the partitions, and the legalizer then moved them 800 um. Buffering waits for the
 # repairs, which see the blocks.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+source flow/spares.tcl
+
 estimate_parasitics -placement
 buffer_ports
 repair_design
@@ -72,6 +74,6 @@ foreach {layer adjustment} $layer_adjustments {
 }
 check_routability -report_file [stage_report congestion]
 
-check_constrained
+check_constrained_but_spares
 check_macros $macro_orientations
 check_supplies {VDD VSS}

@@ -5,6 +5,8 @@ global_placement -skip_io -density $place_density
 source flow/scan_stitch.tcl
 
 global_placement -timing_driven -routability_driven -density $place_density
+source flow/spares.tcl
+
 estimate_parasitics -placement
 buffer_ports
 repair_design
@@ -14,6 +16,6 @@ check_placement -verbose -report_file_name [stage_report placement]
 
 estimate_parasitics -placement
 report_stage_timing
-check_constrained
+check_constrained_but_spares
 check_macros $macro_orientations
 check_supplies {VDD VSS}
