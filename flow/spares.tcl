@@ -161,7 +161,7 @@ foreach seed $order {
 
   # tie nets
   for {set tie 0} {$tie < $tie_count} {incr tie} {
-    set net [odb::dbNet_create $spare_block spare_${cluster}_tie_$tie]
+    set net [odb::dbNet_create $spare_block spare_${cluster}_low_$tie]
     foreach iterm [$spare_cell(tie_$tie) getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $net
