@@ -120,6 +120,18 @@ check-floorplan-top:
 	  { cat $(CHECKS)/floorplan_greenstone_tfm.txt; exit 1; }
 	cat $(CHECKS)/floorplan_greenstone_tfm.txt
 
+# spare cells of a level, on its final DEF or the one that SPARES_DEF names: their list, and
+# every flop near a spare of each kind
+define spares_rules
+.PHONY: check-spares-$(1)
+check-spares-$(1):
+	mkdir -p $(CHECKS)
+	python3 scripts/spares.py $$(or $$(SPARES_DEF),build/$(1)/final/$(1).def) --csv $(CHECKS)/spares_$(1).csv > $(CHECKS)/spares_$(1).txt 2>&1 || \
+	  { cat $(CHECKS)/spares_$(1).txt; exit 1; }
+	cat $(CHECKS)/spares_$(1).txt
+endef
+$(foreach block,tfm_partition greenstone_tfm,$(eval $(call spares_rules,$(block))))
+
 # scan shift simulation of the final netlists, with cell models written from Liberty
 SCAN_CELLS = $(CHECKS)/scan_cells.v
 SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -179,9 +191,9 @@ check-bench-four-state:
 	@$(call bench_four_state,$(call design_files,greenstone_tfm),$(CHECKS)/bench,$(BENCH_RUNS))
 
 # every check of a level, with a count at the end
-checks.tfm_partition = check-insertion-tfm_partition check-tm2-tfm_partition check-scan-tfm_partition
+checks.tfm_partition = check-insertion-tfm_partition check-tm2-tfm_partition check-scan-tfm_partition check-spares-tfm_partition
 checks.greenstone_tfm = check-insertion-greenstone_tfm check-flat-timing check-tm2-greenstone_tfm \
-  check-floorplan-top check-scan-greenstone_tfm check-xprop check-bench-four-state
+  check-floorplan-top check-scan-greenstone_tfm check-spares-greenstone_tfm check-xprop check-bench-four-state
 
 .PHONY: checks-tfm_partition checks-greenstone_tfm
 checks-tfm_partition checks-greenstone_tfm: checks-%:
@@ -197,7 +209,7 @@ checks-tfm_partition checks-greenstone_tfm: checks-%:
 # Every check must be seen to fail on a bad input. Each bad-* target passes only where its check
 # fails with the expected fault.
 BAD = $(CHECKS)/bad
-BAD_CASES = insertion flat-timing tm2 floorplan-top scan xprop bench-four-state equiv-greenstone_tfm
+BAD_CASES = insertion flat-timing tm2 floorplan-top scan spares constrained xprop bench-four-state equiv-greenstone_tfm
 
 .PHONY: check-scripts-fail $(addprefix bad-,$(BAD_CASES))
 check-scripts-fail:
@@ -257,6 +269,23 @@ bad-scan: $(SCAN_CELLS)
 	! cmp -s $(call level_netlist,tfm_partition) $(BAD)/tfm_partition.v
 	! { $(call scan_shift,tfm_partition,$(BAD)/tfm_partition.v,$(BAD)/scan,$(BAD)/scan_shift.txt) ; }
 	grep -q 'FAULT chain .* does not pass the pattern through' $(BAD)/scan_shift.txt
+
+# a far flop without a mux near it, a tie cell over its fanout, an open spare input, a spare
+# output in use and a tie net named after its cell
+bad-spares:
+	mkdir -p $(BAD)
+	! python3 scripts/spares.py tests/cases/spares_bad.def --csv $(BAD)/spares.csv > $(BAD)/spares.txt
+	grep -q '^FAULT flop u_far is .* um from the nearest mux' $(BAD)/spares.txt
+	grep -q '^FAULT tie cell spare_1_tie_0 drives 9 pins, over 8' $(BAD)/spares.txt
+	grep -q '^FAULT input spare_2_nand/B is not tied' $(BAD)/spares.txt
+	grep -q '^FAULT output spare_2_inverter/Y is connected' $(BAD)/spares.txt
+	grep -q '^FAULT net spare_2_tie_2 has the name of a spare cell' $(BAD)/spares.txt
+
+# the placed partition with the clock pin of one register left open, beside the spare flops
+bad-constrained:
+	mkdir -p $(BAD)/reports
+	! BAD_FOLDER=$(BAD) $(call pnr_script,tests/cases/unclocked_register.tcl,$(BAD)/unclocked_register.log)
+	grep -q 'FLOW-FAIL tfm_partition bad: .* besides the spare flops' $(BAD)/unclocked_register.log
 
 # the image output without the reset value of img_last
 bad-xprop:
