@@ -416,6 +416,116 @@ their functional bound. In the ``func`` mode ``scan_en`` and ``test_mode``
 are held at 0, and only the layout flow, which leaves them free, times the
 scan paths and the test ports.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only ECOs. They are placed after
+the last global placement in clusters of one cell of each kind, and every
+flop of a level lies within 150 um of a spare of each kind, measured
+between cell centres. The clusters are placed beside the flops rather than
+spread over the area, and at the top each cluster joins the fence of its
+band, so no spare lies over a partition or an SRAM. The top's flops are
+strung along its bands over the whole core width, which is why it needs
+four times as many clusters as the partition.
+
+Every input of a spare is tied low by a ``sg13g2_tielo`` of its own
+cluster, placed beside the spares it feeds, and no tie cell drives more
+than the 8 pins that the kit's Liberty allows. Outputs are left open. A
+spare flop therefore stays in reset with its clock pin low, and no clock
+tree counts it as a sink. Spare gates, their tie cells and the tie nets
+are ``dont_touch``, so repair leaves them alone. Spare flops are not,
+because the clock tree builder stops at a flop that it must not touch.
+
+Instances are named ``spare_<cluster>_<kind>``, tie cells
+``spare_<cluster>_tie_<n>`` and tie nets ``spare_<cluster>_low_<n>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - inputs
+     - ``tfm_partition``
+     - ``greenstone_tfm``
+   * - inverter
+     - ``sg13g2_inv_2``
+     - A
+     - 24
+     - 99
+   * - nand
+     - ``sg13g2_nand2_1``
+     - A, B
+     - 24
+     - 99
+   * - nor
+     - ``sg13g2_nor2_1``
+     - A, B
+     - 24
+     - 99
+   * - aoi
+     - ``sg13g2_a21oi_1``
+     - A1, A2, B1
+     - 24
+     - 99
+   * - oai
+     - ``sg13g2_o21ai_1``
+     - A1, A2, B1
+     - 24
+     - 99
+   * - mux
+     - ``sg13g2_mux2_1``
+     - A0, A1, S
+     - 24
+     - 99
+   * - flop
+     - ``sg13g2_dfrbpq_1``
+     - D, CLK, RESET_B
+     - 24
+     - 99
+   * - buffer
+     - ``sg13g2_buf_2``
+     - A
+     - 24
+     - 99
+   * - tie
+     - ``sg13g2_tielo``
+     - none, drives 6 pins
+     - 72
+     - 297
+   * - all
+     -
+     -
+     - 264, 1.37% of 19,297 cells
+     - 1,089, 2.86% of 38,048 cells
+
+The counts are those of the place stage of both levels at commit
+``f83af5f``, where the farthest flop lies 138.8 um from its nearest spare
+mux in the partition and 138.7 um at the top. The other kinds lie nearer.
+The release 1.0 layouts carry no spares. ``make check-spares-<level>``
+checks the cover and the tie-offs on the final DEF and lists every spare
+with its place in ``build/checks/spares_<level>.csv``.
+
+A metal-only ECO keeps every cell where it is, so the base layers stay as
+they are and only the wiring changes. It is made on the routed database
+(``eco.odb``) with these steps:
+
+#. Pick the nearest spare of the kind needed from the list.
+#. Disconnect the spare's inputs from its tie net and connect them to the
+   nets of the patch. Disconnect the old driver from the net that the patch
+   drives and connect the spare's output to it.
+#. Destroy the wires of every net touched, the tie nets included.
+#. Route those nets by an incremental global route
+   (``global_route -start_incremental`` before the netlist edit,
+   ``global_route -end_incremental`` after it), then ``detailed_route``.
+#. Extract, time and run sign-off again. Its ``frozen`` check, given the
+   database from before the ECO with ``placement`` and ``base_layers``
+   kept, confirms that no cell moved.
+
+A spare flop that joins a patch needs its clock pin on a leaf net of its
+domain's tree and its ``RESET_B`` on the domain's reset, and the new sink's
+skew must be checked. A tie cell left without loads stays in place with its
+output open.
+
 Hand-off views
 --------------
 
