@@ -24,7 +24,11 @@ foreach inst [$spare_block getInsts] {
 # cluster template: each tie cell stands just before the first spare it feeds
 set input_count 0
 foreach {kind cell} $spare_kinds {
-  foreach mterm [[[ord::get_db] findMaster $cell] getMTerms] {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "spares: no cell $cell for $kind"
+  }
+  foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
       incr input_count
     }
@@ -36,11 +40,7 @@ set template {}
 set tie_pins {}
 set pin_index 0
 foreach {kind cell} $spare_kinds {
-  set master [[ord::get_db] findMaster $cell]
-  if {$master eq "NULL"} {
-    error "spares: no cell $cell for $kind"
-  }
-  foreach mterm [$master getMTerms] {
+  foreach mterm [[[ord::get_db] findMaster $cell] getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
     set tie [expr {$pin_index / $tie_share}]
     if {$pin_index % $tie_share == 0} {
