@@ -107,11 +107,32 @@ proc remove_unloaded {names} {
   puts "$::stage: $removed cells left driving nothing are removed"
 }
 
+# Spare flops have their clock pins tied low, so the check lists them as unclocked. Those pins
+# alone pass, and anything else that it lists fails the stage.
 proc check_constrained {} {
   set report [stage_report constrained]
-  check_setup -unconstrained_endpoints -no_clock -loops > $report
-  if {[file size $report] > 0} {
-    fail "unconstrained or unclocked paths, see $report"
+  check_setup -unconstrained_endpoints -no_clock -loops -verbose > $report
+  set stream [open $report]
+  set lines [split [string trimright [read $stream]] \n]
+  close $stream
+  set others 0
+  set listed 1
+  foreach line $lines {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^\s} $line]} {
+      if {!$listed} {
+        incr others
+      }
+      set listed 0
+      continue
+    }
+    set listed 1
+    if {![string match spare_*/CLK [string trim $line]]} {
+      incr others
+    }
+  }
+  if {!$listed || $others} {
+    fail "unconstrained or unclocked paths besides the spare flops, see $report"
   }
 }
 

@@ -204,32 +204,3 @@ set_dont_touch [get_nets $tie_nets]
 
 puts [format "spares: %d clusters of %d cells and %d tie cells, %d cells, for %d flops" \
   $clusters [expr {[llength $spare_kinds] / 2}] $tie_count [expr {$clusters * [dict size $offsets]}] $flop_count]
-
-# The flow's constraint check takes every spare flop for an unclocked register, since its clock
-# pin is tied low. This copy of it passes those pins alone and fails on anything else it lists.
-proc check_constrained_but_spares {} {
-  set report [stage_report constrained]
-  check_setup -unconstrained_endpoints -no_clock -loops -verbose > $report
-  set stream [open $report]
-  set lines [split [string trimright [read $stream]] \n]
-  close $stream
-  set others 0
-  set listed 1
-  foreach line $lines {
-    if {[string trim $line] eq ""} continue
-    if {![regexp {^\s} $line]} {
-      if {!$listed} {
-        incr others
-      }
-      set listed 0
-      continue
-    }
-    set listed 1
-    if {![string match spare_*/CLK [string trim $line]]} {
-      incr others
-    }
-  }
-  if {!$listed || $others} {
-    fail "unconstrained or unclocked paths besides the spare flops, see $report"
-  }
-}

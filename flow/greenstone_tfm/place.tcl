@@ -74,6 +74,6 @@ foreach {layer adjustment} $layer_adjustments {
 }
 check_routability -report_file [stage_report congestion]
 
-check_constrained_but_spares
+check_constrained
 check_macros $macro_orientations
 check_supplies {VDD VSS}

@@ -16,6 +16,6 @@ check_placement -verbose -report_file_name [stage_report placement]
 
 estimate_parasitics -placement
 report_stage_timing
-check_constrained_but_spares
+check_constrained
 check_macros $macro_orientations
 check_supplies {VDD VSS}

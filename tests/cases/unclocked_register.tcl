@@ -7,12 +7,6 @@ source flow/lib.tcl
 source flow/$block/setup.tcl
 read_constraints 0
 
-# the check alone, without the spare placement around it
-set stream [open flow/spares.tcl]
-regexp {proc check_constrained_but_spares .*?\n\}\n} [read $stream] check
-close $stream
-eval $check
-
 # one register of the partition's own loses its clock
 set stage bad
 set build $::env(BAD_FOLDER)
@@ -23,5 +17,5 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-check_constrained_but_spares
+check_constrained
 puts "bad: the check passed"
