@@ -55,6 +55,98 @@ proc join_fences {} {
   puts "bands: $joined new cells joined their fences"
 }
 
+# Repair legalizes its cells at the nearest free site outside the fences, which is often in a
+# bank corridor against an SRAM corner. Their wires then come up through the corridor mouth and
+# turn back. Each group of such cells wired to one another moves to the fence on the one side of
+# the row that holds all their other connections, at the median x of these. Groups on clock nets
+# or ports, and groups whose nets reach both sides, stay. Only the route stage calls this, so the
+# clock tree stands as the clock stage left it.
+proc clear_block_rows {} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend rows [list [$box yMin] [$box yMax]]
+    }
+  }
+  set rows [lsort -unique $rows]
+  set fences {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+  }
+
+  # free cells that stand in a row of blocks
+  set free [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} continue
+    set y [lindex [$inst getLocation] 1]
+    foreach row $rows {
+      if {$y >= [lindex $row 0] && $y < [lindex $row 1]} {
+        dict set free $inst $row
+        break
+      }
+    }
+  }
+
+  set seen [dict create]
+  set moved 0
+  dict for {start row} $free {
+    if {[dict exists $seen $start]} continue
+    dict set seen $start 1
+    set members [list $start]
+    set points {}
+    set anchored 0
+    for {set i 0} {$i < [llength $members]} {incr i} {
+      set member [lindex $members $i]
+      foreach iterm [$member getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+          set anchored 1
+        }
+        foreach other [$net getITerms] {
+          set inst [$other getInst]
+          if {$inst eq $member} continue
+          if {[dict exists $free $inst] && [dict get $free $inst] eq $row} {
+            if {![dict exists $seen $inst]} {
+              dict set seen $inst 1
+              lappend members $inst
+            }
+          } else {
+            lappend points [lrange [$other getAvgXY] 1 2]
+          }
+        }
+      }
+    }
+
+    lassign $row bottom top
+    set sides [lsort -unique [lmap point $points {expr {[lindex $point 1] < ($bottom + $top) / 2}}]]
+    if {$anchored || [llength $sides] != 1} continue
+    set below [lindex $sides 0]
+    set target ""
+    foreach fence $fences {
+      lassign $fence - y0 - y1
+      if {$below ? $y1 <= $bottom && ($target eq "" || $y1 > [lindex $target 3])
+                 : $y0 >= $top && ($target eq "" || $y0 < [lindex $target 1])} {
+        set target $fence
+      }
+    }
+    if {$target eq ""} continue
+
+    lassign $target x0 y0 x1 y1 group
+    set x [lindex [lsort -integer [lmap point $points {lindex $point 0}]] [expr {[llength $points] / 2}]]
+    foreach inst $members {
+      set master [$inst getMaster]
+      $inst setLocation [expr {min(max($x, $x0), $x1 - [$master getWidth])}] [expr {$below ? $y1 - [$master getHeight] : $y0}]
+      $group addInst $inst
+      incr moved
+    }
+  }
+  puts "bands: $moved cells left the rows of blocks for the fence beside them"
+}
+
 # density of each band: the cells that stand in it over its area
 proc report_bands {} {
   set block [ord::get_db_block]

@@ -36,6 +36,7 @@ foreach inst [get_cells -filter "ref_name == $partition"] {
 }
 puts "route: $diodes antenna diodes beside the partitions"
 join_fences
+clear_block_rows
 detailed_placement
 global_connect
 
@@ -48,10 +49,13 @@ repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -hold -hold_margin $hold_margin
 join_fences
 keep_off_blocks
+clear_block_rows
 detailed_placement
 global_connect
-global_route -start_incremental
-global_route -end_incremental
+
+# An incremental update would reroute only the nets of the moved cells and keep the overflow
+# of all others, so the design is routed again in full.
+global_route -allow_congestion -congestion_report_file [stage_report congestion]
 
 repair_antennas $antenna_cell -ratio_margin 10
 join_fences
