@@ -192,3 +192,14 @@ routing before detailed routing.
      - 0
      - 832,980 (without SRAMs)
      - ``release_1.rst``
+   * - 18
+     - ``greenstone_tfm``
+     - ECO stage, flow timing, at ``fd051d2`` (not kept: flat clk window
+       4.393 to 4.923 ns)
+     - +0.054
+     - 0
+     - +0.100
+     - 85 tracks on 54 edges
+     - 0
+     - not read
+     - ``top_routing_2.rst``
