@@ -22,9 +22,9 @@ SRAMs hold 48.
 
 In the corridor at x = 1,787 to 1,853 um, every gcell column of the two rows
 at the SRAMs' lower edge uses 16 to 18 of its 15 Metal2 tracks, against 11
-to 16 in the middle of the row. The global routes cross the edge at y = 424.8 um
-with 289 wires on Metal2, Metal4 and TopMetal1, and the middle of the row
-with 227. The nets on that edge are listed below.
+to 16 in the middle of the row. The global routes cross the edge at
+y = 424.8 um with 289 wires on Metal2, Metal4 and TopMetal1, and the middle
+of the row with 227. The nets on that edge are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -45,12 +45,12 @@ with 227. The nets on that edge are listed below.
      - 6
      - 4
 
-The cells inside the corridors are those that repair legalized at the
-nearest site outside the fences. At the clock stage the upper row's five
-corridors hold 360 of them (120 tie cells, 104 hold buffers, 116 cells of
-repair's rebuffering and 17 clock buffers), and
-after the route stage's repair 533. Their wires come up through the
-corridor mouth and turn back, which is the excess at the mouths.
+The cells inside the corridors are mostly those that repair legalized at
+the nearest site outside the fences. At the clock stage the upper row's
+five corridors hold 360 of them (120 tie cells, 104 hold buffers, 116 cells
+of repair's rebuffering and 17 clock buffers), and after the route stage's
+repair 533. Their wires come up through the corridor mouth and turn back,
+which is the excess at the mouths.
 
 The second attempt moved these cells in ``join_fences``, which the place,
 clock and ECO stages also call, so the clock stage's legalization changed
@@ -376,10 +376,11 @@ tracks of the adjusted capacity and each with free tracks. They are in the
 two inner corridors at x = 1,787 to 1,853 and 2,692 to 2,758 um and the gaps
 between paired SRAMs. These corridors carry 213 to 244 nets across the row,
 and along the row their eight whole gcell columns use 115 to 123 of 120
-Metal2 tracks and 127 to 143 of 139 Metal4 tracks, blockages included. Of the cells in the upper
-row's corridors, 147 stay: the 17 clock buffers and groups that connect to
-both sides. Zero overflow needs fewer crossings or wider corridors, and the
-corridors can only gain from the end corridors, as above.
+Metal2 tracks and 127 to 143 of 139 Metal4 tracks, blockages included. Of
+the cells in the upper row's corridors 147 stay, the 17 clock buffers and
+groups on ports or with connections on both sides. Zero overflow needs
+fewer crossings or wider corridors, and the corridors can only gain from
+the end corridors, as above.
 
 Not checked: the whole sign-off of runs B and C, their GDS, DRC and LVS,
 the fast-corner window (a known miss, design review R12), flat timing
