@@ -304,12 +304,12 @@ partition clock pins.
 
 Eight of the twenty pins of run B move by more than 50 ps. The trunk nets of
 the tree kept their lengths to within 3%, but their extracted capacitance
-fell with the crowding around them. On the route-stage databases of runs A and B the
-flow's extraction gives 37.5 and 32.7 fF for the ``clk`` port net, 130.5
-and 112.8 fF for ``clknet_0_clk`` and 225.6 and 186.9 fF for
+fell with the crowding around them. On the route-stage databases of runs A
+and B the flow's extraction gives 37.5 and 32.7 fF for the ``clk`` port net,
+130.5 and 112.8 fF for ``clknet_0_clk`` and 225.6 and 186.9 fF for
 ``clknet_1_0_0_clk``, and 1,080 and 1,005 pF for all other nets. The delay
-line was set on the release's routed tree (``clock_target``), so the
-early end of the window, 8 ps inside it on release 1.0, is lost.
+line was set on the release's routed tree (``clock_target``), so the early
+end of the window, 8 ps inside it on release 1.0, is lost.
 
 Run C tried to win the window back with the line's aim. One more stage of
 ``sg13g2_buf_4`` adds about 0.12 ns, which moved the twenty pins above by 45 to
