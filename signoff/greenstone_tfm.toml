@@ -21,21 +21,21 @@ gds = "build/tfm_partition/final/tfm_partition.gds"
 lib = { slow = "build/tfm_partition/final/tfm_partition_slow.lib", typical = "build/tfm_partition/final/tfm_partition_typ.lib", fast = "build/tfm_partition/final/tfm_partition_fast.lib" }
 report = "build/signoff/tfm_partition/report.json"
 
-# The top is fed at both ends of each TopMetal2 strap, on the west and east edges; the points
-# are those that the power grid stage writes.
+# The top is fed at both ends of each TopMetal2 strap, where the strap meets the west and the
+# east die edge; the points are those that the power grid stage writes.
 [power]
 sources.VDD = [
-  ["TopMetal2", 29.96, 1834.00], ["TopMetal2", 3610.84, 1834.00], ["TopMetal2", 5.00, 1811.46], ["TopMetal2", 3635.80, 1811.46],
-  ["TopMetal2", 5.00, 1721.46], ["TopMetal2", 3635.80, 1721.46], ["TopMetal2", 5.00, 1631.46], ["TopMetal2", 3635.80, 1631.46],
-  ["TopMetal2", 5.00, 1541.46], ["TopMetal2", 3635.80, 1541.46], ["TopMetal2", 5.00, 1451.46], ["TopMetal2", 3635.80, 1451.46],
-  ["TopMetal2", 5.00, 1361.46], ["TopMetal2", 3635.80, 1361.46], ["TopMetal2", 5.00, 1271.46], ["TopMetal2", 3635.80, 1271.46],
-  ["TopMetal2", 5.00, 1181.46], ["TopMetal2", 3635.80, 1181.46], ["TopMetal2", 5.00, 1091.46], ["TopMetal2", 3635.80, 1091.46],
-  ["TopMetal2", 5.00, 1001.46], ["TopMetal2", 3635.80, 1001.46], ["TopMetal2", 5.00, 911.46], ["TopMetal2", 3635.80, 911.46],
-  ["TopMetal2", 5.00, 821.46], ["TopMetal2", 3635.80, 821.46], ["TopMetal2", 5.00, 731.46], ["TopMetal2", 3635.80, 731.46],
-  ["TopMetal2", 5.00, 641.46], ["TopMetal2", 3635.80, 641.46], ["TopMetal2", 5.00, 551.46], ["TopMetal2", 3635.80, 551.46],
-  ["TopMetal2", 5.00, 461.46], ["TopMetal2", 3635.80, 461.46], ["TopMetal2", 5.00, 371.46], ["TopMetal2", 3635.80, 371.46],
-  ["TopMetal2", 5.00, 281.46], ["TopMetal2", 3635.80, 281.46], ["TopMetal2", 5.00, 191.46], ["TopMetal2", 3635.80, 191.46],
-  ["TopMetal2", 5.00, 101.46], ["TopMetal2", 3635.80, 101.46],
+  ["TopMetal2", 5.00, 1811.46], ["TopMetal2", 3635.80, 1811.46], ["TopMetal2", 5.00, 1721.46], ["TopMetal2", 3635.80, 1721.46],
+  ["TopMetal2", 5.00, 1631.46], ["TopMetal2", 3635.80, 1631.46], ["TopMetal2", 5.00, 1541.46], ["TopMetal2", 3635.80, 1541.46],
+  ["TopMetal2", 5.00, 1451.46], ["TopMetal2", 3635.80, 1451.46], ["TopMetal2", 5.00, 1361.46], ["TopMetal2", 3635.80, 1361.46],
+  ["TopMetal2", 5.00, 1271.46], ["TopMetal2", 3635.80, 1271.46], ["TopMetal2", 5.00, 1181.46], ["TopMetal2", 3635.80, 1181.46],
+  ["TopMetal2", 5.00, 1091.46], ["TopMetal2", 3635.80, 1091.46], ["TopMetal2", 5.00, 1001.46], ["TopMetal2", 3635.80, 1001.46],
+  ["TopMetal2", 5.00, 911.46], ["TopMetal2", 3635.80, 911.46], ["TopMetal2", 5.00, 821.46], ["TopMetal2", 3635.80, 821.46],
+  ["TopMetal2", 5.00, 731.46], ["TopMetal2", 3635.80, 731.46], ["TopMetal2", 5.00, 641.46], ["TopMetal2", 3635.80, 641.46],
+  ["TopMetal2", 5.00, 551.46], ["TopMetal2", 3635.80, 551.46], ["TopMetal2", 5.00, 461.46], ["TopMetal2", 3635.80, 461.46],
+  ["TopMetal2", 5.00, 371.46], ["TopMetal2", 3635.80, 371.46], ["TopMetal2", 5.00, 281.46], ["TopMetal2", 3635.80, 281.46],
+  ["TopMetal2", 5.00, 191.46], ["TopMetal2", 3635.80, 191.46], ["TopMetal2", 5.00, 101.46], ["TopMetal2", 3635.80, 101.46],
+  ["TopMetal2", 5.00, 1834.00], ["TopMetal2", 3635.80, 1834.00],
 ]
 sources.VSS = [
   ["TopMetal2", 5.00, 1856.46], ["TopMetal2", 3635.80, 1856.46], ["TopMetal2", 5.00, 1766.46], ["TopMetal2", 3635.80, 1766.46],
