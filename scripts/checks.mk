@@ -110,6 +110,17 @@ tm2-grid-greenstone_tfm:
 	python3 scripts/tm2_spacing.py $(CHECKS)/greenstone_tfm_pdn.def --lef $(PLATFORM)/lef/sg13g2_tech.lef --require-shapes \
 	  --report $(CHECKS)/tm2_spacing_greenstone_tfm_grid.txt 2> $(CHECKS)/tm2_spacing_greenstone_tfm_grid.log
 
+# the top's sign-off power sources against its TopMetal2 straps, on its final DEF or the one that
+# SOURCES_DEF names
+sources_def = $(or $(SOURCES_DEF),build/greenstone_tfm/final/greenstone_tfm.def)
+
+.PHONY: check-power-sources-greenstone_tfm
+check-power-sources-greenstone_tfm:
+	mkdir -p $(CHECKS)
+	python3 scripts/power_sources.py $(sources_def) signoff/greenstone_tfm.toml > $(CHECKS)/power_sources_greenstone_tfm.txt 2>&1 || \
+	  { cat $(CHECKS)/power_sources_greenstone_tfm.txt; exit 1; }
+	cat $(CHECKS)/power_sources_greenstone_tfm.txt
+
 # floorplan targets of the top, on its placed DEF or else its floorplan
 top_floorplan = $(firstword $(wildcard build/greenstone_tfm/place.def) build/greenstone_tfm/floorplan.def)
 
@@ -192,7 +203,7 @@ check-bench-four-state:
 
 # every check of a level, with a count at the end
 checks.tfm_partition = check-insertion-tfm_partition check-tm2-tfm_partition check-scan-tfm_partition check-spares-tfm_partition
-checks.greenstone_tfm = check-insertion-greenstone_tfm check-flat-timing check-tm2-greenstone_tfm \
+checks.greenstone_tfm = check-insertion-greenstone_tfm check-flat-timing check-tm2-greenstone_tfm check-power-sources-greenstone_tfm \
   check-floorplan-top check-scan-greenstone_tfm check-spares-greenstone_tfm check-xprop check-bench-four-state
 
 .PHONY: checks-tfm_partition checks-greenstone_tfm
@@ -209,7 +220,7 @@ checks-tfm_partition checks-greenstone_tfm: checks-%:
 # Every check must be seen to fail on a bad input. Each bad-* target passes only where its check
 # fails with the expected fault.
 BAD = $(CHECKS)/bad
-BAD_CASES = insertion flat-timing tm2 floorplan-top scan spares constrained xprop bench-four-state equiv-greenstone_tfm
+BAD_CASES = insertion flat-timing tm2 power-sources floorplan-top scan spares constrained xprop bench-four-state equiv-greenstone_tfm
 
 .PHONY: check-scripts-fail $(addprefix bad-,$(BAD_CASES))
 check-scripts-fail:
@@ -253,6 +264,26 @@ bad-tm2:
 	! python3 scripts/tm2_spacing.py $(BAD)/tm2_close_lines.gds --report $(BAD)/tm2_spacing.txt
 	test "$$(grep -c '^FAULT' $(BAD)/tm2_spacing.txt)" -eq 1
 	grep -q '^FAULT 3.00 um apart over 60.0 um' $(BAD)/tm2_spacing.txt
+
+# The release 1.0 state, with the VDD strap at y = 1834.00 cut back to x = 24.96 .. 3615.84 and its two
+# sources moved onto the cut ends. The end pins stay in the DEF but no longer touch the strap.
+POWER_BAD = $(BAD)/power_sources
+bad-power-sources:
+	mkdir -p $(POWER_BAD)
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/s/( 0 1834000 ) ( 3640800 1834000 )/( 24960 1834000 ) ( 3615840 1834000 )/' \
+	  $(sources_def) > $(POWER_BAD)/greenstone_tfm.def
+	test "$$(diff $(sources_def) $(POWER_BAD)/greenstone_tfm.def | grep -c '^>')" -eq 1
+	sed -e 's/\["TopMetal2", 5\.00, 1834\.00\]/["TopMetal2", 29.96, 1834.00]/' \
+	  -e 's/\["TopMetal2", 3635\.80, 1834\.00\]/["TopMetal2", 3610.84, 1834.00]/' signoff/greenstone_tfm.toml > $(POWER_BAD)/greenstone_tfm.toml
+	test "$$(diff signoff/greenstone_tfm.toml $(POWER_BAD)/greenstone_tfm.toml | grep -c '^>')" -eq 1
+	status=0; python3 scripts/power_sources.py $(POWER_BAD)/greenstone_tfm.def $(POWER_BAD)/greenstone_tfm.toml > $(BAD)/power_sources.txt || status=$$?; \
+	  test $$status -eq 1
+	test "$$(grep -c '^FAULT' $(BAD)/power_sources.txt)" -eq 8
+	grep -q '^FAULT VDD strap at y = 1834.00 ends at x = 24.96, short of the west die edge' $(BAD)/power_sources.txt
+	grep -q '^FAULT VDD strap at y = 1834.00 has no pin shape at its east end' $(BAD)/power_sources.txt
+	grep -q '^FAULT VDD source (3610.84, 1834.00) is 29.96 um from the east die edge' $(BAD)/power_sources.txt
+	grep -q '^FAULT VDD strap at y = 1834.00 has no source at its west end' $(BAD)/power_sources.txt
+	test "$$(tail -n 1 $(BAD)/power_sources.txt)" = 'power sources: fail'
 
 # a 60 um channel, an SRAM turned by 180 degrees and an image pin on the south edge
 bad-floorplan-top:
