@@ -63,8 +63,27 @@ foreach level [lrange $levels 1 end] spef [lrange $spefs 1 end] {
   }
 }
 
-# drivers left without parasitics
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# Drivers left without parasitics, by name. An output on no net, as a spare cell's, has no wire
+# to annotate and is counted apart.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set lines [split $annotation \n]
+if {![regexp {^Found (\d+) unannotated drivers\.$} [lindex $lines 0] -> listed]} {
   error "unreadable parasitic annotation report"
 }
+set unannotated_names {}
+set unconnected 0
+foreach line [lrange $lines 1 $listed] {
+  set name [string trim $line]
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    incr unconnected
+  } elseif {$pin ne "" || [get_ports -quiet $name] ne ""} {
+    lappend unannotated_names $name
+  } else {
+    error "unreadable parasitic annotation report: $line"
+  }
+}
+if {![regexp {^Found \d+ partially unannotated drivers\.$} [lindex $lines [expr {$listed + 1}]]]} {
+  error "unreadable parasitic annotation report"
+}
+set unannotated [llength $unannotated_names]

@@ -173,7 +173,10 @@ if {$trial} {
   say "trial: [lindex $netlists 0] without parasitics"
 }
 if {$unannotated} {
-  say "note: $unannotated drivers without parasitics"
+  say "note: $unannotated drivers without parasitics: [join $unannotated_names {, }]"
+}
+if {$unconnected} {
+  say "note: $unconnected outputs on no net, which need none"
 }
 say "worst setup slack [shown [expr {$worst_setup * 1e9}]] ns, worst hold slack [shown [expr {$worst_hold * 1e9}]] ns"
 say ""

@@ -54,7 +54,10 @@ if {[lindex $spefs 0] eq "-"} {
   say "trial: [lindex $netlists 0] without parasitics"
 }
 if {$unannotated} {
-  say "note: $unannotated drivers without parasitics"
+  say "note: $unannotated drivers without parasitics: [join $unannotated_names {, }]"
+}
+if {$unconnected} {
+  say "note: $unconnected outputs on no net, which need none"
 }
 say ""
 say [format "%-6s %-30s %6s %7s %7s %7s %7s" clock level sinks min max mean skew]
