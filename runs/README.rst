@@ -194,7 +194,7 @@ routing before detailed routing.
      - ``release_1.rst``
    * - 18
      - ``greenstone_tfm``
-     - ECO stage, flow timing, at ``fd051d2`` (not kept: flat clk window
+     - ECO stage, flow timing, the change of ``8c0b958`` on the release flow (flat clk window
        4.393 to 4.923 ns)
      - +0.054
      - 0

@@ -1,13 +1,13 @@
 Top, routing congestion, third attempt
 ======================================
 
-The top's route stage was changed on branch ``route3`` (commit ``fd051d2``)
-and laid out from the floorplan to the ECO stage on the release's
-synthesized netlist and partition views, on four threads. Trials ran on the
-release's saved clock-stage database, through the route stage up to its
-last global route, in about a minute each. The aim was to remove the cause
-of the overflow without touching any stage up to the clock tree, since the
-second attempt (Top, routing congestion, section Third layout and the
+The top's route stage was changed (commit ``8c0b958``, first laid out on a
+side branch) and laid out from the floorplan to the ECO stage on the
+release's synthesized netlist and partition views, on four threads. Trials
+ran on the release's saved clock-stage database, through the route stage up
+to its last global route, in about a minute each. The aim was to remove the
+cause of the overflow without touching any stage up to the clock tree, since
+the second attempt (Top, routing congestion, section Third layout and the
 clock) moved two clock leaves out of the window.
 
 Cause
@@ -79,7 +79,7 @@ checksums). The clock stage printed the release's line::
 Runs
 ----
 
-Run A is release 1.0. Run B is ``route3`` at ``fd051d2`` (``make
+Run A is release 1.0. Run B is the change of ``8c0b958`` on the release flow (``make
 route-greenstone_tfm`` and ``make eco-greenstone_tfm``). Run C is run B with
 the ``clk`` and ``pclk`` delay lines aimed at 4.92 ns instead of 4.82 ns,
 laid out from the clock stage in a scratch copy, not committed. Overflow is
@@ -93,7 +93,7 @@ run with ``--only parasitics`` and the partition's release views.
 
    * - figure
      - A, release 1.0
-     - B, ``fd051d2``
+     - B, ``8c0b958``
      - C, B aimed at 4.92 ns
    * - overflow at the first global route (tracks)
      - 284
@@ -366,10 +366,12 @@ which are as full, and were not tried.
 What remains
 ------------
 
-The change was taken back out (commit ``e4a8a66``), and the flow is that of
-release 1.0. It is kept in the branch's history as ``fd051d2``, to be
-taken up together with a clock aim that holds the window on the
-less crowded routing.
+On this record alone the change was taken back out, and the flow stayed
+that of release 1.0. It came back with release 1.1, together with a clock
+that no longer depends on how crowded the routing is: the ECO stage now
+measures every sink on sign-off's extraction after routing and sets the
+delay lines from that (``top_layout_3.rst``). There the route stage leaves
+44 tracks of overflow on 44 edges and the flat window holds.
 
 With the change, the 85 tracks left lie on 54 edges, each over by one or two
 tracks of the adjusted capacity and each with free tracks. They are in the
