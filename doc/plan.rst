@@ -376,21 +376,37 @@ Every flop and SRAM clock pin, at both levels, must see 4.4 to 5.1 ns of
 insertion delay from its clock port at the slow corner, with at most 0.7 ns
 of skew, for ``pclk`` as well as ``clk``. The ``clk`` pin sits at the middle
 of the south edge and feeds one delay line in the middle of the central
-channel, then a balanced trunk to the top's sinks, the sixteen bank SRAMs
-and the four partition clock pins. The partition's own tree, 1.02 ns to
-its SRAM and 1.24 ns to its latest flop at the slow corner, is counted
+channel, then a balanced trunk to the top's sinks and the sixteen bank
+SRAMs. The tree's root stands beside the line.
+
+The four partition clock pins lie in a row on the partitions' south edges,
+one partition pitch apart. They hang on a branch of their own, mirrored
+about the middle of that row: a buffer just below each pin, one between
+each pair of pins, one halfway from the middle to each of those, and a
+root at the middle, so that every pin sees the same cells and the same
+wire. A line of stages ahead of the root brings the partitions' sinks to the
+top's. The partition's own tree, 0.90 ns to its SRAM and 1.15 ns to its
+latest flop at the slow corner when driven from the branch, is counted
 behind its clock pin. Stages of the delay line go in until the middle of
 all sinks' spread reaches the target, so that neither end of the spread
 leaves the window. ``pclk`` gets its own delay line beside the register
 file in the crossbar channel.
 
-The flow's estimates and extraction take the wire values that sign-off
-takes: the technology LEF's 20 ohm for each cut of Via1 to Via4 (the
-platform's estimate files give 2 ohm), and the capacitance scaled by 1.12 at
-the slow corner and 0.88 at the fast one. With the platform's values the
-routed tree read up to 0.3 ns faster than sign-off found it. A common delay keeps the shared part of every clock
-path as long as possible, which is what clock reconvergence pessimism
-removal takes back out of the 5% derate.
+Estimates and extraction do not agree on the tree to better than 0.1 to
+0.3 ns, and differently on each branch, so the ECO stage sets the lines
+again on the routed top. It extracts the layout as sign-off does, gives the
+partitions' line whole stages until the middle of the partitions' sinks
+meets the middle of the top's own, gives each delay line whole stages until
+the middle of all its sinks sits at 4.75 ns, and then sizes the last stage
+of each delay line for the widest margin to the window. One stage of
+``sg13g2_buf_4`` is about 0.125 ns.
+
+The flow's estimates take the wire values that sign-off takes: the
+technology LEF's 20 ohm for each cut of Via1 to Via4 (the platform's
+estimate files give 2 ohm), and the capacitance scaled by 1.12 at the slow
+corner and 0.88 at the fast one. A common delay keeps the shared part of
+every clock path as long as possible, which is what clock reconvergence
+pessimism removal takes back out of the 5% derate.
 
 At the fast corner cell delays fall to about 0.45 of their slow values and
 RC changes by about 11%, so a tree at 4.75 ns slow reads about 2.2 ns fast.
