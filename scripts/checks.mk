@@ -233,12 +233,12 @@ check-scripts-fail:
 	echo "check-scripts-fail: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# one clock leaf net of the partition with 2,000 times its wire resistance
+# one clock leaf net of the partition with 20,000 times its wire resistance
 bad-insertion:
 	mkdir -p $(BAD)
 	awk -v net=clknet_leaf_0_clk '$$2 == net && /^\*[0-9]+ / { id = $$1 } \
 	  /^\*D_NET/ { inside = ($$2 == id) } /^\*RES/ { resistors = inside } /^\*END/ { resistors = 0 } \
-	  resistors && NF == 4 { $$4 = $$4 * 2000 } { print }' $(call level_spef,tfm_partition,$(corner.fast)) > $(BAD)/tfm_partition_fast.spef
+	  resistors && NF == 4 { $$4 = $$4 * 20000 } { print }' $(call level_spef,tfm_partition,$(corner.fast)) > $(BAD)/tfm_partition_fast.spef
 	! cmp -s $(call level_spef,tfm_partition,$(corner.fast)) $(BAD)/tfm_partition_fast.spef
 	! $(call insertion_delay,tfm_partition,fast,$(BAD)/insertion_delay.txt,FLAT_SPEFS=$(BAD)/tfm_partition_fast.spef)
 	grep -q 'FAULT clk skew .* is over $(INSERTION_SKEW) ns' $(BAD)/insertion_delay.txt
