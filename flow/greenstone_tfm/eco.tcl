@@ -31,7 +31,6 @@ proc read_signoff_parasitics {} {
   exec env EXTRACT_LEFS=$::lef_files EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
     openroad -exit -no_splash -threads 1 flow/extract.tcl > $::build/logs/eco_extract.log 2>@1
   read_scaled_parasitics $spef {slow fast}
-  unset_timing_derate
 }
 
 # earliest and latest sink of a clock, of all, of the partitions' and of the top's own
@@ -99,6 +98,7 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set window_middle [expr {([lindex $insertion_window 0] + [lindex $insertion_window 1]) / 2}]
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   read_signoff_parasitics
+  unset_timing_derate
   set changes 0
   global_route -start_incremental
 
@@ -150,6 +150,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         set last [line_head $feed ${clock}_line*]
         set feed [[$last findITerm X] getNet]
       }
+      set before [[$last getMaster] getName]
       set best ""
       foreach cell $line_trim_cells {
         $last setDoNotTouch 0
@@ -165,7 +166,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
       $last setDoNotTouch 0
       $last swapMaster [[ord::get_db] findMaster $best]
       $last setDoNotTouch 1
-      if {$best ne $line_cell} {
+      if {$best ne $before} {
         incr changes
       }
       puts [format "eco: balance round %d, %s line's last stage %s, margin %.3f ns to the window" $round $clock $best $best_margin]
@@ -182,6 +183,8 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   detailed_route -output_drc [stage_report drc] -droute_end_iter 64
 }
 
+# the derates back for repair
+read_constraints 1
 
 # Sign-off read slews at SRAM inputs and loads on long outputs beyond what the repair at global
 # route saw, so limits and timing are repaired again on extracted wires, in rounds that end once
@@ -210,8 +213,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 # The last SRAM inputs over their slew limit each get a buffer of their own beside the pin,
-# where the repair rounds left their buffers away from the SRAM edge.
-read_corner_parasitics
+# where the repair rounds left their buffers away from the SRAM edge. They are found on
+# sign-off's extraction, which read one of them over its limit where the router's own did not.
+read_signoff_parasitics
 set report [stage_report slew]
 report_check_types -max_slew -violators > $report
 set file [open $report]
@@ -255,6 +259,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name [stage_report placement]
 check_antennas -report_file [stage_report antenna]
-read_corner_parasitics
+read_signoff_parasitics
 report_stage_timing
-puts "eco: [limit_violations] limit violations on extracted wires"
+puts "eco: [limit_violations] limit violations on sign-off's extraction"
