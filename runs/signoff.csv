@@ -6,15 +6,15 @@ greenstone_tfm,core_area_um2,6.69175e+06
 greenstone_tfm,die_area_um2,6.97745e+06
 greenstone_tfm,excepted_endpoints,7482
 greenstone_tfm,exceptions,16
-greenstone_tfm,hold_slack_ns,0.081765
+greenstone_tfm,hold_slack_ns,0.09374
 greenstone_tfm,max_delays_ns,36.333
 greenstone_tfm,pass_lane_cycles,16248
 greenstone_tfm,period_ns,8.333
 greenstone_tfm,power_mw,159.893
-greenstone_tfm,setup_slack_ns,0.350682
+greenstone_tfm,setup_slack_ns,0.440204
 greenstone_tfm,synth_cells,29744
 greenstone_tfm,timed_endpoints,37622
-greenstone_tfm,wire_length_um,6.15743e+06
+greenstone_tfm,wire_length_um,5.4743e+06
 tfm_partition,bench_lanes,4
 tfm_partition,bench_pass_cycles,4126
 tfm_partition,cell_area_um2,355967
@@ -22,10 +22,10 @@ tfm_partition,core_area_um2,894136
 tfm_partition,die_area_um2,908681
 tfm_partition,excepted_endpoints,0
 tfm_partition,exceptions,4
-tfm_partition,hold_slack_ns,0.076136
+tfm_partition,hold_slack_ns,0.089957
 tfm_partition,period_ns,8.333
 tfm_partition,power_mw,21.6698
-tfm_partition,setup_slack_ns,0.925904
+tfm_partition,setup_slack_ns,0.837703
 tfm_partition,synth_cells,17132
 tfm_partition,timed_endpoints,14046
-tfm_partition,wire_length_um,808757
+tfm_partition,wire_length_um,814517
