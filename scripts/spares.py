@@ -198,14 +198,15 @@ def main():
             writer.writeheader()
             writer.writerows(rows)
 
-    standard = sum(1 for master, *_ in cells.values() if master.startswith('sg13g2_'))
+    standard = sum(1 for master, *_ in cells.values()
+                   if master.startswith('sg13g2_') and not master.startswith(('sg13g2_fill', 'sg13g2_decap')))
     spare_count = sum(count for count, _, _ in worst.values())
-    print(f'{level}: {args.def_file}, {len(flops)} flops, {standard} standard cells')
+    print(f'{level}: {args.def_file}, {len(flops)} flops, {standard} standard cells without fill')
     print(f"{'kind':<10} {'cell':<18} {'count':>5} {'worst um':>9}  worst flop")
     for kind, (count, far, far_flop) in worst.items():
         print(f'{kind:<10} {kinds[kind]:<18} {count:>5} {far:>9.1f}  {far_flop or "-"}')
     share = 100.0 * (spare_count + len(ties)) / standard if standard else 0.0
-    print(f'{spare_count} spares and {len(ties)} tie cells, {share:.2f}% of the standard cells; limit {args.limit:g} um')
+    print(f'{spare_count} spares and {len(ties)} tie cells, {share:.2f}% of the standard cells without fill; limit {args.limit:g} um')
     for fault in faults[:40]:
         print(f'FAULT {fault}')
     if len(faults) > 40:
