@@ -8,11 +8,10 @@ and four placements of the hardened partition ``tfm_partition``, each of
 places the top alone. The partition's views are delivered as well, because
 the top's views and any flat timing of the chip read them.
 
-The figures below name the run and the commit that produced them. The
-top's figures are those of its whole sign-off run on the layout of commit
-``a5ed100`` (``runs/top_layout_2.rst``), and the partition's those of its
-SIGNOFF PASS runs at commits ``e252b57`` (``runs/partition_signoff_2.rst``)
-and ``ac9cfe8``, unless another run is named.
+The figures below name the run and the commit that produced them. They
+are those of release 1.1, the ``make signoff`` run on a clean checkout of
+commit ``f8b0d42`` in which both levels give SIGNOFF PASS
+(``runs/release_1_1.rst``), unless another run is named.
 
 Outline
 -------
@@ -133,15 +132,17 @@ chip feeds the top at both ends of every strap, on the west and east edges.
      - feed points
    * - ``VDD``
      - 101.46 to 1,811.46 every 90 um, and 1,834.00
-     - x = 5.00 and 3,635.80 on each strap. The strap at 1,834.00 ends at
-       the core edges, 24.96 um inside the die, and takes its current
-       through the top's own grid
+     - x = 5.00 and 3,635.80 on each strap
    * - ``VSS``
      - 56.46 to 1,856.46 every 90 um
      - x = 5.00 and 3,635.80 on each strap
 
-Each strap that reaches the die edges ends in a 2 x 10 um pin shape on
-both edges, 40 on ``VDD`` and 42 on ``VSS``. TopMetal2
+Every strap runs from the west to the east die edge and ends in a 2 x 10 um
+pin shape on both edges, 42 on each net. The strap at y = 1,834.00 serves
+the north band's rails, which no other ``VDD`` strap crosses. The feed
+points are written by the power grid stage and are the sign-off's power
+sources, and ``make check-power-sources-greenstone_tfm`` fails when a strap
+misses an edge or a source lies off a strap end at a die edge. TopMetal2
 lines wider than 5 um keep 5 um from any parallel line that runs beside
 them for over 50 um (the kit's rule TM2.bR), and the chip's own TopMetal2
 near the top's edges must keep that rule too.
@@ -160,15 +161,65 @@ corner's 1.20 V) to each level, because the drops add.
      - static IR drop
      - run
    * - ``tfm_partition``
-     - 0.031% (0.373 mV) on ``VSS``, 0.030% (0.365 mV) on ``VDD``, fed at
-       the 17 TopMetal1 pin shapes of each net, at 21.67 mW on the
-       workload at the typical corner
-     - whole sign-off at ``c69f8b6`` (``runs/partition_signoff_1.rst``),
-       passed again on the same layout at ``e252b57``
+     - 0.036% (0.435 mV) on ``VDD``, 0.029% (0.347 mV) on ``VSS``, fed at
+       the 17 TopMetal1 pin shapes of each net, at 21.6 mW on the workload
+       at the typical corner
+     - release 1.1 (``runs/release_1_1.rst``)
    * - ``greenstone_tfm``
-     - 0.45% at 159.9 mW on the workload at the typical corner, fed at both
-       ends of each TopMetal2 strap
-     - whole sign-off at ``a5ed100`` (``runs/top_layout_2.rst``)
+     - 0.437% (5.24 mV) on ``VDD``, 0.400% (4.80 mV) on ``VSS``, at
+       157.5 mW on the workload at the typical corner, fed only at the 84
+       strap ends on the die edges listed below
+     - release 1.1 (``runs/release_1_1.rst``)
+
+The straps and feed points as built, from ``make
+check-power-sources-greenstone_tfm`` on the final DEF of the release 1.1
+run::
+
+    net  strap y (um)  width (um)  x range (um)     pins       sources at x (um)
+    VDD  101.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  191.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  281.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  371.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  461.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  551.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  641.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  731.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  821.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  911.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  1001.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  1091.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  1181.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  1271.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  1361.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  1451.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  1541.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  1631.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  1721.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  1811.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VDD  1834.00       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  56.46         10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  146.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  236.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  326.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  416.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  506.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  596.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  686.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  776.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  866.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  956.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  1046.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  1136.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  1226.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  1316.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  1406.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  1496.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  1586.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  1676.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  1766.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    VSS  1856.46       10.00       0.00 .. 3640.80  west east  5.00 3635.80
+    42 straps, 84 sources, 0 faults
+    power sources: pass
 
 Clocks
 ------
@@ -196,14 +247,16 @@ Every flop and SRAM clock pin of both levels must see 4.4 to 5.1 ns of
 insertion delay from the top's clock port at the slow corner, with at most
 0.7 ns of skew, for ``clk`` and ``pclk`` alike. The top's trees begin with
 a delay line at each clock port, so the chip's clock tree ends at the top's
-clock pins and counts the top's latency from its Liberty views. The
-partition's own tree is 1.02 to 1.24 ns at the slow corner (mean 1.171 ns,
-0.486 ns fast) in ``runs/partition_layout_2.rst``, and the top balances
-its branch to each partition on that latency.
+clock pins and counts the top's latency from its Liberty views. The four
+partition clock pins hang on a branch of their own, mirrored about the
+middle of their row, and the lines are set on sign-off's extraction of the
+routed top (implementation plan, section Clock). The partition's own tree
+is 0.99 to 1.20 ns at the slow corner in its own check, whose clock port
+has the constraints' driving cell, and 0.90 to 1.15 ns behind the branch.
 
 Measured flat across both levels with sign-off's parasitics and without
-derates, by ``make check-insertion-greenstone_tfm`` on the layouts of commit
-``a5ed100`` (``runs/excerpts/greenstone_tfm_flat_checks_2.txt``):
+derates, by ``make check-insertion-greenstone_tfm`` in the release 1.1 run
+(``runs/excerpts/greenstone_tfm_flat_checks_3.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -216,33 +269,33 @@ derates, by ``make check-insertion-greenstone_tfm`` on the layouts of commit
      - result
    * - ``clk``, slow
      - 18,718
-     - 4.408 to 4.958
-     - 4.725
-     - 0.550
-     - met
+     - 4.531 to 4.934
+     - 4.775
+     - 0.402
+     - met, 131 ps inside at the early end
    * - ``pclk``, slow
      - 898
-     - 4.890 to 4.933
-     - 4.906
-     - 0.043
+     - 4.729 to 4.771
+     - 4.749
+     - 0.041
      - met
    * - ``clk``, fast
      - 18,718
-     - 1.864 to 2.111
+     - 1.874 to 2.048
      - 1.990
-     - 0.246
+     - 0.174
      - window missed, skew met
    * - ``pclk``, fast
      - 898
-     - 2.036 to 2.064
-     - 2.048
-     - 0.028
+     - 1.956 to 1.990
+     - 1.969
+     - 0.034
      - window missed, skew met
 
-At the slow corner the earliest sink is partition 0's SRAM, 8 ps inside the
-window, and the latest a flop of partition 2. The partitions' clock pins
-spread over about 0.33 ns on the routed top, which is most of the skew.
-The fast-corner miss cannot be closed with this kit (design review R12).
+At the slow corner the earliest sink is a flop of the image output and the
+latest a crossbar flop. The four partitions' accumulator SRAMs arrive at
+4.616 to 4.640 ns. The fast-corner miss cannot be closed with this kit
+(design review R12).
 Cell delays at the fast corner fall to about 0.45 of their slow values
 while wire RC changes by about 11%, so a tree at 4.75 ns slow reads about
 2.2 ns fast, and the window would need a slow-to-fast ratio of 0.86 against
@@ -450,60 +503,63 @@ Instances are named ``spare_<cluster>_<kind>``, tie cells
    * - inverter
      - ``sg13g2_inv_2``
      - A
-     - 24
+     - 26
      - 99
    * - nand
      - ``sg13g2_nand2_1``
      - A, B
-     - 24
+     - 26
      - 99
    * - nor
      - ``sg13g2_nor2_1``
      - A, B
-     - 24
+     - 26
      - 99
    * - aoi
      - ``sg13g2_a21oi_1``
      - A1, A2, B1
-     - 24
+     - 26
      - 99
    * - oai
      - ``sg13g2_o21ai_1``
      - A1, A2, B1
-     - 24
+     - 26
      - 99
    * - mux
      - ``sg13g2_mux2_1``
      - A0, A1, S
-     - 24
+     - 26
      - 99
    * - flop
      - ``sg13g2_dfrbpq_1``
      - D, CLK, RESET_B
-     - 24
+     - 26
      - 99
    * - buffer
      - ``sg13g2_buf_2``
      - A
-     - 24
+     - 26
      - 99
    * - tie
      - ``sg13g2_tielo``
      - none, drives 6 pins
-     - 72
+     - 78
      - 297
    * - all
      -
      -
-     - 264, 1.37% of 19,297 cells
-     - 1,089, 2.86% of 38,048 cells
+     - 286, 1.43% of 19,998 cells
+     - 1,089, 2.47% of 44,124 cells
 
-The counts are those of the place stage of both levels at commit
-``f83af5f``, where the farthest flop lies 138.8 um from its nearest spare
-mux in the partition and 138.7 um at the top. The other kinds lie nearer.
-The release 1.0 layouts carry no spares. ``make check-spares-<level>``
-checks the cover and the tie-offs on the final DEF and lists every spare
-with its place in ``build/checks/spares_<level>.csv``.
+The counts are those of the release 1.1 layouts (commit ``f8b0d42``,
+``runs/release_1_1.rst``), with cells counted without fill. The farthest
+flop lies 129.2 um from its nearest spare in the partition (a flop) and
+139.4 um at the top (an OAI and a multiplexer); the other kinds lie nearer.
+The top needs about 2.5% because its flops are strung along bands over the
+whole core width. The release 1.0 layouts carry no spares.
+``make check-spares-<level>`` checks the cover and the tie-offs on the
+final DEF and lists every spare with its kind, level and place in
+``build/checks/spares_<level>.csv``.
 
 A metal-only ECO keeps every cell where it is, so the base layers stay as
 they are and only the wiring changes. It is made on the routed database
@@ -592,34 +648,23 @@ of ``signoff/pending``. The others concern the layout and the views.
    * - item
      - state
    * - flat insertion delay, fast corner
-     - ``clk`` 1.864 to 2.111 ns and ``pclk`` 2.036 to 2.064 ns, every sink
-       under 4.4 ns, skew 0.246 ns met (design review R12)
-   * - slow-corner window margin
-     - the earliest flat sink lies 8 ps inside 4.4 ns, so a change of the
-       top's tree or the partition's can break the window
+     - ``clk`` 1.874 to 2.048 ns and ``pclk`` 1.956 to 1.990 ns, every sink
+       under 4.4 ns, skew 0.174 ns met (design review R12)
    * - global-route overflow
-     - 346 tracks on 211 gcell edges before detailed routing, at the
-       corridor mouths under the upper bank row and between paired SRAMs;
-       detailed routing ends with no violation (``runs/top_layout_2.rst``)
-   * - Liberty corners
-     - the partition's Liberty views are timed on the nominal extraction at
-       every corner, while its slow and fast SPEF carry 12% more and less
-       capacitance. The top's views use the scaled SPEF. Writing the
-       partition's views the same way rebuilds its views and so the top's
-       layout, and waits for the next rebuild of the partition
+     - 44 tracks on 44 gcell edges before detailed routing, each over by
+       one track with free tracks, in the two inner corridors of the upper
+       bank row and between paired SRAMs; detailed routing ends with no
+       violation (``runs/top_routing_2.rst``)
    * - top's Liberty exceptions
      - the timing model leaves out path exceptions given with ``-through``
        or ``-to``, so the clock crossings' 8.0 ns bounds are absent from
        the top's Liberty views and its arcs may be tighter than sign-off's.
        Chip timing that needs them should read the netlist, the SPEF and
        the SDC
-   * - ``VDD`` strap at y = 1,834.00
-     - the strap ends 24.96 um inside both edges, where the abstract
-       obstructs TopMetal2, so the chip cannot feed it. The sign-off's
-       power sources feed it at x = 29.96 and 3,610.84, so the top's IR
-       drop is judged with two feed points that the chip cannot give
-   * - flat parasitics
-     - the flat timing and insertion-delay runs report 38 drivers without
-       parasitics: the 14 unread APB inputs, which have no load, and six
-       buffers in each partition (``_0743_`` to ``_0748_``) whose outputs
-       drive nothing
+   * - spare cells at the top
+     - 2.5% of the top's cells rather than about 1%, because every flop of
+       the thin bands must lie within 150 um of each kind
+   * - delay line step
+     - the lines move the sinks in steps of about 0.125 ns, and only the
+       last stage's size trims finer, so a layout whose own spread nears
+       0.6 ns may not centre within 50 ps of both ends

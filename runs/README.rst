@@ -203,3 +203,44 @@ routing before detailed routing.
      - 0
      - not read
      - ``top_routing_2.rst``
+   * - 19
+     - ``tfm_partition``
+     - whole sign-off at ``1cc52be``, SIGNOFF PASS
+     - +0.838
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 359,820 (without the SRAM)
+     - ``top_layout_3.rst``
+   * - 20
+     - ``greenstone_tfm``
+     - whole sign-off at ``1cc52be``, failed: one SRAM input's slew
+       (0.6054 ns against 0.5952) and the record's wire length
+     - +0.491
+     - 0
+     - +0.037
+     - 44 tracks on 44 edges
+     - 0
+     - 825,920 (without SRAMs)
+     - ``top_layout_3.rst``
+   * - 21
+     - ``tfm_partition``
+     - release, clean checkout of ``f8b0d42``, SIGNOFF PASS
+     - +0.838
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 359,820 (without the SRAM)
+     - ``release_1_1.rst``
+   * - 22
+     - ``greenstone_tfm``
+     - release, clean checkout of ``f8b0d42``, SIGNOFF PASS
+     - +0.440
+     - 0
+     - +0.094
+     - 44 tracks on 44 edges
+     - 0
+     - 828,530 (without SRAMs)
+     - ``release_1_1.rst``
