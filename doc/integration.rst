@@ -611,8 +611,7 @@ files. None of the views is committed.
      - ``final/<level>_<corner>.lib``
      - one corner a session, from the functional constraints without their
        ``set_driving_cell`` lines, which would count the slow library's
-       driver into every arc. The partition's views read its nominal
-       extraction, the top's read the corner's SPEF
+       driver into every arc. Both levels' views read the corner's SPEF
    * - netlist
      - ``final/<level>.v``
      - written from the routed database
@@ -621,9 +620,11 @@ files. None of the views is committed.
      - written from the routed database
    * - SPEF, ``slow``, ``typ``, ``fast``
      - ``final/<level>_<corner>.spef``
-     - the nominal extraction with its capacitance scaled by 1.12, 1 and
-       0.88. The platform's extraction rules hold a single nominal model,
-       and this is the spread that sign-off reads at this kit
+     - OpenROAD's extraction of the final DEF with the kit's rules and the
+       technology LEF's via resistance, as sign-off extracts, with its
+       capacitance scaled by 1.12, 1 and 0.88. The kit's extraction rules
+       hold a single nominal model, and this is the spread that sign-off
+       reads at this kit
    * - SDC, ``func``, ``shift``
      - ``final/<level>_<mode>.sdc``
      - the committed constraints of the mode, read on the routed database
