@@ -59,8 +59,8 @@ Every port stands on the edge of its interface. The pin tables
 ``doc/pins_greenstone_tfm.rst`` and ``doc/pins_tfm_partition.rst`` give
 every port with its edge, layer, centre, width and depth. They are
 generated from the final DEF by ``make pins``, which fails when a port is
-off its interface's edge, and the copies in the repository were written at
-commit ``f97c2e1`` from the layouts named above.
+off its interface's edge, and the copies in the repository were written
+from the release 1.1 layouts at commit ``f8b0d42``.
 
 .. list-table::
    :header-rows: 1
@@ -364,10 +364,10 @@ The partition's budgets, with the reason for each, are in the
 implementation plan (Partition port budgets). ``make port-budgets`` writes
 the table ``doc/port_budgets.rst`` from the flat timing run at the slow and
 fast corners, with each port's budget beside its slack alone and flat, and
-fails where a path meets its budget alone yet fails flat. On the layouts of
-commit ``a5ed100`` no path does so at either corner. The narrowest flat
-setup slacks at the slow corner are 1.669 ns on ``out_data``, 1.957 ns on
-``scan_in`` and 2.060 ns on ``read_start``.
+fails where a path meets its budget alone yet fails flat. On the release
+1.1 layouts no path does so at either corner. The narrowest flat setup
+slacks at the slow corner are 1.490 ns on ``rst_n``, 2.236 ns on
+``scan_in`` and 2.735 ns on ``scan_out``.
 
 Resets
 ------
@@ -454,9 +454,8 @@ clock gates (``sg13g2_slgcp_1``) take their test enable from ``scan_en``.
      - ``pclk``
      - 449 each
 
-The flop counts are those that the scan stitching reported on the
-partition's layout and on the top's layout of commit ``a5ed100``. That
-top has 7,256 registers, 6,358 on ``clk`` and 898 on ``pclk``. A partition's
+The flop counts are those that the scan stitching reported on the release
+1.1 layouts, the same as on release 1.0. The top has 7,256 registers, 6,358 on ``clk`` and 898 on ``pclk``. A partition's
 chains run straight through the top to the scan ports, so the 35 chains
 are all reached from the top's east edge.
 
