@@ -283,4 +283,6 @@ CI
 
 ``.ci/run`` with an empty ``HOME`` passed on a clean clone of ``6038645``,
 whose flow, constraints, RTL and testbench are those of the release
-(``ci: 8 passed, 0 failed``, 31 minutes, beside the release run).
+(``ci: 8 passed, 0 failed``, 31 minutes, beside the release run), and
+again on a clean clone of ``4db3061``, which adds the release's records
+(``ci: 8 passed, 0 failed``, 30 minutes).
