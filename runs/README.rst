@@ -204,6 +204,41 @@ routing before detailed routing.
      - not read
      - ``top_routing_2.rst``
    * - 19
+     - ``greenstone_tfm``
+     - clock stage, working run with the partition pins taken off the tree
+       before it was built (not kept: the builder's own sinks at 2.17 to
+       3.27 ns, and the branch's buffer insertion stopped on RSZ-3006)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - ``top_layout_3.rst``
+   * - 20
+     - ``greenstone_tfm``
+     - route stage, working run with the partition branch, failed: detailed
+       routing stopped with 1,649 violations after six rounds, 149 hold
+       buffers in one channel mouth
+     - not read
+     - not read
+     - not read
+     - 2,201 at the incremental reroute
+     - 1,649
+     - not read
+     - ``top_layout_3.rst``
+   * - 21
+     - ``greenstone_tfm``
+     - ECO stage, working run with the estimates on the kit's rules and no
+       balance after routing (not kept: flat clk 4.650 to 5.278 ns)
+     - +0.124 (flow)
+     - 0
+     - +0.100 (flow)
+     - 1,518 at the incremental reroute
+     - 0
+     - not read
+     - ``top_layout_3.rst``
+   * - 22
      - ``tfm_partition``
      - whole sign-off at ``1cc52be``, SIGNOFF PASS
      - +0.838
@@ -213,7 +248,7 @@ routing before detailed routing.
      - 0
      - 359,820 (without the SRAM)
      - ``top_layout_3.rst``
-   * - 20
+   * - 23
      - ``greenstone_tfm``
      - whole sign-off at ``1cc52be``, failed: one SRAM input's slew
        (0.6054 ns against 0.5952) and the record's wire length
@@ -224,7 +259,7 @@ routing before detailed routing.
      - 0
      - 825,920 (without SRAMs)
      - ``top_layout_3.rst``
-   * - 21
+   * - 24
      - ``tfm_partition``
      - release, clean checkout of ``f8b0d42``, SIGNOFF PASS
      - +0.838
@@ -234,7 +269,7 @@ routing before detailed routing.
      - 0
      - 359,820 (without the SRAM)
      - ``release_1_1.rst``
-   * - 22
+   * - 25
      - ``greenstone_tfm``
      - release, clean checkout of ``f8b0d42``, SIGNOFF PASS
      - +0.440

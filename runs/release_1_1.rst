@@ -18,6 +18,9 @@ Both levels pass::
     SIGNOFF PASS greenstone_tfm: 31 passed; not applicable: frozen, rebuilt, faults
     figures: bench_lanes=4 bench_pass_cycles=4131 synth_cells=29744 die_area_um2=6.9774e+06 core_area_um2=6.6917e+06 cell_area_um2=8.2853e+05 wire_length_um=5.4743e+06 power_mw=157.5 period_ns=8.333 setup_slack_ns=0.4402 hold_slack_ns=0.09374 timed_endpoints=37622 exceptions=16 excepted_endpoints=7482 max_delays_ns=36.333 pass_lane_cycles=16268
 
+The lines of every check of both levels are in
+``excerpts/release_1_1_signoff.txt``.
+
 Release 1.0 (``release_1.rst``) beside release 1.1. Cells are the standard
 cells of the final DEF without fill, spares included. The flat figures come
 from the project's checks on sign-off's parasitics, without derates for the
