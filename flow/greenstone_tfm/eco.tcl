@@ -146,10 +146,12 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   if {!$changes} {
     foreach clock {clk pclk} {
       set feed [[[ord::get_db_block] findBTerm $clock] getNet]
+      set last ""
       while {[line_head $feed ${clock}_line*] ne ""} {
         set last [line_head $feed ${clock}_line*]
         set feed [[$last findITerm X] getNet]
       }
+      if {$last eq ""} continue
       set before [[$last getMaster] getName]
       set best ""
       foreach cell $line_trim_cells {
