@@ -438,6 +438,16 @@ copies of core state, refreshed at least every 64 ``pclk`` cycles, so a
 read can return a value up to that old. Counts and sticky bits clear when
 ``STATUS`` is written with the bit set: bits 0 to 2 clear the matching
 count too.
+
+A ``STATUS`` write completes only after its clear has taken effect in the
+core and a snapshot taken in a later ``clk`` cycle has reached the status
+copies. Once the write has completed, a read of ``STATUS`` returns a
+cleared bit as 1 only if an event of that bit occurred in the core after
+the clear took effect, and a cleared count holds only such events. An
+event in the same ``clk`` cycle as the clear is ordered after it (see
+Simultaneous events). The write's access phase is therefore about one
+snapshot longer than that of other command writes, at most 40 ``pclk``
+cycles.
 ``CTRL`` and ``TRACE_SEL`` read back the values last written. ``LANES`` is
 fixed and reads its value at all times, also while the core is in reset.
 
@@ -543,7 +553,9 @@ is the following. A marker's cycle is the ``clk`` cycle in which
        snapshot. Two reads can return different snapshots.
    * - a ``STATUS`` write and an event of a bit that it clears, in the same
        ``clk`` cycle
-     - The event is counted after the clear and sets its sticky bit again.
+     - The event is counted after the clear and sets its sticky bit again,
+       so a read of ``STATUS`` after the write has completed returns the
+       bit as 1.
    * - a trace read and a capture
      - The read waits while the capture is open, so it returns the word
        from before the capture or the word that the capture wrote.

@@ -279,3 +279,17 @@ routing before detailed routing.
      - 0
      - 828,530 (without SRAMs)
      - ``release_1_1.rst``
+   * - 26
+     - ``tfm_partition``
+     - views of release 1.0 (``1721573``) and 1.1 (``f8b0d42``) rebuilt,
+       and four copies of ``f8b0d42`` with one change each, to trace the
+       ``rst_n`` slack
+     - rst_n alone: +2.242 and +1.098 as released, +1.869 to +2.398 in the
+       copies
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``partition_reset_1.rst``
+

@@ -243,9 +243,10 @@ flat in either release.
      - 0.472
 
 The partition alone, at its budgets, lost 1.14 ns of setup on ``rst_n``
-(2.242 to 1.098 ns), more than on any other port; the cause was not
-traced. The partition's reset tree was rebuilt with the technology LEF's
-via resistance in its estimates, which is the likeliest reason.
+(2.242 to 1.098 ns), more than on any other port. The cause is a reset
+tree left 16 buffers deep when the router took back the clock stage's
+setup repair, not the via resistance (see the record Partition, reset
+slack at the port budgets).
 
 Project checks
 --------------
