@@ -10,6 +10,11 @@ run that covers the finding. A second review of the plan added case S1, and the 
 S2. Cases C2 to C5 of the second review were worked through the RTL after
 its freeze. C4 changed the sequencer, and the others hold as written, each
 shown by a run that fails when the rule is broken in a copy of the RTL.
+The ``STATUS`` clear of release 1.2 (interface specification, APB register
+file) was reviewed by reading, with only that section and the register
+file's patch, through cases E1 to E3: a clear racing a snapshot, a reset
+of either domain during the clear, back-to-back clears and a read at once
+after a clear.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +209,41 @@ shown by a run that fails when the rule is broken in a copy of the RTL.
        flush slots of every completed capture leave those registers at 0
        and a second capture always follows a completed first capture.
      - bench run ``edges`` (every word of every bank after each pair)
+   * - E1
+     - The specification gave the ``STATUS`` write's access phase as about
+       one snapshot longer than another command write's. A ``CTRL`` write
+       takes 2 ``pclk`` cycles. The patched ``STATUS`` write takes the
+       clear's round trip and then up to two rounds of the snapshot loop,
+       one of them discarded when a snapshot is in flight at the clear's
+       acknowledge: by count of the synchronizers' edges up to 22 cycles,
+       with each synchronizer resolving one edge late.
+     - low
+     - The specification states the bound alone: longer than other command
+       writes, at most 40 ``pclk`` cycles.
+     - bench run ``status_clear`` (longest access phase against 40 cycles)
+   * - E2
+     - A core reset that arrives after the clear has taken effect but
+       before the write completes ends the write with ``apb_pslverr``,
+       although the clear was made. The wait for a fresh snapshot widens
+       that window from about 5 ``pclk`` cycles to about 20. Nothing wrong
+       can be read afterwards, because the reset clears every bit and
+       count.
+     - low
+     - The specification states the case: a core reset before the write
+       completes ends it with ``apb_pslverr``, also when the clear has
+       taken effect.
+     - not covered by a run; the ``resets`` runs cover a ``STATUS`` write
+       taken while the core is already in reset
+   * - E3
+     - A snapshot captured before, in and after the clear's ``clk`` cycle,
+       its acknowledge crossing before or after the clear's; an event in
+       the clear's own cycle; ``rst_n`` during the clear and during the
+       wait for the fresh snapshot; ``presetn`` during the clear; both
+       resets; back-to-back clears; a read at once after the write; a
+       ``STATUS`` write in core reset. No write hangs, and no read after a
+       completed write returns a bit cleared before its event.
+     - holds
+     - None needed. The write completes with the first snapshot whose
+       request rose after the clear's acknowledge was seen, so its capture
+       lies in a later ``clk`` cycle than the clear.
+     - bench run ``status_clear``, which fails on the release 1.1 RTL

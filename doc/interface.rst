@@ -445,9 +445,10 @@ copies. Once the write has completed, a read of ``STATUS`` returns a
 cleared bit as 1 only if an event of that bit occurred in the core after
 the clear took effect, and a cleared count holds only such events. An
 event in the same ``clk`` cycle as the clear is ordered after it (see
-Simultaneous events). The write's access phase is therefore about one
-snapshot longer than that of other command writes, at most 40 ``pclk``
-cycles.
+Simultaneous events). The write's access phase is therefore longer than
+that of other command writes, at most 40 ``pclk`` cycles. A core reset
+that arrives before the write has completed ends it with
+``apb_pslverr``, also when the clear has already taken effect.
 ``CTRL`` and ``TRACE_SEL`` read back the values last written. ``LANES`` is
 fixed and reads its value at all times, also while the core is in reset.
 

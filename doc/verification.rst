@@ -179,6 +179,22 @@ selects one at a time. Without it, all five run in sequence.
        cut by both resets at random offsets. Every register then reads its
        power-on value, and the next image is right.
      - 0.5
+   * - ``status_clear``
+     - Release 1.2 only. ``STATUS`` clears against one event of a cleared
+       bit: ``UNPAIRED`` with the block idle, ``DISCARDED`` and an early
+       beat (``CADENCE``) in a first capture, and ``OVERRUN`` in a readout
+       held on its last beat, which also clears ``INCOMPLETE``. The event
+       moves from 8 ``clk`` cycles before the write to past its
+       completion, at random phases of ``pclk``, with trials of no new
+       event between. ``STATUS`` and the cleared counts are read 0 to 6
+       ``pclk`` cycles after the write and again once settled. No read
+       returns a cleared bit or count whose event came before the clear,
+       bits left out of the write stay set, and every count is 0 or 1 with
+       its bit. Events before the write are cleared and events after its
+       completion kept. Cleared events never lie later than kept ones, both
+       occur at one offset only, and a kept event there shows in the first
+       reads. The write's access phase lasts at most 40 ``pclk`` cycles.
+     - see below
 
 Every reset is held for the specified minimum, 12 ``clk`` cycles and 4
 ``pclk`` cycles, rounded up to whole cycles of the clock on whose falling
@@ -433,18 +449,12 @@ sources outside the repository and run in the four-state simulator.
 Open items
 ~~~~~~~~~~
 
-* A read of ``STATUS`` that follows a completed ``STATUS`` clear can still
-  return the sticky bit that the clear removed. The status copy on ``pclk``
-  is loaded from a snapshot that was taken in ``clk`` before the clear
-  reached the core and whose acknowledge arrives after the clear's. In a
-  probe that counted one ``UNPAIRED`` marker, waited 80 ``pclk`` cycles,
-  wrote ``STATUS`` with 0x1F and read ``STATUS`` 0 to 6 ``pclk`` cycles after
-  the write completed, 11 of 60 reads returned 0x1001. The specification's
-  rule on the age of status registers allows this, but a host that clears
-  and then reads back would not expect it. The testbench reads status
-  registers only after 80 ``pclk`` cycles, so no run fails. Either the
-  specification states it, or the register file takes a new snapshot before
-  it completes the clear.
+* In release 1.1 a read of ``STATUS`` that follows a completed ``STATUS``
+  clear can still return the sticky bit that the clear removed: the status
+  copy on ``pclk`` can be loaded from a snapshot taken in ``clk`` before the
+  clear reached the core. Release 1.2 mends it by the ECO ``status_clear``,
+  and the run ``status_clear`` fails on the release 1.1 RTL (see Release
+  1.2 below).
 
 Review cases
 ~~~~~~~~~~~~

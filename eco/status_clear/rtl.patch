@@ -17,12 +17,11 @@
              clear_request <= 1'b0;
              apb_pready <= 1'b1;
              apb_pslverr <= 1'b0;
-@@ -423,6 +424,16 @@
+@@ -423,6 +424,15 @@
      end
    end
  
-+  // A clear completes with the first snapshot whose request rose after the clear's
-+  // acknowledge, so no read after it returns a copy taken before the clear.
++  // a clear waits for a snapshot requested after its acknowledge
 +  always_ff @(posedge pclk or negedge presetn) begin
 +    if (!presetn) begin
 +      snapshot_fresh <= 1'b0;
