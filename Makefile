@@ -127,17 +127,43 @@ check-floorplan: build/tfm_partition/place.odb
 	grep -q 'FAULT u_ctrl.stray lies in the keep-out' build/tfm_partition/reports/bad_floorplan.txt
 	grep -q 'floorplan and scan: fail' build/tfm_partition/reports/bad_floorplan.txt
 
-CI_STEPS = bench check-bench-four-state place-tfm_partition equiv-tfm_partition equiv-greenstone_tfm early-tfm_partition \
+# sign-off runs of the bench, one for each configuration, each into a folder of its own because a
+# run empties its folder first
+BENCHES = bench bench-status_clear
+config.bench = signoff/greenstone_tfm.toml
+config.bench-status_clear = signoff/greenstone_tfm_status_clear.toml
+
+.PHONY: $(BENCHES)
+$(BENCHES):
+	signoff run $(config.$@) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/$@
+
+CI_CHECKS = check-bench-four-state place-tfm_partition equiv-tfm_partition equiv-greenstone_tfm early-tfm_partition \
   early-greenstone_tfm check-floorplan
+CI_STEPS = $(BENCHES) $(CI_CHECKS)
 
-.PHONY: ci bench
-bench:
-	signoff run signoff/greenstone_tfm.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/bench
+# CI runs each bench and the chain of the other steps side by side. The benches share BENCH_CORES
+# evenly and the chain takes CHECK_THREADS, so that together they hold the machine's 15 cores.
+# A bench needs about 10 cores to build its three simulations at once. At 4 they were built one
+# after another, in 15 minutes instead of 5.
+BENCH_CORES = 12
+CHECK_THREADS = 3
+bench_threads = $(shell expr $(BENCH_CORES) / $(words $(BENCHES)))
 
+# one step into its own log, with its outcome beside it: $(call ci_step,STEP,THREADS), one shell command
+ci_step = { start=$$(date +%s); \
+  if $(MAKE) --no-print-directory THREADS=$(2) $(1) > build/ci/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+  echo $$result > build/ci/$(1).result; echo "ci: $(1) $$result in $$(($$(date +%s) - start)) s"; }
+
+.PHONY: ci
 ci:
+	@mkdir -p build/ci && rm -f build/ci/*.log build/ci/*.result
+	@$(foreach bench,$(BENCHES),$(call ci_step,$(bench),$(bench_threads)) &) \
+	{ for step in $(CI_CHECKS); do $(call ci_step,$$step,$(CHECK_THREADS)); done; } & \
+	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	  if [ "$$(cat build/ci/$$step.result 2> /dev/null)" = passed ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo; echo "ci: $$step failed, build/ci/$$step.log:"; cat build/ci/$$step.log; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -157,14 +183,14 @@ pictures: build/tfm_partition/place.odb
 .PHONY: signoff signoff-tfm_partition signoff-greenstone_tfm signoff-checks
 signoff:
 	@status=0; \
-	for step in signoff-tfm_partition signoff-greenstone_tfm signoff-checks; do \
+	for step in signoff-tfm_partition signoff-greenstone_tfm signoff-status_clear signoff-checks; do \
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "signoff: $$step failed"; }; \
 	done; \
 	exit $$status
 
 signoff-checks:
 	@status=0; \
-	for step in checks-tfm_partition checks-greenstone_tfm check-scripts-fail; do \
+	for step in checks-tfm_partition checks-greenstone_tfm checks-status_clear check-scripts-fail; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
@@ -181,3 +207,4 @@ signoff-greenstone_tfm: build/greenstone_tfm/final/greenstone_tfm.gds
 # the project's own checks
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/status_clear/rules.mk

@@ -571,7 +571,9 @@ they are and only the wiring changes. It is made on the routed database
 #. Destroy the wires of every net touched, the tie nets included.
 #. Route those nets by an incremental global route
    (``global_route -start_incremental`` before the netlist edit,
-   ``global_route -end_incremental`` after it), then ``detailed_route``.
+   ``global_route -end_incremental`` after it), then ``detailed_route``
+   with every other net marked special, so that the router keeps their
+   wires as they are rather than moving neighbours to make way.
 #. Extract, time and run sign-off again. Its ``frozen`` check, given the
    database from before the ECO with ``placement`` and ``base_layers``
    kept, confirms that no cell moved.
@@ -581,14 +583,72 @@ domain's tree and its ``RESET_B`` on the domain's reset, and the new sink's
 skew must be checked. A tie cell left without loads stays in place with its
 output open.
 
+The spares that an ECO takes leave the list, and the cover is given again
+after it. ``make check-spares-<level>`` with ``SPARES_USED`` naming the
+ECO's list of spares counts apart the flops whose only spare of a kind
+within 150 um was one that the ECO took, and fails on any other flop
+beyond it.
+
+ECO status_clear
+~~~~~~~~~~~~~~~~
+
+Release 1.2 is release 1.1 with one metal-only ECO on the top,
+``status_clear``, which makes a ``STATUS`` write complete only with a
+snapshot taken after its clear (interface specification, APB register
+file). The partition is unchanged. ``make layout-status_clear`` runs
+``eco/status_clear/layout.tcl`` on the release's routed top,
+``build/greenstone_tfm/eco.odb``, and writes ``build/status_clear/``. The
+patch gates the clear acknowledge's loads with a register,
+``snapshot_fresh``, and six gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - function
+     - kind
+   * - ``take``
+     - ``status_take = status_request & status_ack``
+     - nor of the complements
+   * - ``fresh``
+     - ``fresh_n = !(status_take & snapshot_fresh)``
+     - nand
+   * - ``gate``
+     - ``gate_open = !(clear_request & fresh_n)``
+     - nand
+   * - ``seen``
+     - ``clear_ack_seen = gate_open ? clear_ack : 0``, onto the
+       acknowledge's old net and loads
+     - mux, ``A0`` left on its tie
+   * - ``hold``
+     - ``hold_n = !((snapshot_fresh | !status_request) & clear_request)``
+     - oai
+   * - ``next``
+     - ``snapshot_next = !(!clear_ack | hold_n)``
+     - nor
+   * - ``flop``
+     - ``snapshot_fresh``, on ``pclk`` with the APB reset
+     - flop
+
+The script finds each net by the register that drives it, takes for each
+gate the nearest free spare of its kind, and puts the register where its
+distance to the patch and to a ``pclk`` leaf with fewer than eight sinks
+adds up to the least. The inverter that made the raw acknowledge keeps its
+place and drives a new net into the mux. The spares used, their places and
+the nets routed again are listed in ``build/status_clear/reports`` and in
+the ECO's run record.
+
 Hand-off views
 --------------
 
 ``make handoff`` builds every view of both levels from a clean checkout,
 rebuilding only what its inputs require, and writes the manifest
 ``build/handoff/manifest.csv``. The manifest lists each file with its
-level, view, corner or mode, size, SHA-256 and the commit of the checkout
-whose inputs built it. Stamps hold every view's inputs to that checkout's
+level, the release and ECO that it belongs to, view, corner or mode, size,
+SHA-256 and the commit of the checkout whose inputs built it. The
+partition's views are those of release 1.1, under ``build/tfm_partition``.
+The top's are those of release 1.1 with the ECO ``status_clear``, under
+``build/status_clear``, and its routed database is ``status_clear.odb``. Stamps hold every view's inputs to that checkout's
 content, and a commit marked ``+changes`` had uncommitted edits to tracked
 files. None of the views is committed.
 
@@ -596,7 +656,7 @@ files. None of the views is committed.
    :header-rows: 1
 
    * - view
-     - file under ``build/<level>/``
+     - file under the level's folder
      - how it is made
    * - GDS
      - ``final/<level>.gds``
@@ -630,7 +690,7 @@ files. None of the views is committed.
        with the three corners' parasitics and written out with every port
        budget on its reference pin
    * - routed database
-     - ``eco.odb``
+     - ``eco.odb``, at the top ``status_clear.odb``
      - the router's own database, which other tools take as the DEF
 
 The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and

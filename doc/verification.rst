@@ -194,6 +194,7 @@ selects one at a time. Without it, all five run in sequence.
        completion kept. Cleared events never lie later than kept ones, both
        occur at one offset only, and a kept event there shows in the first
        reads. The write's access phase lasts at most 40 ``pclk`` cycles.
+       Runs within ``registers`` with ``+status_clear``.
      - see below
 
 Every reset is held for the specified minimum, 12 ``clk`` cycles and 4
@@ -445,6 +446,34 @@ sources outside the repository and run in the four-state simulator.
    * - a ``CTRL`` write of 0 dropped while the copy is acknowledged
      - ``resets`` ``apb_sweep``
      - ``STATUS`` after ``FRAME_EN`` fell in a frame start
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 verifies the ECO ``status_clear`` on a copy of the RTL and the
+testbench with ``eco/status_clear/rtl.patch`` and
+``eco/status_clear/tb.patch`` applied (``build/status_clear/src``), under
+the sign-off configuration of the ECO. The sign-off bench takes twelve
+runs at most, so the ``STATUS`` clears run in the ``registers`` run, after
+the register checks and both resets, when ``+status_clear`` is given
+(``+test=registers +status_clear``). The other eleven runs are those of
+release 1.1.
+
+The patched testbench changes one thing besides. A trace read may wait as
+long as captures and passes run, and the specification sets no bound on
+that, so the bench's 4,000-cycle limit on an access now counts, for a
+trace read, from the last marker. With the limit counted from the start
+of the access, ``resets`` ``both`` at seed 5 stopped on the patched RTL at
+a trace read that completed after 4,108 ``pclk`` cycles, while markers
+kept the core busy.
+
+In the four-state simulator with the kit's models (``make
+check-bench-four-state-status_clear``), all twelve runs pass on the
+patched RTL, and the ``STATUS`` clears report 0 of 5,269 reads with a
+cleared bit and a longest write of 17 ``pclk`` cycles. On the release
+1.1 RTL (``make bad-status-clear``) the run fails: 260 of 5,262 reads
+returned a cleared bit, and 241 of 1,409 trials failed. Each run of the
+clears took about 20 s.
 
 Open items
 ~~~~~~~~~~

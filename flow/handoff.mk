@@ -5,6 +5,17 @@ HANDOFF_LEVELS = tfm_partition greenstone_tfm
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 
+# Each level is handed off from the release it was laid out in and the ECOs on it since: the
+# partition as release 1.1 built it, the top with the STATUS clear ECO.
+release.tfm_partition = 1.1
+release.greenstone_tfm = 1.1
+eco.tfm_partition =
+eco.greenstone_tfm = status_clear
+views.tfm_partition = build/tfm_partition
+views.greenstone_tfm = build/status_clear
+database.tfm_partition = build/tfm_partition/eco.odb
+database.greenstone_tfm = build/status_clear/status_clear.odb
+
 cells.slow = slow_1p08V_125C
 cells.typ = typ_1p20V_25C
 cells.fast = fast_1p32V_m40C
@@ -23,51 +34,53 @@ handoff_libs.tfm_partition = $(call sram_view,$(SRAM_PARTITION),lib,_$(memory.$(
 handoff_libs.greenstone_tfm = $(call sram_view,$(SRAM_TOP),lib,_$(memory.$(1)).lib) build/tfm_partition/final/tfm_partition_$(1).lib
 handoff_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(cells.$(2)).lib $(call handoff_libs.$(1),$(2))
 
-handoff_env = BLOCK=$(1) $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs,$(1),$(corner))" \
-  HANDOFF_SPEF_$(corner)=build/$(1)/final/$(1)_$(corner).spef)
+handoff_env = BLOCK=$(1) HANDOFF_DB=$(database.$(1)) $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs,$(1),$(corner))" \
+  HANDOFF_SPEF_$(corner)=$(views.$(1))/final/$(1)_$(corner).spef)
 
 # one level's parasitics per corner, constraints per mode and, for the top, timing views per corner:
 # $(call handoff_rules,BLOCK)
 define handoff_rules
-$$(call stamp,build/$(1)/stamps/handoff,flow/handoff.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc))
+$$(call stamp,$(views.$(1))/stamps/handoff,flow/handoff.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc))
 
-$(foreach corner,$(HANDOFF_CORNERS),build/$(1)/final/$(1)_$(corner).spef): build/$(1)/final/$(1)_%.spef: build/$(1)/final/$(1).def
-	sed '1,20s/^\*C_UNIT .*/*C_UNIT $$(capacitance.$$*) PF/' build/$(1)/final/$(1).spef > $$@.part
+$(foreach corner,$(HANDOFF_CORNERS),$(views.$(1))/final/$(1)_$(corner).spef): $(views.$(1))/final/$(1)_%.spef: $(views.$(1))/final/$(1).def
+	sed '1,20s/^\*C_UNIT .*/*C_UNIT $$(capacitance.$$*) PF/' $(views.$(1))/final/$(1).spef > $$@.part
 	grep -q '^\*C_UNIT $$(capacitance.$$*) PF$$$$' $$@.part
 	mv $$@.part $$@
 
-$(foreach mode,$(HANDOFF_MODES),build/$(1)/final/$(1)_$(mode).sdc): build/$(1)/final/$(1)_%.sdc: build/$(1)/stamps/handoff \
-  $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/final/$(1)_$(corner).spef) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(1),$(corner)))
+$(foreach mode,$(HANDOFF_MODES),$(views.$(1))/final/$(1)_$(mode).sdc): $(views.$(1))/final/$(1)_%.sdc: $(views.$(1))/stamps/handoff \
+  $(foreach corner,$(HANDOFF_CORNERS),$(views.$(1))/final/$(1)_$(corner).spef) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(1),$(corner)))
 	$(call handoff_env,$(1)) HANDOFF_VIEW=constraints HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SDC=constraints/$(1).$$*.sdc \
-	  HANDOFF_OUT=$$@ $$(call pnr_script,flow/handoff.tcl,build/$(1)/logs/handoff_$$*.log)
+	  HANDOFF_OUT=$$@ $$(call pnr_script,flow/handoff.tcl,$(views.$(1))/logs/handoff_$$*.log)
 endef
 $(foreach block,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(block))))
 
 # the top's timing views, one corner a session, from the constraints without driving cells that the views stage wrote
-top_timing_views = $(foreach corner,$(HANDOFF_CORNERS),build/greenstone_tfm/final/greenstone_tfm_$(corner).lib)
-$(top_timing_views): build/greenstone_tfm/final/greenstone_tfm_%.lib: build/greenstone_tfm/stamps/handoff \
-  build/greenstone_tfm/final/greenstone_tfm_%.spef build/tfm_partition/final/tfm_partition_%.lib
-	$(call handoff_env,greenstone_tfm) HANDOFF_VIEW=timing HANDOFF_CORNERS=$* HANDOFF_SDC=build/greenstone_tfm/final/greenstone_tfm.views.sdc \
-	  HANDOFF_OUT=$@ $(call pnr_script,flow/handoff.tcl,build/greenstone_tfm/logs/handoff_$*.log)
+top_views = $(views.greenstone_tfm)
+top_timing_views = $(foreach corner,$(HANDOFF_CORNERS),$(top_views)/final/greenstone_tfm_$(corner).lib)
+$(top_timing_views): $(top_views)/final/greenstone_tfm_%.lib: $(top_views)/stamps/handoff \
+  $(top_views)/final/greenstone_tfm_%.spef build/tfm_partition/final/tfm_partition_%.lib
+	$(call handoff_env,greenstone_tfm) HANDOFF_VIEW=timing HANDOFF_CORNERS=$* HANDOFF_SDC=$(top_views)/final/greenstone_tfm.views.sdc \
+	  HANDOFF_OUT=$@ $(call pnr_script,flow/handoff.tcl,$(top_views)/logs/handoff_$*.log)
 
 # the manifest: LEVEL:VIEW:CORNER_OR_MODE:FILE
 handoff_views = $(foreach block,$(HANDOFF_LEVELS), \
-  $(block):gds::build/$(block)/final/$(block).gds \
-  $(block):lef::build/$(block)/final/$(block).lef \
-  $(block):netlist::build/$(block)/final/$(block).v \
-  $(block):def::build/$(block)/final/$(block).def \
-  $(block):database::build/$(block)/eco.odb \
-  $(foreach corner,$(HANDOFF_CORNERS),$(block):liberty:$(corner):build/$(block)/final/$(block)_$(corner).lib) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(block):spef:$(corner):build/$(block)/final/$(block)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(block):sdc:$(mode):build/$(block)/final/$(block)_$(mode).sdc))
+  $(block):gds::$(views.$(block))/final/$(block).gds \
+  $(block):lef::$(views.$(block))/final/$(block).lef \
+  $(block):netlist::$(views.$(block))/final/$(block).v \
+  $(block):def::$(views.$(block))/final/$(block).def \
+  $(block):database::$(database.$(block)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(block):liberty:$(corner):$(views.$(block))/final/$(block)_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(block):spef:$(corner):$(views.$(block))/final/$(block)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(block):sdc:$(mode):$(views.$(block))/final/$(block)_$(mode).sdc))
 handoff_files = $(foreach view,$(handoff_views),$(lastword $(subst :, ,$(view))))
+handoff_sources = $(foreach block,$(HANDOFF_LEVELS),--source $(block)=$(release.$(block)):$(eco.$(block)))
 
 $(HANDOFF)/manifest.csv: $(handoff_files) scripts/handoff_manifest.py
 	mkdir -p $(HANDOFF)
-	python3 scripts/handoff_manifest.py --out $@ $(handoff_views)
+	python3 scripts/handoff_manifest.py --out $@ $(handoff_sources) $(handoff_views)
 
 .PHONY: handoff
-handoff: views-tfm_partition views-greenstone_tfm $(HANDOFF)/manifest.csv
+handoff: views-tfm_partition views-greenstone_tfm layout-status_clear $(HANDOFF)/manifest.csv
 	cat $(HANDOFF)/manifest.csv
 
 # pin tables of both levels, from their final DEFs

@@ -14,7 +14,7 @@ if {$view eq "timing" && [llength $corners] != 1} {
   fail "a timing view takes exactly one corner, not $corners"
 }
 
-read_db build/$block/eco.odb
+read_db $::env(HANDOFF_DB)
 
 define_corners {*}$corners
 foreach corner $corners {

@@ -16,11 +16,14 @@ sram_corner.fast = fast_1p32V_m55C
 corner_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(corner.$(1)).lib \
   $(foreach sram,$(SRAM_PARTITION) $(SRAM_TOP),$(call sram_view,$(sram),lib,_$(sram_corner.$(1)).lib))
 
+# the design of a sign-off configuration, which an ECO's configuration names apart
+design_of = $(or $(design.$(1)),$(1))
+
 # environment of a flat session: $(call flat_env,BLOCK,CORNER)
-flat_env = FLAT_LEVELS="$(levels.$(1))" \
+flat_env = FLAT_LEVELS="$(foreach level,$(levels.$(1)),$(call design_of,$(level)))" \
   FLAT_NETLISTS="$(foreach level,$(levels.$(1)),$(call level_netlist,$(level)))" \
   FLAT_SPEFS="$(foreach level,$(levels.$(1)),$(call level_spef,$(level),$(corner.$(2))))" \
-  FLAT_LIBS="$(call corner_libs,$(2))" FLAT_SDC=constraints/$(1).func.sdc CHECK_CORNER=$(2)
+  FLAT_LIBS="$(call corner_libs,$(2))" FLAT_SDC=constraints/$(call design_of,$(1)).func.sdc CHECK_CORNER=$(2)
 
 # Insertion delay and skew. The window holds from the top's clock ports only, at both corners. At
 # the fast corner no tree can reach it (design review, R12), and the check fails there.
@@ -137,7 +140,8 @@ define spares_rules
 .PHONY: check-spares-$(1)
 check-spares-$(1):
 	mkdir -p $(CHECKS)
-	python3 scripts/spares.py $$(or $$(SPARES_DEF),build/$(1)/final/$(1).def) --csv $(CHECKS)/spares_$(1).csv > $(CHECKS)/spares_$(1).txt 2>&1 || \
+	python3 scripts/spares.py $$(or $$(SPARES_DEF),build/$(1)/final/$(1).def) $$(if $$(SPARES_USED),--used $$(SPARES_USED)) --csv $(CHECKS)/spares_$(1).csv \
+	  > $(CHECKS)/spares_$(1).txt 2>&1 || \
 	  { cat $(CHECKS)/spares_$(1).txt; exit 1; }
 	cat $(CHECKS)/spares_$(1).txt
 endef
@@ -183,9 +187,9 @@ check-xprop:
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('designs/greenstone_tfm.json'))['bench']['plusargs']))")
 BENCH_PERIOD = $(shell python3 -c "import json; print(json.load(open('designs/greenstone_tfm.json'))['clocks'][0]['period_ns'])")
 
-# $(call bench_four_state,RTL_FILES,FOLDER,RUNS), one shell command; a run passes when it exits 0 with BENCH PASS last
+# $(call bench_four_state,RTL_FILES,FOLDER,RUNS[,TESTBENCH]), one shell command; a run passes when it exits 0 with BENCH PASS last
 bench_four_state = mkdir -p $(2) && \
-  printf '%s\n' $(1) $(XPROP_MODELS) tb/greenstone_tfm_tb.sv > $(2)/files.f && \
+  printf '%s\n' $(1) $(XPROP_MODELS) $(or $(4),tb/greenstone_tfm_tb.sv) > $(2)/files.f && \
   failed=0; \
   for run in $(3); do \
     log=$(2)/$$(echo $$run | tr -d '+' | tr '=,' '-_').log; \
@@ -206,8 +210,7 @@ checks.tfm_partition = check-insertion-tfm_partition check-tm2-tfm_partition che
 checks.greenstone_tfm = check-insertion-greenstone_tfm check-flat-timing check-tm2-greenstone_tfm check-power-sources-greenstone_tfm \
   check-floorplan-top check-scan-greenstone_tfm check-spares-greenstone_tfm check-xprop check-bench-four-state
 
-.PHONY: checks-tfm_partition checks-greenstone_tfm
-checks-tfm_partition checks-greenstone_tfm: checks-%:
+checks-%:
 	@mkdir -p $(CHECKS)
 	@passed=0; failed=0; \
 	for check in $(checks.$*); do \

@@ -84,8 +84,20 @@ def spare_kinds(setup):
     return dict(zip(words[::2], words[1::2]))
 
 
-def check(level, cells, connections, macros, kinds, limit, tie_loads):
+def read_used(path):
+    """Spares that an ECO has taken, from its list with an instance column."""
+    with open(path, newline='') as stream:
+        rows = list(csv.DictReader(stream))
+    if not rows or 'instance' not in rows[0]:
+        raise ValueError(f'{path} lists no instance')
+    return {row['instance'] for row in rows}
+
+
+def check(level, cells, connections, macros, kinds, limit, tie_loads, used=frozenset()):
     faults = []
+    for name in sorted(used):
+        if name not in cells:
+            faults.append(f'used spare {name} is not in the layout')
 
     def centre(name):
         master, _, x, y, _ = cells[name]
@@ -95,7 +107,7 @@ def check(level, cells, connections, macros, kinds, limit, tie_loads):
     spares, ties = {kind: [] for kind in kinds}, []
     rows = []
     for name, (master, status, x, y, orient) in sorted(cells.items()):
-        if not name.startswith('spare_'):
+        if not name.startswith('spare_') or name in used:
             continue
         found = SPARE.match(name)
         kind = found.group(2) if found else None
@@ -156,9 +168,13 @@ def check(level, cells, connections, macros, kinds, limit, tie_loads):
     flops = [name for name, (master, _, x, y, _) in cells.items()
              if not name.startswith('spare_') and x is not None and master in macros
              and {'CLK', 'Q'} <= set(macros[master]['pins'])]
-    worst = {}
+    # A flop whose only cover was a spare that an ECO took has lost it to that ECO, which is
+    # counted apart; any other flop beyond the limit is a fault.
+    worst, lost = {}, {}
     for kind, names in spares.items():
         places = [centre(name) for name in names if cells[name][2] is not None and cells[name][0] in macros]
+        taken = [centre(name) for name in used
+                 if name in cells and SPARE.match(name) and SPARE.match(name).group(2) == kind and cells[name][0] in macros]
         if not places:
             faults.append(f'no spare {kind} ({kinds[kind]})')
             continue
@@ -167,11 +183,14 @@ def check(level, cells, connections, macros, kinds, limit, tie_loads):
             x, y = centre(flop)
             distance = min(math.hypot(x - px, y - py) for px, py in places)
             if distance > limit:
-                faults.append(f'flop {flop} is {distance:.1f} um from the nearest {kind}')
+                if any(math.hypot(x - px, y - py) <= limit for px, py in taken):
+                    lost.setdefault(kind, []).append((flop, distance))
+                else:
+                    faults.append(f'flop {flop} is {distance:.1f} um from the nearest {kind}')
             if distance >= far:
                 far, far_flop = distance, flop
         worst[kind] = (len(names), far, far_flop)
-    return rows, ties, flops, worst, faults
+    return rows, ties, flops, worst, lost, faults
 
 
 def main():
@@ -182,16 +201,18 @@ def main():
     parser.add_argument('--csv', help='list of the spares and their tie cells')
     parser.add_argument('--limit', type=float, default=150.0, help='farthest a flop may lie from a spare of each kind, um')
     parser.add_argument('--tie-loads', type=int, default=8, help='most pins that one tie cell may drive')
+    parser.add_argument('--used', help='spares that an ECO took, which leave the list (CSV with an instance column)')
     args = parser.parse_args()
     try:
         level, cells, connections = read_def(args.def_file)
+        used = read_used(args.used) if args.used else set()
         kinds = spare_kinds(args.setup or f'flow/{level}/setup.tcl')
         macros = read_lef(args.lef)
     except (OSError, ValueError) as error:
         print(f"spares: can't run: {error}\nspares: fail")
         return 1
 
-    rows, ties, flops, worst, faults = check(level, cells, connections, macros, kinds, args.limit, args.tie_loads)
+    rows, ties, flops, worst, lost, faults = check(level, cells, connections, macros, kinds, args.limit, args.tie_loads, used)
     if args.csv:
         with open(args.csv, 'w', newline='') as stream:
             writer = csv.DictWriter(stream, fieldnames=['level', 'name', 'kind', 'cell', 'x_um', 'y_um', 'orient'])
@@ -207,6 +228,13 @@ def main():
         print(f'{kind:<10} {kinds[kind]:<18} {count:>5} {far:>9.1f}  {far_flop or "-"}')
     share = 100.0 * (spare_count + len(ties)) / standard if standard else 0.0
     print(f'{spare_count} spares and {len(ties)} tie cells, {share:.2f}% of the standard cells without fill; limit {args.limit:g} um')
+    if used:
+        print(f'{len(used)} spares taken by an ECO are left out: {" ".join(sorted(used))}')
+        for kind, flops_lost in lost.items():
+            farthest = max(distance for _, distance in flops_lost)
+            print(f'{kind}: {len(flops_lost)} flops lost their cover to the ECO, the farthest now {farthest:.1f} um from the nearest {kind}')
+        if not lost:
+            print('no flop lost its cover to the ECO')
     for fault in faults[:40]:
         print(f'FAULT {fault}')
     if len(faults) > 40:

@@ -423,10 +423,19 @@
    task automatic run_test(string name);
      string part;
      if (!$value$plusargs("part=%s", part)) begin
-@@ -1449,6 +1839,7 @@
+@@ -1448,7 +1838,15 @@
+         load_case(name);
          run_script(0);
        end
-       "registers": registers();
+-      "registers": registers();
++      "registers": begin
++        registers();
++        // release 1.2 runs its STATUS clears after the register checks, from both resets
++        if ($test$plusargs("status_clear")) begin
++          power_on();
++          status_clear();
++        end
++      end
 +      "status_clear": status_clear();
        "resets": resets(part);
        default: fatal($sformatf("no run named %s", name));
