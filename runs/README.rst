@@ -292,4 +292,15 @@ routing before detailed routing.
      - not recorded
      - not recorded
      - ``partition_reset_1.rst``
+   * - 27
+     - ``greenstone_tfm`` ECO ``status_clear``
+     - whole sign-off at ``8861c52``, SIGNOFF PASS; a first trial that kept
+       the spare cover failed electrical and clock slew
+     - +0.440
+     - 0
+     - +0.092
+     - none (incremental)
+     - 0
+     - 828,526 (without SRAMs)
+     - ``eco_status_clear.rst``
 

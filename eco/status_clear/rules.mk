@@ -82,3 +82,11 @@ bad-status-clear: $(STATUS_CLEAR)/src/patched
 	! { $(call bench_four_state,$(call design_files,greenstone_tfm),$(BAD)/status_clear,+test=registers$(comma)+status_clear,$(STATUS_CLEAR)/src/tb/greenstone_tfm_tb.sv) ; } > $(BAD)/status_clear.txt
 	grep -q '^+test=registers,+status_clear: FAIL' $(BAD)/status_clear.txt
 	grep -E 'status_clear: [1-9][0-9]* of [0-9]+ reads returned a cleared bit' $(BAD)/status_clear/test-registers_status_clear.log
+
+# the ECO's layout without its list of used spares, whose wired spares then fail the spare check
+BAD_CASES += spares-status_clear
+.PHONY: bad-spares-status_clear
+bad-spares-status_clear:
+	mkdir -p $(BAD)
+	! python3 scripts/spares.py $(STATUS_CLEAR)/final/greenstone_tfm.def > $(BAD)/spares_status_clear.txt
+	grep -q 'FAULT output spare_[0-9]*_flop/Q is connected to net u_apb_regs.snapshot_fresh' $(BAD)/spares_status_clear.txt
