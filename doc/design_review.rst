@@ -232,8 +232,10 @@ after a clear.
      - The specification states the case: a core reset before the write
        completes ends it with ``apb_pslverr``, also when the clear has
        taken effect.
-     - not covered by a run; the ``resets`` runs cover a ``STATUS`` write
-       taken while the core is already in reset
+     - in part, ``resets`` ``core_sweep``: ``rst_n`` starts at 24 ``clk``
+       cycles across a ``STATUS`` clear, about its first 10 ``pclk``
+       cycles, and every write completes. No run checks ``apb_pslverr``
+       there, nor a reset later in the wait
    * - E3
      - A snapshot captured before, in and after the clear's ``clk`` cycle,
        its acknowledge crossing before or after the clear's; an event in

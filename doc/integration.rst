@@ -11,7 +11,11 @@ the top's views and any flat timing of the chip read them.
 The figures below name the run and the commit that produced them. They
 are those of release 1.1, the ``make signoff`` run on a clean checkout of
 commit ``f8b0d42`` in which both levels give SIGNOFF PASS
-(``runs/release_1_1.rst``), unless another run is named.
+(``runs/release_1_1.rst``), unless another run is named. Release 1.2 is
+release 1.1 with the metal-only ECO ``status_clear`` on the top (see Spare
+cells), which changes only wires: the outline, pins, power grid, clock
+structure and every cell's place stay those of release 1.1, and the
+figures that the ECO moves are given with it.
 
 Outline
 -------
@@ -723,7 +727,14 @@ of ``signoff/pending``. The others concern the layout and the views.
        the SDC
    * - spare cells at the top
      - 2.5% of the top's cells rather than about 1%, because every flop of
-       the thin bands must lie within 150 um of each kind
+       the thin bands must lie within 150 um of each kind. After the ECO
+       ``status_clear``, 77 flops near the register file have no spare NAND
+       within 150 um and 72 no NOR (the farthest 186.4 um from one), 2 no
+       OAI and 1 no flop
+   * - scan of the ECO's cells
+     - the ECO's flop ``spare_79_flop`` has no scan input and is on no
+       chain, so scan test reaches neither it nor the six gates of the
+       patch
    * - delay line step
      - the lines move the sinks in steps of about 0.125 ns, and only the
        last stage's size trims finer, so a layout whose own spread nears

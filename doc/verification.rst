@@ -467,6 +467,9 @@ of the access, ``resets`` ``both`` at seed 5 stopped on the patched RTL at
 a trace read that completed after 4,108 ``pclk`` cycles, while markers
 kept the core busy.
 
+The reference model clears the bits and counts at the write and reads the
+core's state directly, so it already follows the rule and is unchanged.
+
 In the four-state simulator with the kit's models (``make
 check-bench-four-state-status_clear``), all twelve runs pass on the
 patched RTL, and the ``STATUS`` clears report 0 of 5,269 reads with a

@@ -88,6 +88,15 @@ acknowledge keeps its place and now drives the mux alone. Spares used, from
 The spare flop joins the ``pclk`` leaf ``clknet_leaf_33_pclk``, 27 um away,
 which then drives seven sinks, and the APB reset branch ``net53784``.
 
+.. image:: ../doc/images/status_clear_patch.png
+   :width: 1000
+
+The nets routed again (green) over the cells from x = 1,480 to 1,940 um and
+y = 560 to 780 um, with the spares used marked, drawn by ``make
+picture-status_clear``. Cluster 79 stands under the partition row at the
+top, cluster 59 at the lower right. The long wires to the west reach the
+clear acknowledge's synchronizer and inverter and the loads of its net.
+
 The 18 nets routed again are those whose pins changed, four tie nets
 included: ``u_apb_regs._0004_``, ``u_apb_regs._0006_``,
 ``u_apb_regs._2920_``, ``u_apb_regs.clear_request``,
@@ -177,6 +186,7 @@ Not checked
 * The figures above come from the working build at commit ``8861c52``;
   the release run's figures replace them below once it has run.
 * Case E2 of the design review (a core reset after the clear has taken
-  effect) is covered only in part by ``resets`` ``core_sweep``.
+  effect) is covered only in part by ``resets`` ``core_sweep``, which
+  checks no ``apb_pslverr`` there.
 * The GDS is not compared byte for byte between runs, because KLayout
   writes the time into it; the final DEF of the ECO is the same in two runs.
