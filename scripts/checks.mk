@@ -277,8 +277,8 @@ bad-power-sources:
 	  $(sources_def) > $(POWER_BAD)/greenstone_tfm.def
 	test "$$(diff $(sources_def) $(POWER_BAD)/greenstone_tfm.def | grep -c '^>')" -eq 1
 	sed -e 's/\["TopMetal2", 5\.00, 1834\.00\]/["TopMetal2", 29.96, 1834.00]/' \
-	  -e 's/\["TopMetal2", 3635\.80, 1834\.00\]/["TopMetal2", 3610.84, 1834.00]/' signoff/greenstone_tfm.toml > $(POWER_BAD)/greenstone_tfm.toml
-	test "$$(diff signoff/greenstone_tfm.toml $(POWER_BAD)/greenstone_tfm.toml | grep -c '^>')" -eq 1
+	  -e 's/\["TopMetal2", 3635\.80, 1834\.00\]/["TopMetal2", 3610.84, 1834.00]/' signoff/greenstone_tfm.settings.toml > $(POWER_BAD)/greenstone_tfm.toml
+	test "$$(diff signoff/greenstone_tfm.settings.toml $(POWER_BAD)/greenstone_tfm.toml | grep -c '^>')" -eq 1
 	status=0; python3 scripts/power_sources.py $(POWER_BAD)/greenstone_tfm.def $(POWER_BAD)/greenstone_tfm.toml > $(BAD)/power_sources.txt || status=$$?; \
 	  test $$status -eq 1
 	test "$$(grep -c '^FAULT' $(BAD)/power_sources.txt)" -eq 8
