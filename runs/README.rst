@@ -303,4 +303,37 @@ routing before detailed routing.
      - 0
      - 828,526 (without SRAMs)
      - ``eco_status_clear.rst``
+   * - 28
+     - ``tfm_partition``
+     - release 1.2, clean checkout of ``63eb31a``, SIGNOFF PASS; final DEF
+       equal to release 1.1's
+     - +0.838
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 359,823 (without the SRAM)
+     - ``release_1_2.rst``
+   * - 29
+     - ``greenstone_tfm``
+     - release 1.2, clean checkout of ``63eb31a``, SIGNOFF PASS; final DEF
+       equal to release 1.1's
+     - +0.440
+     - 0
+     - +0.094
+     - 44 tracks on 44 edges
+     - 0
+     - 828,526 (without SRAMs)
+     - ``release_1_2.rst``
+   * - 30
+     - ``greenstone_tfm`` ECO ``status_clear``
+     - release 1.2, clean checkout of ``63eb31a``, SIGNOFF PASS; final DEF
+       equal to the working build's
+     - +0.440
+     - 0
+     - +0.092
+     - none (incremental)
+     - 0
+     - 828,526 (without SRAMs)
+     - ``release_1_2.rst``, ``eco_status_clear.rst``
 

@@ -167,10 +167,15 @@ Sign-off and checks
      - 1.956 to 1.990 ns
      - 1.960 to 1.994 ns
 
-Every ``pclk`` sink arrives about 12 ps later after the ECO. The tree's
+The figures are those of the release 1.2 run at ``63eb31a``
+(``release_1_2.rst``), whose ECO layout equals the working build's byte for
+byte. Every ``pclk`` sink arrives about 12 ps later after the ECO, and the
+partitions' ``clk`` sinks about 6 ps later (4.623 to 4.869 ns against
+4.617 to 4.863 ns). The tree's
 root buffer ``clkbuf_0_pclk`` and the last stages of the ``pclk`` line
 stand beside cluster 79, and the patch's new wires add coupling to their
-nets (``clknet_0_pclk`` reads 10.0 fF against 9.2). The new sink lies 327
+nets (``clknet_0_pclk`` reads 10.0 fF against 9.2). The line of the
+partitions' ``clk`` branch (``clk_partition_line*``) stands there too. The new sink lies 327
 ps inside the slow window's upper end, against the 50 ps margin of release
 1.1. The fast window stays the one pending row (design review R12).
 
@@ -183,8 +188,6 @@ therefore not reached by the scan chains; the bench covers their function.
 Not checked
 -----------
 
-* The figures above come from the working build at commit ``8861c52``;
-  the release run's figures replace them below once it has run.
 * Case E2 of the design review (a core reset after the clear has taken
   effect) is covered only in part by ``resets`` ``core_sweep``, which
   checks no ``apb_pslverr`` there.
