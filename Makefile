@@ -47,6 +47,10 @@ build/$(1)/$(2).odb: build/$(1)/stamps/$(2) $(call stage_needs,$(1),$(2))
 $(2)-$(1): build/$(1)/$(2).odb
 endef
 
+# a routed DEF streamed with the layouts of its cells and blocks: $(call merge_gds,DEF,LEFS,LAYOUTS,TOP,GDS,LOG)
+merge_gds = klayout -zz -rd design_def=$(1) -rd lefs="$(2)" -rd layouts="$(3)" -rd layer_map=$(PLATFORM)/sg13g2.map \
+  -rd top=$(4) -rd out=$(CURDIR)/$(5) -r flow/gds.py > $(6) 2>&1
+
 # parasitics of a routed DEF as sign-off extracts them: $(call extract,LEFS,DEF,SPEF,LOG)
 extract = EXTRACT_LEFS="$(1)" EXTRACT_DEF=$(2) EXTRACT_SPEF=$(3) openroad -exit -no_splash -threads $(THREADS) flow/extract.tcl > $(4) 2>&1
 
@@ -62,8 +66,7 @@ build/$(1)/final/$(1).def: build/$(1)/stamps/views build/$(1)/eco.odb
 	)
 
 build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def
-	klayout -zz -rd design_def=build/$(1)/final/$(1).def -rd lefs="$$($(1)_lefs)" -rd layouts="$(2)" \
-	  -rd layer_map=$(PLATFORM)/sg13g2.map -rd top=$(1) -rd out=$(CURDIR)/$$@ -r flow/gds.py > build/$(1)/logs/gds.log 2>&1
+	$$(call merge_gds,build/$(1)/final/$(1).def,$$($(1)_lefs),$(2),$(1),$$@,build/$(1)/logs/gds.log)
 
 .PHONY: views-$(1)
 views-$(1): build/$(1)/final/$(1).gds

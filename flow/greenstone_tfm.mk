@@ -32,8 +32,7 @@ build/greenstone_tfm/final/greenstone_tfm.def: build/greenstone_tfm/stamps/views
 top_lefs = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(call sram_lef,$(SRAM_TOP)) $(abspath $(PARTITION_LEF))
 top_layouts = $(PLATFORM)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_TOP).gds build/tfm_partition/final/tfm_partition.gds
 build/greenstone_tfm/final/greenstone_tfm.gds: build/greenstone_tfm/final/greenstone_tfm.def build/tfm_partition/final/tfm_partition.gds
-	klayout -zz -rd design_def=$< -rd lefs="$(top_lefs)" -rd layouts="$(top_layouts)" \
-	  -rd layer_map=$(PLATFORM)/sg13g2.map -rd top=greenstone_tfm -rd out=$(CURDIR)/$@ -r flow/gds.py > build/greenstone_tfm/logs/gds.log 2>&1
+	$(call merge_gds,$<,$(top_lefs),$(top_layouts),greenstone_tfm,$@,build/greenstone_tfm/logs/gds.log)
 
 .PHONY: views-greenstone_tfm
 views-greenstone_tfm: build/greenstone_tfm/final/greenstone_tfm.gds

@@ -96,11 +96,14 @@ insertion-trial-slow insertion-trial-fast: insertion-trial-%:
 # The checks name no layout file as a prerequisite, so that they never start the flow.
 tm2_require.greenstone_tfm = --require-shapes
 
+final_gds = $(or $(final_gds.$(1)),build/$(1)/final/$(1).gds)
+
 define tm2_rules
 .PHONY: check-tm2-$(1)
 check-tm2-$(1):
 	mkdir -p $(CHECKS)
-	python3 scripts/tm2_spacing.py build/$(1)/final/$(1).gds --top $(1) $(tm2_require.$(1)) --report $(CHECKS)/tm2_spacing_$(1).txt 2> $(CHECKS)/tm2_spacing_$(1).log
+	python3 scripts/tm2_spacing.py $(call final_gds,$(1)) --top $(call design_of,$(1)) $(tm2_require.$(call design_of,$(1))) \
+	  --report $(CHECKS)/tm2_spacing_$(1).txt 2> $(CHECKS)/tm2_spacing_$(1).log
 endef
 $(foreach block,tfm_partition greenstone_tfm,$(eval $(call tm2_rules,$(block))))
 
@@ -165,9 +168,8 @@ scan_shift = mkdir -p $(3) && \
     python3 scripts/scan_shift.py judge $(3)/sim.log $(4) --stitch build/$(1)/logs/place.log $(scan_inner.$(1)) && test $$status -eq 0; }
 
 # SCAN_NETLISTS, top first, takes an earlier netlist, such as the placed one, before sign-off has run
-.PHONY: check-scan-tfm_partition check-scan-greenstone_tfm
-check-scan-tfm_partition check-scan-greenstone_tfm: check-scan-%: $(SCAN_CELLS)
-	$(call scan_shift,$*,$(or $(SCAN_NETLISTS),$(foreach level,$(levels.$*),$(call level_netlist,$(level)))),$(CHECKS)/scan_$*,$(CHECKS)/scan_shift_$*.txt)
+check-scan-%: $(SCAN_CELLS)
+	$(call scan_shift,$(call design_of,$*),$(or $(SCAN_NETLISTS),$(foreach level,$(levels.$*),$(call level_netlist,$(level)))),$(CHECKS)/scan_$*,$(CHECKS)/scan_shift_$*.txt)
 
 # four-state reset check of the top's RTL with the kit's SRAM and cell models
 XPROP_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SRAM_MODELS)
@@ -184,7 +186,8 @@ check-xprop:
 	$(call xprop,$(call design_files,greenstone_tfm),$(CHECKS)/xprop,$(CHECKS)/xprop.txt)
 
 # every bench run of the top in the four-state simulator, from the kit's cell and SRAM models
-BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('designs/greenstone_tfm.json'))['bench']['plusargs']))")
+bench_runs = $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('designs/$(1).json'))['bench']['plusargs']))")
+BENCH_RUNS = $(call bench_runs,greenstone_tfm)
 BENCH_PERIOD = $(shell python3 -c "import json; print(json.load(open('designs/greenstone_tfm.json'))['clocks'][0]['period_ns'])")
 
 # $(call bench_four_state,RTL_FILES,FOLDER,RUNS[,TESTBENCH]), one shell command; a run passes when it exits 0 with BENCH PASS last

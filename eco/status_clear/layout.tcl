@@ -230,12 +230,12 @@ lappend existing clear_ack_seen
 # Each gate takes the nearest free spare of its kind. The register goes first, where its distance
 # to the patch and to the nearest clock leaf add up to the least, since a long clock wire breaks
 # the clock's slew limit.
-proc distance_to {point x y} {
-  expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}
+proc patch_cost {x y} {
+  distance $x $y [list $::patch_x $::patch_y]
 }
 
 proc register_cost {x y} {
-  expr {[distance_to [list $::patch_x $::patch_y] $x $y] + [tcl::mathfunc::min {*}[lmap leaf $::clock_leaves {distance $x $y [lindex $leaf 1]}]]}
+  expr {[patch_cost $x $y] + [tcl::mathfunc::min {*}[lmap leaf $::clock_leaves {distance $x $y [lindex $leaf 1]}]]}
 }
 
 set used {}
@@ -246,7 +246,7 @@ foreach {gate kind inputs output} $gates {
     set apb_reset [nearest $reset_branches {*}[centre $spare]]
     puts "status_clear: [$spare getName] joins clock leaf [$clock_leaf getName] and reset net [$apb_reset getName]"
   } else {
-    set spare [take_spare $kind [list distance_to [list $patch_x $patch_y]]]
+    set spare [take_spare $kind patch_cost]
   }
   foreach {pin name} $inputs {
     join_pin $spare $pin [net_of $name]

@@ -29,8 +29,7 @@ $(STATUS_CLEAR)/final/greenstone_tfm.def: $(STATUS_CLEAR)/stamps/layout build/gr
 	$(call extract,$(top_lefs),$@,$(STATUS_CLEAR)/final/greenstone_tfm.spef,$(STATUS_CLEAR)/logs/extract.log)
 
 $(STATUS_CLEAR)/final/greenstone_tfm.gds: $(STATUS_CLEAR)/final/greenstone_tfm.def build/tfm_partition/final/tfm_partition.gds
-	klayout -zz -rd design_def=$< -rd lefs="$(top_lefs)" -rd layouts="$(top_layouts)" \
-	  -rd layer_map=$(PLATFORM)/sg13g2.map -rd top=greenstone_tfm -rd out=$(CURDIR)/$@ -r flow/gds.py > $(STATUS_CLEAR)/logs/gds.log 2>&1
+	$(call merge_gds,$<,$(top_lefs),$(top_layouts),greenstone_tfm,$@,$(STATUS_CLEAR)/logs/gds.log)
 
 .PHONY: status_clear layout-status_clear signoff-status_clear
 layout-status_clear: $(STATUS_CLEAR)/final/greenstone_tfm.gds
@@ -45,28 +44,22 @@ STATUS_CLEAR_CHECKS = build/checks/status_clear
 levels.$(STATUS_CLEAR_LEVEL) = $(STATUS_CLEAR_LEVEL) tfm_partition
 design.$(STATUS_CLEAR_LEVEL) = greenstone_tfm
 window.$(STATUS_CLEAR_LEVEL) = $(INSERTION_WINDOW)
+final_gds.$(STATUS_CLEAR_LEVEL) = $(STATUS_CLEAR)/final/greenstone_tfm.gds
 $(eval $(call insertion_rules,$(STATUS_CLEAR_LEVEL)))
+$(eval $(call tm2_rules,$(STATUS_CLEAR_LEVEL)))
 
-checks.$(STATUS_CLEAR_LEVEL) = check-insertion-$(STATUS_CLEAR_LEVEL) check-flat-timing check-tm2-status_clear \
-  check-power-sources-greenstone_tfm check-scan-status_clear check-spares-greenstone_tfm check-bench-four-state-status_clear
+# The scan check runs the release's chains, since the ECO stitches nothing: the spare flop has no scan input.
+checks.$(STATUS_CLEAR_LEVEL) = check-insertion-$(STATUS_CLEAR_LEVEL) check-flat-timing check-tm2-$(STATUS_CLEAR_LEVEL) \
+  check-power-sources-greenstone_tfm check-scan-$(STATUS_CLEAR_LEVEL) check-spares-greenstone_tfm check-bench-four-state-status_clear
 
-.PHONY: checks-status_clear check-tm2-status_clear check-scan-status_clear check-bench-four-state-status_clear
+.PHONY: checks-status_clear check-bench-four-state-status_clear
 checks-status_clear:
 	@$(MAKE) --no-print-directory checks-$(STATUS_CLEAR_LEVEL) CHECKS=$(STATUS_CLEAR_CHECKS) FLAT_BLOCK=$(STATUS_CLEAR_LEVEL) \
 	  SOURCES_DEF=$(STATUS_CLEAR)/final/greenstone_tfm.def SPARES_DEF=$(STATUS_CLEAR)/final/greenstone_tfm.def \
 	  SPARES_USED=$(STATUS_CLEAR)/reports/spares_used.csv
 
-check-tm2-status_clear:
-	mkdir -p $(CHECKS)
-	python3 scripts/tm2_spacing.py $(STATUS_CLEAR)/final/greenstone_tfm.gds --top greenstone_tfm $(tm2_require.greenstone_tfm) \
-	  --report $(CHECKS)/tm2_spacing_status_clear.txt 2> $(CHECKS)/tm2_spacing_status_clear.log
-
-# The chains are those of the release, since the ECO stitches nothing: the spare flop has no scan input.
-check-scan-status_clear: $(SCAN_CELLS)
-	$(call scan_shift,greenstone_tfm,$(foreach level,$(levels.$(STATUS_CLEAR_LEVEL)),$(call level_netlist,$(level))),$(CHECKS)/scan_status_clear,$(CHECKS)/scan_shift_status_clear.txt)
-
 # every bench run of the ECO's design in the four-state simulator
-STATUS_CLEAR_RUNS = $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('designs/greenstone_tfm_status_clear.json'))['bench']['plusargs']))")
+STATUS_CLEAR_RUNS = $(call bench_runs,greenstone_tfm_status_clear)
 
 check-bench-four-state-status_clear: $(STATUS_CLEAR)/src/patched
 	@$(call bench_four_state,$(status_clear_files),$(CHECKS)/bench,$(STATUS_CLEAR_RUNS),$(STATUS_CLEAR)/src/tb/greenstone_tfm_tb.sv)
