@@ -132,9 +132,8 @@ check-floorplan: build/tfm_partition/place.odb
 
 # sign-off runs of the bench, one for each configuration, each into a folder of its own because a
 # run empties its folder first
-BENCHES = bench bench-status_clear
+BENCHES = bench
 config.bench = signoff/greenstone_tfm.toml
-config.bench-status_clear = signoff/greenstone_tfm_status_clear.toml
 
 .PHONY: $(BENCHES)
 $(BENCHES):
@@ -186,14 +185,14 @@ pictures: build/tfm_partition/place.odb
 .PHONY: signoff signoff-tfm_partition signoff-greenstone_tfm signoff-checks
 signoff:
 	@status=0; \
-	for step in signoff-tfm_partition signoff-greenstone_tfm signoff-status_clear signoff-checks; do \
+	for step in signoff-tfm_partition signoff-greenstone_tfm signoff-checks; do \
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "signoff: $$step failed"; }; \
 	done; \
 	exit $$status
 
 signoff-checks:
 	@status=0; \
-	for step in checks-tfm_partition checks-greenstone_tfm checks-status_clear check-scripts-fail; do \
+	for step in checks-tfm_partition checks-greenstone_tfm check-scripts-fail; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
@@ -210,4 +209,3 @@ signoff-greenstone_tfm: build/greenstone_tfm/final/greenstone_tfm.gds
 # the project's own checks
 include scripts/checks.mk
 include flow/handoff.mk
-include eco/status_clear/rules.mk

@@ -5,16 +5,16 @@ HANDOFF_LEVELS = tfm_partition greenstone_tfm
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 
-# Each level is handed off from the release it was laid out in and the ECOs on it since: the
-# partition as release 1.1 built it, the top with the STATUS clear ECO.
-release.tfm_partition = 1.1
-release.greenstone_tfm = 1.1
+# Each level is handed off from the release it was laid out in and the ECOs on it since; release 1.3
+# lays out both levels anew, with no ECO on either.
+release.tfm_partition = 1.3
+release.greenstone_tfm = 1.3
 eco.tfm_partition =
-eco.greenstone_tfm = status_clear
+eco.greenstone_tfm =
 views.tfm_partition = build/tfm_partition
-views.greenstone_tfm = build/status_clear
+views.greenstone_tfm = build/greenstone_tfm
 database.tfm_partition = build/tfm_partition/eco.odb
-database.greenstone_tfm = build/status_clear/status_clear.odb
+database.greenstone_tfm = build/greenstone_tfm/eco.odb
 
 cells.slow = slow_1p08V_125C
 cells.typ = typ_1p20V_25C
@@ -80,7 +80,7 @@ $(HANDOFF)/manifest.csv: $(handoff_files) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --out $@ $(handoff_sources) $(handoff_views)
 
 .PHONY: handoff
-handoff: views-tfm_partition views-greenstone_tfm layout-status_clear $(HANDOFF)/manifest.csv
+handoff: views-tfm_partition views-greenstone_tfm $(HANDOFF)/manifest.csv
 	cat $(HANDOFF)/manifest.csv
 
 # pin tables of both levels, from their final DEFs

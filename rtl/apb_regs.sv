@@ -355,6 +355,7 @@ module apb_regs
 
   access_t     access_state;
   logic        clear_request;
+  logic        snapshot_fresh;
   logic [4:0]  clear_bits;
   logic        trace_request_reg;
   logic [31:0] trace_hold;
@@ -392,7 +393,7 @@ module apb_regs
             access_state <= ACCESS_IDLE;
           end else if (!clear_request && !clear_ack_sync) begin
             clear_request <= 1'b1;
-          end else if (clear_request && clear_ack_sync) begin
+          end else if (clear_request && clear_ack_sync && status_take && snapshot_fresh) begin
             clear_request <= 1'b0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b0;
@@ -420,6 +421,15 @@ module apb_regs
 
         default: access_state <= ACCESS_IDLE;
       endcase
+    end
+  end
+
+  // a clear waits for a snapshot requested after its acknowledge
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      snapshot_fresh <= 1'b0;
+    end else begin
+      snapshot_fresh <= clear_request && clear_ack_sync && (snapshot_fresh || !status_request);
     end
   end
 

@@ -1,96 +1,0 @@
-{
-  "top": "greenstone_tfm",
-  "files": [
-    "build/status_clear/src/rtl/tfm_pkg.sv",
-    "build/status_clear/src/rtl/clock_gate.sv",
-    "build/status_clear/src/rtl/sync_cell.sv",
-    "build/status_clear/src/rtl/reset_sync.sv",
-    "build/status_clear/src/rtl/sample_bank.sv",
-    "build/status_clear/src/rtl/capture.sv",
-    "build/status_clear/src/rtl/align_lane.sv",
-    "build/status_clear/src/rtl/align_state.sv",
-    "build/status_clear/src/rtl/gather_xbar.sv",
-    "build/status_clear/src/rtl/sequencer.sv",
-    "build/status_clear/src/rtl/apb_regs.sv",
-    "build/status_clear/src/rtl/image_out.sv",
-    "build/status_clear/src/rtl/partition_ctrl.sv",
-    "build/status_clear/src/rtl/tof_gen.sv",
-    "build/status_clear/src/rtl/interp_lane.sv",
-    "build/status_clear/src/rtl/pixel_sum.sv",
-    "build/status_clear/src/rtl/accumulator.sv",
-    "build/status_clear/src/rtl/tfm_partition.sv",
-    "build/status_clear/src/rtl/greenstone_tfm.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
-    },
-    {
-      "port": "pclk",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "greenstone_tfm_tb",
-    "files": [
-      "build/status_clear/src/tb/greenstone_tfm_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=lag",
-      "+test=edges",
-      "+test=markers",
-      "+test=cadence",
-      "+test=stalls +seed=3",
-      "+test=registers +status_clear",
-      "+test=resets +part=core",
-      "+test=resets +part=core_sweep",
-      "+test=resets +part=apb",
-      "+test=resets +part=apb_sweep",
-      "+test=resets +part=both +seed=5"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "model/tfm_model.py",
-  "macros": [
-    "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "tfm_partition"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/greenstone_tfm.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "pass_lane_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
