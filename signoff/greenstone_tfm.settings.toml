@@ -13,6 +13,11 @@ gds = "build/tfm_partition/final/tfm_partition.gds"
 lib = { slow = "build/tfm_partition/final/tfm_partition_slow.lib", typical = "build/tfm_partition/final/tfm_partition_typ.lib", fast = "build/tfm_partition/final/tfm_partition_fast.lib" }
 report = "build/signoff/tfm_partition/report.json"
 
+# release 1.3 power recovery: 10% below release 1.2's 157.48 mW on the locked workload
+[[goal]]
+figure = "power_mw"
+max = 141.7
+
 # The top is fed at both ends of each TopMetal2 strap, where the strap meets the west and the
 # east die edge; the points are those that the power grid stage writes.
 [power]

@@ -98,3 +98,8 @@ input_ns = [0.0, 20.0]
 name = ["bank_addr", "pass_busy", "out_valid", "out_data", "out_last"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
+
+# release 1.3 power recovery: 10% below release 1.2's 21.63 mW on the locked workload
+[[goal]]
+figure = "power_mw"
+max = 19.4
