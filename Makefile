@@ -208,4 +208,5 @@ signoff-greenstone_tfm: build/greenstone_tfm/final/greenstone_tfm.gds
 
 # the project's own checks
 include scripts/checks.mk
+include scripts/power.mk
 include flow/handoff.mk
