@@ -58,6 +58,7 @@ UNITS = {
 }
 
 CLOCK_PORTS = ['clk', 'pclk']
+OUTSIDE = {'repair cells outside units', 'top-level logic', 'fill, antenna and ties', 'other'}
 
 
 def fail(message):
@@ -168,7 +169,7 @@ def clock_trees(cells, pins):
         elif re.match(r'sg13g2_(buf|inv)_', cell) and 'A' in connections:
             buffers[connections['A']].append(name)
 
-    clock_buffers, reach, root_of = set(), {}, {}
+    clock_buffers, reach, root_of = {}, {}, {}
 
     def walk(source, net):
         seen, stack, reached = set(), [net], {'flops': [], 'gates': []}
@@ -180,7 +181,7 @@ def clock_trees(cells, pins):
             reached['flops'] += flops.get(net, [])
             reached['gates'] += gates.get(net, [])
             for buffer in buffers.get(net, []):
-                clock_buffers.add(buffer)
+                clock_buffers[buffer] = source
                 out = pins[buffer].get('X') or pins[buffer].get('Y')
                 if out:
                     stack.append(out)
@@ -275,6 +276,38 @@ def check_total(label, watts, figure_mw):
         fail(f'{label}: instances add up to {total_mw:.3f} mW, report.json gives {figure_mw:.3f} mW')
 
 
+def summarize(top, instances, cells, pins):
+    """Power of each unit by cell kind, and of each cell kind."""
+    units = assign_units(top, instances)
+    reach, root_of, clock_buffers = clock_trees(cells, pins)
+    missing = [name for name, cell, *_ in instances
+               if cell_kind(cell) == 'flop' and name not in root_of and units[name] != 'spares']
+    if missing:
+        fail(f'{len(missing)} flops of {top} are reached from no clock port, first {missing[0]}')
+
+    columns = ['flop', 'clock gate', 'combinational', 'buffer', 'SRAM']
+    summary = defaultdict(lambda: {'cells': 0, 'flops': 0, 'total': 0.0, **{column: 0.0 for column in columns}})
+    kinds = defaultdict(lambda: {'cells': 0, 'internal': 0.0, 'switching': 0.0, 'leakage': 0.0, 'total': 0.0})
+    total_w = 0.0
+    for name, cell, internal, switching, leakage, total in instances:
+        kind = cell_kind(cell)
+        if kind == 'buffer/delay' or (kind == 'combinational' and name in clock_buffers):
+            kind = 'clock buffer' if name in clock_buffers else 'buffer/delay'
+        line = summary[units[name]]
+        line['cells'] += 1
+        line['total'] += total
+        line['flops'] += kind == 'flop'
+        column = {'clock buffer': 'buffer', 'buffer/delay': 'buffer'}.get(kind, kind)
+        if column in columns:
+            line[column] += total
+        entry = kinds[kind]
+        entry['cells'] += 1
+        for key, value in zip(['internal', 'switching', 'leakage', 'total'], [internal, switching, leakage, total]):
+            entry[key] += value
+        total_w += total
+    return units, summary, kinds, reach, root_of, clock_buffers, total_w
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('run', help='sign-off run folder of the level')
@@ -311,33 +344,7 @@ def main():
         print(f'{partition_count} x tfm_partition = {partition_w * 1e3:.3f} mW, {100 * share:.1f}% of {top}\n')
 
     # by unit
-    units = assign_units(top, instances)
-    reach, root_of, clock_buffers = clock_trees(cells, pins)
-    missing = [name for name, cell, *_ in instances
-               if cell_kind(cell) == 'flop' and name not in root_of and units[name] != 'spares']
-    if missing:
-        fail(f'{len(missing)} flops reached from no clock port, first {missing[0]}')
-
-    columns = ['flop', 'clock gate', 'combinational', 'buffer', 'SRAM']
-    summary = defaultdict(lambda: {'cells': 0, 'flops': 0, 'total': 0.0, **{column: 0.0 for column in columns}})
-    kinds = defaultdict(lambda: {'cells': 0, 'internal': 0.0, 'switching': 0.0, 'leakage': 0.0, 'total': 0.0})
-    total_w = 0.0
-    for name, cell, internal, switching, leakage, total in instances:
-        kind = cell_kind(cell)
-        if kind == 'buffer/delay' or (kind == 'combinational' and name in clock_buffers):
-            kind = 'clock buffer' if name in clock_buffers else 'buffer/delay'
-        line = summary[units[name]]
-        line['cells'] += 1
-        line['total'] += total
-        line['flops'] += kind == 'flop'
-        column = {'clock buffer': 'buffer', 'buffer/delay': 'buffer'}.get(kind, kind)
-        if column in columns:
-            line[column] += total
-        entry = kinds[kind]
-        entry['cells'] += 1
-        for key, value in zip(['internal', 'switching', 'leakage', 'total'], [internal, switching, leakage, total]):
-            entry[key] += value
-        total_w += total
+    units, summary, kinds, reach, root_of, clock_buffers, total_w = summarize(top, instances, cells, pins)
     if partition_count:
         summary['partitions']['total'] += partition_w
         kinds['partition']['total'] += partition_w
@@ -360,6 +367,58 @@ def main():
             for kind, entry in sorted(kinds.items(), key=lambda item: -item[1]['total'])]
     table(['kind', 'cells', 'internal mW', 'switching mW', 'leakage mW', 'total mW', 'share %'], rows,
           f'{top} by cell kind')
+
+    # the whole chip, the partition's kinds counted once for each placed copy
+    if partition_count:
+        part_instances = read_instances(partition_folder / 'power/instances.tsv')
+        part_cells, part_pins = read_netlist(partition_folder / 'layout/final.v')
+        *_, part_kinds, _, _, _, part_w = summarize('tfm_partition', part_instances, part_cells, part_pins)
+        check_total('tfm_partition units', part_w, partition_figures['power_mw'])
+        chip = defaultdict(lambda: [0, 0.0])
+        for kind, entry in kinds.items():
+            if kind != 'partition':
+                chip[kind][0] += entry['cells']
+                chip[kind][1] += entry['total']
+        for kind, entry in part_kinds.items():
+            chip[kind][0] += partition_count * entry['cells']
+            chip[kind][1] += partition_count * entry['total']
+        check_total(f'{top} and its partitions', sum(watts for _, watts in chip.values()), figures['power_mw'])
+        rows = [[kind, cells_of, mw(watts), f"{100 * watts / (figures['power_mw'] * 1e-3):.1f}"]
+                for kind, (cells_of, watts) in sorted(chip.items(), key=lambda item: -item[1][1])]
+        table(['kind', 'cells', 'total mW', 'share %'], rows, f'{top} with {partition_count} partitions by cell kind')
+
+    # clock buffers by the clock or clock gate that drives them
+    trees = defaultdict(lambda: [0, 0.0])
+    for name, _, _, _, _, total in instances:
+        if name in clock_buffers:
+            source = clock_buffers[name]
+            label = source if source in CLOCK_PORTS else f'{group_of(source)} ({port_of(source, root_of)})'
+            trees[label][0] += 1
+            trees[label][1] += total
+    rows = [[label, count, mw(watts)] for label, (count, watts) in sorted(trees.items(), key=lambda item: -item[1][1])]
+    table(['clock buffers after', 'cells', 'mW'], limit(rows), f'{top} clock buffers by source')
+
+    # cells outside the RTL's units, by the step that added them
+    added = defaultdict(lambda: [0, 0.0])
+    for name, cell, _, _, _, total in instances:
+        if units[name] in OUTSIDE:
+            prefix = re.sub(r'[0-9_]+$', '', name) or 'synthesis'
+            added[(prefix, cell_kind(cell))][0] += 1
+            added[(prefix, cell_kind(cell))][1] += total
+    rows = [[prefix, kind, count, mw(watts)]
+            for (prefix, kind), (count, watts) in sorted(added.items(), key=lambda item: -item[1][1])]
+    table(['name', 'kind', 'cells', 'mW'], limit(rows), f'{top} cells outside the units')
+
+    # drive strength
+    drives = defaultdict(lambda: [0, 0.0])
+    for name, cell, _, _, _, total in instances:
+        size = re.search(r'_(\d+)$', cell)
+        kind = 'clock buffer' if name in clock_buffers else cell_kind(cell)
+        if size and kind not in ('fill, antenna, tie', 'SRAM', 'partition'):
+            drives[(kind, int(size[1]))][0] += 1
+            drives[(kind, int(size[1]))][1] += total
+    rows = [[kind, f'x{size}', count, mw(watts)] for (kind, size), (count, watts) in sorted(drives.items())]
+    table(['kind', 'drive', 'cells', 'mW'], rows, f'{top} by drive strength')
 
     # activity of SRAM enables
     power_of = {name: total for name, _, _, _, _, total in instances}
