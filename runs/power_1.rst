@@ -229,3 +229,36 @@ activity, not a count. The simulation counts only SRAM accesses and the use
 of pass reads; alignment and trace reads are taken as used. The switching of
 address and data buses in idle cycles is not split from their drivers'
 power, and a flop's clock-pin power is not split from its data power.
+
+Measures planned for release 1.3
+--------------------------------
+
+Each measure names the line above that it attacks. The expected saving is
+the line's flop power times the share of cycles whose clock edge it
+removes, plus the leaf buffers of the ungated tree that then drive only
+gated registers (about 6 uW each, eight sinks a leaf). Measured savings are
+given in the record of release 1.3.
+
+====  =========================================================  ===========================  ================
+item  measure                                                    line attacked                expected saving
+====  =========================================================  ===========================  ================
+P1    clock gate on the configuration copy (``cfg_valid``) for   partition ``u_ctrl``         2.4 to 2.7 mW a
+      ``u_ctrl``'s configuration registers                       registers, 2.78 mW           partition
+P2    gates on the load conditions of the accumulator's request  partition accumulator        0.1 to 0.2 mW a
+      registers and the other free-running partition registers   and readout                  partition
+T1    bank read register loaded only in the cycle after a read   ``g_bank[*].u_bank.rdata``,  1.2 to 1.4 mW
+                                                                 3.97 mW
+T2    gates on the image output's entry, image and skid          ``u_image_out``, 1.97 mW     1.7 to 1.9 mW
+      registers, on their own loads
+T3    capture port register loaded only with a beat              ``u_capture.data_q``,        1.0 to 1.3 mW
+                                                                 1.92 mW
+T4    gates on the register file's configuration copies on       ``u_apb_regs`` free          0.9 to 1.0 mW
+      ``pclk``                                                   registers, 1.11 mW
+T5    gates on the sequencer's free-running registers            ``u_sequencer``, 1.10 mW     up to 0.8 mW
+====  =========================================================  ===========================  ================
+
+P1 and P2 bring the partition to about 18.9 mW, and the top's four copies
+down by about 10.8 mW. T1 to T5 take the top's own cells down by about
+5 to 6 mW, to about 65 mW, for a top figure near 141 mW. The SRAM enables
+are not a measure, since no SRAM is enabled without an access and 98.9% of
+pass reads are used.
