@@ -23,11 +23,9 @@ memory.slow = slow_1p08V_125C
 memory.typ = typ_1p20V_25C
 memory.fast = fast_1p32V_m55C
 
-# The platform's extraction rules hold a single nominal model. The slow and fast parasitics take its
-# capacitance 12% up and down, the spread that sign-off reads at this kit.
-capacitance.slow = 1.12
-capacitance.typ = 1
-capacitance.fast = 0.88
+# The platform's extraction rules hold a single nominal model, so each corner's parasitics scale
+# its capacitance by the flow's wire_cap_scale: $(call capacitance,CORNER)
+capacitance = $(shell sed -n 's/^set wire_cap_scale {.*\<$(1) \([0-9.]*\).*}$$/\1/p' flow/lib.tcl)
 
 # libraries of one level at one corner: $(call handoff_libs,BLOCK,CORNER)
 handoff_libs.tfm_partition = $(call sram_view,$(SRAM_PARTITION),lib,_$(memory.$(1)).lib)
@@ -43,8 +41,9 @@ define handoff_rules
 $$(call stamp,$(views.$(1))/stamps/handoff,flow/handoff.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc))
 
 $(foreach corner,$(HANDOFF_CORNERS),$(views.$(1))/final/$(1)_$(corner).spef): $(views.$(1))/final/$(1)_%.spef: $(views.$(1))/final/$(1).def
-	sed '1,20s/^\*C_UNIT .*/*C_UNIT $$(capacitance.$$*) PF/' $(views.$(1))/final/$(1).spef > $$@.part
-	grep -q '^\*C_UNIT $$(capacitance.$$*) PF$$$$' $$@.part
+	test -n "$$(call capacitance,$$*)" || { echo "flow/lib.tcl gives no capacitance scale for $$*"; exit 1; }
+	sed '1,20s/^\*C_UNIT .*/*C_UNIT $$(call capacitance,$$*) PF/' $(views.$(1))/final/$(1).spef > $$@.part
+	grep -q '^\*C_UNIT $$(call capacitance,$$*) PF$$$$' $$@.part
 	mv $$@.part $$@
 
 $(foreach mode,$(HANDOFF_MODES),$(views.$(1))/final/$(1)_$(mode).sdc): $(views.$(1))/final/$(1)_%.sdc: $(views.$(1))/stamps/handoff \

@@ -44,8 +44,20 @@ proc lef_via_resistance {} {
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Sign-off scales the extracted wire capacitance by corner, and writes the scale as the C_UNIT
-# of its parasitics files.
-set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+# of its parasitics files. The hand-off's parasitics take the scale from this line.
+set wire_cap_scale {slow 1.12 typ 1 fast 0.88}
+
+# spare cells of both levels, one of each kind to a cluster; the spare check reads this list too
+set spare_kinds {
+  inverter sg13g2_inv_2
+  nand sg13g2_nand2_1
+  nor sg13g2_nor2_1
+  aoi sg13g2_a21oi_1
+  oai sg13g2_o21ai_1
+  mux sg13g2_mux2_1
+  flop sg13g2_dfrbpq_1
+  buffer sg13g2_buf_2
+}
 
 # nominal parasitics read at each corner with that corner's capacitance scale
 proc read_scaled_parasitics {extracted corners} {

@@ -196,7 +196,7 @@ def check(level, cells, connections, macros, kinds, limit, tie_loads, used=froze
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('def_file', help='placed or final DEF of a level')
-    parser.add_argument('--setup', help="the level's flow settings, which give spare_kinds; default flow/DESIGN/setup.tcl")
+    parser.add_argument('--settings', default='flow/lib.tcl', help='the flow settings that give spare_kinds')
     parser.add_argument('--lef', default=str(CELL_LEF), help='cell LEF')
     parser.add_argument('--csv', help='list of the spares and their tie cells')
     parser.add_argument('--limit', type=float, default=150.0, help='farthest a flop may lie from a spare of each kind, um')
@@ -206,7 +206,7 @@ def main():
     try:
         level, cells, connections = read_def(args.def_file)
         used = read_used(args.used) if args.used else set()
-        kinds = spare_kinds(args.setup or f'flow/{level}/setup.tcl')
+        kinds = spare_kinds(args.settings)
         macros = read_lef(args.lef)
     except (OSError, ValueError) as error:
         print(f"spares: can't run: {error}\nspares: fail")

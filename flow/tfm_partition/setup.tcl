@@ -65,17 +65,7 @@ set scan_out_buffer sg13g2_buf_2
 # placement
 set routing_layers Metal2-Metal5
 set place_density 0.62
-# spare cells for metal-only ECOs: one of each kind to a cluster, every flop within the radius in um
-set spare_kinds {
-  inverter sg13g2_inv_2
-  nand sg13g2_nand2_1
-  nor sg13g2_nor2_1
-  aoi sg13g2_a21oi_1
-  oai sg13g2_o21ai_1
-  mux sg13g2_mux2_1
-  flop sg13g2_dfrbpq_1
-  buffer sg13g2_buf_2
-}
+# spare cells for metal-only ECOs, every flop within the radius in um of one of each kind
 set spare_radius 140
 
 # clock tree
