@@ -19,7 +19,7 @@ previous.clock = place
 previous.route = clock
 previous.eco = route
 stage_inputs.floorplan = flow/scan_swap.tcl
-stage_inputs.place = flow/scan_stitch.tcl flow/spares.tcl
+stage_inputs.place = flow/scan_stitch.tcl flow/spares.tcl flow/reset_tree.tcl
 flow_common = flow/run.tcl flow/lib.tcl tools/tools.mk
 
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')

@@ -6,6 +6,7 @@ source flow/scan_stitch.tcl
 
 global_placement -timing_driven -routability_driven -density $place_density
 source flow/spares.tcl
+source flow/reset_tree.tcl
 
 estimate_parasitics -placement
 buffer_ports

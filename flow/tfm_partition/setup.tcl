@@ -67,6 +67,11 @@ set routing_layers Metal2-Metal5
 set place_density 0.62
 # spare cells for metal-only ECOs, every flop within the radius in um of one of each kind
 set spare_radius 140
+# the reset tree, at the fanout limit of the kit's Liberty
+set reset_port rst_n
+set reset_fanout 8
+set reset_leaf_cell sg13g2_buf_4
+set reset_branch_cell sg13g2_buf_8
 
 # clock tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
