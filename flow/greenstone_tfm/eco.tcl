@@ -4,12 +4,15 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# extracted wires at each corner, with sign-off's capacitance scale
-proc read_corner_parasitics {} {
-  extract_parasitics -ext_model_file $::extraction_rules
-  set extracted $::build/reports/eco.extracted.spef
-  write_spef $extracted
-  read_scaled_parasitics $extracted {slow fast}
+# Repair, balancing and reports read the routed wires as sign-off extracts them, each corner with
+# its capacitance scale, since the router's own extraction reads more capacitance than sign-off's.
+proc read_signoff_parasitics {} {
+  set def $::build/reports/eco.extracted.def
+  set spef $::build/reports/eco.extracted.spef
+  write_def $def
+  exec env EXTRACT_LEFS=$::lef_files EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+    openroad -exit -no_splash -threads 1 flow/extract.tcl > $::build/logs/eco_extract.log 2>@1
+  read_scaled_parasitics $spef {slow fast}
 }
 
 proc limit_violations {} {
@@ -23,15 +26,6 @@ remove_fillers
 # stages until the middle of the partitions' sinks meets that of the top's own, and each delay
 # line until the middle of all its sinks sits at the window's middle.
 source flow/greenstone_tfm/sinks.tcl
-
-proc read_signoff_parasitics {} {
-  set def $::build/reports/eco.balance.def
-  set spef $::build/reports/eco.balance.spef
-  write_def $def
-  exec env EXTRACT_LEFS=$::lef_files EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
-    openroad -exit -no_splash -threads 1 flow/extract.tcl > $::build/logs/eco_extract.log 2>@1
-  read_scaled_parasitics $spef {slow fast}
-}
 
 # earliest and latest sink of a clock, of all, of the partitions' and of the top's own
 proc sink_ranges {clock} {
@@ -190,21 +184,23 @@ read_constraints 1
 
 # Sign-off read slews at SRAM inputs and loads on long outputs beyond what the repair at global
 # route saw, so limits and timing are repaired again on extracted wires, in rounds that end once
-# both meet with the margins.
-set eco_rounds 3
+# both meet with the margins. Timing repair can leave new loads on a net that the limits' repair
+# has just split, so the limits are repaired once more after it, and the last round only measures.
+set eco_rounds 5
 set eco_setup_margin 0.05
 set sram_input_buffer sg13g2_buf_4
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  read_corner_parasitics
+  read_signoff_parasitics
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   set limits [limit_violations]
   puts [format "eco: round %d, setup %.3f ns, hold %.3f ns, %d limit violations" $round [expr {$setup * 1e9}] [expr {$hold * 1e9}] $limits]
-  if {$setup * 1e9 >= $eco_setup_margin && $hold * 1e9 >= $hold_margin && !$limits} break
+  if {($setup * 1e9 >= $eco_setup_margin && $hold * 1e9 >= $hold_margin && !$limits) || $round == $eco_rounds} break
 
   global_route -start_incremental
   repair_design -slew_margin $design_margin -cap_margin $design_margin
   repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $hold_margin
+  repair_design -slew_margin $design_margin -cap_margin $design_margin
   join_fences
   keep_off_blocks
   detailed_placement
@@ -215,8 +211,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 # The last SRAM inputs over their slew limit each get a buffer of their own beside the pin,
-# where the repair rounds left their buffers away from the SRAM edge. They are found on
-# sign-off's extraction, which read one of them over its limit where the router's own did not.
+# where the repair rounds left their buffers away from the SRAM edge.
 read_signoff_parasitics
 set report [stage_report slew]
 report_check_types -max_slew -violators > $report
