@@ -715,10 +715,11 @@ of ``signoff/pending``. The others concern the layout and the views.
      - ``clk`` 1.874 to 2.048 ns and ``pclk`` 1.956 to 1.990 ns, every sink
        under 4.4 ns, skew 0.174 ns met (design review R12)
    * - global-route overflow
-     - 44 tracks on 44 gcell edges before detailed routing, each over by
-       one track with free tracks, in the two inner corridors of the upper
-       bank row and between paired SRAMs; detailed routing ends with no
-       violation (``runs/top_routing_2.rst``)
+     - 149 tracks on 142 gcell edges before detailed routing in release
+       1.3, each over by one to three tracks with free tracks, all but
+       eight in the three inner corridors of the upper bank row and
+       between paired SRAMs; detailed routing ends with no violation (Top,
+       routing congestion, release 1.3)
    * - top's Liberty exceptions
      - the timing model leaves out path exceptions given with ``-through``
        or ``-to``, so the clock crossings' 8.0 ns bounds are absent from
