@@ -96,6 +96,15 @@ The port to ``RESET_B`` takes 0.962 ns, against 4.072 ns over 16 buffers
 in release 1.1. The removal slack at the fast corner rose as well, since the
 shortest branch now passes four buffers where release 1.2's passed three.
 
+The whole sign-off of the partition (``signoff run signoff/tfm_partition.toml
+-j 4 --out build/so-part``, 44 minutes on a shared machine) passed 28 checks
+and failed the record check alone, on the setup slack it had improved::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail setup_slack_ns: 1.0253, recorded as 0.8377 (within 0.167)
+
+The partition's figures in the record were then set to this run's.
+
 Not checked
 -----------
 

@@ -32,16 +32,16 @@ greenstone_tfm-status_clear,synth_cells,29688
 greenstone_tfm-status_clear,timed_endpoints,37626
 greenstone_tfm-status_clear,wire_length_um,5.47619e+06
 tfm_partition,bench_lanes,4
-tfm_partition,bench_pass_cycles,4126
-tfm_partition,cell_area_um2,355967
+tfm_partition,bench_pass_cycles,4131
+tfm_partition,cell_area_um2,359820
 tfm_partition,core_area_um2,894136
 tfm_partition,die_area_um2,908681
 tfm_partition,excepted_endpoints,0
 tfm_partition,exceptions,4
-tfm_partition,hold_slack_ns,0.089957
+tfm_partition,hold_slack_ns,0.085953
 tfm_partition,period_ns,8.333
-tfm_partition,power_mw,21.6698
-tfm_partition,setup_slack_ns,0.837703
+tfm_partition,power_mw,21.704
+tfm_partition,setup_slack_ns,1.0253
 tfm_partition,synth_cells,17132
 tfm_partition,timed_endpoints,14046
-tfm_partition,wire_length_um,814517
+tfm_partition,wire_length_um,818790
