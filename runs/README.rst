@@ -336,4 +336,26 @@ routing before detailed routing.
      - 0
      - 828,526 (without SRAMs)
      - ``release_1_2.rst``, ``eco_status_clear.rst``
-
+   * - 31
+     - ``tfm_partition``
+     - release 1.3 working build at ``0046e25``, reset tree and read
+       registers; whole sign-off, 28 passed, record failed on the new setup
+       slack alone
+     - +1.025
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 359,820 (without the SRAM)
+     - ``partition_reset_2.rst``
+   * - 32
+     - ``greenstone_tfm``
+     - release 1.3 working build at ``32eee68``, ECO stage on sign-off's
+       extraction; sign-off's timing groups, placement, routing and antenna
+     - +0.467
+     - 0
+     - +0.100
+     - 149 tracks on 142 edges
+     - 0
+     - 834,380 (without SRAMs)
+     - ``top_timing_eco_1.rst``, ``top_routing_3.rst``
