@@ -2,6 +2,7 @@ module partition_ctrl (
   input  logic                                      clk,
   input  logic                                      pass_clk,
   input  logic                                      rst_n,
+  input  logic                                      scan_en,
   input  logic [1:0]                                column_id,
   input  logic                                      cfg_valid,
   input  logic [4:0]                                cfg_addr,
@@ -45,13 +46,21 @@ module partition_ctrl (
   assign phase_offset = PHASE_BITS'(column_id * (GROUP / 4));
   assign phase_last = phase_offset - 1'b1;
 
-  // configuration registers
+  // configuration registers, clocked only on a write or a pass start
   logic [15:0] pix_x0;
   logic [15:0] pix_dx;
   logic [15:0] pix_z0;
   logic [15:0] pix_dz;
+  logic        config_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_config_gate (
+    .clk(clk),
+    .enable(cfg_valid || pass_start),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       elem_x <= '0;
       apod <= '0;
@@ -110,7 +119,7 @@ module partition_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (pass_start) begin
       elem_tx <= elem_x[pass_tx*16 +: 16];
     end

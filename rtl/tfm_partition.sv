@@ -81,6 +81,7 @@ module tfm_partition (
     .clk(clk),
     .pass_clk(pass_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .column_id(column_id),
     .cfg_valid(cfg_valid_q),
     .cfg_addr(cfg_addr_q),
