@@ -38,8 +38,19 @@ module image_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    entry_data <= part_out_data;
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_port
+    logic port_clk;
+
+    clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(part_out_valid[p]),
+      .test_enable(scan_en),
+      .gated_clk(port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      entry_data[p*64 +: 64] <= part_out_data[p*64 +: 64];
+    end
   end
 
   // column order: beat b of column c comes from partition c mod 4
@@ -161,13 +172,31 @@ module image_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      img_data <= skid_valid ? skid_data : next_data;
-    end
-    if (!skid_valid) begin
-      skid_data <= next_data;
-    end
+  // img_data loads only with a beat and skid_data only when the skid fills, so both hold
+  // while the stream is idle; img_data is undefined without img_valid
+  logic output_clk;
+  logic skid_clk;
+
+  clock_gate u_output_gate (
+    .clk(clk),
+    .enable(advance && (skid_valid || take)),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(take && !advance),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    img_data <= skid_valid ? skid_data : next_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= next_data;
   end
 
 endmodule
