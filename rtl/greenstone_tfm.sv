@@ -420,6 +420,7 @@ module greenstone_tfm
   for (genvar b = 0; b < ELEMENTS; b++) begin : g_bank
     sample_bank u_bank (
       .clk(clk),
+      .scan_en(scan_en),
       .enable(ram_enable[b]),
       .write(ram_write[b]),
       .read(ram_read[b]),

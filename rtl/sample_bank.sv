@@ -2,6 +2,7 @@ module sample_bank
   import tfm_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      scan_en,
   input  logic                      enable,
   input  logic                      write,
   input  logic                      read,
@@ -33,8 +34,23 @@ module sample_bank
     .A_BIST_BM('0)
   );
 
-  // bank read register at the SRAM pins, nothing in between
+  // bank read register at the SRAM pins, nothing in between. The SRAM changes A_DOUT only
+  // on a read, so the register is clocked only in the cycle after one and holds the same word.
+  logic read_q;
+  logic rdata_clk;
+
   always_ff @(posedge clk) begin
+    read_q <= enable && read;
+  end
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(read_q),
+    .test_enable(scan_en),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     rdata <= dout;
   end
 
