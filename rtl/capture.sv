@@ -3,6 +3,7 @@ module capture
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              afe_valid,
   input  logic [ELEMENTS*SAMPLE_BITS-1:0]   afe_data,
   input  logic                              cap_start,
@@ -56,7 +57,17 @@ module capture
     end
   end
 
-  always_ff @(posedge clk) begin
+  // beat_take needs valid_q, so the data register loads only with afe_valid
+  logic data_clk;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(afe_valid),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     data_q <= afe_data;
   end
 

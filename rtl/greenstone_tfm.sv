@@ -278,6 +278,7 @@ module greenstone_tfm
   capture u_capture (
     .clk(clk),
     .rst_n(capture_rst_n),
+    .scan_en(scan_en),
     .afe_valid(afe_valid),
     .afe_data(afe_data),
     .cap_start(cap_start),
