@@ -291,7 +291,16 @@ module apb_regs
   assign config_store = access && apb_pwrite && config_write && !copy_ack;
   assign written = merge(read_value, apb_pwdata, apb_pstrb);
 
-  always_ff @(posedge pclk or negedge presetn) begin
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk(pclk),
+    .enable(config_store),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge presetn) begin
     if (!presetn) begin
       open_pol <= 1'b0;
       gate_enable <= 1'b0;
@@ -548,10 +557,17 @@ module apb_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (trace_reply && trace_request_sync && !trace_ack) begin
-      trace_hold <= trace_result;
-    end
+  logic trace_clk;
+
+  clock_gate u_trace_gate (
+    .clk(clk),
+    .enable(trace_reply && trace_request_sync && !trace_ack),
+    .test_enable(scan_en),
+    .gated_clk(trace_clk)
+  );
+
+  always_ff @(posedge trace_clk) begin
+    trace_hold <= trace_result;
   end
 
   assign clear_valid = clear_request_sync && !clear_ack;

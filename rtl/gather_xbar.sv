@@ -97,7 +97,6 @@ module gather_xbar
       trace_done <= 1'b0;
       trace_bank <= '0;
       trace_addr <= '0;
-      trace_data <= '0;
     end else begin
       trace_read <= trace_go;
       trace_wait <= {trace_wait[0], trace_read};
@@ -106,9 +105,23 @@ module gather_xbar
         trace_bank <= trace_elem;
         trace_addr <= trace_word;
       end
-      if (trace_wait[1]) begin
-        trace_data <= bank_rdata[trace_bank*BANK_DATA_BITS +: BANK_DATA_BITS];
-      end
+    end
+  end
+
+  logic trace_clk;
+
+  clock_gate u_trace_gate (
+    .clk(clk),
+    .enable(trace_wait[1]),
+    .test_enable(scan_en),
+    .gated_clk(trace_clk)
+  );
+
+  always_ff @(posedge trace_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trace_data <= '0;
+    end else begin
+      trace_data <= bank_rdata[trace_bank*BANK_DATA_BITS +: BANK_DATA_BITS];
     end
   end
 
