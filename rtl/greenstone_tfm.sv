@@ -165,6 +165,7 @@ module greenstone_tfm
   sequencer u_sequencer (
     .clk(clk),
     .rst_n(sequencer_rst_n),
+    .scan_en(scan_en),
     .fire_valid(fire_valid),
     .fire_polarity(fire_polarity),
     .fire_index(fire_index),

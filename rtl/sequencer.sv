@@ -3,6 +3,7 @@ module sequencer
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // firing markers, west edge
   input  logic                          fire_valid,
@@ -303,29 +304,54 @@ module sequencer
   end
 
   // configuration copy
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic copy_clk;
+  logic word_clk;
+
+  clock_gate u_copy_gate (
+    .clk(clk),
+    .enable(enter_write),
+    .test_enable(scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(mode == COPY_WRITE),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       open_pol <= 1'b0;
       gate_en <= 1'b0;
       gate_start <= 8'd5;
       gate_end <= 8'd250;
-      lag_load <= 1'b0;
-      part_cfg_valid <= 1'b0;
+    end else begin
+      open_pol <= cfg_open_pol;
+      gate_en <= cfg_gate_en;
+      gate_start <= cfg_gate_start;
+      gate_end <= cfg_gate_end;
+    end
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
       part_cfg_addr <= '0;
       part_cfg_data <= '0;
     end else begin
-      if (enter_write) begin
-        open_pol <= cfg_open_pol;
-        gate_en <= cfg_gate_en;
-        gate_start <= cfg_gate_start;
-        gate_end <= cfg_gate_end;
-      end
+      part_cfg_addr <= copy_word;
+      part_cfg_data <= cfg_words[copy_word*16 +: 16];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_load <= 1'b0;
+      part_cfg_valid <= 1'b0;
+    end else begin
       lag_load <= enter_write && lag_pending;
       part_cfg_valid <= mode == COPY_WRITE;
-      if (mode == COPY_WRITE) begin
-        part_cfg_addr <= copy_word;
-        part_cfg_data <= cfg_words[copy_word*16 +: 16];
-      end
     end
   end
 
@@ -412,11 +438,6 @@ module sequencer
       overrun_flag <= 1'b0;
       incomplete_flag <= 1'b0;
       cadence_flag <= 1'b0;
-      unpaired_count <= '0;
-      discarded_count <= '0;
-      overrun_count <= '0;
-      frame_count <= '0;
-      pass_cycles <= '0;
     end else begin
       // a clear and an event in the same cycle leave the event counted
       unpaired_flag <= (unpaired_flag && !clear[0]) || unpaired;
@@ -424,7 +445,31 @@ module sequencer
       overrun_flag <= (overrun_flag && !clear[2]) || overrun;
       incomplete_flag <= (incomplete_flag && !clear[3]) || incomplete_event;
       cadence_flag <= (cadence_flag && !clear[4]) || cadence_err;
+    end
+  end
 
+  // the counters change only on their events and clears
+  logic count_clk;
+  logic count_load;
+
+  assign count_load = clear[0] || unpaired || clear[1] || discarded || clear[2] || overrun
+                      || (mode == READOUT && read_done) || (mode == PASS && pass_end);
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_load),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unpaired_count <= '0;
+      discarded_count <= '0;
+      overrun_count <= '0;
+      frame_count <= '0;
+      pass_cycles <= '0;
+    end else begin
       if (clear[0] || unpaired) begin
         unpaired_count <= unpaired ? saturate_increment(clear[0] ? 16'd0 : unpaired_count) : 16'd0;
       end
@@ -458,8 +503,6 @@ module sequencer
     if (!rst_n) begin
       trace_go <= 1'b0;
       trace_busy <= 1'b0;
-      trace_elem <= '0;
-      trace_word <= '0;
     end else begin
       // no marker waits in the port register, so a capture opens no earlier than the bank read
       trace_go <= trace_request && !trace_busy && banks_idle && !marker_valid && !start_pending;
@@ -468,10 +511,25 @@ module sequencer
       end else if (trace_done) begin
         trace_busy <= 1'b0;
       end
-      if (trace_request && !trace_busy) begin
-        trace_elem <= trace_select[11:8];
-        trace_word <= trace_select[7:0];
-      end
+    end
+  end
+
+  logic select_clk;
+
+  clock_gate u_select_gate (
+    .clk(clk),
+    .enable(trace_request && !trace_busy),
+    .test_enable(scan_en),
+    .gated_clk(select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trace_elem <= '0;
+      trace_word <= '0;
+    end else begin
+      trace_elem <= trace_select[11:8];
+      trace_word <= trace_select[7:0];
     end
   end
 
