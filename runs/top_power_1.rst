@@ -4,10 +4,10 @@ Top, power recovery from the RTL
 Release 1.2 signed off at 157.48 mW, of which the four partitions carry
 4 x 21.63 mW and the top's own instances 70.96 mW. Release 1.3 asks for at
 most 141.7 mW at the same clock, outline, pins and workload, so the top's
-own share must fall to about 64 mW. Flops clocked on every edge dominated
-that share: about 1,600 of the top's flops took every ``clk`` or ``pclk``
-edge while their data changed on under 1% of them, and the clock tree
-under them toggled with them.
+own share must fall to about 64 mW. Beside the sixteen bank SRAMs (27.95
+mW), about 1,900 of the top's flops took every ``clk`` or ``pclk`` edge,
+most of them while their data rarely changed, and the clock tree under
+them toggled with them.
 
 Cause
 -----
