@@ -165,6 +165,7 @@ module greenstone_tfm
   sequencer u_sequencer (
     .clk(clk),
     .rst_n(sequencer_rst_n),
+    .scan_en(scan_en),
     .fire_valid(fire_valid),
     .fire_polarity(fire_polarity),
     .fire_index(fire_index),
@@ -278,6 +279,7 @@ module greenstone_tfm
   capture u_capture (
     .clk(clk),
     .rst_n(capture_rst_n),
+    .scan_en(scan_en),
     .afe_valid(afe_valid),
     .afe_data(afe_data),
     .cap_start(cap_start),
@@ -420,6 +422,7 @@ module greenstone_tfm
   for (genvar b = 0; b < ELEMENTS; b++) begin : g_bank
     sample_bank u_bank (
       .clk(clk),
+      .scan_en(scan_en),
       .enable(ram_enable[b]),
       .write(ram_write[b]),
       .read(ram_read[b]),
