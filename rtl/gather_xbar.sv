@@ -217,8 +217,11 @@ module gather_xbar
               && ram_addr[BANK*BANK_ADDR_BITS +: BANK_ADDR_BITS]
                  == $past(part_bank_addr[CHANNEL*BANK_ADDR_BITS +: BANK_ADDR_BITS]));
 
+        // the history must lie after the last reset, since a reset within a pass leaves
+        // $past(pass_active, 4) set for four cycles after it
         bank_to_partition: assert property (@(posedge clk) disable iff (!rst_n)
-          $past(pass_active, 4) && serves($past(rot, 4), p, ROT_BITS'(j))
+          $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+          && $past(pass_active, 4) && serves($past(rot, 4), p, ROT_BITS'(j))
           |-> part_bank_data[CHANNEL*BANK_DATA_BITS +: BANK_DATA_BITS]
               == $past(bank_rdata[BANK*BANK_DATA_BITS +: BANK_DATA_BITS], 2));
       end

@@ -136,8 +136,8 @@ module image_out
     end
   end
 
-  // output register with a skid register behind it, so img_ready only
-  // reaches the output register's load enable and skid_valid
+  // output register with a skid register behind it, so img_ready reaches only the output and
+  // skid registers' clock gates and skid_valid
   logic        skid_valid;
   logic [63:0] skid_data;
   logic        skid_last;
