@@ -210,3 +210,4 @@ signoff-greenstone_tfm: build/greenstone_tfm/final/greenstone_tfm.gds
 include scripts/checks.mk
 include scripts/power.mk
 include flow/handoff.mk
+include tests/lockstep/lockstep.mk

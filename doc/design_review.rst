@@ -14,7 +14,15 @@ The ``STATUS`` clear of release 1.2 (interface specification, APB register
 file) was reviewed by reading, with only that section and the register
 file's patch, through cases E1 to E3: a clear racing a snapshot, a reset
 of either domain during the clear, back-to-back clears and a read at once
-after a clear.
+after a clear. The clock gates and memory control of release 1.3's power
+recovery were reviewed by reading the RTL change against the requirements
+and the plan, through cases G1 to G4: an enable that drops a cycle of real
+work, a read whose enable was cut, an unknown value from an idle SRAM or an
+unloaded register reaching a result, and a gate across a reset or a mode
+change. The cases were also run in the ``lockstep`` bench, which drives the
+RTL and the RTL before the change from one random stimulus and compares
+every output (3 seeds of 10^6 ``clk`` cycles with frames, APB accesses,
+trace reads and resets of either domain at any time).
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +257,55 @@ after a clear.
        request rose after the clear's acknowledge was seen, so its capture
        lies in a later ``clk`` cycle than the clear.
      - bench run ``status_clear``, which fails on the release 1.1 RTL
+   * - G1
+     - A change of the accumulator's word layout, which put the two pixels
+       of a memory word on alternate columns to keep its read registers by
+       their SRAM pins, no longer matched the specification's layout (a
+       first pass, column 0, row 1, sum 1 sets bit 1 of word 0, where the
+       specification puts it in bit 32). The image port was unchanged.
+     - low
+     - The layout change was left out of release 1.3. The read registers
+       are fixed beside their SRAM pins at placement instead, so the word
+       layout stays as specified.
+     - partition sign-off, ``electrical`` (load on ``A_DOUT``)
+   * - G2
+     - ``img_ready`` (input budget 4.2 ns) and ``afe_valid`` (3.3 ns) now
+       reach the enables of the output, skid and capture clock gates. A
+       gate's enable is timed against the gate's clock, which is earlier
+       than that of the flops behind it, so these paths have less margin
+       than the load enables they replace. A comment still said that
+       ``img_ready`` reached only a load enable.
+     - low
+     - The comment was corrected. The paths are timed as clock-gating
+       checks at both corners.
+     - top sign-off, ``slack``
+   * - G3
+     - The crossbar's ``bank_to_partition`` assertion failed about three
+       cycles after a core reset within a pass, in the RTL before the change
+       as well: ``$past(pass_active, 4)`` still held the value from before
+       the reset. No bench run resets in that window, so only the
+       ``lockstep`` bench showed it (seed 11, 16 failures at 776,182.9 ns).
+     - low
+     - The assertion now requires ``rst_n`` in each of the four cycles of
+       its history. In the ``lockstep`` bench the RTL before the change
+       fails it 16 times at seed 2 and the RTL after it never does.
+     - ``lockstep`` bench
+   * - G4
+     - The bank read register loads only in the cycle after a read, the
+       capture's data register only with ``afe_valid``, the image output's
+       port, output and skid registers, the register file's configuration
+       and trace registers, the sequencer's copied configuration, status
+       counters and trace selection, and the partition's configuration
+       registers each on their own load. Cases: a configuration write in a
+       pass and during a copy, an APB write beside a capture, back-to-back
+       passes, stalls on ``img_ready``, a clear and an event of a counter in
+       one cycle, trace reads of idle banks, a core or APB reset within an
+       access, and ``scan_en``. Every gated register loads in every cycle in
+       which the ungated one changed or was used later, and every
+       asynchronous reset still acts through its gate.
+     - holds
+     - None needed. ``img_data`` now holds its last beat while ``img_valid``
+       is low, where the interface allows any value.
+     - ``lockstep`` bench (0 mismatches, 0 unknown image beats); the twelve
+       bench runs; ``bad-lockstep``, which clocks the bank read register in
+       the read cycle, fails every seed (20,199 to 24,551 mismatches a seed)
