@@ -32,6 +32,41 @@ foreach flop $read_registers {
 }
 puts "place: [llength $read_registers] bank read registers fixed at their SRAM pins"
 
+# A partition's outputs are timed in its own run against 15 fF, while at the top some ran up to
+# 3 mm of wire straight from the pin (257 fF and a 1.6 ns slew on the readout data), whose delay
+# moved by tenths of a nanosecond between global and detailed routing. Each output gets a buffer
+# just outside its pin, fixed there, and the top's repairs buffer the rest of the run.
+set partition_buffer sg13g2_buf_4
+set sites [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set output_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $partition} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} continue
+    lassign [$iterm getAvgXY] found x y
+    set gaps [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set y [expr {[$box yMin] - 2 * $row_height}] }
+      1 { set y [expr {[$box yMax] + $row_height}] }
+      2 { set x [expr {[$box xMin] - 10 * $sites}] }
+      3 { set x [expr {[$box xMax] + 4 * $sites}] }
+    }
+    set name partition_output_[llength $output_buffers]
+    lappend output_buffers [insert_buffer -buffer_cell $partition_buffer -net [$net getName] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name]
+  }
+}
+join_fences
+detailed_placement
+foreach buffer $output_buffers {
+  set_dont_touch $buffer
+  [[ord::get_db_block] findInst [get_full_name $buffer]] setPlacementStatus FIRM
+}
+puts "place: [llength $output_buffers] partition outputs buffered at their pins"
+
 # The placer's own buffering put buffers on the straight line of nets that round the partition
 # row, inside the partitions, and the legalizer then moved them 800 um. Buffering waits for the
 # repairs, which see the blocks.
