@@ -192,7 +192,7 @@ signoff:
 
 signoff-checks:
 	@status=0; \
-	for step in checks-tfm_partition checks-greenstone_tfm check-scripts-fail; do \
+	for step in checks-tfm_partition checks-greenstone_tfm lockstep check-scripts-fail; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status

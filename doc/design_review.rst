@@ -308,4 +308,5 @@ trace reads and resets of either domain at any time).
        is low, where the interface allows any value.
      - ``lockstep`` bench (0 mismatches, 0 unknown image beats); the twelve
        bench runs; ``bad-lockstep``, which clocks the bank read register in
-       the read cycle, fails every seed (20,199 to 24,551 mismatches a seed)
+       the read cycle, fails every seed (20,199 to 24,551 mismatches in 10^6
+       cycles, and 1,081 in the 10^5 cycles of its bad case)

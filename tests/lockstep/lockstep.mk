@@ -33,9 +33,13 @@ lockstep_run = rm -rf $(1) && mkdir -p $(1)/base && \
 lockstep:
 	@$(call lockstep_run,$(LOCKSTEP),$(lockstep_files))
 
+# one short seed is enough to show mismatches
+bad-lockstep: LOCKSTEP_SEEDS = 1
+bad-lockstep: LOCKSTEP_CYCLES = 100000
 bad-lockstep:
 	@mkdir -p $(LOCKSTEP)-bad-rtl && sed 's/\.enable(read_q),/.enable(enable \&\& read),/' rtl/sample_bank.sv > $(LOCKSTEP)-bad-rtl/sample_bank.sv
 	@! grep -q 'enable(read_q)' $(LOCKSTEP)-bad-rtl/sample_bank.sv
 	@if ( $(call lockstep_run,$(LOCKSTEP)-bad,$(patsubst rtl/sample_bank.sv,$(LOCKSTEP)-bad-rtl/sample_bank.sv,$(lockstep_files))) ); \
 	then echo "bad-lockstep: no mismatch found"; exit 1; else echo "bad-lockstep: mismatches found, as expected"; fi
+
 BAD_CASES += lockstep
