@@ -34,6 +34,7 @@ UNITS = {
         ('sequencer', r'u_sequencer\.', None),
         ('register file', r'u_apb_regs\.', None),
         ('image output', r'u_image_out\.', None),
+        ('partition output buffers', r'partition_output_\d+$', None),
         ('repair cells outside units', REPAIR, None),
         ('top-level logic', r'_\d+_$', None),
         ('fill, antenna and ties', PHYSICAL, None),
@@ -50,6 +51,7 @@ UNITS = {
         ('readout', r'(u_accumulator\.(reading|read_word|credits|beat_pipe|last_pipe|out_data|out_valid|out_last)'
                     r'[\[$]|(read_start_q|out_credit_q)\$)', None),
         ('accumulator', r'u_accumulator\.', None),
+        ('reset tree', r'reset_(root|\d+_)\d+$', None),
         ('control', r'(u_ctrl\.|(cfg_valid_q|cfg_addr_q|cfg_data_q|pass_start_q|pass_first_q|pass_tx_q)[\[$])', None),
         ('other', REPAIR, None),
         ('other', r'_\d+_$', None),
