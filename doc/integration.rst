@@ -165,15 +165,15 @@ corner's 1.20 V) to each level, because the drops add.
      - static IR drop
      - run
    * - ``tfm_partition``
-     - 0.036% (0.435 mV) on ``VDD``, 0.029% (0.347 mV) on ``VSS``, fed at
-       the 17 TopMetal1 pin shapes of each net, at 21.6 mW on the workload
+     - 0.036% (0.431 mV) on ``VDD``, 0.031% (0.366 mV) on ``VSS``, fed at
+       the 17 TopMetal1 pin shapes of each net, at 18.6 mW on the workload
        at the typical corner
-     - release 1.1 (``runs/release_1_1.rst``)
+     - release 1.3 (``runs/release_1_3.rst``)
    * - ``greenstone_tfm``
-     - 0.437% (5.24 mV) on ``VDD``, 0.400% (4.80 mV) on ``VSS``, at
-       157.5 mW on the workload at the typical corner, fed only at the 84
+     - 0.368% (4.41 mV) on ``VDD``, 0.350% (4.20 mV) on ``VSS``, at
+       135.9 mW on the workload at the typical corner, fed only at the 84
        strap ends on the die edges listed below
-     - release 1.1 (``runs/release_1_1.rst``)
+     - release 1.3 (``runs/release_1_3.rst``)
 
 The straps and feed points as built, from ``make
 check-power-sources-greenstone_tfm`` on the final DEF of the release 1.1

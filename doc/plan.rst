@@ -428,6 +428,36 @@ The 3% static IR drop per rail is shared out as 1.5% to each level,
 because the drops of the two levels add. At the typical corner's 1.20 V
 that is 18 mV per level.
 
+The power on the workload must stay at or under 19.4 mW for a partition and
+141.7 mW for the top, four partitions included. Flops take about half of
+it, and a flop clocked in every cycle draws 3 to 5 uW at 120 MHz even when
+its data never changes, so every register group whose load condition
+holds in a small share of cycles is clocked through a ``clock_gate`` on
+that condition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - gate enable
+   * - partition configuration and ``elem_tx``
+     - ``cfg_valid`` or ``pass_start``
+   * - bank read register
+     - the bank's read, one cycle later
+   * - capture data register
+     - ``afe_valid``
+   * - image output port registers, one gate a partition
+     - that partition's ``out_valid``
+   * - image output and skid registers
+     - a beat that loads them
+   * - register file configuration, trace holding and crossbar trace data
+     - a configuration store, a trace acknowledge, the trace read's data
+   * - sequencer copied configuration, status counters, trace selection
+     - their own loads
+
+The datapath registers of a pass stay behind the pass gates of the
+partition and the crossbar.
+
 TopMetal2 lines wider than 5 um keep 5 um from any parallel line that runs
 beside them for over 50 um (the kit's rule TM2.bR), in straps and rings
 too.

@@ -359,3 +359,59 @@ routing before detailed routing.
      - 0
      - 834,380 (without SRAMs)
      - ``top_timing_eco_1.rst``, ``top_routing_3.rst``
+   * - 33
+     - ``tfm_partition``
+     - release 1.3 working build at ``935d0c5`` (clock gates, reset tree,
+       read registers); whole sign-off recording its figures, SIGNOFF PASS
+     - +0.932
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 361,135 (without the SRAM)
+     - ``power_2.rst``
+   * - 34
+     - ``greenstone_tfm``
+     - release 1.3 RTL on the merged flow, through the ECO stage; the
+       flow's figures on sign-off's extraction
+     - -0.178 (flow)
+     - -0.329 (flow)
+     - +0.099 (flow)
+     - not read
+     - not read
+     - not read
+     - ``top_layout_4.rst``
+   * - 35
+     - ``greenstone_tfm``
+     - as 34 with the port registers fixed at the partition pins, through
+       the ECO stage; clk sinks 0.092 ns beyond the window
+     - +0.297 (flow)
+     - 0
+     - +0.100 (flow)
+     - not read
+     - not read
+     - not read
+     - ``top_layout_4.rst``
+   * - 36
+     - ``greenstone_tfm``
+     - as 35 with the readout entries fixed too; stopped in the ECO
+       stage's first round
+     - -2.626 (flow)
+     - not read
+     - -0.105 (flow)
+     - not read
+     - not read
+     - not read
+     - ``top_layout_4.rst``
+   * - 37
+     - ``greenstone_tfm``
+     - release 1.3 working build at ``fb9e672``, partition outputs
+       buffered at their pins; whole sign-off recording its figures,
+       SIGNOFF PASS
+     - +0.799
+     - 0
+     - +0.100
+     - 29 tracks on 29 edges
+     - 0
+     - 830,364 (without SRAMs)
+     - ``top_layout_4.rst``, ``power_2.rst``
