@@ -13,7 +13,7 @@ FULL_RATE = 0.99
 FIGURES = ['power_mw', 'clock_power_mw', 'sequential_power_mw', 'combinational_power_mw', 'macro_power_mw',
            'internal_power_mw', 'switching_power_mw', 'leakage_power_mw']
 
-CLOCK_TREE = r'(clkbuf_|clk_line_|clk_partition_|pclk_line_)'
+CLOCK_TREE = r'(clkbuf_|clk_line_|clk_partition_|pclk_line_|p?clk_trim)'
 REPAIR = r'(load_slew|fanout|hold|rebuffer|max_cap|input|output|remap|sram_input_|scan_out_buffer_p?clk_)\d+$'
 PHYSICAL = r'(FILLER_|ANTENNA_|antenna_)[0-9_]+$'
 
