@@ -8,14 +8,18 @@ and four placements of the hardened partition ``tfm_partition``, each of
 places the top alone. The partition's views are delivered as well, because
 the top's views and any flat timing of the chip read them.
 
-The figures below name the run and the commit that produced them. They
-are those of release 1.1, the ``make signoff`` run on a clean checkout of
-commit ``f8b0d42`` in which both levels give SIGNOFF PASS
-(``runs/release_1_1.rst``), unless another run is named. Release 1.2 is
-release 1.1 with the metal-only ECO ``status_clear`` on the top (see Spare
-cells), which changes only wires: the outline, pins, power grid, clock
-structure and every cell's place stay those of release 1.1, and the
-figures that the ECO moves are given with it.
+This document describes release 1.3, and a figure of an earlier release
+names that release. Release 1.3 is the design of commit ``c2cac13``, whose
+sign-off runs give SIGNOFF PASS at both levels, and its figures come from
+those runs and from the project's checks on them. The release run
+(``runs/release_1_3.rst``) was made at commit ``0aadcef``, which differs
+from ``c2cac13`` only in the testbench's plusargs.
+
+Release 1.3 lays out both levels again from RTL to reduce power. The
+outline, the pins, the power grid with its feed points and the clock
+structure are those of release 1.1, and placement and routing are new. The
+``STATUS`` clear fix that release 1.2 made as a metal-only ECO is part of
+the RTL, so release 1.3 carries no ECO (see ECO status_clear).
 
 Outline
 -------
@@ -63,8 +67,10 @@ Every port stands on the edge of its interface. The pin tables
 ``doc/pins_greenstone_tfm.rst`` and ``doc/pins_tfm_partition.rst`` give
 every port with its edge, layer, centre, width and depth. They are
 generated from the final DEF by ``make pins``, which fails when a port is
-off its interface's edge, and the copies in the repository were written
-from the release 1.1 layouts at commit ``f8b0d42``.
+off its interface's edge. The copies in the repository were written from
+the release 1.1 layouts at commit ``f8b0d42``. Release 1.3 keeps every pin
+and the abstract that the chip sees, so the tables hold for it, but the DEF
+hash that they quote is that of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -171,13 +177,14 @@ corner's 1.20 V) to each level, because the drops add.
      - release 1.3 (``runs/release_1_3.rst``)
    * - ``greenstone_tfm``
      - 0.368% (4.41 mV) on ``VDD``, 0.350% (4.20 mV) on ``VSS``, at
-       135.9 mW on the workload at the typical corner, fed only at the 84
+       135.9 mW on the workload at the typical corner with the four
+       partitions at 18.6 mW each, fed only at the 84
        strap ends on the die edges listed below
      - release 1.3 (``runs/release_1_3.rst``)
 
 The straps and feed points as built, from ``make
 check-power-sources-greenstone_tfm`` on the final DEF of the release 1.1
-run::
+run. Release 1.3 keeps the same straps and feed points::
 
     net  strap y (um)  width (um)  x range (um)     pins       sources at x (um)
     VDD  101.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
@@ -255,12 +262,12 @@ clock pins and counts the top's latency from its Liberty views. The four
 partition clock pins hang on a branch of their own, mirrored about the
 middle of their row, and the lines are set on sign-off's extraction of the
 routed top (implementation plan, section Clock). The partition's own tree
-is 0.99 to 1.20 ns at the slow corner in its own check, whose clock port
-has the constraints' driving cell, and 0.90 to 1.15 ns behind the branch.
+is 1.03 to 1.26 ns at the slow corner in its own check, whose clock port
+has the constraints' driving cell.
 
 Measured flat across both levels with sign-off's parasitics and without
-derates, by ``make check-insertion-greenstone_tfm`` in the release 1.1 run
-(``runs/excerpts/greenstone_tfm_flat_checks_3.txt``):
+derates, by ``make check-insertion-greenstone_tfm`` on the sign-off runs
+of release 1.3 (``runs/excerpts/release_1_3_flat_checks.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -272,34 +279,34 @@ derates, by ``make check-insertion-greenstone_tfm`` in the release 1.1 run
      - skew (ns)
      - result
    * - ``clk``, slow
-     - 18,718
-     - 4.531 to 4.934
-     - 4.775
-     - 0.402
-     - met, 131 ps inside at the early end
+     - 18,734
+     - 4.585 to 5.021
+     - 4.824
+     - 0.436
+     - met, 79 ps inside at the late end
    * - ``pclk``, slow
-     - 898
-     - 4.729 to 4.771
-     - 4.749
-     - 0.041
+     - 899
+     - 4.680 to 4.733
+     - 4.699
+     - 0.053
      - met
    * - ``clk``, fast
-     - 18,718
-     - 1.874 to 2.048
-     - 1.990
-     - 0.174
+     - 18,734
+     - 1.877 to 2.065
+     - 2.004
+     - 0.188
      - window missed, skew met
    * - ``pclk``, fast
-     - 898
-     - 1.956 to 1.990
-     - 1.969
-     - 0.034
+     - 899
+     - 1.939 to 1.981
+     - 1.958
+     - 0.042
      - window missed, skew met
 
 At the slow corner the earliest sink is a flop of the image output and the
-latest a crossbar flop. The four partitions' accumulator SRAMs arrive at
-4.616 to 4.640 ns. The fast-corner miss cannot be closed with this kit
-(design review R12).
+latest the clock pin of a bank SRAM. The sinks of the four partitions
+arrive at 4.663 to 4.905 ns, with 0.223 ns of skew in each. The
+fast-corner miss cannot be closed with this kit (design review R12).
 Cell delays at the fast corner fall to about 0.45 of their slow values
 while wire RC changes by about 11%, so a tree at 4.75 ns slow reads about
 2.2 ns fast, and the window would need a slow-to-fast ratio of 0.86 against
@@ -313,11 +320,12 @@ Every port budget is an input or output delay against the mean clock
 arrival at the block's registers, not against the clock port. An input of
 budget B may arrive as late as B after the clock edge as the block's
 registers see it on average, and an output of budget B must be valid B
-before the next such edge, which leaves B to the logic outside. The SDC of each mode states this with ``-reference_pin`` on the
-register whose arrival lies nearest the mean at every corner, so the
-written constraints need no helper script. On the current layout the mean
-``clk`` arrival at the top's registers is 5.029 ns slow and 2.124 ns fast,
-and the mean ``pclk`` arrival 4.820 ns and 1.992 ns (the flat run above).
+before the next such edge, which leaves B to the logic outside. The SDC
+of each mode states this with ``-reference_pin`` on the register whose
+arrival lies nearest the mean at every corner, so the written constraints
+need no helper script. On the release 1.3 layout the mean ``clk`` arrival
+at the top's own sinks is 4.788 ns slow and 1.974 ns fast, and the mean
+``pclk`` arrival 4.699 ns and 1.958 ns (the flat run above).
 
 .. list-table::
    :header-rows: 1
@@ -368,10 +376,41 @@ The partition's budgets, with the reason for each, are in the
 implementation plan (Partition port budgets). ``make port-budgets`` writes
 the table ``doc/port_budgets.rst`` from the flat timing run at the slow and
 fast corners, with each port's budget beside its slack alone and flat, and
-fails where a path meets its budget alone yet fails flat. On the release
-1.1 layouts no path does so at either corner. The narrowest flat setup
-slacks at the slow corner are 1.490 ns on ``rst_n``, 2.236 ns on
-``scan_in`` and 2.735 ns on ``scan_out``.
+fails where a path meets its budget alone yet fails flat. The copy in the
+repository was written from the release 1.1 layouts, on which no path does
+so at either corner and the narrowest flat setup slacks at the slow corner
+are 1.490 ns on ``rst_n``, 2.236 ns on ``scan_in`` and 2.735 ns on
+``scan_out``.
+
+A partition output is timed against 15 fF in the partition's own run. At
+the top, every partition output that drives a net has an ``sg13g2_buf_4``
+just outside its pin, fixed at placement and kept from repair
+(``runs/top_layout_4.rst``). The output therefore sees a few femtofarads
+there, as in its own timing, rather than the wire to a distant register.
+
+Release 1.3 has the following worst slacks. Sign-off's are setup at the
+slow corner and hold at the fast corner, and the flat run times both
+levels together with sign-off's parasitics
+(``runs/excerpts/release_1_3_flat_checks.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing
+     - setup (ns)
+     - hold (ns)
+   * - ``tfm_partition``, sign-off
+     - +0.932
+     - +0.086
+   * - ``greenstone_tfm``, sign-off
+     - +0.799
+     - +0.100
+   * - flat, slow corner
+     - +0.773
+     - +0.227
+   * - flat, fast corner
+     - +2.604
+     - +0.086
 
 Resets
 ------
@@ -381,7 +420,11 @@ asserts at once and releases through a two-stage synchronizer of its own
 clock. The core reset then reaches every core register of the top and the
 ``rst_n`` port of every partition through one pipeline stage, so the whole
 core leaves reset in the same ``clk`` cycle. A partition's ``rst_n`` is
-this synchronized reset, not the chip's.
+this synchronized reset, not the chip's. Inside the partition ``rst_n``
+drives a buffer tree of its own, built at placement and kept from repair
+(``runs/partition_reset_2.rst``). In the partition's own sign-off its
+recovery slack at the port budget is +4.299 ns at the slow corner (release
+1.2: +1.098 ns).
 
 .. list-table::
    :header-rows: 1
@@ -431,8 +474,10 @@ Scan
 ----
 
 Full scan with muxed-D flops. Chains never mix ``clk`` and ``pclk``, hold
-at most 800 flops, and no chain ends on a synchronizer's first stage. The
-clock gates (``sg13g2_slgcp_1``) take their test enable from ``scan_en``.
+at most 800 flops, and no chain ends on a synchronizer's first stage.
+Every clock gate, those that release 1.3 adds for power included
+(implementation plan, Power), is an ``sg13g2_slgcp_1`` with its test
+enable on ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +493,7 @@ clock gates (``sg13g2_slgcp_1``) take their test enable from ``scan_en``.
    * - 24 to 31
      - the top's chains
      - ``clk``
-     - 707 each
+     - 709 each
    * - 32
      - the top's chain
      - ``clk``
@@ -456,10 +501,11 @@ clock gates (``sg13g2_slgcp_1``) take their test enable from ``scan_en``.
    * - 33 and 34
      - the top's chains
      - ``pclk``
-     - 449 each
+     - 450 and 449
 
-The flop counts are those that the scan stitching reported on the release
-1.1 layouts, the same as on release 1.0. The top has 7,256 registers, 6,358 on ``clk`` and 898 on ``pclk``. A partition's
+The flop counts are those of the scan shift check on the release 1.3
+layouts, which measured every chain at its stitched length. The top has
+7,273 registers, 6,374 on ``clk`` and 899 on ``pclk``. A partition's
 chains run straight through the top to the scan ports, so the 35 chains
 are all reached from the top's east edge.
 
@@ -482,7 +528,7 @@ between cell centres. The clusters are placed beside the flops rather than
 spread over the area, and at the top each cluster joins the fence of its
 band, so no spare lies over a partition or an SRAM. The top's flops are
 strung along its bands over the whole core width, which is why it needs
-four times as many clusters as the partition.
+about four times as many clusters as the partition.
 
 Every input of a spare is tied low by a ``sg13g2_tielo`` of its own
 cluster, placed beside the spares it feeds, and no tie cell drives more
@@ -506,60 +552,60 @@ Instances are named ``spare_<cluster>_<kind>``, tie cells
    * - inverter
      - ``sg13g2_inv_2``
      - A
-     - 26
-     - 99
+     - 23
+     - 98
    * - nand
      - ``sg13g2_nand2_1``
      - A, B
-     - 26
-     - 99
+     - 23
+     - 98
    * - nor
      - ``sg13g2_nor2_1``
      - A, B
-     - 26
-     - 99
+     - 23
+     - 98
    * - aoi
      - ``sg13g2_a21oi_1``
      - A1, A2, B1
-     - 26
-     - 99
+     - 23
+     - 98
    * - oai
      - ``sg13g2_o21ai_1``
      - A1, A2, B1
-     - 26
-     - 99
+     - 23
+     - 98
    * - mux
      - ``sg13g2_mux2_1``
      - A0, A1, S
-     - 26
-     - 99
+     - 23
+     - 98
    * - flop
      - ``sg13g2_dfrbpq_1``
      - D, CLK, RESET_B
-     - 26
-     - 99
+     - 23
+     - 98
    * - buffer
      - ``sg13g2_buf_2``
      - A
-     - 26
-     - 99
+     - 23
+     - 98
    * - tie
      - ``sg13g2_tielo``
      - none, drives 6 pins
-     - 78
-     - 297
+     - 69
+     - 294
    * - all
      -
      -
-     - 286, 1.43% of 19,998 cells
-     - 1,089, 2.47% of 44,124 cells
+     - 253, 1.27% of 19,904 cells
+     - 1,078, 2.44% of 44,262 cells
 
-The counts are those of the release 1.1 layouts (commit ``f8b0d42``,
-``runs/release_1_1.rst``), with cells counted without fill. The farthest
-flop lies 129.2 um from its nearest spare in the partition (a flop) and
-139.4 um at the top (an OAI and a multiplexer); the other kinds lie nearer.
-The top needs about 2.5% because its flops are strung along bands over the
-whole core width. The release 1.0 layouts carry no spares.
+The counts are those of the release 1.3 layouts, with cells counted
+without fill, and no spare is used in release 1.3. The farthest flop lies
+136.9 um from its nearest spare in the partition (a flop) and 139.4 um at
+the top (a multiplexer), and the other kinds lie nearer. The top needs
+about 2.4% because its flops are strung along bands over the whole core
+width. The release 1.0 layouts carry no spares.
 ``make check-spares-<level>`` checks the cover and the tie-offs on the
 final DEF and lists every spare with its kind, level and place in
 ``build/checks/spares_<level>.csv``.
@@ -599,48 +645,15 @@ ECO status_clear
 Release 1.2 is release 1.1 with one metal-only ECO on the top,
 ``status_clear``, which makes a ``STATUS`` write complete only with a
 snapshot taken after its clear (interface specification, APB register
-file). The partition is unchanged. ``make layout-status_clear`` runs
-``eco/status_clear/layout.tcl`` on the release's routed top,
-``build/greenstone_tfm/eco.odb``, and writes ``build/status_clear/``. The
-patch gates the clear acknowledge's loads with a register,
-``snapshot_fresh``, and six gates:
+file). It stays at commit ``63eb31a``, where ``make layout-status_clear``
+rebuilds the ECO and the top's views lie under ``build/status_clear``,
+with the routed database ``status_clear.odb`` (``runs/release_1_2.rst``,
+``runs/eco_status_clear.rst``). In release 1.2 the ECO's flop and its six
+gates are on no scan chain, so scan test reaches none of them.
 
-.. list-table::
-   :header-rows: 1
-
-   * - gate
-     - function
-     - kind
-   * - ``take``
-     - ``status_take = status_request & status_ack``
-     - nor of the complements
-   * - ``fresh``
-     - ``fresh_n = !(status_take & snapshot_fresh)``
-     - nand
-   * - ``gate``
-     - ``gate_open = !(clear_request & fresh_n)``
-     - nand
-   * - ``seen``
-     - ``clear_ack_seen = gate_open ? clear_ack : 0``, onto the
-       acknowledge's old net and loads
-     - mux, ``A0`` left on its tie
-   * - ``hold``
-     - ``hold_n = !((snapshot_fresh | !status_request) & clear_request)``
-     - oai
-   * - ``next``
-     - ``snapshot_next = !(!clear_ack | hold_n)``
-     - nor
-   * - ``flop``
-     - ``snapshot_fresh``, on ``pclk`` with the APB reset
-     - flop
-
-The script finds each net by the register that drives it, takes for each
-gate the nearest free spare of its kind, and puts the register where its
-distance to the patch and to a ``pclk`` leaf with fewer than eight sinks
-adds up to the least. The inverter that made the raw acknowledge keeps its
-place and drives a new net into the mux. The spares used, their places and
-the nets routed again are listed in ``build/status_clear/reports`` and in
-the ECO's run record.
+Release 1.3 carries the fix in the RTL of the APB register file, and the
+ECO's flop is now the register ``snapshot_fresh`` on a ``pclk`` scan
+chain.
 
 Hand-off views
 --------------
@@ -648,13 +661,13 @@ Hand-off views
 ``make handoff`` builds every view of both levels from a clean checkout,
 rebuilding only what its inputs require, and writes the manifest
 ``build/handoff/manifest.csv``. The manifest lists each file with its
-level, the release and ECO that it belongs to, view, corner or mode, size,
-SHA-256 and the commit of the checkout whose inputs built it. The
-partition's views are those of release 1.1, under ``build/tfm_partition``.
-The top's are those of release 1.1 with the ECO ``status_clear``, under
-``build/status_clear``, and its routed database is ``status_clear.odb``. Stamps hold every view's inputs to that checkout's
-content, and a commit marked ``+changes`` had uncommitted edits to tracked
-files. None of the views is committed.
+level, the release and any ECO that it belongs to, view, corner or mode,
+size, SHA-256 and the commit of the checkout whose inputs built it. The
+views of both levels are those of release 1.3, taken from its own layouts
+with no ECO, under ``build/tfm_partition`` and ``build/greenstone_tfm``.
+Stamps hold every view's inputs to that checkout's content, and a commit
+marked ``+changes`` had uncommitted edits to tracked files. None of the
+views is committed.
 
 .. list-table::
    :header-rows: 1
@@ -694,7 +707,7 @@ files. None of the views is committed.
        with the three corners' parasitics and written out with every port
        budget on its reference pin
    * - routed database
-     - ``eco.odb``, at the top ``status_clear.odb``
+     - ``eco.odb``
      - the router's own database, which other tools take as the DEF
 
 The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and
@@ -712,14 +725,12 @@ of ``signoff/pending``. The others concern the layout and the views.
    * - item
      - state
    * - flat insertion delay, fast corner
-     - ``clk`` 1.874 to 2.048 ns and ``pclk`` 1.956 to 1.990 ns, every sink
-       under 4.4 ns, skew 0.174 ns met (design review R12)
+     - ``clk`` 1.877 to 2.065 ns and ``pclk`` 1.939 to 1.981 ns, every sink
+       under 4.4 ns, skew 0.188 ns met (design review R12)
    * - global-route overflow
-     - 149 tracks on 142 gcell edges before detailed routing in release
-       1.3, each over by one to three tracks with free tracks, all but
-       eight in the three inner corridors of the upper bank row and
-       between paired SRAMs; detailed routing ends with no violation (Top,
-       routing congestion, release 1.3)
+     - 29 tracks on 29 gcell edges at the second global route, in the
+       corridors of the upper bank row. Detailed routing ends with no
+       violation (``runs/top_layout_4.rst``)
    * - top's Liberty exceptions
      - the timing model leaves out path exceptions given with ``-through``
        or ``-to``, so the clock crossings' 8.0 ns bounds are absent from
@@ -727,15 +738,8 @@ of ``signoff/pending``. The others concern the layout and the views.
        Chip timing that needs them should read the netlist, the SPEF and
        the SDC
    * - spare cells at the top
-     - 2.5% of the top's cells rather than about 1%, because every flop of
-       the thin bands must lie within 150 um of each kind. After the ECO
-       ``status_clear``, 77 flops near the register file have no spare NAND
-       within 150 um and 72 no NOR (the farthest 186.4 um from one), 2 no
-       OAI and 1 no flop
-   * - scan of the ECO's cells
-     - the ECO's flop ``spare_79_flop`` has no scan input and is on no
-       chain, so scan test reaches neither it nor the six gates of the
-       patch
+     - 2.44% of the top's cells rather than about 1%, because every flop of
+       the thin bands must lie within 150 um of each kind
    * - delay line step
      - the lines move the sinks in steps of about 0.125 ns, and only the
        last stage's size trims finer, so a layout whose own spread nears
