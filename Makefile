@@ -18,7 +18,7 @@ previous.place = pdn
 previous.clock = place
 previous.route = clock
 previous.eco = route
-stage_inputs.floorplan = flow/scan_swap.tcl
+stage_inputs.floorplan = flow/scan_swap.tcl flow/tfm_partition/pins.tcl flow/greenstone_tfm/pins.tcl
 stage_inputs.place = flow/scan_stitch.tcl flow/spares.tcl flow/reset_tree.tcl
 flow_common = flow/run.tcl flow/lib.tcl tools/tools.mk
 

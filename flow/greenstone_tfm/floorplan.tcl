@@ -145,27 +145,10 @@ foreach row {upper_banks lower_banks} {
   }
 }
 
-# pins: sample bus and reset south with the clock in the middle, host north, markers west, test east
-set die_middle [expr {$die_width / 2}]
-lassign $clock_pin_size pin_width pin_height
-place_pin -pin_name clk -layer Metal4 -location [list $die_middle [expr {$pin_height / 2}]] -pin_size $clock_pin_size
-place_pin -pin_name pclk -layer Metal4 -location [list $die_middle [expr {$die_height - $pin_height / 2}]] -pin_size $clock_pin_size
-
-set_io_pin_constraint -pin_names [get_ports {afe_valid afe_data* rst_n}] -region bottom:*
-set_io_pin_constraint -pin_names [get_ports img_*] -region top:*
-
-# the APB pins sit over the middle partition channel, through which they reach the register file
-set host_start [expr {$die_middle - $host_pins_width / 2}]
-set host_end [expr {$die_middle + $host_pins_width / 2}]
-set_io_pin_constraint -pin_names [get_ports {apb_* presetn}] -region top:$host_start-$host_end
-
-# The side pins stay below the partition row, so that their wires and buffers keep to the
-# channels: the markers beside the sequencer, the test pins beside the crossbar and central channels.
-lassign [dict get $band_box crossbar] - crossbar_bottom - crossbar_top
-lassign [dict get $band_box central] - central_bottom
-set_io_pin_constraint -pin_names [get_ports fire_*] -region left:$crossbar_bottom-$crossbar_top
-set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}] -region right:$central_bottom-$crossbar_top
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance $pin_spacing_tracks -min_distance_in_tracks -corner_avoidance $pin_corner_keepout
+# Every pin stands where release 1.2 put it, since the chip takes the top's LEF as it was handed
+# off: sample bus and reset south with the clock in the middle, host north over the middle
+# partition channel, image stream north, markers west and test pins east.
+source flow/greenstone_tfm/pins.tcl
 
 # Synthesis buffers go before placement, which buffers again from the cells' places. Each tie
 # load then gets its own tie cell, so that no constant net spans the die to be buffered.

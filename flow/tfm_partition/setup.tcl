@@ -48,9 +48,6 @@ set die_area {0 0 867.84 1047.06}
 set core_area {3.84 3.78 864.00 1043.28}
 set macro_orientations {R0 MX}
 set macro_halo 8.0
-set pin_spacing_tracks 1
-set pin_corner_keepout 10.0
-set clock_pin_size {0.30 1.00}
 
 # power grid
 set rail_width 0.44
