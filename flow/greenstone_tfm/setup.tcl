@@ -75,10 +75,6 @@ set corridor_mouth 20.0
 set block_edge_band 10.0
 set macro_orientations {R0 MX}
 set macro_halo {2.4 0.84}
-set pin_spacing_tracks 2
-set pin_corner_keepout 30.0
-set clock_pin_size {0.30 1.00}
-set host_pins_width 300.0
 set glue_net_limit 20
 set glue_rounds 3
 
@@ -112,8 +108,10 @@ set spare_radius 140
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-# a balanced tree with no skew on purpose, which timing repair then keeps
-set cts_max_skew 0
+# The tree's skew is bounded, the reserve for routing included. With no bound (0) the builder
+# balanced the tree only as it saw fit, and on release 1.3's layout it left the bank SRAMs and the
+# crossbar's registers 0.8 ns after the earliest sinks, beyond what the 0.7 ns window can take.
+set cts_max_skew 0.3
 # The middle of the sinks' spread read 0.1 ns later on sign-off's extraction than the estimate at
 # the clock stage had it, so the line aims that much below the window's middle of 4.75 ns.
 set clock_target 4.65
