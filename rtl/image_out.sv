@@ -38,19 +38,8 @@ module image_out
     end
   end
 
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_port
-    logic port_clk;
-
-    clock_gate u_clock_gate (
-      .clk(clk),
-      .enable(part_out_valid[p]),
-      .test_enable(scan_en),
-      .gated_clk(port_clk)
-    );
-
-    always_ff @(posedge port_clk) begin
-      entry_data[p*64 +: 64] <= part_out_data[p*64 +: 64];
-    end
+  always_ff @(posedge clk) begin
+    entry_data <= part_out_data;
   end
 
   // column order: beat b of column c comes from partition c mod 4
