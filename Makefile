@@ -181,7 +181,8 @@ pictures: build/tfm_partition/place.odb
 	  PICTURE=$(CURDIR)/doc/images/tfm_partition_placed.png openroad -exit -no_splash flow/picture.tcl > build/tfm_partition/logs/picture.log 2>&1
 
 # sign-off of each level from its hand-off views, then the project's own checks; the target fails
-# when a level or a check fails, after every check has run
+# when a level or a check fails, after every check has run. SIGNOFF_FLAGS = --record renews
+# runs/signoff.csv after a change that moves the figures.
 .PHONY: signoff signoff-tfm_partition signoff-greenstone_tfm signoff-checks
 signoff:
 	@status=0; \
@@ -198,13 +199,13 @@ signoff-checks:
 	exit $$status
 
 signoff-tfm_partition: views-tfm_partition
-	signoff run signoff/tfm_partition.toml -j $(THREADS)
+	signoff run signoff/tfm_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	python3 scripts/check_floorplan.py build/tfm_partition/place.def --floorplan build/tfm_partition/floorplan.def
 
 # The top's levels check reads the partition's report, which make signoff writes first. As a
 # prerequisite, the partition's run was made a second time inside the top's target.
 signoff-greenstone_tfm: build/greenstone_tfm/final/greenstone_tfm.gds
-	signoff run signoff/greenstone_tfm.toml -j $(THREADS)
+	signoff run signoff/greenstone_tfm.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # the project's own checks
 include scripts/checks.mk
