@@ -293,7 +293,8 @@ trace reads and resets of either domain at any time).
    * - G4
      - The bank read register loads only in the cycle after a read, the
        capture's data register only with ``afe_valid``, the image output's
-       port, output and skid registers, the register file's configuration
+       port, output and skid registers (the port registers' gates were later
+       taken out for the layout's sake), the register file's configuration
        and trace registers, the sequencer's copied configuration, status
        counters and trace selection, and the partition's configuration
        registers each on their own load. Cases: a configuration write in a

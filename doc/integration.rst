@@ -9,11 +9,10 @@ places the top alone. The partition's views are delivered as well, because
 the top's views and any flat timing of the chip read them.
 
 This document describes release 1.3, and a figure of an earlier release
-names that release. Release 1.3 is the design of commit ``c2cac13``, whose
-sign-off runs give SIGNOFF PASS at both levels, and its figures come from
-those runs and from the project's checks on them. The release run
-(``runs/release_1_3.rst``) was made at commit ``0aadcef``, which differs
-from ``c2cac13`` only in the testbench's plusargs.
+names that release. Release 1.3's figures come from its release run, the
+``make signoff`` run on a clean checkout of commit ``b87c5f9`` in which
+both levels give SIGNOFF PASS (``runs/release_1_3.rst``), and from the
+project's checks in it.
 
 Release 1.3 lays out both levels again from RTL to reduce power. The
 outline, the pins, the power grid with its feed points and the clock
@@ -68,9 +67,10 @@ Every port stands on the edge of its interface. The pin tables
 every port with its edge, layer, centre, width and depth. They are
 generated from the final DEF by ``make pins``, which fails when a port is
 off its interface's edge. The copies in the repository were written from
-the release 1.1 layouts at commit ``f8b0d42``. Release 1.3 keeps every pin
-and the abstract that the chip sees, so the tables hold for it, but the DEF
-hash that they quote is that of release 1.1.
+the release 1.3 layouts of its release run (commit ``b87c5f9``). Every pin
+of both levels stands where release 1.1 and 1.2 put it, since the
+floorplans place the pins from release 1.2's final DEFs, and the tables
+differ from release 1.1's only in the DEF hash that they quote.
 
 .. list-table::
    :header-rows: 1
@@ -171,14 +171,14 @@ corner's 1.20 V) to each level, because the drops add.
      - static IR drop
      - run
    * - ``tfm_partition``
-     - 0.036% (0.431 mV) on ``VDD``, 0.031% (0.366 mV) on ``VSS``, fed at
-       the 17 TopMetal1 pin shapes of each net, at 18.6 mW on the workload
+     - 0.045% (0.537 mV) on ``VDD``, 0.032% (0.388 mV) on ``VSS``, fed at
+       the 17 TopMetal1 pin shapes of each net, at 18.5 mW on the workload
        at the typical corner
      - release 1.3 (``runs/release_1_3.rst``)
    * - ``greenstone_tfm``
-     - 0.368% (4.41 mV) on ``VDD``, 0.350% (4.20 mV) on ``VSS``, at
-       135.9 mW on the workload at the typical corner with the four
-       partitions at 18.6 mW each, fed only at the 84
+     - 0.391% (4.69 mV) on ``VDD``, 0.447% (5.37 mV) on ``VSS``, at
+       137.8 mW on the workload at the typical corner with the four
+       partitions at 18.5 mW each, fed only at the 84
        strap ends on the die edges listed below
      - release 1.3 (``runs/release_1_3.rst``)
 
@@ -262,7 +262,7 @@ clock pins and counts the top's latency from its Liberty views. The four
 partition clock pins hang on a branch of their own, mirrored about the
 middle of their row, and the lines are set on sign-off's extraction of the
 routed top (implementation plan, section Clock). The partition's own tree
-is 1.03 to 1.26 ns at the slow corner in its own check, whose clock port
+is 1.00 to 1.27 ns at the slow corner in its own check, whose clock port
 has the constraints' driving cell.
 
 Measured flat across both levels with sign-off's parasitics and without
@@ -280,32 +280,32 @@ of release 1.3 (``runs/excerpts/release_1_3_flat_checks.txt``):
      - result
    * - ``clk``, slow
      - 18,734
-     - 4.585 to 5.021
-     - 4.824
-     - 0.436
-     - met, 79 ps inside at the late end
+     - 4.501 to 5.066
+     - 4.802
+     - 0.565
+     - met, 34 ps inside at the late end, short of the 50 ps margin
    * - ``pclk``, slow
      - 899
-     - 4.680 to 4.733
-     - 4.699
+     - 4.722 to 4.775
+     - 4.740
      - 0.053
      - met
    * - ``clk``, fast
      - 18,734
-     - 1.877 to 2.065
-     - 2.004
-     - 0.188
+     - 1.855 to 2.226
+     - 1.990
+     - 0.371
      - window missed, skew met
    * - ``pclk``, fast
      - 899
-     - 1.939 to 1.981
-     - 1.958
-     - 0.042
+     - 1.958 to 1.994
+     - 1.975
+     - 0.036
      - window missed, skew met
 
-At the slow corner the earliest sink is a flop of the image output and the
-latest the clock pin of a bank SRAM. The sinks of the four partitions
-arrive at 4.663 to 4.905 ns, with 0.223 ns of skew in each. The
+At the slow corner the earliest sink is a flop of an alignment lane and
+the latest one of the sequencer. The sinks of the four partitions arrive at
+4.640 to 4.936 ns, with 0.270 ns of skew in each. The
 fast-corner miss cannot be closed with this kit (design review R12).
 Cell delays at the fast corner fall to about 0.45 of their slow values
 while wire RC changes by about 11%, so a tree at 4.75 ns slow reads about
@@ -400,17 +400,17 @@ levels together with sign-off's parasitics
      - setup (ns)
      - hold (ns)
    * - ``tfm_partition``, sign-off
-     - +0.932
-     - +0.086
+     - +0.942
+     - +0.085
    * - ``greenstone_tfm``, sign-off
-     - +0.799
+     - +0.802
      - +0.100
    * - flat, slow corner
-     - +0.773
-     - +0.227
+     - +0.802
+     - +0.234
    * - flat, fast corner
-     - +2.604
-     - +0.086
+     - +2.686
+     - +0.085
 
 Resets
 ------
@@ -423,7 +423,7 @@ core leaves reset in the same ``clk`` cycle. A partition's ``rst_n`` is
 this synchronized reset, not the chip's. Inside the partition ``rst_n``
 drives a buffer tree of its own, built at placement and kept from repair
 (``runs/partition_reset_2.rst``). In the partition's own sign-off its
-recovery slack at the port budget is +4.299 ns at the slow corner (release
+recovery slack at the port budget is +4.286 ns at the slow corner (release
 1.2: +1.098 ns).
 
 .. list-table::
@@ -553,58 +553,58 @@ Instances are named ``spare_<cluster>_<kind>``, tie cells
      - ``sg13g2_inv_2``
      - A
      - 23
-     - 98
+     - 101
    * - nand
      - ``sg13g2_nand2_1``
      - A, B
      - 23
-     - 98
+     - 101
    * - nor
      - ``sg13g2_nor2_1``
      - A, B
      - 23
-     - 98
+     - 101
    * - aoi
      - ``sg13g2_a21oi_1``
      - A1, A2, B1
      - 23
-     - 98
+     - 101
    * - oai
      - ``sg13g2_o21ai_1``
      - A1, A2, B1
      - 23
-     - 98
+     - 101
    * - mux
      - ``sg13g2_mux2_1``
      - A0, A1, S
      - 23
-     - 98
+     - 101
    * - flop
      - ``sg13g2_dfrbpq_1``
      - D, CLK, RESET_B
      - 23
-     - 98
+     - 101
    * - buffer
      - ``sg13g2_buf_2``
      - A
      - 23
-     - 98
+     - 101
    * - tie
      - ``sg13g2_tielo``
      - none, drives 6 pins
      - 69
-     - 294
+     - 303
    * - all
      -
      -
-     - 253, 1.27% of 19,904 cells
-     - 1,078, 2.44% of 44,262 cells
+     - 253, 1.28% of 19,802 cells
+     - 1,111, 2.52% of 44,101 cells
 
 The counts are those of the release 1.3 layouts, with cells counted
 without fill, and no spare is used in release 1.3. The farthest flop lies
-136.9 um from its nearest spare in the partition (a flop) and 139.4 um at
-the top (a multiplexer), and the other kinds lie nearer. The top needs
-about 2.4% because its flops are strung along bands over the whole core
+138.2 um from its nearest spare in the partition and 138.4 um at the top
+(a multiplexer), and the other kinds lie nearer. The top needs
+about 2.5% because its flops are strung along bands over the whole core
 width. The release 1.0 layouts carry no spares.
 ``make check-spares-<level>`` checks the cover and the tie-offs on the
 final DEF and lists every spare with its kind, level and place in
@@ -725,12 +725,15 @@ of ``signoff/pending``. The others concern the layout and the views.
    * - item
      - state
    * - flat insertion delay, fast corner
-     - ``clk`` 1.877 to 2.065 ns and ``pclk`` 1.939 to 1.981 ns, every sink
-       under 4.4 ns, skew 0.188 ns met (design review R12)
+     - ``clk`` 1.855 to 2.226 ns and ``pclk`` 1.958 to 1.994 ns, every sink
+       under 4.4 ns, skew 0.371 ns met (design review R12)
+   * - flat insertion margin, slow corner
+     - ``clk`` 4.501 to 5.066 ns, inside the window but 34 ps from its late
+       end against a 50 ps margin (``runs/top_layout_5.rst``)
    * - global-route overflow
-     - 29 tracks on 29 gcell edges at the second global route, in the
-       corridors of the upper bank row. Detailed routing ends with no
-       violation (``runs/top_layout_4.rst``)
+     - 337 tracks on 317 gcell edges at the second global route, most in
+       the north strip where the image output meets the image pins.
+       Detailed routing ends with no violation (``runs/top_layout_5.rst``)
    * - top's Liberty exceptions
      - the timing model leaves out path exceptions given with ``-through``
        or ``-to``, so the clock crossings' 8.0 ns bounds are absent from
@@ -738,7 +741,7 @@ of ``signoff/pending``. The others concern the layout and the views.
        Chip timing that needs them should read the netlist, the SPEF and
        the SDC
    * - spare cells at the top
-     - 2.44% of the top's cells rather than about 1%, because every flop of
+     - 2.52% of the top's cells rather than about 1%, because every flop of
        the thin bands must lie within 150 um of each kind
    * - delay line step
      - the lines move the sinks in steps of about 0.125 ns, and only the

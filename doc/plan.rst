@@ -446,8 +446,6 @@ that condition:
      - the bank's read, one cycle later
    * - capture data register
      - ``afe_valid``
-   * - image output port registers, one gate a partition
-     - that partition's ``out_valid``
    * - image output and skid registers
      - a beat that loads them
    * - register file configuration, trace holding and crossbar trace data

@@ -478,6 +478,68 @@ cleared bit and a longest write of 17 ``pclk`` cycles. On the release
 returned a cleared bit, and 241 of 1,409 trials failed. Each run of the
 clears took about 20 s.
 
+Release 1.3
+~~~~~~~~~~~
+
+The testbench with its ``STATUS`` clears, and the data of its twelve runs,
+are locked as release 1.2's ECO had them, and both sign-off configurations
+run the twelve runs with release 1.2's plusargs (``+test=registers
++status_clear`` among them). The fix of the ``STATUS`` clear is now in
+``rtl/``. In the four-state simulator (``make check-bench-four-state``)
+all twelve runs pass on release 1.3's RTL, and the ``STATUS`` clears report
+0 of 5,269 reads with a cleared bit in 1,416 trials and a longest write of
+17 ``pclk`` cycles.
+
+The power recovery's clock gates change no value at the ports, so a bench
+of its own checks them beside the locked one. ``tests/lockstep`` runs the
+RTL and the RTL before the gates (commit ``827cbf5``, its modules renamed)
+from one random stimulus and compares every functional output at every
+edge of its clock, ``img_data`` only with ``img_valid``. The stimulus draws
+frames with random markers and AFE data, random APB reads and writes
+(configuration writes during copies and passes among them), trace reads,
+frames closed early by a repeated index, stalls on ``img_ready``, and core and APB resets at any
+time, also within an access. ``make lockstep`` runs three seeds of 10^6
+``clk`` cycles in about 10 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - image beats
+     - APB accesses (trace reads)
+     - core, APB resets
+     - passes
+     - mismatches
+   * - 1
+     - 9,036
+     - 2,350 (183)
+     - 27, 11
+     - 96
+     - 0
+   * - 2
+     - 27,348
+     - 2,321 (173)
+     - 22, 11
+     - 90
+     - 0
+   * - 3
+     - 9,960
+     - 2,501 (200)
+     - 36, 18
+     - 91
+     - 0
+
+No image beat was unknown. ``make bad-lockstep`` clocks the bank read
+register in the read cycle, so it takes the previous word, and its one
+seed of 10^5 cycles reports 1,081 mismatches. A seed is judged by its
+summary line, because the base RTL's ``bank_to_partition`` assertion fails
+after a core reset within a pass (design review G3).
+
+Sign-off's mutant checks on release 1.3 leave the same survivors as
+before: at the top 29 of 30 and 19 of 20 (the ``gather_xbar`` and
+``partition_ctrl`` mutants below), and in the partition 30 of 30 and 18 of
+20 (its two mutants below).
+
 Open items
 ~~~~~~~~~~
 

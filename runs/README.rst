@@ -415,3 +415,37 @@ routing before detailed routing.
      - 0
      - 830,364 (without SRAMs)
      - ``top_layout_4.rst``, ``power_2.rst``
+   * - 38
+     - ``greenstone_tfm``
+     - five layouts with release 1.2's pins, through the ECO stage; the
+       ``clk`` sinks 0.064 to 0.193 ns beyond the window on the flow's
+       balancing (sign-off's extraction)
+     - +0.613 to +0.785 (flow)
+     - not read
+     - +0.099 to +0.101 (flow)
+     - 203 to 975 tracks
+     - 0
+     - not read
+     - ``top_layout_5.rst``
+   * - 39
+     - ``tfm_partition``
+     - release 1.3, clean checkout of ``b87c5f9``, recording its figures,
+       SIGNOFF PASS
+     - +0.942
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 359,808 (without the SRAM)
+     - ``release_1_3.rst``
+   * - 40
+     - ``greenstone_tfm``
+     - release 1.3, clean checkout of ``b87c5f9``, recording its figures,
+       SIGNOFF PASS; release 1.2's pins, image output port gates taken out
+     - +0.802
+     - 0
+     - +0.100
+     - 337 tracks on 317 edges
+     - 0
+     - 829,830 (without SRAMs)
+     - ``release_1_3.rst``, ``top_layout_5.rst``

@@ -1,0 +1,125 @@
+Release 1.3
+===========
+
+``make signoff THREADS=13 SIGNOFF_FLAGS=--record`` ran once on a clean
+clone of commit ``b87c5f9`` with an empty build folder. It built both
+levels from synthesis to GDS, ran the sign-off command on the partition
+and the top, recording their figures in ``runs/signoff.csv``, and then the
+project's checks, in 51 minutes on a machine shared with other work. The
+final DEFs::
+
+    04c33cab95376550701771274c010dc2  build/tfm_partition/final/tfm_partition.def
+    fa6f8809b781749044d85eaccd94685f  build/greenstone_tfm/final/greenstone_tfm.def
+
+The top's DEF is byte for byte that of the working build of the same
+design files (``top_layout_5.rst``, adopted row). The commit after
+``b87c5f9`` that records the figures changes only ``runs/signoff.csv`` and
+documents.
+
+Sign-off
+--------
+
+Both levels pass::
+
+    SIGNOFF PASS tfm_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS greenstone_tfm: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The record check is not applicable in a run that records. ``signoff run
+--release`` then ran on the same build with the recorded figures, where
+the record check compares them (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``tfm_partition`` 1.2
+     - ``tfm_partition`` 1.3
+     - ``greenstone_tfm`` 1.2 (ECO)
+     - ``greenstone_tfm`` 1.3
+   * - setup slack, slow corner
+     - +0.838 ns
+     - +0.942 ns
+     - +0.440 ns
+     - +0.802 ns
+   * - hold slack, fast corner
+     - +0.090 ns
+     - +0.085 ns
+     - +0.092 ns
+     - +0.100 ns
+   * - power on the workload
+     - 21.63 mW
+     - 18.52 mW
+     - 157.48 mW
+     - 137.79 mW
+   * - power goal
+     -
+     - <= 19.4 mW, met
+     -
+     - <= 141.7 mW, met
+   * - static IR drop
+     - 0.036%
+     - 0.045%
+     - 0.436%
+     - 0.447%
+   * - cells (synthesis)
+     - 17,132
+     - 17,024
+     - 29,688 (patched RTL)
+     - 29,440
+   * - cell area
+     - 355,967 um2
+     - 359,808 um2
+     - 828,526 um2
+     - 829,830 um2
+   * - signal wire
+     - 814,517 um
+     - 806,061 um
+     - 5.47 m
+     - 5.25 m
+   * - mutants caught, all and control
+     - 30/30, 18/20
+     - 30/30, 18/20
+     - 29/30, 19/20
+     - 29/30, 19/20
+
+The mutant survivors are the same as before (Verification, Mutant
+survivors).
+
+Project's checks
+----------------
+
+``make signoff-checks`` in the same run (excerpt
+``runs/excerpts/release_1_3_flat_checks.txt``):
+
+* ``checks-tfm_partition``: 5 passed.
+* ``checks-greenstone_tfm``: 9 passed, 1 failed. The failure is the
+  insertion window at the fast corner, the listed miss: ``clk`` 1.855 to
+  2.226 ns and ``pclk`` 1.958 to 1.994 ns. At the slow corner ``clk`` lies
+  at 4.501 to 5.066 ns and ``pclk`` at 4.722 to 4.775 ns, inside the
+  window, but the late end is 34 ps from it against the 50 ps margin of
+  the release's goals, listed as well. Flat timing: setup +0.802 ns
+  (slow), hold +0.085 ns (fast). Scan shift: 6 partition chains of 515
+  and 510 flops, and top chains of 709 (eight), 702, 450 and 449. Spares:
+  253 in the partition (1.28%) and 1,111 at the top (2.52%), every flop
+  within 138.4 um of each kind.
+* ``lockstep``: 3 seeds, 0 mismatches, 0 unknown image beats.
+* ``check-scripts-fail``: 15 bad inputs, each failed as it must.
+
+``make signoff`` therefore exits with a failure, on the listed miss alone.
+
+Release bars
+------------
+
+``signoff run --release`` on the same build, with the figures recorded,
+passes both levels, the record check included::
+
+    SIGNOFF PASS tfm_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS greenstone_tfm: 31 passed; not applicable: frozen, rebuilt, faults
+
+Not done
+--------
+
+``make signoff`` was not run a second time on a clean checkout of the
+commit that records the figures. The design files there are those of
+``b87c5f9``, and the release bars ran on this build against the recorded
+figures.
