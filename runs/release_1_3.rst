@@ -19,7 +19,7 @@ documents.
 Sign-off
 --------
 
-Both levels pass::
+Both levels pass (excerpt ``runs/excerpts/release_1_3_signoff.txt``)::
 
     SIGNOFF PASS tfm_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS greenstone_tfm: 30 passed; not applicable: frozen, rebuilt, faults, record
@@ -115,6 +115,14 @@ passes both levels, the record check included::
 
     SIGNOFF PASS tfm_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS greenstone_tfm: 31 passed; not applicable: frozen, rebuilt, faults
+
+Hand-off
+--------
+
+``make handoff THREADS=2`` on the same build at commit ``c28d746`` wrote
+the views of both levels and ``build/handoff/manifest.csv``: 26 views,
+each with release 1.3, no ECO and commit ``c28d746``. The top's final DEF
+is ``fa6f8809...`` as above.
 
 Not done
 --------
