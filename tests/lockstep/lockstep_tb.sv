@@ -51,7 +51,6 @@ module lockstep_tb;
   int mismatches = 0;
   int beats = 0;
   int unknown_beats = 0;
-  int trace_nonzero = 0;
   int apb_done = 0;
   int trace_reads = 0;
   int core_resets = 0;
