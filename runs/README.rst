@@ -449,3 +449,14 @@ routing before detailed routing.
      - 0
      - 829,830 (without SRAMs)
      - ``release_1_3.rst``, ``top_layout_5.rst``
+   * - 41
+     - ``greenstone_tfm``
+     - equivalence of the synthesized netlist with the RTL, CI on a clean
+       clone of ``c28d746`` and two trials; undecided
+     - not timed
+     - not timed
+     - not timed
+     -
+     -
+     -
+     - ``top_equivalence_1.rst``

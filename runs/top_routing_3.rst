@@ -2,10 +2,13 @@ Top, routing congestion, release 1.3
 ====================================
 
 The top's route stage leaves overflow at its last global route, before
-detailed routing. Release 1.2 left 44 tracks on 44 gcell edges. Release
-1.3 leaves 149 tracks on 142 edges, and detailed routing still ends with
-no violation. The overflow was not brought to zero, and the flow's route
-stage is unchanged.
+detailed routing. Release 1.2 left 44 tracks on 44 gcell edges. A working
+build of release 1.3, before its RTL's clock gates and with the pins that
+the placer chose, left 149 tracks on 142 edges, and detailed routing still
+ended with no violation. The overflow was not brought to zero, and the
+flow's route stage is unchanged. The released top, with release 1.2's
+pins, leaves 337 tracks on 317 edges, most of them in the north strip
+(Top, release 1.2's pins and the insertion window).
 
 Figures
 -------
