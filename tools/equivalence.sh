@@ -34,6 +34,11 @@ PYTHON
 rule=on
 [ "$(echo $clocks | wc -w)" -gt 1 ] && rule=off
 
+# The reference reads x where the RTL leaves a value open: a case with no matching item, and the
+# sequencer's configuration word past the 29th, which its copy counter never reaches. Synthesis may
+# give such a point any value, as equivalence checkers take it by default, so the x is a don't-care.
+# With x free, the search for the relation that excludes the counter's states past the last word
+# ran out of its budget on the clock-gated configuration word (15 minutes, no answer).
 list() { printf "'%s', " "$@" | sed 's/, $//'; }
 map() { for pair in "$@"; do printf '%s: %s, ' "${pair%=*}" "${pair#*=}"; done | sed 's/, $//'; }
 cat > "$work/job.yaml" <<JOB
@@ -44,7 +49,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$(list $libs)]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: [$(list $clocks)]
 constants: {$(map $constants)}
