@@ -253,15 +253,23 @@ The top's synthesized netlist is proved equal to its RTL by ``make
 equiv-greenstone_tfm``, with the four partitions and the sixteen bank SRAMs
 compared at their pins. Registers may pair freely, both designs start from
 ``rst_n`` and ``presetn`` at 0, and glitches and crossings between the two
-clocks are left to sign-off's crossing check. Without the resets the
-check gives no answer, because the sequencer's copy counter could start
-past the last configuration word. At commit ``4e10e24`` the proof took 8.4
-minutes at 4 threads.
+clocks are left to sign-off's crossing check. An x of the RTL (a case
+that matches no item, the configuration word past the 29th) is a
+don't-care, which synthesis may fill as it likes; a difference that lies
+only there is not reported. Until release 1.3 the x was kept free: without
+the resets the check then gave no answer, because the sequencer's copy
+counter could start past the last configuration word, and at commit
+``4e10e24`` the proof took 8.4 minutes at 4 threads. Release 1.3 clocks
+that word through a gate, and with the x free the proof ran out of its
+15-minute budget; with the x a don't-care it takes 5 s at 3 threads
+(``runs/top_equivalence_1.rst``).
 
 ``make bad-equiv-greenstone_tfm`` compares the same netlist with RTL whose
-``LANES`` register reads 3, and the check reports the difference at
-``apb_prdata[0]`` in 12 s. Against a sequencer without the frame closure
-it gives no answer within its 15-minute budget (exit 2), because the
+``LANES`` register reads 3, and the check reports the difference (40 s
+with the x a don't-care; 12 s at ``4e10e24``). RTL whose sequencer reads
+the next configuration word, on the path that holds the x, fails too
+(57 s, a trial), and so does RTL whose copy ends a word early (99 s). With the x free, a sequencer without the frame closure
+gave no answer within the 15-minute budget (exit 2), because the
 difference lies thousands of cycles after the reset. The target fails in
 that case too, so an undecided proof is never taken for a pass.
 

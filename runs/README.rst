@@ -460,3 +460,16 @@ routing before detailed routing.
      -
      -
      - ``top_equivalence_1.rst``
+   * - 42
+     - ``greenstone_tfm``
+     - equivalence of the synthesized netlist with the RTL, the RTL's x a
+       don't-care: equivalent in 5 s, its bad case and two trials on the
+       sequencer's copy not equivalent; CI on a clean clone of ``d878c75``,
+       8 passed, 0 failed, 9 minutes
+     - not timed
+     - not timed
+     - not timed
+     -
+     -
+     -
+     - ``top_equivalence_1.rst``
