@@ -88,6 +88,32 @@ proc remove_stage {net pattern} {
   return 1
 }
 
+# the stages of a clock's delay line, from its port to the tree
+proc line_stages {clock} {
+  set line {}
+  set feed [[[ord::get_db_block] findBTerm $clock] getNet]
+  while {[set head [line_head $feed ${clock}_line*]] ne ""} {
+    lappend line $head
+    set feed [[$head findITerm X] getNet]
+  }
+  return $line
+}
+
+# the distance of a clock's earliest and latest sink to the nearer end of the window
+proc window_margin {clock} {
+  lassign [dict get [sink_ranges $clock] all] least most
+  expr {min($least - [lindex $::insertion_window 0], [lindex $::insertion_window 1] - $most)}
+}
+
+proc swap_stage {inst cell} {
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  $inst setDoNotTouch 1
+}
+
+# swaps of line stages in one balance round
+set line_trim_swaps 3
+
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set window_middle [expr {([lindex $insertion_window 0] + [lindex $insertion_window 1]) / 2}]
 for {set round 1} {$round <= $balance_rounds} {incr round} {
@@ -135,37 +161,37 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     }
   }
 
-  # Whole stages move the sinks 0.125 ns, so with none left to add the last stage of each line
-  # takes the size that leaves its sinks the widest margin to the window, on the same wires.
+  # Whole stages move the sinks 0.125 ns. With none left to add, the line's stages take the sizes
+  # that leave its sinks the widest margin to the window, on the same wires, one swap at a time
+  # while the margin grows. The last stage drives the tree, and a swap there moves the sinks by
+  # 0.1 ns or more; a stage inside the line drives the next stage alone, and a swap there moves
+  # them by 10 to 30 ps, which the margin at both ends of the window needs.
   if {!$changes} {
     foreach clock {clk pclk} {
-      set feed [[[ord::get_db_block] findBTerm $clock] getNet]
-      set last ""
-      while {[line_head $feed ${clock}_line*] ne ""} {
-        set last [line_head $feed ${clock}_line*]
-        set feed [[$last findITerm X] getNet]
-      }
-      if {$last eq ""} continue
-      set before [[$last getMaster] getName]
-      set best ""
-      foreach cell $line_trim_cells {
-        $last setDoNotTouch 0
-        $last swapMaster [[ord::get_db] findMaster $cell]
-        $last setDoNotTouch 1
-        lassign [dict get [sink_ranges $clock] all] least most
-        set margin [expr {min($least - [lindex $insertion_window 0], [lindex $insertion_window 1] - $most)}]
-        if {$best eq "" || $margin > $best_margin + 0.001} {
-          set best $cell
-          set best_margin $margin
+      set line [line_stages $clock]
+      if {![llength $line]} continue
+      set best_margin [window_margin $clock]
+      for {set swap 0} {$swap < $line_trim_swaps} {incr swap} {
+        set best {}
+        foreach line_stage $line {
+          set before [[$line_stage getMaster] getName]
+          foreach cell $line_trim_cells {
+            if {$cell eq $before} continue
+            swap_stage $line_stage $cell
+            set margin [window_margin $clock]
+            if {$margin > $best_margin + 0.001} {
+              set best [list $line_stage $cell]
+              set best_margin $margin
+            }
+          }
+          swap_stage $line_stage $before
         }
-      }
-      $last setDoNotTouch 0
-      $last swapMaster [[ord::get_db] findMaster $best]
-      $last setDoNotTouch 1
-      if {$best ne $before} {
+        if {![llength $best]} break
+        swap_stage {*}$best
         incr changes
+        puts [format "eco: balance round %d, %s line stage %s takes %s" $round $clock [[lindex $best 0] getName] [lindex $best 1]]
       }
-      puts [format "eco: balance round %d, %s line's last stage %s, margin %.3f ns to the window" $round $clock $best $best_margin]
+      puts [format "eco: balance round %d, %s margin %.3f ns to the window" $round $clock $best_margin]
     }
   }
   if {!$changes} {
