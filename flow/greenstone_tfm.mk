@@ -53,3 +53,11 @@ doc/images/greenstone_tfm.png: build/greenstone_tfm/final/greenstone_tfm.def flo
 
 .PHONY: picture-greenstone_tfm
 picture-greenstone_tfm: doc/images/greenstone_tfm_placed.png doc/images/greenstone_tfm.png
+
+# diagnosis of the insertion margin on the routed top: the clk sinks' spread with each stage of
+# the clk delay line at each size (runs/top_layout_6.rst)
+.PHONY: line-stage-sizes
+line-stage-sizes: build/greenstone_tfm/eco.odb
+	PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_LIB_FAST) PNR_HOOKS=tools/pnr_hooks.tcl \
+	  $(call pnr_script,flow/greenstone_tfm/line_sizes.tcl,build/greenstone_tfm/logs/line_sizes.log)
+	grep '^line-sizes:' build/greenstone_tfm/logs/line_sizes.log
