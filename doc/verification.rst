@@ -458,8 +458,8 @@ sources outside the repository and run in the four-state simulator.
 Release 1.2
 ~~~~~~~~~~~
 
-Release 1.2 verifies the ECO ``status_clear`` on a copy of the RTL and the
-testbench with ``eco/status_clear/rtl.patch`` and
+Release 1.2 (commit ``63eb31a``) verifies the ECO ``status_clear`` on a
+copy of the RTL and the testbench with ``eco/status_clear/rtl.patch`` and
 ``eco/status_clear/tb.patch`` applied (``build/status_clear/src``), under
 the sign-off configuration of the ECO. The sign-off bench takes twelve
 runs at most, so the ``STATUS`` clears run in the ``registers`` run, after

@@ -473,3 +473,15 @@ routing before detailed routing.
      -
      -
      - ``top_equivalence_1.rst``
+   * - 43
+     - ``greenstone_tfm``
+     - release 1.3's first cut, its ECO stage run again with every stage of
+       the delay lines free to change size: clk flat 4.470 to 5.034 ns, 66 ps
+       inside the window's late end (34 before)
+     - +0.802
+     - 0
+     - +0.100
+     - 337 tracks on 317 edges (routing unchanged before the ECO stage)
+     - not run
+     - not read
+     - ``top_layout_6.rst``
