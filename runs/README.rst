@@ -482,6 +482,7 @@ routing before detailed routing.
      - 0
      - +0.100
      - 337 tracks on 317 edges (routing unchanged before the ECO stage)
-     - not run
+     - not judged: the trial's build held no sign-off run of the partition,
+       so the top's DRC and LVS looked inside it and failed
      - not read
      - ``top_layout_6.rst``
