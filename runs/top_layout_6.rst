@@ -87,5 +87,10 @@ threads; runs at 4 and 12 threads printed the same balance lines):
   sign-off's slack, electrical, parasitics and corners checks pass with
   setup +0.802 ns and hold +0.100 ns.
 
+A whole sign-off run of the top in that trial's build failed its levels
+check, because the build held a copy of the partition's sign-off folder
+from another build, which sign-off does not take as a run of its own; the
+top's DRC and LVS then looked inside the partition and failed, and its
+power left out the partitions (63.7 mW, so the record check failed too).
 The release run on a clean checkout, with every check, is in
 ``release_1_3.rst``.
