@@ -89,8 +89,10 @@ threads; runs at 4 and 12 threads printed the same balance lines):
 
 A whole sign-off run of the top in that trial's build failed its levels
 check, because the build held a copy of the partition's sign-off folder
-from another build, which sign-off does not take as a run of its own; the
-top's DRC and LVS then looked inside the partition and failed, and its
-power left out the partitions (63.7 mW, so the record check failed too).
+from another build, which sign-off does not take as a run of its own. Its
+DRC (4,096 off-grid ``metal1_pin`` shapes near x = 3,534 um, y = 1,653 um,
+over the east partition), LVS and record checks failed in the same run;
+its power left out the partitions (63.7 mW), which fails the record. The
+cause of the DRC and LVS failures was not traced further.
 The release run on a clean checkout, with every check, is in
 ``release_1_3.rst``.
