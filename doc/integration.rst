@@ -10,9 +10,12 @@ the top's views and any flat timing of the chip read them.
 
 This document describes release 1.3, and a figure of an earlier release
 names that release. Release 1.3's figures come from its release run, the
-``make signoff`` run on a clean checkout of commit ``b87c5f9`` in which
+``make signoff`` run on a clean checkout of commit ``544c7c9`` in which
 both levels give SIGNOFF PASS (``runs/release_1_3.rst``), and from the
-project's checks in it.
+project's checks in it. That is release 1.3's second cut, whose top
+differs from the first cut's (commit ``c28d746``) only in the sizes of two
+stages of the ``clk`` delay line, set by the ECO stage to widen the
+insertion margin; any views of the first cut are replaced.
 
 Release 1.3 lays out both levels again from RTL to reduce power. The
 outline, the pins, the power grid with its feed points and the clock
@@ -67,7 +70,7 @@ Every port stands on the edge of its interface. The pin tables
 every port with its edge, layer, centre, width and depth. They are
 generated from the final DEF by ``make pins``, which fails when a port is
 off its interface's edge. The copies in the repository were written from
-the release 1.3 layouts of its release run (commit ``b87c5f9``). Every pin
+the release 1.3 layouts of its release run (commit ``544c7c9``). Every pin
 of both levels stands where release 1.1 and 1.2 put it, since the
 floorplans place the pins from release 1.2's final DEFs, and the tables
 differ from release 1.1's only in the DEF hash that they quote.
@@ -280,10 +283,10 @@ of release 1.3 (``runs/excerpts/release_1_3_flat_checks.txt``):
      - result
    * - ``clk``, slow
      - 18,734
-     - 4.501 to 5.066
-     - 4.802
-     - 0.565
-     - met, 34 ps inside at the late end, short of the 50 ps margin
+     - 4.470 to 5.034
+     - 4.772
+     - 0.564
+     - met, 70 ps and 66 ps inside the ends
    * - ``pclk``, slow
      - 899
      - 4.722 to 4.775
@@ -292,8 +295,8 @@ of release 1.3 (``runs/excerpts/release_1_3_flat_checks.txt``):
      - met
    * - ``clk``, fast
      - 18,734
-     - 1.855 to 2.226
-     - 1.990
+     - 1.845 to 2.215
+     - 1.979
      - 0.371
      - window missed, skew met
    * - ``pclk``, fast
@@ -305,7 +308,7 @@ of release 1.3 (``runs/excerpts/release_1_3_flat_checks.txt``):
 
 At the slow corner the earliest sink is a flop of an alignment lane and
 the latest one of the sequencer. The sinks of the four partitions arrive at
-4.640 to 4.936 ns, with 0.270 ns of skew in each. The
+4.609 to 4.906 ns, with 0.270 ns of skew in each. The
 fast-corner miss cannot be closed with this kit (design review R12).
 Cell delays at the fast corner fall to about 0.45 of their slow values
 while wire RC changes by about 11%, so a tree at 4.75 ns slow reads about
@@ -725,11 +728,8 @@ of ``signoff/pending``. The others concern the layout and the views.
    * - item
      - state
    * - flat insertion delay, fast corner
-     - ``clk`` 1.855 to 2.226 ns and ``pclk`` 1.958 to 1.994 ns, every sink
+     - ``clk`` 1.845 to 2.215 ns and ``pclk`` 1.958 to 1.994 ns, every sink
        under 4.4 ns, skew 0.371 ns met (design review R12)
-   * - flat insertion margin, slow corner
-     - ``clk`` 4.501 to 5.066 ns, inside the window but 34 ps from its late
-       end against a 50 ps margin (``runs/top_layout_5.rst``)
    * - global-route overflow
      - 337 tracks on 317 gcell edges at the second global route, most in
        the north strip where the image output meets the image pins.

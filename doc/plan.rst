@@ -397,9 +397,12 @@ Estimates and extraction do not agree on the tree to better than 0.1 to
 again on the routed top. It extracts the layout as sign-off does, gives the
 partitions' line whole stages until the middle of the partitions' sinks
 meets the middle of the top's own, gives each delay line whole stages until
-the middle of all its sinks sits at 4.75 ns, and then sizes the last stage
-of each delay line for the widest margin to the window. One stage of
-``sg13g2_buf_4`` is about 0.125 ns.
+the middle of all its sinks sits at 4.75 ns, and then sizes the stages of
+each delay line, one swap at a time, for the widest margin to the window.
+One stage of ``sg13g2_buf_4`` is about 0.125 ns. A different size of the
+last stage, which drives the tree, moves every sink by 0.1 ns or more, and
+of a stage inside the line by 10 to 30 ps (Top, the insertion margin by the
+sizes of the delay line's stages, in the run records).
 
 The flow's estimates take the wire values that sign-off takes: the
 technology LEF's 20 ohm for each cut of Via1 to Via4 (the platform's

@@ -429,7 +429,8 @@ routing before detailed routing.
      - ``top_layout_5.rst``
    * - 39
      - ``tfm_partition``
-     - release 1.3, clean checkout of ``b87c5f9``, recording its figures,
+     - release 1.3's first cut, clean checkout of ``b87c5f9``, recording its
+       figures,
        SIGNOFF PASS
      - +0.942
      - 0
@@ -440,7 +441,8 @@ routing before detailed routing.
      - ``release_1_3.rst``
    * - 40
      - ``greenstone_tfm``
-     - release 1.3, clean checkout of ``b87c5f9``, recording its figures,
+     - release 1.3's first cut, clean checkout of ``b87c5f9``, recording its
+       figures,
        SIGNOFF PASS; release 1.2's pins, image output port gates taken out
      - +0.802
      - 0
@@ -486,3 +488,26 @@ routing before detailed routing.
        so the top's DRC and LVS looked inside it and failed
      - not read
      - ``top_layout_6.rst``
+   * - 44
+     - ``tfm_partition``
+     - release 1.3, second cut, clean checkout of ``544c7c9``, recording its
+       figures, SIGNOFF PASS; DEF byte for byte the first cut's
+     - +0.942
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 359,808 (without the SRAM)
+     - ``release_1_3.rst``
+   * - 45
+     - ``greenstone_tfm``
+     - release 1.3, second cut, clean checkout of ``544c7c9``, recording its
+       figures, SIGNOFF PASS; two ``clk`` line stages resized, clk flat
+       4.470 to 5.034 ns
+     - +0.802
+     - 0
+     - +0.100
+     - 337 tracks on 317 edges
+     - 0
+     - 829,772 (without SRAMs)
+     - ``release_1_3.rst``, ``top_layout_6.rst``

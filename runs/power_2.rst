@@ -10,7 +10,11 @@ sign-off's own power check on the final netlists with extracted
 parasitics, from the simulated workload.
 
 The tables were printed by ``make power-breakdown`` from the sign-off runs
-of both levels in the release run of commit ``b87c5f9`` (Release 1.3). The
+of both levels in the release run of commit ``b87c5f9``, release 1.3's
+first cut. Its second cut (commit ``544c7c9``, Release 1.3) changes only
+the sizes of two stages of the top's ``clk`` delay line, and signs off at
+137.80 mW for the top, with 9.453 mW of clock power against 9.439 mW,
+and the partition's same 18.52 mW; the tables were not printed again. The
 partitions stand at the top with their own run's figure, 74.09 mW or 53.8%
 of the total.
 

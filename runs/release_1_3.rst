@@ -1,20 +1,27 @@
 Release 1.3
 ===========
 
+Release 1.3 is its second cut, commit ``6d99681``, whose design is that
+of ``544c7c9``. The first cut, commit ``c28d746`` (design ``b87c5f9``), is
+described at the end; its top kept the ``clk`` sinks 34 ps inside the
+slow-corner window's late end, against the 50 ps margin asked, and the
+second cut changes only the top's ECO stage (``top_layout_6.rst``).
+
 ``make signoff THREADS=13 SIGNOFF_FLAGS=--record`` ran once on a clean
-clone of commit ``b87c5f9`` with an empty build folder. It built both
+clone of commit ``544c7c9`` with an empty build folder. It built both
 levels from synthesis to GDS, ran the sign-off command on the partition
 and the top, recording their figures in ``runs/signoff.csv``, and then the
-project's checks, in 51 minutes on a machine shared with other work. The
-final DEFs::
+project's checks, in 49 minutes. The final DEFs::
 
     04c33cab95376550701771274c010dc2  build/tfm_partition/final/tfm_partition.def
-    fa6f8809b781749044d85eaccd94685f  build/greenstone_tfm/final/greenstone_tfm.def
+    58e0763239fe6b0a085390536595d82e  build/greenstone_tfm/final/greenstone_tfm.def
 
-The top's DEF is byte for byte that of the working build of the same
-design files (``top_layout_5.rst``, adopted row). The commit after
-``b87c5f9`` that records the figures changes only ``runs/signoff.csv`` and
-documents.
+The partition's DEF is byte for byte the first cut's, and so is the top's
+routed DEF before the ECO stage (``b3f9e9832e651e09e2e955ca2c6b8089``).
+The top's final DEF is byte for byte that of the trial in
+``top_layout_6.rst``. Commit ``6d99681`` records the figures, takes the
+met insertion margin off ``signoff/pending`` and changes nothing else but
+documents, run records and the diagnosis target ``line-stage-sizes``.
 
 Sign-off
 --------
@@ -50,7 +57,7 @@ the record check compares them (below).
      - 21.63 mW
      - 18.52 mW
      - 157.48 mW
-     - 137.79 mW
+     - 137.80 mW
    * - power goal
      -
      - <= 19.4 mW, met
@@ -70,7 +77,7 @@ the record check compares them (below).
      - 355,967 um2
      - 359,808 um2
      - 828,526 um2
-     - 829,830 um2
+     - 829,772 um2
    * - signal wire
      - 814,517 um
      - 806,061 um
@@ -93,15 +100,14 @@ Project's checks
 
 * ``checks-tfm_partition``: 5 passed.
 * ``checks-greenstone_tfm``: 9 passed, 1 failed. The failure is the
-  insertion window at the fast corner, the listed miss: ``clk`` 1.855 to
-  2.226 ns and ``pclk`` 1.958 to 1.994 ns. At the slow corner ``clk`` lies
-  at 4.501 to 5.066 ns and ``pclk`` at 4.722 to 4.775 ns, inside the
-  window, but the late end is 34 ps from it against the 50 ps margin of
-  the release's goals, listed as well. Flat timing: setup +0.802 ns
-  (slow), hold +0.085 ns (fast). Scan shift: 6 partition chains of 515
-  and 510 flops, and top chains of 709 (eight), 702, 450 and 449. Spares:
-  253 in the partition (1.28%) and 1,111 at the top (2.52%), every flop
-  within 138.4 um of each kind.
+  insertion window at the fast corner, the listed miss: ``clk`` 1.845 to
+  2.215 ns and ``pclk`` 1.958 to 1.994 ns. At the slow corner ``clk`` lies
+  at 4.470 to 5.034 ns and ``pclk`` at 4.722 to 4.775 ns, 70 ps and 66 ps
+  inside the window's ends, so the release's 50 ps margin holds. Flat
+  timing: setup +0.802 ns (slow), hold +0.085 ns (fast). Scan shift: 6
+  partition chains of 515 and 510 flops, and top chains of 709 (eight),
+  702, 450 and 449. Spares: 253 in the partition (1.28%) and 1,111 at the
+  top (2.52%), every flop within 138.4 um of each kind.
 * ``lockstep``: 3 seeds, 0 mismatches, 0 unknown image beats.
 * ``check-scripts-fail``: 15 bad inputs, each failed as it must.
 
@@ -110,8 +116,10 @@ Project's checks
 Release bars
 ------------
 
-``signoff run --release`` on the same build, with the figures recorded,
-passes both levels, the record check included::
+``signoff run --release`` on the same build at commit ``6d99681``, with
+the recorded figures, passes both levels, the record check included (the
+partition's run in 23 minutes and the top's in 28, side by side on 7 and 8
+threads)::
 
     SIGNOFF PASS tfm_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS greenstone_tfm: 31 passed; not applicable: frozen, rebuilt, faults
@@ -119,15 +127,32 @@ passes both levels, the record check included::
 Hand-off
 --------
 
-``make handoff THREADS=2`` on the same build at commit ``c28d746`` wrote
+``make handoff THREADS=4`` on the same build at commit ``6d99681`` wrote
 the views of both levels and ``build/handoff/manifest.csv``: 26 views,
-each with release 1.3, no ECO and commit ``c28d746``. The top's final DEF
-is ``fa6f8809...`` as above.
+each with release 1.3, no ECO and commit ``6d99681``. The manifest gives
+the top's final DEF the SHA-256 ``e34f5a551a8fe527...`` and the
+partition's ``72c6d6516c6c6c8c...``, which the regenerated pin tables
+quote; the pins are unchanged. The picture of the bands in the README was
+drawn from this build (``make picture-bands``).
+
+First cut
+---------
+
+The first cut, commit ``c28d746``, records the figures of ``make signoff
+THREADS=13 SIGNOFF_FLAGS=--record`` on a clean clone of ``b87c5f9`` (51
+minutes, ``SIGNOFF PASS`` at both levels), and ``signoff run --release``
+passed both levels on that build, the record check included (30 and 31
+checks passed). ``make handoff`` there wrote 26 views. Its top's final DEF
+was ``fa6f8809b781749044d85eaccd94685f``, with 137.79 mW, setup +0.802 ns,
+hold +0.100 ns, 829,830 um2 of cells, and ``clk`` flat at 4.501 to
+5.066 ns at the slow corner (1.855 to 2.226 ns at the fast one). The
+first cut rebuilds at ``c28d746``, and its views are replaced by the
+second cut's.
 
 Not done
 --------
 
-``make signoff`` was not run a second time on a clean checkout of the
-commit that records the figures. The design files there are those of
-``b87c5f9``, and the release bars ran on this build against the recorded
-figures.
+``make signoff`` was not run a second time on a clean checkout of
+``6d99681``, the commit that records the figures. Its design and flow files
+are those of ``544c7c9``, and the release bars ran on this build against
+the recorded figures.

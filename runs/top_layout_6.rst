@@ -93,6 +93,7 @@ from another build, which sign-off does not take as a run of its own. Its
 DRC (4,096 off-grid ``metal1_pin`` shapes near x = 3,534 um, y = 1,653 um,
 over the east partition), LVS and record checks failed in the same run;
 its power left out the partitions (63.7 mW), which fails the record. The
-cause of the DRC and LVS failures was not traced further.
-The release run on a clean checkout, with every check, is in
-``release_1_3.rst``.
+cause of the DRC and LVS failures was not traced further. The release run
+on a clean checkout of ``544c7c9`` built the same final DEF byte for byte,
+with the partition's own run before the top's, and there every check of
+both levels passes, DRC and LVS included (``release_1_3.rst``).
