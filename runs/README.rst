@@ -466,8 +466,8 @@ routing before detailed routing.
      - ``greenstone_tfm``
      - equivalence of the synthesized netlist with the RTL, the RTL's x a
        don't-care: equivalent in 5 s, its bad case and two trials on the
-       sequencer's copy not equivalent; CI on a clean clone of ``d878c75``,
-       8 passed, 0 failed, 9 minutes
+       sequencer's copy not equivalent; CI on clean clones of ``d878c75``
+       and ``e164ffb``, 8 passed, 0 failed, 9 minutes each
      - not timed
      - not timed
      - not timed
