@@ -327,8 +327,8 @@ before the next such edge, which leaves B to the logic outside. The SDC
 of each mode states this with ``-reference_pin`` on the register whose
 arrival lies nearest the mean at every corner, so the written constraints
 need no helper script. On the release 1.3 layout the mean ``clk`` arrival
-at the top's own sinks is 4.788 ns slow and 1.974 ns fast, and the mean
-``pclk`` arrival 4.699 ns and 1.958 ns (the flat run above).
+at the top's own sinks is 4.661 ns slow and 1.926 ns fast, and the mean
+``pclk`` arrival 4.740 ns and 1.975 ns (the flat run above).
 
 .. list-table::
    :header-rows: 1
