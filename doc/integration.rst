@@ -380,10 +380,10 @@ implementation plan (Partition port budgets). ``make port-budgets`` writes
 the table ``doc/port_budgets.rst`` from the flat timing run at the slow and
 fast corners, with each port's budget beside its slack alone and flat, and
 fails where a path meets its budget alone yet fails flat. The copy in the
-repository was written from the release 1.1 layouts, on which no path does
-so at either corner and the narrowest flat setup slacks at the slow corner
-are 1.490 ns on ``rst_n``, 2.236 ns on ``scan_in`` and 2.735 ns on
-``scan_out``.
+repository was written from the release 1.3 layouts of its release run, on
+which no path does so at either corner and the narrowest flat setup slacks
+at the slow corner are 2.064 ns on ``scan_out``, 2.833 ns on
+``read_start`` and 3.062 ns on ``scan_in``.
 
 A partition output is timed against 15 fF in the partition's own run. At
 the top, every partition output that drives a net has an ``sg13g2_buf_4``
@@ -743,7 +743,3 @@ of ``signoff/pending``. The others concern the layout and the views.
    * - spare cells at the top
      - 2.52% of the top's cells rather than about 1%, because every flop of
        the thin bands must lie within 150 um of each kind
-   * - delay line step
-     - the lines move the sinks in steps of about 0.125 ns, and only the
-       last stage's size trims finer, so a layout whose own spread nears
-       0.6 ns may not centre within 50 ps of both ends
