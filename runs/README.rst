@@ -511,3 +511,15 @@ routing before detailed routing.
      - 0
      - 829,772 (without SRAMs)
      - ``release_1_3.rst``, ``top_layout_6.rst``
+   * - 46
+     - both
+     - release 1.3 repeated, clean checkout of ``5d113c4``, not recording:
+       both DEFs byte for byte those of rows 44 and 45, SIGNOFF PASS with
+       the record check
+     - +0.942, +0.802
+     - 0
+     - +0.085, +0.100
+     - 0; 337 tracks on 317 edges
+     - 0
+     - as rows 44 and 45
+     - ``release_1_3.rst``

@@ -149,10 +149,21 @@ hold +0.100 ns, 829,830 um2 of cells, and ``clk`` flat at 4.501 to
 first cut rebuilds at ``c28d746``, and its views are replaced by the
 second cut's.
 
-Not done
---------
+Repeat
+------
 
-``make signoff`` was not run a second time on a clean checkout of
-``6d99681``, the commit that records the figures. Its design and flow files
-are those of ``544c7c9``, and the release bars ran on this build against
-the recorded figures.
+``make signoff THREADS=13`` ran again on a clean clone of commit
+``5d113c4`` (release 1.3 with later documents, the pin tables and the port
+budget table only) with an empty build folder, without recording, in 50
+minutes. Both final DEFs came out byte for byte as above, and both levels
+gave ``SIGNOFF PASS`` with the record check comparing the figures of
+``runs/signoff.csv``::
+
+    SIGNOFF PASS tfm_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS greenstone_tfm: 31 passed; not applicable: frozen, rebuilt, faults
+
+The project's checks gave the same results: ``checks-tfm_partition`` 5
+passed, ``checks-greenstone_tfm`` 9 passed and 1 failed on the listed
+fast-corner window (``clk`` 1.845 to 2.215 ns), the slow corner at 4.470
+to 5.034 ns, ``lockstep`` 0 of 3 seeds failed and ``check-scripts-fail``
+15 passed.
