@@ -153,8 +153,8 @@ Repeat
 ------
 
 ``make signoff THREADS=13`` ran again on a clean clone of commit
-``5d113c4`` (release 1.3 with later documents, the pin tables and the port
-budget table only) with an empty build folder, without recording, in 50
+``5d113c4`` (release 1.3 with later documents, the pin tables and the
+bands picture only) with an empty build folder, without recording, in 50
 minutes. Both final DEFs came out byte for byte as above, and both levels
 gave ``SIGNOFF PASS`` with the record check comparing the figures of
 ``runs/signoff.csv``::
