@@ -47,16 +47,6 @@ proc middle {range} {
   expr {([lindex $range 0] + [lindex $range 1]) / 2}
 }
 
-# the first stage of a line: the one of its cells whose input lies on the net that feeds it
-proc line_head {net pattern} {
-  foreach iterm [$net getITerms] {
-    if {[string match $pattern [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 proc add_stage {net pattern name} {
   set head [line_head $net $pattern]
   lassign [$head getLocation] x y
@@ -88,27 +78,10 @@ proc remove_stage {net pattern} {
   return 1
 }
 
-# the stages of a clock's delay line, from its port to the tree
-proc line_stages {clock} {
-  set line {}
-  set feed [[[ord::get_db_block] findBTerm $clock] getNet]
-  while {[set head [line_head $feed ${clock}_line*]] ne ""} {
-    lappend line $head
-    set feed [[$head findITerm X] getNet]
-  }
-  return $line
-}
-
 # the distance of a clock's earliest and latest sink to the nearer end of the window
 proc window_margin {clock} {
   lassign [dict get [sink_ranges $clock] all] least most
   expr {min($least - [lindex $::insertion_window 0], [lindex $::insertion_window 1] - $most)}
-}
-
-proc swap_stage {inst cell} {
-  $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster $cell]
-  $inst setDoNotTouch 1
 }
 
 # swaps of line stages in one balance round

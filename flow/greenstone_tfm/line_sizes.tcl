@@ -17,29 +17,13 @@ proc arrivals {} {
   format "%.4f %.4f %.4f" {*}[lrange [latency_summary clk] 0 2]
 }
 
-set line {}
-set feed [[[ord::get_db_block] findBTerm clk] getNet]
-while 1 {
-  set next ""
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isInputSignal] && [string match clk_line* [[$iterm getInst] getName]]} {
-      set next [$iterm getInst]
-    }
-  }
-  if {$next eq ""} break
-  lappend line $next
-  set feed [[$next findITerm X] getNet]
-}
-
 puts "line-sizes: as laid out: [arrivals]"
-foreach inst $line {
+foreach inst [line_stages clk] {
   set before [[$inst getMaster] getName]
-  $inst setDoNotTouch 0
   foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
     if {$cell eq $before} continue
-    $inst swapMaster [[ord::get_db] findMaster $cell]
+    swap_stage $inst $cell
     puts "line-sizes: [$inst getName] $before to $cell: [arrivals]"
   }
-  $inst swapMaster [[ord::get_db] findMaster $before]
-  $inst setDoNotTouch 1
+  swap_stage $inst $before
 }

@@ -32,3 +32,31 @@ proc latency_summary {clock} {
   set mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks {expr {([lindex $sink 1] + [lindex $sink 2]) / 2}}]] / [llength $sinks]}]
   list $least $mean $most [llength $sinks]
 }
+
+# the first stage of a line: the one of its cells whose input lies on the net that feeds it
+proc line_head {net pattern} {
+  foreach iterm [$net getITerms] {
+    if {[string match $pattern [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the stages of a clock's delay line, from its port to the tree
+proc line_stages {clock} {
+  set line {}
+  set feed [[[ord::get_db_block] findBTerm $clock] getNet]
+  while {[set head [line_head $feed ${clock}_line*]] ne ""} {
+    lappend line $head
+    set feed [[$head findITerm X] getNet]
+  }
+  return $line
+}
+
+# a stage of a delay line in another size, kept from repair
+proc swap_stage {inst cell} {
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  $inst setDoNotTouch 1
+}
