@@ -72,7 +72,12 @@ Result
 ------
 
 On the first cut's routed top (its ECO stage run again with the change, 13
-threads; runs at 4 and 12 threads printed the same balance lines):
+threads; runs at 4 and 12 threads printed the same balance lines). The
+first two of those runs wrote their database under a wrong name, because
+the new loop's variable took the name of the script's stage; the signoff
+run in between therefore read the first cut's views again. The variable
+was renamed before the change was committed, and the 13-thread run is the
+one reported:
 
 * Balance round 2 gave the first stage ``buf_2`` and ``clk_line_1250206``
   ``buf_16``. Round 3 read ``clk`` at 4.471 to 5.035 ns, a margin of
