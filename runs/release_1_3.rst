@@ -167,3 +167,14 @@ passed, ``checks-greenstone_tfm`` 9 passed and 1 failed on the listed
 fast-corner window (``clk`` 1.845 to 2.215 ns), the slow corner at 4.470
 to 5.034 ns, ``lockstep`` 0 of 3 seeds failed and ``check-scripts-fail``
 15 passed.
+
+After the release
+-----------------
+
+Commit ``13cc371`` moved the top flow's delay-line procedures from the ECO
+stage into ``flow/greenstone_tfm/sinks.tcl``, shared with the
+``line-stage-sizes`` diagnosis. Every top stage, floorplan to views, ran
+again with it in the build of the repeat (13 threads, 8 minutes), and the
+final DEF came out byte for byte as above; the routed DEF before the ECO
+stage too. The pictures of the routed top and of both placed levels were
+drawn from that build (``make picture-greenstone_tfm pictures``).
