@@ -42,6 +42,10 @@ if {[llength $arg(resets)]} {
 set_keep_hierarchy -all -across
 
 read_rtl -top $top -ignore_assertions {*}[concat {*}[lmap blackbox $arg(blackboxes) {list -blackbox $blackbox}]] {*}$arg(files)
+# the SDC reads the core clock's period from PERIOD, the layout's grade
+if {[info exists arg(period)] && $arg(period) ne ""} {
+  set ::PERIOD $arg(period)
+}
 read_sdc -read_dir /opt/signoff $arg(sdc)
 
 synthesize -stages $out/stages

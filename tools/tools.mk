@@ -6,8 +6,8 @@ PNR_VERSION = laypnr --version
 SIM_VERSION = poppy --version
 EQUIV_VERSION = eqcheck --version
 
-# synthesis: $(call synthesize,TOP,OUT,SDC,FILES,MACROS,BLACKBOXES,RESETS)
-synthesize = gatesyn tools/synth.tcl top=$(1) out=$(2) sdc=$(3) "files=$(4)" "macros=$(5)" "blackboxes=$(6)" "resets=$(7)" threads=$(THREADS) > $(2)/synth.log 2>&1
+# synthesis: $(call synthesize,TOP,OUT,SDC,FILES,MACROS,BLACKBOXES,RESETS,PERIOD), PERIOD being the SDC's
+synthesize = gatesyn tools/synth.tcl top=$(1) out=$(2) sdc=$(3) "files=$(4)" "macros=$(5)" "blackboxes=$(6)" "resets=$(7)" period=$(8) threads=$(THREADS) > $(2)/synth.log 2>&1
 
 # one stage of place and route: $(call pnr,BLOCK,STAGE,LOG), more variables by environment
 pnr = BLOCK=$(1) STAGE=$(2) laypnr -exit -no_splash -threads $(THREADS) -log $(3) flow/run.tcl > /dev/null
