@@ -20,7 +20,9 @@ previous.route = clock
 previous.eco = route
 stage_inputs.floorplan = flow/scan_swap.tcl flow/tfm_partition/pins.tcl flow/greenstone_tfm/pins.tcl
 stage_inputs.place = flow/scan_stitch.tcl flow/spares.tcl flow/reset_tree.tcl
-flow_common = flow/run.tcl flow/lib.tcl tools/tools.mk
+flow_common = flow/run.tcl flow/lib.tcl flow/grade.tcl tools/tools.mk
+# the period at which synthesis and layout close the core clock, the faster grade's
+LAYOUT_PERIOD := $(shell sed -n 's/^set ::PERIOD //p' flow/grade.tcl)
 
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
@@ -74,10 +76,10 @@ endef
 
 # synthesis of one block: $(call synth_rules,BLOCK,MACROS,BLACKBOXES,RESETS)
 define synth_rules
-$$(call stamp,build/$(1)/stamps/synth,$(call design_files,$(1)) designs/$(1).json tools/synth.tcl constraints/$(1).func.sdc tools/tools.mk)
+$$(call stamp,build/$(1)/stamps/synth,$(call design_files,$(1)) designs/$(1).json tools/synth.tcl constraints/$(1).func.sdc flow/grade.tcl tools/tools.mk)
 build/$(1)/synth/$(1).v: build/$(1)/stamps/synth
 	mkdir -p build/$(1)/synth
-	$$(call synthesize,$(1),build/$(1)/synth,constraints/$(1).func.sdc,$(call design_files,$(1)),$(2),$(3),$(4))
+	$$(call synthesize,$(1),build/$(1)/synth,constraints/$(1).func.sdc,$(call design_files,$(1)),$(2),$(3),$(4),$(LAYOUT_PERIOD))
 	python3 scripts/cell_counts.py build/$(1)/synth/$(1).v $(CELL_LIB) > build/$(1)/synth/counts.txt
 
 .PHONY: synth-$(1)
@@ -180,15 +182,24 @@ pictures: build/tfm_partition/place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=build/tfm_partition/place.def \
 	  PICTURE=$(CURDIR)/doc/images/tfm_partition_placed.png openroad -exit -no_splash flow/picture.tcl > build/tfm_partition/logs/picture.log 2>&1
 
-# sign-off of each level from its hand-off views, then the project's own checks; the target fails
-# when a level or a check fails, after every check has run. SIGNOFF_FLAGS = --record renews
-# runs/signoff.csv after a change that moves the figures.
-.PHONY: signoff signoff-tfm_partition signoff-greenstone_tfm signoff-checks
+# sign-off of each level from its hand-off views, at both grades, then the project's own checks;
+# the target fails when a configuration or a check fails, after every one has run. The two
+# grades of a level run side by side, each on half the threads, the partition's first, since
+# the top's levels check reads the partition's report of its own grade. SIGNOFF_FLAGS = --record
+# renews runs/signoff.csv after a change that moves the figures.
+CONFIGS.tfm_partition = tfm_partition tfm_partition-133mhz
+CONFIGS.greenstone_tfm = greenstone_tfm greenstone_tfm-133mhz
+HALF_THREADS = $(shell expr \( $(THREADS) + 1 \) / 2)
+
+.PHONY: signoff signoff-checks $(foreach config,$(CONFIGS.tfm_partition) $(CONFIGS.greenstone_tfm),signoff-$(config))
 signoff:
 	@status=0; \
-	for step in signoff-tfm_partition signoff-greenstone_tfm signoff-checks; do \
-	  $(MAKE) --no-print-directory $$step || { status=1; echo "signoff: $$step failed"; }; \
+	for level in tfm_partition greenstone_tfm; do \
+	  $(MAKE) --no-print-directory views-$$level || { status=1; echo "signoff: the views of $$level failed"; }; \
+	  $(MAKE) --no-print-directory -j 2 -k THREADS=$(HALF_THREADS) $$(for config in $(CONFIGS.tfm_partition) $(CONFIGS.greenstone_tfm); do \
+	    case $$config in $$level|$$level-*) echo signoff-$$config;; esac; done) || { status=1; echo "signoff: $$level failed"; }; \
 	done; \
+	$(MAKE) --no-print-directory signoff-checks || { status=1; echo "signoff: signoff-checks failed"; }; \
 	exit $$status
 
 signoff-checks:
@@ -198,14 +209,14 @@ signoff-checks:
 	done; \
 	exit $$status
 
-signoff-tfm_partition: views-tfm_partition
-	signoff run signoff/tfm_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+$(foreach config,$(CONFIGS.tfm_partition),signoff-$(config)): signoff-%: views-tfm_partition
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	python3 scripts/check_floorplan.py build/tfm_partition/place.def --floorplan build/tfm_partition/floorplan.def
 
-# The top's levels check reads the partition's report, which make signoff writes first. As a
-# prerequisite, the partition's run was made a second time inside the top's target.
-signoff-greenstone_tfm: build/greenstone_tfm/final/greenstone_tfm.gds
-	signoff run signoff/greenstone_tfm.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+# The top's levels check reads the partition's report of the same grade, which make signoff
+# writes first. As a prerequisite, the partition's run was made a second time inside the top's target.
+$(foreach config,$(CONFIGS.greenstone_tfm),signoff-$(config)): signoff-%: build/greenstone_tfm/final/greenstone_tfm.gds
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # the project's own checks
 include scripts/checks.mk

@@ -1,5 +1,8 @@
-# clk
-create_clock -name clk -period 8.333 [get_ports clk]
+# clk: the period of the sign-off configuration's grade. PERIOD is 7.5 ns for the 133 MHz grade,
+# at which the layout is closed; the 120 MHz grade leaves it unset and takes 8.333 ns. Nothing
+# else in these constraints differs between the grades (the plan, section Speed grade).
+if {![info exists ::PERIOD]} { set ::PERIOD 8.333 }
+create_clock -name clk -period $::PERIOD [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -73,13 +76,15 @@ set_input_delay {*}$core -max 1.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 
 # The resets assert asynchronously and release through their own synchronizers, so only a bound
-# on the wire to the synchronizers is kept. One clk period keeps assertion inside a cycle.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# on the wire to the synchronizers is kept. 7.5 ns, one clk period of the faster grade, keeps
+# assertion inside a cycle at both grades.
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Words that cross between clk and pclk are held while a synchronized flag moves, so the bound
-# only has to settle them within one clk cycle, before the two-stage synchronizer can release them.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# only has to settle them within one clk cycle, before the two-stage synchronizer can release them:
+# 7.0 ns, inside the 7.5 ns cycle of the faster grade, at both grades.
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,5 +1,8 @@
-# clk
-create_clock -name clk -period 8.333 [get_ports clk]
+# clk: the period of the sign-off configuration's grade. PERIOD is 7.5 ns for the 133 MHz grade,
+# at which the layout is closed; the 120 MHz grade leaves it unset and takes 8.333 ns. Nothing
+# else in these constraints differs between the grades (the plan, section Speed grade).
+if {![info exists ::PERIOD]} { set ::PERIOD 8.333 }
+create_clock -name clk -period $::PERIOD [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

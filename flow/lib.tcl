@@ -10,6 +10,8 @@ proc tree_built {stage} {
   expr {[lsearch $::flow_stages $stage] > [lsearch $::flow_stages clock]}
 }
 
+source flow/grade.tcl
+
 # The flow times shift and functional paths together, so the test ports stay free, and a block's
 # flow.sdc constrains what that frees. Timing views are functional and read a copy of the
 # constraints without driving cells, which a view would otherwise count into every arc.

@@ -19,11 +19,20 @@ corner_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(corner.$(1)).lib \
 # the design of a sign-off configuration, which an ECO's configuration names apart
 design_of = $(or $(design.$(1)),$(1))
 
-# environment of a flat session: $(call flat_env,BLOCK,CORNER)
+# the grades: the core clock's period of each, which the functional SDCs read as PERIOD; the
+# 120 MHz grade leaves it unset and the SDCs take 8.333 ns
+GRADES = 120mhz 133mhz
+grade_period.120mhz =
+grade_period.133mhz = 7.5
+grade_suffix.120mhz =
+grade_suffix.133mhz = -133mhz
+
+# environment of a flat session: $(call flat_env,BLOCK,CORNER[,GRADE])
 flat_env = FLAT_LEVELS="$(foreach level,$(levels.$(1)),$(call design_of,$(level)))" \
   FLAT_NETLISTS="$(foreach level,$(levels.$(1)),$(call level_netlist,$(level)))" \
   FLAT_SPEFS="$(foreach level,$(levels.$(1)),$(call level_spef,$(level),$(corner.$(2))))" \
-  FLAT_LIBS="$(call corner_libs,$(2))" FLAT_SDC=constraints/$(call design_of,$(1)).func.sdc CHECK_CORNER=$(2)
+  FLAT_LIBS="$(call corner_libs,$(2))" FLAT_SDC=constraints/$(call design_of,$(1)).func.sdc CHECK_CORNER=$(2) \
+  FLAT_PERIOD=$(grade_period.$(3))
 
 # Insertion delay and skew. The window holds from the top's clock ports only, at both corners. At
 # the fast corner no tree can reach it (design review, R12), and the check fails there.
@@ -58,17 +67,20 @@ $(foreach block,tfm_partition greenstone_tfm,$(eval $(call insertion_rules,$(blo
 FLAT_BLOCK = greenstone_tfm
 flat_partition = $(word 2,$(levels.$(FLAT_BLOCK)))
 
-# $(call flat_timing,CORNER,REPORT,WORDS)
-flat_timing = rm -f $(2:.txt=.ports.tsv) && $(call flat_env,$(flat_partition),$(1)) CHECK_STEP=budget CHECK_SLACKS=$(2:.txt=.alone.tsv) CHECK_REPORT=$(2) \
+# $(call flat_timing,CORNER,REPORT,WORDS[,GRADE])
+flat_timing = rm -f $(2:.txt=.ports.tsv) && $(call flat_env,$(flat_partition),$(1),$(4)) CHECK_STEP=budget CHECK_SLACKS=$(2:.txt=.alone.tsv) CHECK_REPORT=$(2) \
     $(STA) -no_splash -exit scripts/flat_timing.tcl > $(2:.txt=.alone.log) 2>&1 && \
-  $(call flat_env,$(FLAT_BLOCK),$(1)) CHECK_STEP=flat CHECK_SLACKS=$(2:.txt=.alone.tsv) CHECK_REPORT=$(2) \
-    CHECK_BUDGETS=signoff/$(flat_partition).toml CHECK_PORTS=$(2:.txt=.ports.tsv) $(3) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(2:.txt=.log) 2>&1
+  $(call flat_env,$(FLAT_BLOCK),$(1),$(4)) CHECK_STEP=flat CHECK_SLACKS=$(2:.txt=.alone.tsv) CHECK_REPORT=$(2) \
+    CHECK_BUDGETS=signoff/$(flat_partition).settings.toml CHECK_PORTS=$(2:.txt=.ports.tsv) $(3) $(STA) -no_splash -exit scripts/flat_timing.tcl > $(2:.txt=.log) 2>&1
 
-.PHONY: check-flat-timing flat-timing-slow flat-timing-fast
+# both corners at both grades; the partition's budgets hold in ns at both
+flat_timing_runs = $(foreach grade,$(GRADES),$(foreach corner,slow fast,flat-timing-$(corner)$(grade_suffix.$(grade))))
+
+.PHONY: check-flat-timing $(flat_timing_runs)
 check-flat-timing:
 	status=0; \
-	for corner in slow fast; do \
-	  $(MAKE) --no-print-directory flat-timing-$$corner || status=1; \
+	for run in $(flat_timing_runs); do \
+	  $(MAKE) --no-print-directory $$run || status=1; \
 	done; \
 	exit $$status
 
@@ -76,6 +88,11 @@ flat-timing-slow flat-timing-fast: flat-timing-%:
 	mkdir -p $(CHECKS)
 	$(call flat_timing,$*,$(CHECKS)/flat_timing_$*.txt) || { cat $(CHECKS)/flat_timing_$*.txt; exit 1; }
 	cat $(CHECKS)/flat_timing_$*.txt
+
+flat-timing-slow-133mhz flat-timing-fast-133mhz: flat-timing-%-133mhz:
+	mkdir -p $(CHECKS)
+	$(call flat_timing,$*,$(CHECKS)/flat_timing_$*_133mhz.txt,,133mhz) || { cat $(CHECKS)/flat_timing_$*_133mhz.txt; exit 1; }
+	cat $(CHECKS)/flat_timing_$*_133mhz.txt
 
 # Until the top is routed, a trial links its latest netlist, without parasitics, to the routed
 # partitions. It fails whatever it finds, but shows the report on what exists.

@@ -38,6 +38,11 @@ foreach netlist [lreverse $netlists] {
 }
 link_design $top
 
+# the functional SDCs read the core clock's period from PERIOD, and take 8.333 ns where it is unset
+if {[info exists ::env(FLAT_PERIOD)] && $::env(FLAT_PERIOD) ne ""} {
+  set ::PERIOD $::env(FLAT_PERIOD)
+}
+
 # port budgets count from the built tree
 set ::clock_tree_built 1
 foreach sdc $sdcs {

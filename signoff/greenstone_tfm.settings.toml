@@ -1,3 +1,7 @@
+# Settings of the top that both grades share, at 120 MHz (signoff/greenstone_tfm.toml) and at
+# 133 MHz (signoff/greenstone_tfm-133mhz.toml). A grade's own file adds only its design
+# description, whose clock period the bench applies, its modes, whose functional SDC reads the
+# period, the partition's sign-off report of the same grade, and its goals.
 patience = 4
 
 [[macro]]
@@ -5,18 +9,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "tfm_partition"
-lef = "build/tfm_partition/final/tfm_partition.lef"
-gds = "build/tfm_partition/final/tfm_partition.gds"
-lib = { slow = "build/tfm_partition/final/tfm_partition_slow.lib", typical = "build/tfm_partition/final/tfm_partition_typ.lib", fast = "build/tfm_partition/final/tfm_partition_fast.lib" }
-report = "build/signoff/tfm_partition/report.json"
-
-# release 1.3 power recovery: 10% below release 1.2's 157.48 mW on the locked workload
-[[goal]]
-figure = "power_mw"
-max = 141.7
 
 # The top is fed at both ends of each TopMetal2 strap, where the strap meets the west and the
 # east die edge; the points are those that the power grid stage writes.
@@ -56,14 +48,6 @@ extra_rules = false
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]", "apb_pstrb[3]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the interface ignores address bits 1:0 and apb_pprot, and no writable register has a field in byte 3, so its data bits and strobe have no reader"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/greenstone_tfm.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/greenstone_tfm.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
