@@ -141,7 +141,7 @@ config.bench = signoff/greenstone_tfm.toml
 $(BENCHES):
 	signoff run $(config.$@) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/$@
 
-CI_CHECKS = check-bench-four-state place-tfm_partition equiv-tfm_partition equiv-greenstone_tfm early-tfm_partition \
+CI_CHECKS = check-grades check-bench-four-state place-tfm_partition equiv-tfm_partition equiv-greenstone_tfm early-tfm_partition \
   early-greenstone_tfm check-floorplan
 CI_STEPS = $(BENCHES) $(CI_CHECKS)
 

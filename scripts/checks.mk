@@ -205,15 +205,16 @@ check-xprop:
 # every bench run of the top in the four-state simulator, from the kit's cell and SRAM models
 bench_runs = $(shell python3 -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('designs/$(1).json'))['bench']['plusargs']))")
 BENCH_RUNS = $(call bench_runs,greenstone_tfm)
-BENCH_PERIOD = $(shell python3 -c "import json; print(json.load(open('designs/greenstone_tfm.json'))['clocks'][0]['period_ns'])")
+bench_period = $(shell python3 -c "import json; print(json.load(open('designs/$(1).json'))['clocks'][0]['period_ns'])")
+BENCH_PERIOD = $(call bench_period,greenstone_tfm)
 
-# $(call bench_four_state,RTL_FILES,FOLDER,RUNS[,TESTBENCH]), one shell command; a run passes when it exits 0 with BENCH PASS last
+# $(call bench_four_state,RTL_FILES,FOLDER,RUNS[,TESTBENCH[,PERIOD]]), one shell command; a run passes when it exits 0 with BENCH PASS last
 bench_four_state = mkdir -p $(2) && \
   printf '%s\n' $(1) $(XPROP_MODELS) $(or $(4),tb/greenstone_tfm_tb.sv) > $(2)/files.f && \
   failed=0; \
   for run in $(3); do \
     log=$(2)/$$(echo $$run | tr -d '+' | tr '=,' '-_').log; \
-    $(call simulate_untimed,$(2)/files.f,greenstone_tfm_tb,1) $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+    $(call simulate_untimed,$(2)/files.f,greenstone_tfm_tb,1) $$(echo $$run | tr ',' ' ') +period_ns=$(or $(5),$(BENCH_PERIOD)) > $$log 2>&1; \
     status=$$?; \
     if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "$$run: pass"; \
     else echo "$$run: FAIL ($$log)"; failed=$$((failed + 1)); fi; \
@@ -221,14 +222,26 @@ bench_four_state = mkdir -p $(2) && \
   echo "four-state bench: $$failed failed"; \
   test $$failed -eq 0
 
-.PHONY: check-bench-four-state
+.PHONY: check-bench-four-state check-bench-four-state-133mhz
 check-bench-four-state:
 	@$(call bench_four_state,$(call design_files,greenstone_tfm),$(CHECKS)/bench,$(BENCH_RUNS))
+
+check-bench-four-state-133mhz:
+	@$(call bench_four_state,$(call design_files,greenstone_tfm),$(CHECKS)/bench_133mhz,$(BENCH_RUNS),,$(call bench_period,greenstone_tfm-133mhz))
+
+# a level's two grades differ only in the core clock's period
+GRADE_PAIRS = signoff/tfm_partition.toml:signoff/tfm_partition-133mhz.toml signoff/greenstone_tfm.toml:signoff/greenstone_tfm-133mhz.toml
+
+.PHONY: check-grades
+check-grades:
+	mkdir -p $(CHECKS)
+	python3 scripts/grade_configs.py $(GRADE_PAIRS) > $(CHECKS)/grades.txt || { cat $(CHECKS)/grades.txt; exit 1; }
+	cat $(CHECKS)/grades.txt
 
 # every check of a level, with a count at the end
 checks.tfm_partition = check-insertion-tfm_partition check-tm2-tfm_partition check-scan-tfm_partition check-spares-tfm_partition
 checks.greenstone_tfm = check-insertion-greenstone_tfm check-flat-timing check-tm2-greenstone_tfm check-power-sources-greenstone_tfm \
-  check-floorplan-top check-scan-greenstone_tfm check-spares-greenstone_tfm check-xprop check-bench-four-state
+  check-floorplan-top check-scan-greenstone_tfm check-spares-greenstone_tfm check-xprop check-bench-four-state check-bench-four-state-133mhz check-grades
 
 checks-%:
 	@mkdir -p $(CHECKS)
@@ -243,7 +256,7 @@ checks-%:
 # Every check must be seen to fail on a bad input. Each bad-* target passes only where its check
 # fails with the expected fault.
 BAD = $(CHECKS)/bad
-BAD_CASES = insertion flat-timing tm2 power-sources floorplan-top scan spares constrained xprop bench-four-state equiv-greenstone_tfm
+BAD_CASES = insertion flat-timing tm2 power-sources floorplan-top scan spares constrained xprop bench-four-state equiv-greenstone_tfm grades
 
 .PHONY: check-scripts-fail $(addprefix bad-,$(BAD_CASES))
 check-scripts-fail:
@@ -374,3 +387,12 @@ bad-equiv-greenstone_tfm: $(BAD_REGISTERS) build/greenstone_tfm/synth/greenstone
 	rm -rf $(BAD)/equiv
 	status=0; $(call top_equivalence,$(patsubst rtl/apb_regs.sv,$(BAD_REGISTERS),$(call design_files,greenstone_tfm)),$(BAD)/equiv) || status=$$?; \
 	  test $$status -eq 1
+
+# a 133 MHz configuration with a tighter scan budget of its own
+.PHONY: bad-grades
+bad-grades:
+	mkdir -p $(BAD)/grades
+	sed 's/^vars = { PERIOD = "7.5" }/&\n\n[[timing.port]]\nname = "scan_in"\nmodes = ["func"]\ninput_ns = [0.0, 0.5]/' \
+	  signoff/greenstone_tfm-133mhz.toml > $(BAD)/grades/greenstone_tfm-133mhz.toml
+	! python3 scripts/grade_configs.py signoff/greenstone_tfm.toml:$(BAD)/grades/greenstone_tfm-133mhz.toml > $(BAD)/grades.txt
+	grep -q '^FAULT .*greenstone_tfm-133mhz.toml differs from signoff/greenstone_tfm.toml in timing$$' $(BAD)/grades.txt
