@@ -61,3 +61,13 @@ line-stage-sizes: build/greenstone_tfm/eco.odb
 	PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_LIB_FAST) PNR_HOOKS=tools/pnr_hooks.tcl \
 	  $(call pnr_script,flow/greenstone_tfm/line_sizes.tcl,build/greenstone_tfm/logs/line_sizes.log)
 	grep '^line-sizes:' build/greenstone_tfm/logs/line_sizes.log
+
+# diagnosis: the worst setup slack by class of path on a saved stage, DIAG_STAGE=place by default
+DIAG_STAGE ?= place
+.PHONY: path-classes-tfm_partition path-classes-greenstone_tfm
+path-classes-tfm_partition: build/tfm_partition/$(DIAG_STAGE).odb
+path-classes-greenstone_tfm: build/greenstone_tfm/$(DIAG_STAGE).odb
+path-classes-tfm_partition path-classes-greenstone_tfm: path-classes-%:
+	PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB_SLOW=$(PARTITION_LIB_SLOW) PARTITION_LIB_FAST=$(PARTITION_LIB_FAST) PNR_HOOKS=tools/pnr_hooks.tcl \
+	  BLOCK=$* DIAG_STAGE=$(DIAG_STAGE) $(call pnr_script,flow/path_classes.tcl,build/$*/logs/path_classes_$(DIAG_STAGE).log)
+	grep '^path-classes:' build/$*/logs/path_classes_$(DIAG_STAGE).log
