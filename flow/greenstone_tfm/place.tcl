@@ -67,6 +67,27 @@ foreach buffer $output_buffers {
 }
 puts "place: [llength $output_buffers] partition outputs buffered at their pins"
 
+# The configuration words (about 460 bits) meet in the sequencer's copy mux and the register
+# file's read mux. Packed into one column of the crossbar channel, those two muxes took every
+# word bit across it, beside the crossbar's own wires, and overflowed the channel's horizontal
+# tracks (runs/grade_133_1.rst). Their first cells get 4 free sites on each side, so that the
+# muxes spread along the channel.
+set config_readers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^u_apb_regs\.(elem_x|apod|lag_start|pix_|t0|gate_first|gate_last)} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set name [[$load getInst] getName]
+      if {[string first DFF $name] < 0 && ([string match {u_apb_regs.*} $name] || [string match {u_sequencer.*} $name])} {
+        dict set config_readers $name 1
+      }
+    }
+  }
+}
+set_placement_padding -instances [get_cells [dict keys $config_readers]] -left $reader_padding -right $reader_padding
+puts "place: [dict size $config_readers] readers of the configuration words padded"
+
 # The placer's own buffering put buffers on the straight line of nets that round the partition
 # row, inside the partitions, and the legalizer then moved them 800 um. Buffering waits for the
 # repairs, which see the blocks.

@@ -100,6 +100,8 @@ set scan_out_buffer sg13g2_buf_2
 # placement
 set routing_layers Metal2-TopMetal1
 set place_density 0.45
+# free sites on each side of the configuration words' first readers
+set reader_padding 4
 # spare cells for metal-only ECOs, every flop within the radius in um of one of each kind
 set spare_radius 140
 
