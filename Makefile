@@ -134,24 +134,27 @@ check-floorplan: build/tfm_partition/place.odb
 
 # sign-off runs of the bench, one for each configuration, each into a folder of its own because a
 # run empties its folder first
-BENCHES = bench
+BENCHES = bench bench-133mhz
 config.bench = signoff/greenstone_tfm.toml
+checks.bench = lock,design,bench,coverage,mutants
+# the 133 MHz grade's design description and the bench at 7.5 ns; coverage and mutants are the same RTL's
+config.bench-133mhz = signoff/greenstone_tfm-133mhz.toml
+checks.bench-133mhz = lock,design,bench
 
 .PHONY: $(BENCHES)
 $(BENCHES):
-	signoff run $(config.$@) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/$@
+	signoff run $(config.$@) --only $(checks.$@) -j $(THREADS) --out build/ci/$@
 
 CI_CHECKS = check-grades check-bench-four-state place-tfm_partition equiv-tfm_partition equiv-greenstone_tfm early-tfm_partition \
   early-greenstone_tfm check-floorplan
 CI_STEPS = $(BENCHES) $(CI_CHECKS)
 
-# CI runs each bench and the chain of the other steps side by side. The benches share BENCH_CORES
-# evenly and the chain takes CHECK_THREADS, so that together they hold the machine's 15 cores.
-# A bench needs about 10 cores to build its three simulations at once. At 4 they were built one
-# after another, in 15 minutes instead of 5.
-BENCH_CORES = 12
+# CI runs each bench and the chain of the other steps side by side, so that together they hold the
+# machine's 15 cores. The full bench needs about 10 cores to build its three simulations at once. At
+# 4 they were built one after another, in 15 minutes instead of 5. The grade's bench builds one.
+threads.bench = 10
+threads.bench-133mhz = 2
 CHECK_THREADS = 3
-bench_threads = $(shell expr $(BENCH_CORES) / $(words $(BENCHES)))
 
 # one step into its own log, with its outcome beside it: $(call ci_step,STEP,THREADS), one shell command
 ci_step = { start=$$(date +%s); \
@@ -161,7 +164,7 @@ ci_step = { start=$$(date +%s); \
 .PHONY: ci
 ci:
 	@mkdir -p build/ci && rm -f build/ci/*.log build/ci/*.result
-	@$(foreach bench,$(BENCHES),$(call ci_step,$(bench),$(bench_threads)) &) \
+	@$(foreach bench,$(BENCHES),$(call ci_step,$(bench),$(threads.$(bench))) &) \
 	{ for step in $(CI_CHECKS); do $(call ci_step,$$step,$(CHECK_THREADS)); done; } & \
 	wait
 	@passed=0; failed=0; \

@@ -72,6 +72,41 @@ partition does not register its ``rst_n`` port. Configuration lives on
 ``pclk`` and is copied into the core at every frame start, so a core reset
 alone loses no configuration.
 
+Speed grade
+~~~~~~~~~~~
+
+A second grade runs the core clock at 7.5 ns (133.3 MHz, three cycles per
+44.4 MS/s sample) with the sample bus still one beat every third cycle.
+``pclk`` stays at 20 ns and scan shift at 40 ns, and every other figure
+holds in ns: uncertainty, port budgets, the insertion window and its
+skew. Synthesis and layout close both levels at 7.5 ns, so the 120 MHz
+part is the same database signed off at the longer period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk``
+     - sign-off configurations
+     - power goals (partition, top)
+   * - 120 MHz
+     - 8.333 ns
+     - ``tfm_partition``, ``greenstone_tfm``
+     - 19.4 mW, 141.7 mW
+   * - 133 MHz
+     - 7.5 ns
+     - ``tfm_partition-133mhz``, ``greenstone_tfm-133mhz``
+     - 21.5 mW, 157.4 mW
+
+The two configurations of a level read the same files. The functional
+SDC takes the period from the Tcl variable ``PERIOD``, which the 133 MHz
+configuration sets to 7.5 and the 120 MHz one leaves unset (8.333 ns).
+Its design description differs only in the clock, so the testbench runs
+with ``+period_ns=7.5``. The power goals are release 1.3's scaled by
+8.333 / 7.5. The bound on the resets' wires (7.5 ns) and on words that
+cross between ``clk`` and ``pclk`` (7.0 ns) is one value at both grades,
+inside a 7.5 ns cycle, so no exception is looser at either grade.
+
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
@@ -162,8 +197,9 @@ horizontal runs fall on E1 to E2 and E4 to E5, each with a full cycle.
 Accumulator read
 ~~~~~~~~~~~~~~~~
 
-The 512x64 SRAM's clock-to-output at the slow corner is 6.48 ns, which
-leaves 8.333 - 6.48 - 0.25 - 0.32 - setup, about 1.1 ns. Its read register
+The 512x64 SRAM's clock-to-output at the slow corner is 6.42 to 6.66 ns,
+6.99 ns with the 5% derate, which leaves 8.333 - 6.99 - 0.25 - setup,
+about 1.0 ns, at 120 MHz and about 0.15 ns at 7.5 ns. Its read register
 sits at its pins with no logic in between, and the add happens in the
 following cycle.
 
