@@ -5,10 +5,10 @@ HANDOFF_LEVELS = tfm_partition greenstone_tfm
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 
-# Each level is handed off from the release it was laid out in and the ECOs on it since; release 1.3
-# lays out both levels anew, with no ECO on either.
-release.tfm_partition = 1.3
-release.greenstone_tfm = 1.3
+# Each level is handed off from the release it was laid out in and the ECOs on it since; release 1.4
+# lays out both levels anew at the 133 MHz grade's period, with no ECO on either.
+release.tfm_partition = 1.4
+release.greenstone_tfm = 1.4
 eco.tfm_partition =
 eco.greenstone_tfm =
 views.tfm_partition = build/tfm_partition
@@ -35,8 +35,12 @@ handoff_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(cells.$(2)).lib $(call handoff_l
 handoff_env = BLOCK=$(1) HANDOFF_DB=$(database.$(1)) $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs,$(1),$(corner))" \
   HANDOFF_SPEF_$(corner)=$(views.$(1))/final/$(1)_$(corner).spef)
 
-# one level's parasitics per corner, constraints per mode and, for the top, timing views per corner:
-# $(call handoff_rules,BLOCK)
+# Every view but the constraints serves both grades. The 120 MHz constraints keep the names of
+# release 1.3, and another grade's carry its name: $(call handoff_sdc,BLOCK,MODE,GRADE)
+grade_tag = $(if $(grade_period.$(1)),_$(1))
+handoff_sdc = $(views.$(1))/final/$(1)_$(2)$(call grade_tag,$(3)).sdc
+
+# one level's parasitics per corner: $(call handoff_rules,BLOCK)
 define handoff_rules
 $$(call stamp,$(views.$(1))/stamps/handoff,flow/handoff.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc))
 
@@ -45,13 +49,22 @@ $(foreach corner,$(HANDOFF_CORNERS),$(views.$(1))/final/$(1)_$(corner).spef): $(
 	sed '1,20s/^\*C_UNIT .*/*C_UNIT $$(call capacitance,$$*) PF/' $(views.$(1))/final/$(1).spef > $$@.part
 	grep -q '^\*C_UNIT $$(call capacitance,$$*) PF$$$$' $$@.part
 	mv $$@.part $$@
-
-$(foreach mode,$(HANDOFF_MODES),$(views.$(1))/final/$(1)_$(mode).sdc): $(views.$(1))/final/$(1)_%.sdc: $(views.$(1))/stamps/handoff \
-  $(foreach corner,$(HANDOFF_CORNERS),$(views.$(1))/final/$(1)_$(corner).spef) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(1),$(corner)))
-	$(call handoff_env,$(1)) HANDOFF_VIEW=constraints HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SDC=constraints/$(1).$$*.sdc \
-	  HANDOFF_OUT=$$@ $$(call pnr_script,flow/handoff.tcl,$(views.$(1))/logs/handoff_$$*.log)
 endef
 $(foreach block,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(block))))
+
+# One level's constraints of one mode at one grade, read at the grade's period. A written functional
+# SDC must carry that period on clk, since an SDC that misses PERIOD silently takes 8.333 ns.
+# $(call handoff_sdc_rules,BLOCK,MODE,GRADE)
+define handoff_sdc_rules
+$(call handoff_sdc,$(1),$(2),$(3)): $(views.$(1))/stamps/handoff \
+  $(foreach corner,$(HANDOFF_CORNERS),$(views.$(1))/final/$(1)_$(corner).spef) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(1),$(corner)))
+	$(call handoff_env,$(1)) HANDOFF_VIEW=constraints HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SDC=constraints/$(1).$(2).sdc \
+	  HANDOFF_PERIOD=$(grade_period.$(3)) HANDOFF_OUT=$$@.part $$(call pnr_script,flow/handoff.tcl,$(views.$(1))/logs/handoff_$(2)$(call grade_tag,$(3)).log)
+	$(if $(and $(filter func,$(2)),$(grade_period.$(3))),grep -q '^create_clock -name clk -period $(shell printf %.4f $(grade_period.$(3))) ' $$@.part)
+	mv $$@.part $$@
+endef
+$(foreach block,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(GRADES), \
+  $(eval $(call handoff_sdc_rules,$(block),$(mode),$(grade))))))
 
 # the top's timing views, one corner a session, from the constraints without driving cells that the views stage wrote
 top_views = $(views.greenstone_tfm)
@@ -61,26 +74,49 @@ $(top_timing_views): $(top_views)/final/greenstone_tfm_%.lib: $(top_views)/stamp
 	$(call handoff_env,greenstone_tfm) HANDOFF_VIEW=timing HANDOFF_CORNERS=$* HANDOFF_SDC=$(top_views)/final/greenstone_tfm.views.sdc \
 	  HANDOFF_OUT=$@ $(call pnr_script,flow/handoff.tcl,$(top_views)/logs/handoff_$*.log)
 
-# the manifest: LEVEL:VIEW:CORNER_OR_MODE:FILE
+# the manifest: LEVEL:VIEW:CORNER_OR_MODE:GRADES:FILE, the grades separated by commas
+all_grades := $(shell echo $(GRADES) | tr ' ' ,)
 handoff_views = $(foreach block,$(HANDOFF_LEVELS), \
-  $(block):gds::$(views.$(block))/final/$(block).gds \
-  $(block):lef::$(views.$(block))/final/$(block).lef \
-  $(block):netlist::$(views.$(block))/final/$(block).v \
-  $(block):def::$(views.$(block))/final/$(block).def \
-  $(block):database::$(database.$(block)) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(block):liberty:$(corner):$(views.$(block))/final/$(block)_$(corner).lib) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(block):spef:$(corner):$(views.$(block))/final/$(block)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(block):sdc:$(mode):$(views.$(block))/final/$(block)_$(mode).sdc))
+  $(block):gds::$(all_grades):$(views.$(block))/final/$(block).gds \
+  $(block):lef::$(all_grades):$(views.$(block))/final/$(block).lef \
+  $(block):netlist::$(all_grades):$(views.$(block))/final/$(block).v \
+  $(block):def::$(all_grades):$(views.$(block))/final/$(block).def \
+  $(block):database::$(all_grades):$(database.$(block)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(block):liberty:$(corner):$(all_grades):$(views.$(block))/final/$(block)_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(block):spef:$(corner):$(all_grades):$(views.$(block))/final/$(block)_$(corner).spef) \
+  $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(block):sdc:$(mode):$(grade):$(call handoff_sdc,$(block),$(mode),$(grade)))))
 handoff_files = $(foreach view,$(handoff_views),$(lastword $(subst :, ,$(view))))
 handoff_sources = $(foreach block,$(HANDOFF_LEVELS),--source $(block)=$(release.$(block)):$(eco.$(block)))
 
 $(HANDOFF)/manifest.csv: $(handoff_files) scripts/handoff_manifest.py
 	mkdir -p $(HANDOFF)
-	python3 scripts/handoff_manifest.py --out $@ $(handoff_sources) $(handoff_views)
+	python3 scripts/handoff_manifest.py --out $@ --grades $(all_grades) $(handoff_sources) $(handoff_views)
 
 .PHONY: handoff
 handoff: views-tfm_partition views-greenstone_tfm $(HANDOFF)/manifest.csv
 	cat $(HANDOFF)/manifest.csv
+
+# a level whose 133 MHz grade has no shift constraints, beside an empty LEF and constraints of a
+# grade that the hand-off does not make
+MANIFEST_BAD = $(BAD)/handoff
+BAD_CASES += handoff-manifest
+.PHONY: bad-handoff-manifest
+bad-handoff-manifest:
+	rm -rf $(MANIFEST_BAD)
+	mkdir -p $(MANIFEST_BAD)
+	for view in block.gds block_func.sdc block_func_133mhz.sdc block_shift.sdc block_shift_150mhz.sdc; do \
+	  echo $$view > $(MANIFEST_BAD)/$$view; done
+	touch $(MANIFEST_BAD)/block.lef
+	! python3 scripts/handoff_manifest.py --out $(MANIFEST_BAD)/manifest.csv --grades 120mhz,133mhz --source block=1.4: \
+	  block:gds::120mhz,133mhz:$(MANIFEST_BAD)/block.gds block:lef::120mhz,133mhz:$(MANIFEST_BAD)/block.lef \
+	  block:sdc:func:120mhz:$(MANIFEST_BAD)/block_func.sdc block:sdc:func:133mhz:$(MANIFEST_BAD)/block_func_133mhz.sdc \
+	  block:sdc:shift:120mhz:$(MANIFEST_BAD)/block_shift.sdc block:sdc:shift:150mhz:$(MANIFEST_BAD)/block_shift_150mhz.sdc \
+	  2> $(MANIFEST_BAD)/faults.txt
+	test ! -e $(MANIFEST_BAD)/manifest.csv
+	test "$$(grep -c '^FAULT' $(MANIFEST_BAD)/faults.txt)" -eq 3
+	grep -q '^FAULT $(MANIFEST_BAD)/block.lef is missing or empty$$' $(MANIFEST_BAD)/faults.txt
+	grep -q '^FAULT $(MANIFEST_BAD)/block_shift_150mhz.sdc serves 150mhz, not a grade of the hand-off$$' $(MANIFEST_BAD)/faults.txt
+	grep -q '^FAULT block has no sdc view for shift at 133mhz$$' $(MANIFEST_BAD)/faults.txt
 
 # pin tables of both levels, from their final DEFs
 pin_tables = $(foreach block,$(HANDOFF_LEVELS),doc/pins_$(block).rst)

@@ -34,6 +34,11 @@ proc read_corner_parasitics {} {
   }
 }
 
+# the functional SDCs take the core clock's period of a grade from PERIOD, and 8.333 ns where it is unset
+if {[info exists ::env(HANDOFF_PERIOD)] && $::env(HANDOFF_PERIOD) ne ""} {
+  set ::PERIOD $::env(HANDOFF_PERIOD)
+}
+
 switch $view {
   timing {
     read_sdc $::env(HANDOFF_SDC)
