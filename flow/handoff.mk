@@ -146,21 +146,31 @@ bad-pins:
 	! python3 scripts/pin_table.py tests/cases/top_bad_floorplan.def --level greenstone_tfm > $(BAD)/pins.txt
 	grep -q 'FAULT pin img_valid .* is not on the north edge of the image stream' $(BAD)/pins.txt
 
-# The partition's port budgets beside their flat slacks at both corners. The flat run also fails on the
-# top's own misses, so its exit status is set aside. The table fails where the rule is broken or a corner
-# did not report.
+# The partition's port budgets beside their flat slacks at both corners of every grade. The flat runs
+# also fail on the top's own misses, so their exit status is set aside. The table fails where the rule
+# is broken or a run did not report.
+flat_reports = $(foreach grade,$(GRADES),$(foreach corner,slow fast,--report $(corner)=$(CHECKS)/flat_timing_$(corner)$(call grade_tag,$(grade)).txt))
+
 .PHONY: port-budgets
 port-budgets:
 	-$(MAKE) --no-print-directory check-flat-timing
-	python3 scripts/port_budgets.py --report slow=$(CHECKS)/flat_timing_slow.txt --report fast=$(CHECKS)/flat_timing_fast.txt \
-	  --out doc/port_budgets.rst
+	python3 scripts/port_budgets.py $(flat_reports) --out doc/port_budgets.rst
 
-# the flat timing case whose input meets its budget alone and fails flat
+# The flat timing case whose input meets its budget alone and fails flat, and the same report as the
+# fast corner of a faster grade, which leaves the first grade without its fast corner.
 BAD_CASES += port-budgets
 .PHONY: bad-port-budgets
 bad-port-budgets: bad-flat-timing
 	! python3 scripts/port_budgets.py --report slow=$(BAD)/flat_timing.txt --out $(BAD)/port_budgets.rst > $(BAD)/port_budgets.txt
-	grep -q '^FAULT din: 1 path meets its budget alone and fails flat at the slow corner$$' $(BAD)/port_budgets.txt
+	grep -q '^FAULT din: 1 path meets its budget alone and fails flat at the slow corner at 120 MHz$$' $(BAD)/port_budgets.txt
+	sed -e 's/^\(flat timing, .*\), slow corner$$/\1, fast corner/' -e 's/^clock periods: clk 8.333 ns$$/clock periods: clk 7.500 ns/' \
+	  $(BAD)/flat_timing.txt > $(BAD)/flat_timing_fast_133mhz.txt
+	test "$$(diff $(BAD)/flat_timing.txt $(BAD)/flat_timing_fast_133mhz.txt | grep -c '^>')" -eq 2
+	cp $(BAD)/flat_timing.ports.tsv $(BAD)/flat_timing_fast_133mhz.ports.tsv
+	! python3 scripts/port_budgets.py --report slow=$(BAD)/flat_timing.txt --report fast=$(BAD)/flat_timing_fast_133mhz.txt \
+	  --out $(BAD)/port_budgets.rst > $(BAD)/port_budgets_grades.txt
+	grep -q '^FAULT the 120 MHz grade has no fast corner report$$' $(BAD)/port_budgets_grades.txt
+	grep -q '^FAULT the 133 MHz grade has no slow corner report$$' $(BAD)/port_budgets_grades.txt
 
 # The README's picture: the routed top without wires, supply straps or pins, its cells coloured by band.
 # An error in a script leaves openroad's window open, so the run has a time limit.

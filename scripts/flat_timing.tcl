@@ -169,6 +169,11 @@ set worst_hold [sta::worst_slack_cmd min]
 set copies [dict size $instances]
 set blocks [join [lsort -unique [dict values $instances]] ", "]
 say "flat timing, $top with $copies [expr {$copies == 1 ? "instance" : "instances"}] of $blocks, $corner corner"
+set periods {}
+foreach clock [all_clocks] {
+  lappend periods [format "%s %.3f ns" [get_property $clock name] [get_property $clock period]]
+}
+say "clock periods: [join [lsort $periods] {, }]"
 if {$trial} {
   say "trial: [lindex $netlists 0] without parasitics"
 }
