@@ -8,20 +8,69 @@ and four placements of the hardened partition ``tfm_partition``, each of
 places the top alone. The partition's views are delivered as well, because
 the top's views and any flat timing of the chip read them.
 
-This document describes release 1.3, and a figure of an earlier release
-names that release. Release 1.3's figures come from its release run, the
-``make signoff`` run on a clean checkout of commit ``544c7c9`` in which
-both levels give SIGNOFF PASS (``runs/release_1_3.rst``), and from the
-project's checks in it. That is release 1.3's second cut, whose top
-differs from the first cut's (commit ``c28d746``) only in the sizes of two
-stages of the ``clk`` delay line, set by the ECO stage to widen the
-insertion margin; any views of the first cut are replaced.
+This document describes release 1.4, which adds a faster speed grade to
+release 1.3 (see Speed grades). Release 1.4 lays out both levels again
+from the RTL of release 1.3, closed at the faster grade's clock period,
+and signs the one layout of each level off at both grades. The outline,
+the pins, the power grid with its feed points and the clock structure are
+those of release 1.1, and placement and routing are new. The ``STATUS``
+clear fix that release 1.2 made as a metal-only ECO is part of the RTL, so
+release 1.4 carries no ECO (see ECO status_clear).
 
-Release 1.3 lays out both levels again from RTL to reduce power. The
-outline, the pins, the power grid with its feed points and the clock
-structure are those of release 1.1, and placement and routing are new. The
-``STATUS`` clear fix that release 1.2 made as a metal-only ECO is part of
-the RTL, so release 1.3 carries no ECO (see ECO status_clear).
+The port timing figures of both grades come from a working build of the
+release 1.4 layouts (see Port timing) and will be replaced by those of
+release 1.4's release run. The other sections still give release 1.3's
+figures, from its release run (the ``make signoff`` run on a clean
+checkout of commit ``544c7c9`` in which both levels give SIGNOFF PASS) and
+the project's checks in it. They describe the layout that release 1.4
+replaces, at 120 MHz.
+
+Speed grades
+------------
+
+The two grades differ only in the period of the core clock ``clk`` in the
+``func`` mode. Both use the same layout of each level, and every view but
+the constraints serves both (see Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk``, ``func``
+     - ``pclk``, ``func``
+     - both clocks, ``shift``
+     - sign-off configurations
+     - constraints of a level
+   * - 120 MHz
+     - 8.333 ns
+     - 20 ns
+     - 40 ns
+     - ``tfm_partition``, ``greenstone_tfm``
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+   * - 133 MHz
+     - 7.5 ns
+     - 20 ns
+     - 40 ns
+     - ``tfm_partition-133mhz``, ``greenstone_tfm-133mhz``
+     - ``<level>_func_133mhz.sdc``, ``<level>_shift_133mhz.sdc``
+
+The committed functional constraints of each level read the ``clk``
+period from the Tcl variable ``PERIOD`` and take 8.333 ns where it is
+unset. Everything else in them is the same at both grades: the port
+budgets, which are in ns, the 7.5 ns bound on the resets and the 7.0 ns
+bound on the clock crossings. The written functional SDCs of the two
+grades therefore differ only in the ``create_clock`` line of ``clk``, and
+the two ``shift`` SDCs of a level are the same. Note that the 133 MHz
+grade leaves the logic inside each level 0.833 ns less of the cycle, since
+the budget outside a port stays the same.
+
+Liberty views hold no clock period, so one set serves both grades. On the
+working build, the views of both levels at all three corners were also
+written at the other grade's period and compared. The partition's views at
+the slow and fast corners differ in one table entry each, by 0.01 ps in
+the last digit, a rounding in the timing model, and the other four are the
+same byte for byte. The partition's views are written by the layout flow
+at 7.5 ns and the top's in the hand-off at 8.333 ns.
 
 Outline
 -------
@@ -248,7 +297,7 @@ Clocks
      - setup and hold uncertainty
    * - ``clk``
      - south edge, x = 1,820.40
-     - 8.333 ns (120 MHz)
+     - 8.333 ns (120 MHz) or 7.5 ns (133 MHz), by grade
      - 40 ns
      - 0.25 and 0.05 ns
    * - ``pclk``
@@ -363,27 +412,44 @@ at the top's own sinks is 4.661 ns slow and 1.926 ns fast, and the mean
      - input 16.0, output 16.0
    * - ``rst_n``, ``presetn``
      - none
-     - at most 8.333 to the synchronizers, no hold check
+     - at most 7.5 to the synchronizers, no hold check
      - at most 20.0, no hold check
    * - ``test_mode``, ``scan_en``
      - none
      - held at 0
      - held at 1
 
-Minimum delays are 0 for every input and output. The drivers are
-``sg13g2_buf_4`` and the loads 15 fF in both modes. Words that cross
-between ``clk`` and ``pclk`` keep a bound of 8.0 ns without clock latency
-and no hold check.
+The table holds at both grades. Minimum delays are 0 for every input and
+output. The drivers are ``sg13g2_buf_4`` and the loads 15 fF in both
+modes. Words that cross between ``clk`` and ``pclk`` keep a bound without
+clock latency and no hold check, of 7.0 ns in ``func`` and 8.0 ns in
+``shift``.
 
 The partition's budgets, with the reason for each, are in the
-implementation plan (Partition port budgets). ``make port-budgets`` writes
-the table ``doc/port_budgets.rst`` from the flat timing run at the slow and
-fast corners, with each port's budget beside its slack alone and flat, and
-fails where a path meets its budget alone yet fails flat. The copy in the
-repository was written from the release 1.3 layouts of its release run, on
-which no path does so at either corner and the narrowest flat setup slacks
-at the slow corner are 2.064 ns on ``scan_out``, 2.833 ns on
-``read_start`` and 3.062 ns on ``scan_in``.
+implementation plan (Partition port budgets), and they hold in ns at both
+grades. ``make port-budgets`` writes the table ``doc/port_budgets.rst``
+from the flat timing runs at the slow and fast corners of both grades,
+with each port's budget beside its slack alone and flat, and fails where a
+path meets its budget alone yet fails flat. The copy in the repository was
+written from the working build below, on which no path does so at either
+corner of either grade. The narrowest flat setup slacks at the slow corner
+are on the same three ports at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - 120 MHz (ns)
+     - 133 MHz (ns)
+   * - ``scan_out``
+     - 2.495
+     - 1.662
+   * - ``read_start``
+     - 2.566
+     - 1.733
+   * - ``out_data``
+     - 2.980
+     - 2.147
 
 A partition output is timed against 15 fF in the partition's own run. At
 the top, every partition output that drives a net has an ``sg13g2_buf_4``
@@ -391,29 +457,45 @@ just outside its pin, fixed at placement and kept from repair
 (``runs/top_layout_4.rst``). The output therefore sees a few femtofarads
 there, as in its own timing, rather than the wire to a distant register.
 
-Release 1.3 has the following worst slacks. Sign-off's are setup at the
-slow corner and hold at the fast corner, and the flat run times both
-levels together with sign-off's parasitics
-(``runs/excerpts/release_1_3_flat_checks.txt``).
+The worst slacks of both grades come from a working build of the
+release 1.4 layouts of commit ``b59cd4b``, not yet from a release run:
+the sign-off runs of its four configurations, and ``make port-budgets`` on
+the same build at commit ``5777326``, whose flat runs time both levels
+together with sign-off's parasitics. Sign-off's slacks are setup at the
+slow corner and hold at the fast corner. Hold does not depend on the
+period, so it is the same at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - timing
-     - setup (ns)
-     - hold (ns)
+     - 120 MHz setup (ns)
+     - 120 MHz hold (ns)
+     - 133 MHz setup (ns)
+     - 133 MHz hold (ns)
    * - ``tfm_partition``, sign-off
-     - +0.942
-     - +0.085
+     - +1.061
+     - +0.086
+     - +0.228
+     - +0.086
    * - ``greenstone_tfm``, sign-off
-     - +0.802
+     - +1.283
+     - +0.100
+     - +0.450
      - +0.100
    * - flat, slow corner
-     - +0.802
-     - +0.234
+     - +1.061
+     - +0.247
+     - +0.228
+     - +0.247
    * - flat, fast corner
-     - +2.686
-     - +0.085
+     - +2.836
+     - +0.086
+     - +2.003
+     - +0.086
+
+At both grades the worst flat setup slack at the slow corner equals the
+worst that the partition's own sign-off finds.
 
 Resets
 ------
@@ -516,8 +598,8 @@ In the ``shift`` mode both clocks run at 40 ns (25 MHz), ``scan_en`` and
 ``test_mode`` are held at 1, the scan ports have 16.0 ns of the cycle in
 and out, and the resets are bounded at 20.0 ns, since with the
 synchronizers bypassed they reach every register straight from the ports
-and stay high while shifting. The crossings between the two clocks keep
-their functional bound. In the ``func`` mode ``scan_en`` and ``test_mode``
+and stay high while shifting. The crossings between the two clocks keep a
+bound of 8.0 ns. In the ``func`` mode ``scan_en`` and ``test_mode``
 are held at 0, and only the layout flow, which leaves them free, times the
 scan paths and the test ports.
 
@@ -665,9 +747,11 @@ Hand-off views
 rebuilding only what its inputs require, and writes the manifest
 ``build/handoff/manifest.csv``. The manifest lists each file with its
 level, the release and any ECO that it belongs to, view, corner or mode,
-size, SHA-256 and the commit of the checkout whose inputs built it. The
-views of both levels are those of release 1.3, taken from its own layouts
-with no ECO, under ``build/tfm_partition`` and ``build/greenstone_tfm``.
+the grades that it serves, size, SHA-256 and the commit of the checkout
+whose inputs built it. The target fails where a grade of a level lacks a
+view that the other grade has. The views of both levels are those of
+release 1.4, taken from its own layouts with no ECO, under
+``build/tfm_partition`` and ``build/greenstone_tfm``, 30 files in all.
 Stamps hold every view's inputs to that checkout's content, and a commit
 marked ``+changes`` had uncommitted edits to tracked files. None of the
 views is committed.
@@ -677,28 +761,35 @@ views is committed.
 
    * - view
      - file under the level's folder
+     - grades
      - how it is made
    * - GDS
      - ``final/<level>.gds``
+     - both
      - the final DEF streamed with the cell and SRAM layouts and, at the
        top, the partition's GDS
    * - LEF abstract
      - ``final/<level>.lef``
+     - both
      - written from the routed database, every occupied layer obstructed
        over the die
    * - Liberty, ``slow``, ``typ``, ``fast``
      - ``final/<level>_<corner>.lib``
+     - both
      - one corner a session, from the functional constraints without their
        ``set_driving_cell`` lines, which would count the slow library's
        driver into every arc. Both levels' views read the corner's SPEF
    * - netlist
      - ``final/<level>.v``
+     - both
      - written from the routed database
    * - DEF
      - ``final/<level>.def``
+     - both
      - written from the routed database
    * - SPEF, ``slow``, ``typ``, ``fast``
      - ``final/<level>_<corner>.spef``
+     - both
      - OpenROAD's extraction of the final DEF with the kit's rules and the
        technology LEF's via resistance, as sign-off extracts, with its
        capacitance scaled by 1.12, 1 and 0.88. The kit's extraction rules
@@ -706,11 +797,19 @@ views is committed.
        reads at this kit
    * - SDC, ``func``, ``shift``
      - ``final/<level>_<mode>.sdc``
+     - 120 MHz
      - the committed constraints of the mode, read on the routed database
        with the three corners' parasitics and written out with every port
        budget on its reference pin
+   * - SDC, ``func``, ``shift``
+     - ``final/<level>_<mode>_133mhz.sdc``
+     - 133 MHz
+     - as at 120 MHz, with ``PERIOD`` set to 7.5 before the constraints
+       are read. A functional SDC that does not carry ``clk`` at 7.5 ns
+       fails the target
    * - routed database
      - ``eco.odb``
+     - both
      - the router's own database, which other tools take as the DEF
 
 The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and
@@ -719,8 +818,8 @@ The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and
 Open items
 ----------
 
-Each item below is open at the time of writing. The first is the only row
-of ``signoff/pending``. The others concern the layout and the views.
+Each item below is open at the time of writing. The first three stand in
+``signoff/pending``. The others concern the views and the layout.
 
 .. list-table::
    :header-rows: 1
@@ -730,13 +829,22 @@ of ``signoff/pending``. The others concern the layout and the views.
    * - flat insertion delay, fast corner
      - ``clk`` 1.845 to 2.215 ns and ``pclk`` 1.958 to 1.994 ns, every sink
        under 4.4 ns, skew 0.371 ns met (design review R12)
+   * - locked bench run ``test=resets,part=apb_sweep`` at 133 MHz
+     - the run's sweep of ``LAG_INIT`` writes across a frame start must
+       see writes on both sides of the configuration copy, and at 7.5 ns
+       every write meets the copy already under way. Its bench, gate-level
+       simulation, coverage and mutant items of both 133 MHz
+       configurations are open, as is the four-state bench at 7.5 ns. The
+       same RTL passes all of them at 120 MHz (run record The 133 MHz
+       grade, trial and closure)
    * - global-route overflow
-     - 337 tracks on 317 gcell edges at the second global route, most in
-       the north strip where the image output meets the image pins.
-       Detailed routing ends with no violation (``runs/top_layout_5.rst``)
+     - 51 tracks on 49 gcell edges at the top's route stage, 48 of them
+       vertical, in the upper bank row's corridor mouths and the gaps
+       between paired SRAMs. Detailed routing ends with no violation (run
+       record The 133 MHz grade, trial and closure)
    * - top's Liberty exceptions
      - the timing model leaves out path exceptions given with ``-through``
-       or ``-to``, so the clock crossings' 8.0 ns bounds are absent from
+       or ``-to``, so the clock crossings' 7.0 ns bounds are absent from
        the top's Liberty views and its arcs may be tighter than sign-off's.
        Chip timing that needs them should read the netlist, the SPEF and
        the SDC
