@@ -460,7 +460,7 @@ there, as in its own timing, rather than the wire to a distant register.
 The worst slacks of both grades come from a working build of the
 release 1.4 layouts of commit ``b59cd4b``, not yet from a release run:
 the sign-off runs of its four configurations, and ``make port-budgets`` on
-the same build at commit ``5777326``, whose flat runs time both levels
+the same build at commit ``74dec6c``, whose flat runs time both levels
 together with sign-off's parasitics. Sign-off's slacks are setup at the
 slow corner and hold at the fast corner. Hold does not depend on the
 period, so it is the same at both grades.
