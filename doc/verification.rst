@@ -548,6 +548,27 @@ before: at the top 29 of 30 and 19 of 20 (the ``gather_xbar`` and
 ``partition_ctrl`` mutants below), and in the partition 30 of 30 and 18 of
 20 (its two mutants below).
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 adds the 133 MHz grade on release 1.3's RTL, so the lockstep
+bench has nothing new to compare and the sign-off's equivalence checks
+hold both netlists to that RTL. The sign-off configurations of the grade
+run the twelve locked runs with ``+period_ns=7.5``. Eleven pass, in
+Verilator and in the four-state simulator (``make
+check-bench-four-state-133mhz``). The run ``+test=resets +part=apb_sweep``
+fails its own check that its LAG_INIT writes across a frame start fall on
+both sides of the copy. Its sixteen writes start 0 to 45 ``clk`` cycles
+after the frame start. At 8.333 ns one lands ahead of the copy and 13 wait
+for it. At 7.5 ns none lands ahead and 13 wait, because the copy, which
+starts a fixed number of ``clk`` cycles after the frame start, now begins
+before the first write's ``pclk`` access. Every write reads back as the design's rule gives it. The bench is
+locked, so the miss is listed (``signoff/pending``), and with it the
+grade's gate-level runs of that run and its coverage and mutant checks,
+which stop at a run that fails with no mutant on. At 120 MHz all twelve
+runs pass, coverage is at 100% of lines and branches in the partition, and
+the mutants leave the survivors below.
+
 Open items
 ~~~~~~~~~~
 
