@@ -17,13 +17,19 @@ those of release 1.1, and placement and routing are new. The ``STATUS``
 clear fix that release 1.2 made as a metal-only ECO is part of the RTL, so
 release 1.4 carries no ECO (see ECO status_clear).
 
-The port timing figures of both grades come from a working build of the
-release 1.4 layouts (see Port timing) and will be replaced by those of
-release 1.4's release run. The other sections still give release 1.3's
-figures, from its release run (the ``make signoff`` run on a clean
-checkout of commit ``544c7c9`` in which both levels give SIGNOFF PASS) and
-the project's checks in it. They describe the layout that release 1.4
-replaces, at 120 MHz.
+The figures in this document come from release 1.4's release build, the
+``make signoff`` run on a clean checkout of commit ``b83a654``, and from
+the project's checks in that run, except where another release is named.
+``make port-budgets``, which times both levels flat again, and ``make
+handoff`` ran later on a copy of that build, with no layout stage run
+again. In the release build both levels give SIGNOFF PASS at 120 MHz and
+SIGNOFF OPEN at 133 MHz. The items left open at 133 MHz all come from the
+locked bench run ``test=resets,part=apb_sweep``, and the top's levels
+check is open because it reads the partition's OPEN. Of the project's
+checks, two of the top's fail, both on listed items. The insertion check
+misses the window at the fast corner, and the four-state bench at 7.5 ns
+fails on the same locked run. Every other check passes, the lockstep
+comparison included (see Open items).
 
 Speed grades
 ------------
@@ -65,12 +71,15 @@ grade leaves the logic inside each level 0.833 ns less of the cycle, since
 the budget outside a port stays the same.
 
 Liberty views hold no clock period, so one set serves both grades. On the
-working build, the views of both levels at all three corners were also
-written at the other grade's period and compared. The partition's views at
-the slow and fast corners differ in one table entry each, by 0.01 ps in
-the last digit, a rounding in the timing model, and the other four are the
-same byte for byte. The partition's views are written by the layout flow
-at 7.5 ns and the top's in the hand-off at 8.333 ns.
+release build, the views of both levels at all three corners were written
+again with the hand-off's timing session at both periods and compared.
+The top's views are the same byte for byte at both periods. The
+partition's views at the slow and fast corners differ in one table entry
+each, by 0.01 ps in the last digit, a rounding in the timing model, and
+its typical view is the same at both. The delivered views are the
+partition's written by the layout flow at 7.5 ns and the top's written in
+the hand-off at 8.333 ns, and each is the same byte for byte as the
+session's view at that period.
 
 Outline
 -------
@@ -119,10 +128,14 @@ Every port stands on the edge of its interface. The pin tables
 every port with its edge, layer, centre, width and depth. They are
 generated from the final DEF by ``make pins``, which fails when a port is
 off its interface's edge. The copies in the repository were written from
-the release 1.3 layouts of its release run (commit ``544c7c9``). Every pin
-of both levels stands where release 1.1 and 1.2 put it, since the
-floorplans place the pins from release 1.2's final DEFs, and the tables
-differ from release 1.1's only in the DEF hash that they quote.
+release 1.3's layouts and quote the hashes of those DEFs. Written again
+from the final DEFs of release 1.4's release build, both tables are the
+same but for the DEF hash, which becomes ``d0a447780e54a67a`` for the
+partition and ``61ab35b80114c2d5`` for the top, the hashes that the
+hand-off manifest gives. Every pin of both levels stands where release 1.1
+and 1.2 put it, since the floorplans place the pins from release 1.2's
+final DEFs, and ``make check-pins-<level>`` passes on both levels in the
+release build.
 
 .. list-table::
    :header-rows: 1
@@ -216,27 +229,43 @@ Metal5 straps carry the supply down to the SRAM's Metal4 pins.
 The 3% static drop per rail is shared as 1.5% (18 mV at the typical
 corner's 1.20 V) to each level, because the drops add.
 
+Sign-off's static analysis takes the power of the workload at the typical
+corner. It feeds the partition at the 17 TopMetal1 pin shapes of each net,
+and the top only at the 84 strap ends on the die edges listed below, with
+each partition at the power of its own run of the same grade.
+
 .. list-table::
    :header-rows: 1
 
    * - level
-     - static IR drop
-     - run
+     - grade
+     - power on the workload
+     - static IR drop, ``VDD``
+     - static IR drop, ``VSS``
    * - ``tfm_partition``
-     - 0.045% (0.537 mV) on ``VDD``, 0.032% (0.388 mV) on ``VSS``, fed at
-       the 17 TopMetal1 pin shapes of each net, at 18.5 mW on the workload
-       at the typical corner
-     - release 1.3 (``runs/release_1_3.rst``)
+     - 120 MHz
+     - 18.50 mW
+     - 0.031% (0.374 mV)
+     - 0.036% (0.426 mV)
+   * - ``tfm_partition``
+     - 133 MHz
+     - 20.50 mW
+     - 0.035% (0.416 mV)
+     - 0.039% (0.473 mV)
    * - ``greenstone_tfm``
-     - 0.391% (4.69 mV) on ``VDD``, 0.447% (5.37 mV) on ``VSS``, at
-       137.8 mW on the workload at the typical corner with the four
-       partitions at 18.5 mW each, fed only at the 84
-       strap ends on the die edges listed below
-     - release 1.3 (``runs/release_1_3.rst``)
+     - 120 MHz
+     - 138.26 mW
+     - 0.420% (5.04 mV)
+     - 0.462% (5.55 mV)
+   * - ``greenstone_tfm``
+     - 133 MHz
+     - 153.09 mW
+     - 0.466% (5.59 mV)
+     - 0.513% (6.15 mV)
 
 The straps and feed points as built, from ``make
-check-power-sources-greenstone_tfm`` on the final DEF of the release 1.1
-run. Release 1.3 keeps the same straps and feed points::
+check-power-sources-greenstone_tfm`` on the final DEF of the release
+build. They are the same as in release 1.1::
 
     net  strap y (um)  width (um)  x range (um)     pins       sources at x (um)
     VDD  101.46        10.00       0.00 .. 3640.80  west east  5.00 3635.80
@@ -314,12 +343,12 @@ clock pins and counts the top's latency from its Liberty views. The four
 partition clock pins hang on a branch of their own, mirrored about the
 middle of their row, and the lines are set on sign-off's extraction of the
 routed top (implementation plan, section Clock). The partition's own tree
-is 1.00 to 1.27 ns at the slow corner in its own check, whose clock port
-has the constraints' driving cell.
+is 0.990 to 1.225 ns at the slow corner and 0.410 to 0.506 ns at the fast
+corner in its own check (``make check-insertion-tfm_partition``), whose
+clock port has the constraints' driving cell.
 
 Measured flat across both levels with sign-off's parasitics and without
-derates, by ``make check-insertion-greenstone_tfm`` on the sign-off runs
-of release 1.3 (``runs/excerpts/release_1_3_flat_checks.txt``):
+derates, by ``make check-insertion-greenstone_tfm`` in the release build:
 
 .. list-table::
    :header-rows: 1
@@ -332,38 +361,39 @@ of release 1.3 (``runs/excerpts/release_1_3_flat_checks.txt``):
      - result
    * - ``clk``, slow
      - 18,734
-     - 4.470 to 5.034
-     - 4.772
-     - 0.564
-     - met, 70 ps and 66 ps inside the ends
+     - 4.517 to 4.978
+     - 4.732
+     - 0.461
+     - met, 117 ps and 122 ps inside the ends
    * - ``pclk``, slow
      - 899
-     - 4.722 to 4.775
-     - 4.740
-     - 0.053
+     - 4.715 to 4.788
+     - 4.763
+     - 0.073
      - met
    * - ``clk``, fast
      - 18,734
-     - 1.845 to 2.215
-     - 1.979
-     - 0.371
+     - 1.827 to 2.118
+     - 1.964
+     - 0.291
      - window missed, skew met
    * - ``pclk``, fast
      - 899
-     - 1.958 to 1.994
-     - 1.975
-     - 0.036
+     - 1.980 to 2.005
+     - 1.993
+     - 0.026
      - window missed, skew met
 
-At the slow corner the earliest sink is a flop of an alignment lane and
-the latest one of the sequencer. The sinks of the four partitions arrive at
-4.609 to 4.906 ns, with 0.270 ns of skew in each. The
+At the slow corner the earliest sink is a lag register of the alignment
+state and the latest a flop of the image output FIFO. The sinks of the four
+partitions arrive at 4.558 to 4.806 ns, with 0.235 ns of skew in each. The
 fast-corner miss cannot be closed with this kit (design review R12).
 Cell delays at the fast corner fall to about 0.45 of their slow values
-while wire RC changes by about 11%, so a tree at 4.75 ns slow reads about
-2.2 ns fast, and the window would need a slow-to-fast ratio of 0.86 against
-the kit's 0.42 to 0.49. The window is therefore met at the slow corner,
-skew is held at both, and the fast figure is listed as a miss.
+while wire RC changes by about 11%, so the mean ``clk`` arrival of
+4.732 ns at the slow corner reads 1.964 ns at the fast one, a ratio of
+0.42. The window would need a slow-to-fast ratio of at least 0.86. It is
+therefore met at the slow corner, skew is held at both, and the fast
+figure is listed as a miss.
 
 Port timing
 -----------
@@ -375,9 +405,9 @@ registers see it on average, and an output of budget B must be valid B
 before the next such edge, which leaves B to the logic outside. The SDC
 of each mode states this with ``-reference_pin`` on the register whose
 arrival lies nearest the mean at every corner, so the written constraints
-need no helper script. On the release 1.3 layout the mean ``clk`` arrival
-at the top's own sinks is 4.661 ns slow and 1.926 ns fast, and the mean
-``pclk`` arrival 4.740 ns and 1.975 ns (the flat run above).
+need no helper script. In the release build the mean ``clk`` arrival at
+the top's own sinks is 4.676 ns slow and 1.920 ns fast, and the mean
+``pclk`` arrival 4.763 ns and 1.993 ns (the flat run above).
 
 .. list-table::
    :header-rows: 1
@@ -431,9 +461,9 @@ grades. ``make port-budgets`` writes the table ``doc/port_budgets.rst``
 from the flat timing runs at the slow and fast corners of both grades,
 with each port's budget beside its slack alone and flat, and fails where a
 path meets its budget alone yet fails flat. The copy in the repository was
-written from the working build below, on which no path does so at either
-corner of either grade. The narrowest flat setup slacks at the slow corner
-are on the same three ports at both grades:
+written from the release build at commit ``b35607b``, on which no path
+does so at either corner of either grade. The narrowest flat setup slacks
+at the slow corner are on the same three ports at both grades:
 
 .. list-table::
    :header-rows: 1
@@ -453,17 +483,17 @@ are on the same three ports at both grades:
 
 A partition output is timed against 15 fF in the partition's own run. At
 the top, every partition output that drives a net has an ``sg13g2_buf_4``
-just outside its pin, fixed at placement and kept from repair
-(``runs/top_layout_4.rst``). The output therefore sees a few femtofarads
-there, as in its own timing, rather than the wire to a distant register.
+just outside its pin, fixed at placement and kept from repair (run record
+Top, partition outputs buffered at their pins). The output therefore sees
+a few femtofarads there, as in its own timing, rather than the wire to a
+distant register.
 
-The worst slacks of both grades come from a working build of the
-release 1.4 layouts of commit ``b59cd4b``, not yet from a release run:
-the sign-off runs of its four configurations, and ``make port-budgets`` on
-the same build at commit ``74dec6c``, whose flat runs time both levels
-together with sign-off's parasitics. Sign-off's slacks are setup at the
-slow corner and hold at the fast corner. Hold does not depend on the
-period, so it is the same at both grades.
+The worst slacks of both grades below come from the sign-off runs of the
+four configurations in the release build, and from the flat runs of
+``make port-budgets`` on that build, which time both levels together with
+sign-off's parasitics. Sign-off's slacks are setup at the slow corner and
+hold at the fast corner. Hold does not depend on the period, so it is the
+same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +537,10 @@ clock. The core reset then reaches every core register of the top and the
 core leaves reset in the same ``clk`` cycle. A partition's ``rst_n`` is
 this synchronized reset, not the chip's. Inside the partition ``rst_n``
 drives a buffer tree of its own, built at placement and kept from repair
-(``runs/partition_reset_2.rst``). In the partition's own sign-off its
-recovery slack at the port budget is +4.286 ns at the slow corner (release
-1.2: +1.098 ns).
+(run record Partition, a reset tree of its own). In the partition's own
+sign-off in the release build, its recovery slack at the port budget is
++4.269 ns at 120 MHz and +3.436 ns at 133 MHz, at the slow corner (release
+1.2: +1.098 ns at 120 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -588,8 +619,9 @@ enable on ``scan_en``.
      - ``pclk``
      - 450 and 449
 
-The flop counts are those of the scan shift check on the release 1.3
-layouts, which measured every chain at its stitched length. The top has
+The flop counts are those of the scan shift checks of both levels in the
+release build (``make check-scan-<level>``), which measured every chain at
+its stitched length. The partition has 3,085 registers. The top has
 7,273 registers, 6,374 on ``clk`` and 899 on ``pclk``. A partition's
 chains run straight through the top to the scan ports, so the 35 chains
 are all reached from the top's east edge.
@@ -637,60 +669,60 @@ Instances are named ``spare_<cluster>_<kind>``, tie cells
    * - inverter
      - ``sg13g2_inv_2``
      - A
-     - 23
-     - 101
+     - 24
+     - 96
    * - nand
      - ``sg13g2_nand2_1``
      - A, B
-     - 23
-     - 101
+     - 24
+     - 96
    * - nor
      - ``sg13g2_nor2_1``
      - A, B
-     - 23
-     - 101
+     - 24
+     - 96
    * - aoi
      - ``sg13g2_a21oi_1``
      - A1, A2, B1
-     - 23
-     - 101
+     - 24
+     - 96
    * - oai
      - ``sg13g2_o21ai_1``
      - A1, A2, B1
-     - 23
-     - 101
+     - 24
+     - 96
    * - mux
      - ``sg13g2_mux2_1``
      - A0, A1, S
-     - 23
-     - 101
+     - 24
+     - 96
    * - flop
      - ``sg13g2_dfrbpq_1``
      - D, CLK, RESET_B
-     - 23
-     - 101
+     - 24
+     - 96
    * - buffer
      - ``sg13g2_buf_2``
      - A
-     - 23
-     - 101
+     - 24
+     - 96
    * - tie
      - ``sg13g2_tielo``
      - none, drives 6 pins
-     - 69
-     - 303
+     - 72
+     - 288
    * - all
      -
      -
-     - 253, 1.28% of 19,802 cells
-     - 1,111, 2.52% of 44,101 cells
+     - 264, 1.32% of 20,023 cells
+     - 1,056, 2.33% of 45,320 cells
 
-The counts are those of the release 1.3 layouts, with cells counted
-without fill, and no spare is used in release 1.3. The farthest flop lies
-138.2 um from its nearest spare in the partition and 138.4 um at the top
-(a multiplexer), and the other kinds lie nearer. The top needs
-about 2.5% because its flops are strung along bands over the whole core
-width. The release 1.0 layouts carry no spares.
+The counts are those of the release build, with cells counted without
+fill, and no spare is used in release 1.4. The farthest flop lies 138.2 um
+from its nearest oai spare in the partition and 140.8 um at the top, and
+every other kind lies nearer. The top needs about 2.3% because its flops
+are strung along bands over the whole core width. The release 1.0 layouts
+carry no spares.
 ``make check-spares-<level>`` checks the cover and the tie-offs on the
 final DEF and lists every spare with its kind, level and place in
 ``build/checks/spares_<level>.csv``.
@@ -752,9 +784,11 @@ whose inputs built it. The target fails where a grade of a level lacks a
 view that the other grade has. The views of both levels are those of
 release 1.4, taken from its own layouts with no ECO, under
 ``build/tfm_partition`` and ``build/greenstone_tfm``, 30 files in all.
-Stamps hold every view's inputs to that checkout's content, and a commit
-marked ``+changes`` had uncommitted edits to tracked files. None of the
-views is committed.
+On the release build the manifest was written at commit ``1ddc762`` and
+gives every view release 1.4, no ECO and that commit. Stamps hold every
+view's inputs to that checkout's content, and a commit marked
+``+changes`` had uncommitted edits to tracked files. None of the views is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -818,8 +852,9 @@ The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and
 Open items
 ----------
 
-Each item below is open at the time of writing. The first three stand in
-``signoff/pending``. The others concern the views and the layout.
+Each item below is open in release 1.4's release build. The first three
+stand in ``signoff/pending``. The others concern the views and the
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -827,16 +862,20 @@ Each item below is open at the time of writing. The first three stand in
    * - item
      - state
    * - flat insertion delay, fast corner
-     - ``clk`` 1.845 to 2.215 ns and ``pclk`` 1.958 to 1.994 ns, every sink
-       under 4.4 ns, skew 0.371 ns met (design review R12)
+     - ``clk`` 1.827 to 2.118 ns and ``pclk`` 1.980 to 2.005 ns, every sink
+       under 4.4 ns, skew 0.291 ns met (design review R12). ``make
+       check-insertion-greenstone_tfm`` fails on this window alone
    * - locked bench run ``test=resets,part=apb_sweep`` at 133 MHz
      - the run's sweep of ``LAG_INIT`` writes across a frame start must
        see writes on both sides of the configuration copy, and at 7.5 ns
        every write meets the copy already under way. Its bench, gate-level
        simulation, coverage and mutant items of both 133 MHz
-       configurations are open, as is the four-state bench at 7.5 ns. The
-       same RTL passes all of them at 120 MHz (run record The 133 MHz
-       grade, trial and closure)
+       configurations are open, and so is the top's levels item at 133 MHz,
+       which reads the partition's OPEN. The four-state bench at 7.5 ns
+       (``make check-bench-four-state-133mhz``) fails on this run alone,
+       and the other eleven runs pass. The same RTL passes all of them at
+       120 MHz (Verification, section Release 1.4, and run record The
+       133 MHz grade, trial and closure)
    * - global-route overflow
      - 51 tracks on 49 gcell edges at the top's route stage, 48 of them
        vertical, in the upper bank row's corridor mouths and the gaps
@@ -849,5 +888,5 @@ Each item below is open at the time of writing. The first three stand in
        Chip timing that needs them should read the netlist, the SPEF and
        the SDC
    * - spare cells at the top
-     - 2.52% of the top's cells rather than about 1%, because every flop of
+     - 2.33% of the top's cells rather than about 1%, because every flop of
        the thin bands must lie within 150 um of each kind
