@@ -372,6 +372,14 @@ lanes around them, about 390,000 um2, near 60% of its area before the
 clock tree and repair. The top routes up to TopMetal1 and carries power on
 TopMetal2.
 
+The crossbar channel is 219 um high between the partitions and the upper
+bank row, which leaves it its own Metal3 and Metal5 for horizontal wires,
+about 800 tracks across its height. The register file's configuration
+words, about 460 bits, each feed the sequencer's copy mux and the register
+file's read mux, so the first cells of both muxes are placed with 4 free
+sites on each side. The muxes then spread along the channel, and no cut
+across it needs more tracks than it has.
+
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 

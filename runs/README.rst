@@ -523,3 +523,53 @@ routing before detailed routing.
      - 0
      - as rows 44 and 45
      - ``release_1_3.rst``
+   * - 47
+     - both
+     - the 133 MHz trial: release 1.3's RTL synthesized and laid out at
+       7.5 ns, working build of ``01a55fe``, through the ECO stage; the
+       flow's own figures
+     - +0.201 (partition, accumulator read), +0.282 (top)
+     - 0
+     - +0.100 (top)
+     - 0; 173 tracks on 164 edges
+     - 0
+     -
+     - ``grade_133_1.rst``
+   * - 48
+     - both
+     - working build of ``b59cd4b``: the configuration words' readers
+       padded in the top's placement; sign-off at both grades, the top's
+       DRC and LVS not judged (they ran before the partition's report
+       existed)
+     - +1.061 / +0.228, +1.283 / +0.450 (120 / 133 MHz)
+     - 0
+     - +0.086, +0.100
+     - 0; 51 tracks on 49 edges
+     - 0 (partition)
+     - 360,977; 844,164 (without SRAMs)
+     - ``grade_133_1.rst``
+   * - 49
+     - ``tfm_partition``
+     - release 1.4, clean checkout of ``b83a654``, recording its figures
+       at both grades: SIGNOFF PASS at 120 MHz, SIGNOFF OPEN at 133 MHz
+       on the locked run ``apb_sweep``; DEF byte for byte row 48's
+     - +1.061 / +0.228
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 360,977 (without the SRAM)
+     - ``release_1_4.rst``
+   * - 50
+     - ``greenstone_tfm``
+     - release 1.4, clean checkout of ``b83a654``, recording its figures
+       at both grades: SIGNOFF PASS at 120 MHz, SIGNOFF OPEN at 133 MHz
+       on the locked run ``apb_sweep`` and the partition's ``OPEN``; DEF
+       byte for byte row 48's; clk flat 4.517 to 4.978 ns
+     - +1.283 / +0.450
+     - 0
+     - +0.100
+     - 51 tracks on 49 edges
+     - 0
+     - 844,164 (without SRAMs)
+     - ``release_1_4.rst``

@@ -48,17 +48,17 @@ full lines are in ``excerpts/grade_133_trial_path_classes.txt``.
    * - top
      - ``u_capture`` slot index into the alignment lanes
      - +0.285
-     - 
+     -
      - placement and sizing
    * - top
      - ``u_image_out`` beat counter to ``img_data``
      - +0.630
-     - 
+     -
      - placement and sizing
    * - top
      - ``u_align_state`` correlation
      - +0.909
-     - 
+     -
      - none needed
 
 The routed top of a working build of ``49c61b9`` (release 1.3's RTL and
@@ -119,13 +119,13 @@ the horizontal overflow to 3 tracks.
    * - and the 4.8 um gaps between paired SRAMs closed to the global router
      - 50
      - not run
-     - 
-     - 
+     -
+     -
    * - and no rows in the bank corridors within the bank rows
      - 72
      - 148 on 144
-     - 
-     - 
+     -
+     -
 
 The remaining 48 tracks are vertical edges of the upper bank row, where
 the wires between the central and crossbar channels enter the corridors
@@ -136,3 +136,19 @@ corridors' mouths, and taking the corridors' rows away moved the repair and
 clock buffers that stood there into the channels beside the mouths. The
 overflow stays open in ``signoff/pending`` at 51 tracks. Detailed routing
 ends with no violation.
+
+Sign-off
+--------
+
+The trial's design, with the fix, is release 1.4's (``release_1_4.rst``).
+On its release build both levels give SIGNOFF PASS at 120 MHz, with setup
+slack of +1.061 ns (partition) and +1.283 ns (top), and meet every layout,
+timing, power and physical check at 133 MHz, with +0.228 ns and +0.450 ns.
+The accumulator read is the partition's worst path at both grades
+(``u_accumulator.captured[42]``), and the top's is the sequencer's gate
+window into an alignment lane (``u_sequencer.gate_end[2]`` to
+``g_align[4].u_lane.s2_flags[2]``). The skid gate's enable from
+``img_ready``, which release 1.3's layout missed at 7.5 ns, meets by
++0.461 ns. Flat
+timing across both levels passes at both corners of both grades, and the
+``clk`` sinks lie 117 ps and 122 ps inside the slow-corner window.
