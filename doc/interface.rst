@@ -33,7 +33,7 @@ Top-level ports
      - in
      - 1
      -
-     - core clock, 120 MHz
+     - core clock, 120 MHz (133 MHz in the faster speed grade)
    * - ``rst_n``
      - in
      - 1
