@@ -20,10 +20,11 @@ corner_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(corner.$(1)).lib \
 design_of = $(or $(design.$(1)),$(1))
 
 # the grades: the core clock's period of each, which the functional SDCs read as PERIOD; the
-# 120 MHz grade leaves it unset and the SDCs take 8.333 ns
+# 120 MHz grade leaves it unset and the SDCs take 8.333 ns, and the 133 MHz grade's is that of
+# its design description
 GRADES = 120mhz 133mhz
 grade_period.120mhz =
-grade_period.133mhz = 7.5
+grade_period.133mhz = $(call bench_period,greenstone_tfm-133mhz)
 grade_suffix.120mhz =
 grade_suffix.133mhz = -133mhz
 
@@ -229,13 +230,13 @@ check-bench-four-state:
 check-bench-four-state-133mhz:
 	@$(call bench_four_state,$(call design_files,greenstone_tfm),$(CHECKS)/bench_133mhz,$(BENCH_RUNS),,$(call bench_period,greenstone_tfm-133mhz))
 
-# a level's two grades differ only in the core clock's period
+# a level's two grades differ only in the core clock's period, and the layout closes the faster
 GRADE_PAIRS = signoff/tfm_partition.toml:signoff/tfm_partition-133mhz.toml signoff/greenstone_tfm.toml:signoff/greenstone_tfm-133mhz.toml
 
 .PHONY: check-grades
 check-grades:
 	mkdir -p $(CHECKS)
-	python3 scripts/grade_configs.py $(GRADE_PAIRS) > $(CHECKS)/grades.txt || { cat $(CHECKS)/grades.txt; exit 1; }
+	python3 scripts/grade_configs.py --layout-period $(LAYOUT_PERIOD) $(GRADE_PAIRS) > $(CHECKS)/grades.txt || { cat $(CHECKS)/grades.txt; exit 1; }
 	cat $(CHECKS)/grades.txt
 
 # every check of a level, with a count at the end
@@ -388,11 +389,13 @@ bad-equiv-greenstone_tfm: $(BAD_REGISTERS) build/greenstone_tfm/synth/greenstone
 	status=0; $(call top_equivalence,$(patsubst rtl/apb_regs.sv,$(BAD_REGISTERS),$(call design_files,greenstone_tfm)),$(BAD)/equiv) || status=$$?; \
 	  test $$status -eq 1
 
-# a 133 MHz configuration with a tighter scan budget of its own
+# a 133 MHz configuration with a tighter scan budget of its own, and a layout closed at 120 MHz
 .PHONY: bad-grades
 bad-grades:
 	mkdir -p $(BAD)/grades
 	sed 's/^vars = { PERIOD = "7.5" }/&\n\n[[timing.port]]\nname = "scan_in"\nmodes = ["func"]\ninput_ns = [0.0, 0.5]/' \
 	  signoff/greenstone_tfm-133mhz.toml > $(BAD)/grades/greenstone_tfm-133mhz.toml
-	! python3 scripts/grade_configs.py signoff/greenstone_tfm.toml:$(BAD)/grades/greenstone_tfm-133mhz.toml > $(BAD)/grades.txt
+	! python3 scripts/grade_configs.py --layout-period $(LAYOUT_PERIOD) signoff/greenstone_tfm.toml:$(BAD)/grades/greenstone_tfm-133mhz.toml > $(BAD)/grades.txt
 	grep -q '^FAULT .*greenstone_tfm-133mhz.toml differs from signoff/greenstone_tfm.toml in timing$$' $(BAD)/grades.txt
+	! python3 scripts/grade_configs.py --layout-period 8.333 $(GRADE_PAIRS) > $(BAD)/grades_layout.txt
+	grep -q '^FAULT the layout closes the core clock at 8.333 ns, not at the faster grade.s 7.5 ns$$' $(BAD)/grades_layout.txt

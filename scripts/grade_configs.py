@@ -95,16 +95,23 @@ def suffix(grade_path, base_path):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument('--layout-period', type=float, required=True, help='the period at which the layout is closed')
     parser.add_argument('pairs', nargs='+', help='BASE.toml:GRADE.toml')
     args = parser.parse_args()
     faults = []
+    periods = []
     for pair in args.pairs:
         base_path, grade_path = pair.split(':')
         try:
             period = compare(base_path, grade_path, faults)
+            periods.append(period)
             print(f'{grade_path}: {period} ns beside {base_path}')
         except (OSError, KeyError, IndexError, ValueError, tomllib.TOMLDecodeError) as error:
             faults.append(f'{pair}: unreadable ({error})')
+
+    # one database signs off at both grades, so it is closed at the shorter period
+    if periods and args.layout_period != min(periods):
+        faults.append(f"the layout closes the core clock at {args.layout_period:g} ns, not at the faster grade's {min(periods):g} ns")
     for fault in faults:
         print(f'FAULT {fault}')
     print(f'grades: {"fail" if faults else "pass"}')
