@@ -199,8 +199,7 @@ signoff:
 	@status=0; \
 	for level in tfm_partition greenstone_tfm; do \
 	  $(MAKE) --no-print-directory views-$$level || { status=1; echo "signoff: the views of $$level failed"; }; \
-	  $(MAKE) --no-print-directory -j 2 -k THREADS=$(HALF_THREADS) $$(for config in $(CONFIGS.tfm_partition) $(CONFIGS.greenstone_tfm); do \
-	    case $$config in $$level|$$level-*) echo signoff-$$config;; esac; done) || { status=1; echo "signoff: $$level failed"; }; \
+	  $(MAKE) --no-print-directory -j 2 -k THREADS=$(HALF_THREADS) signoff-$$level signoff-$$level-133mhz || { status=1; echo "signoff: $$level failed"; }; \
 	done; \
 	$(MAKE) --no-print-directory signoff-checks || { status=1; echo "signoff: signoff-checks failed"; }; \
 	exit $$status
