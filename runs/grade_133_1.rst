@@ -127,6 +127,14 @@ the horizontal overflow to 3 tracks.
      -
      -
 
+A first try at the same cause failed before the fix. The configuration
+registers and their first readers went into a region of their own, an
+inclusive box nested in the crossbar channel's exclusive fence. The placer
+did not hold the nest apart, and its routability check at placement asked
+for 928% of the tracks at (1,613, 504) um, 54,440 tracks over 115% in all.
+Detailed routing then began on 366,585 violations, and the run was
+stopped.
+
 The remaining 48 tracks are vertical edges of the upper bank row, where
 the wires between the central and crossbar channels enter the corridors
 and the 4.8 um gaps between the paired SRAMs, on gcells that the SRAM edges
