@@ -6,7 +6,9 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 
 # Each level is handed off from the release it was laid out in and the ECOs on it since; release 1.4
-# lays out both levels anew at the 133 MHz grade's period, with no ECO on either.
+# lays out both levels anew at the 133 MHz grade's period, with no ECO on either. Release 1.5 signs
+# off and hands off those layouts unchanged.
+HANDOFF_RELEASE = 1.5
 release.tfm_partition = 1.4
 release.greenstone_tfm = 1.4
 eco.tfm_partition =
@@ -90,7 +92,7 @@ handoff_sources = $(foreach block,$(HANDOFF_LEVELS),--source $(block)=$(release.
 
 $(HANDOFF)/manifest.csv: $(handoff_files) scripts/handoff_manifest.py
 	mkdir -p $(HANDOFF)
-	python3 scripts/handoff_manifest.py --out $@ --grades $(all_grades) $(handoff_sources) $(handoff_views)
+	python3 scripts/handoff_manifest.py --out $@ --release $(HANDOFF_RELEASE) --grades $(all_grades) $(handoff_sources) $(handoff_views)
 
 .PHONY: handoff
 handoff: views-tfm_partition views-greenstone_tfm $(HANDOFF)/manifest.csv
@@ -107,7 +109,7 @@ bad-handoff-manifest:
 	for view in block.gds block_func.sdc block_func_133mhz.sdc block_shift.sdc block_shift_150mhz.sdc; do \
 	  echo $$view > $(MANIFEST_BAD)/$$view; done
 	touch $(MANIFEST_BAD)/block.lef
-	! python3 scripts/handoff_manifest.py --out $(MANIFEST_BAD)/manifest.csv --grades 120mhz,133mhz --source block=1.4: \
+	! python3 scripts/handoff_manifest.py --out $(MANIFEST_BAD)/manifest.csv --release 1.5 --grades 120mhz,133mhz --source block=1.4: \
 	  block:gds::120mhz,133mhz:$(MANIFEST_BAD)/block.gds block:lef::120mhz,133mhz:$(MANIFEST_BAD)/block.lef \
 	  block:sdc:func:120mhz:$(MANIFEST_BAD)/block_func.sdc block:sdc:func:133mhz:$(MANIFEST_BAD)/block_func_133mhz.sdc \
 	  block:sdc:shift:120mhz:$(MANIFEST_BAD)/block_shift.sdc block:sdc:shift:150mhz:$(MANIFEST_BAD)/block_shift_150mhz.sdc \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the manifest of the hand-off views: level, release, ECO, view, corner or mode, the grades that a view
-serves, file, size, hash and commit. Every grade of a level must have each view that another grade of it has."""
+"""Writes the manifest of the hand-off views: the hand-off's release, level, the release that laid the level out,
+ECO, view, corner or mode, the grades that a view serves, file, size, hash and commit. Every grade of a level must have each view that another grade of it has."""
 import argparse
 import csv
 import hashlib
@@ -31,6 +31,7 @@ def describe(kind, condition):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--out', required=True)
+    parser.add_argument('--release', required=True, help="the hand-off's release")
     parser.add_argument('--grades', required=True, help='the grades of the hand-off, separated by commas')
     parser.add_argument('--source', action='append', default=[], help='LEVEL=RELEASE:ECO, the ECO empty where none applies')
     parser.add_argument('views', nargs='+',
@@ -74,7 +75,7 @@ def main():
             if key in served:
                 faults.append(f'{served[key]} and {name} are both the {describe(kind, condition)} of {level} at {grade}')
             served[key] = name
-        rows.append([level, *sources[level], kind, condition or '-', ' '.join(serves), name, path.stat().st_size,
+        rows.append([args.release, level, *sources[level], kind, condition or '-', ' '.join(serves), name, path.stat().st_size,
                      digest(path), commit])
 
     for level in sorted({key[0] for key in served}):
@@ -90,9 +91,9 @@ def main():
         return 1
     with open(args.out, 'w', newline='') as stream:
         table = csv.writer(stream)
-        table.writerow(['level', 'release', 'eco', 'view', 'corner_or_mode', 'grades', 'file', 'bytes', 'sha256', 'commit'])
+        table.writerow(['handoff', 'level', 'release', 'eco', 'view', 'corner_or_mode', 'grades', 'file', 'bytes', 'sha256', 'commit'])
         table.writerows(rows)
-    print(f'{args.out}: {len(rows)} files for {", ".join(grades)} at commit {commit}')
+    print(f'{args.out}: release {args.release}, {len(rows)} files for {", ".join(grades)} at commit {commit}')
     return 0
 
 
