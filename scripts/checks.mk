@@ -209,9 +209,13 @@ BENCH_RUNS = $(call bench_runs,greenstone_tfm)
 bench_period = $(shell python3 -c "import json; print(json.load(open('designs/$(1).json'))['clocks'][0]['period_ns'])")
 BENCH_PERIOD = $(call bench_period,greenstone_tfm)
 
+# The units' rules are bound into the design here and not in the design description's bench,
+# because sign-off also runs that bench on flat netlists, which have no unit modules.
+BENCH_FILES = tb/greenstone_tfm_tb.sv tb/unit_rules.sv
+
 # $(call bench_four_state,RTL_FILES,FOLDER,RUNS[,TESTBENCH[,PERIOD]]), one shell command; a run passes when it exits 0 with BENCH PASS last
 bench_four_state = mkdir -p $(2) && \
-  printf '%s\n' $(1) $(XPROP_MODELS) $(or $(4),tb/greenstone_tfm_tb.sv) > $(2)/files.f && \
+  printf '%s\n' $(1) $(XPROP_MODELS) $(or $(4),$(BENCH_FILES)) > $(2)/files.f && \
   failed=0; \
   for run in $(3); do \
     log=$(2)/$$(echo $$run | tr -d '+' | tr '=,' '-_').log; \
