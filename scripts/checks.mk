@@ -234,6 +234,36 @@ check-bench-four-state:
 check-bench-four-state-133mhz:
 	@$(call bench_four_state,$(call design_files,greenstone_tfm),$(CHECKS)/bench_133mhz,$(BENCH_RUNS),,$(call bench_period,greenstone_tfm-133mhz))
 
+# The mutant check's two survivors, which change no port of the top, each on a copy of the RTL
+# against its unit's rule. The core reset run reaches a trace read of bank 2 and a configuration copy
+# within 3 s. The unchanged RTL must pass the run, and each mutant must fail it with its own message.
+SURVIVORS = $(CHECKS)/survivors
+SURVIVOR_MUTANTS = gather_xbar partition_ctrl
+SURVIVOR_RUN = +test=resets,+part=core
+survivor_message.gather_xbar = gather_xbar: idle bank 9 enable 1, trace read 1 of bank
+survivor_message.partition_ctrl = partition_ctrl 3: T0 changed from .* configuration word 1[2-5] valid 1
+
+define survivor_rules
+.PHONY: survivor-$(1)
+survivor-$(1):
+	python3 scripts/survivors.py $(1) $(SURVIVORS)/$(1)
+	! { $$(call bench_four_state,$$(patsubst rtl/%,$(SURVIVORS)/$(1)/rtl/%,$$(call design_files,greenstone_tfm)),$(SURVIVORS)/$(1),$$(SURVIVOR_RUN)) ; }
+	grep -h -m 1 '^ERROR: .*$(survivor_message.$(1))' $(SURVIVORS)/$(1)/*.log
+endef
+$(foreach mutant,$(SURVIVOR_MUTANTS),$(eval $(call survivor_rules,$(mutant))))
+
+.PHONY: check-survivors
+check-survivors:
+	@rm -rf $(SURVIVORS)
+	@$(call bench_four_state,$(call design_files,greenstone_tfm),$(SURVIVORS)/design,$(SURVIVOR_RUN))
+	@status=0; \
+	for mutant in $(SURVIVOR_MUTANTS); do \
+	  if $(MAKE) --no-print-directory survivor-$$mutant > $(SURVIVORS)/$$mutant.txt 2>&1; then \
+	    echo "mutant $$mutant: fails, $$(tail -n 1 $(SURVIVORS)/$$mutant.txt)"; \
+	  else echo "mutant $$mutant: NOT CAUGHT, see $(SURVIVORS)/$$mutant.txt"; status=1; fi; \
+	done; \
+	exit $$status
+
 # a level's two grades differ only in the core clock's period, and the layout closes the faster
 GRADE_PAIRS = signoff/tfm_partition.toml:signoff/tfm_partition-133mhz.toml signoff/greenstone_tfm.toml:signoff/greenstone_tfm-133mhz.toml
 
@@ -246,7 +276,8 @@ check-grades:
 # every check of a level, with a count at the end
 checks.tfm_partition = check-insertion-tfm_partition check-tm2-tfm_partition check-scan-tfm_partition check-spares-tfm_partition
 checks.greenstone_tfm = check-insertion-greenstone_tfm check-flat-timing check-tm2-greenstone_tfm check-power-sources-greenstone_tfm \
-  check-floorplan-top check-scan-greenstone_tfm check-spares-greenstone_tfm check-xprop check-bench-four-state check-bench-four-state-133mhz check-grades
+  check-floorplan-top check-scan-greenstone_tfm check-spares-greenstone_tfm check-xprop check-bench-four-state check-bench-four-state-133mhz check-grades \
+  check-survivors
 
 checks-%:
 	@mkdir -p $(CHECKS)
