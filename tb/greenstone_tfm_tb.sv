@@ -41,10 +41,16 @@ module greenstone_tfm_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // pclk runs at 20 ns from an odd phase so that its edges walk across clk
+  // pclk starts at an odd phase so that its edges walk across clk; a period of no simple
+  // ratio to clk (20.011 ns) walks the phase through its whole range
+  real pclk_ns;
+
   initial begin
+    if (!$value$plusargs("pclk_ns=%f", pclk_ns)) begin
+      pclk_ns = 20.0;
+    end
     #3.7;
-    forever #10.0 pclk = ~pclk;
+    forever #(pclk_ns / 2.0) pclk = ~pclk;
   end
 
   // design
@@ -443,6 +449,8 @@ module greenstone_tfm_tb;
   logic [31:0] apb_data;
   bit apb_aborted;
   int apb_waits;
+  bit apb_done;
+  realtime apb_done_at;
 
   // A trace read waits as long as captures and passes run, which markers can keep up without
   // end, so its limit counts from the last marker.
@@ -459,6 +467,7 @@ module greenstone_tfm_tb;
     int waits;
     int quiet;
     apb_aborted = 1'b0;
+    apb_done = 1'b0;
     if (!now) begin
       @(negedge pclk);
     end
@@ -487,6 +496,8 @@ module greenstone_tfm_tb;
         end
         apb_data = apb_prdata;
         apb_error = apb_pslverr;
+        apb_done = 1'b1;
+        apb_done_at = $realtime;
         if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) begin
           fail($sformatf("apb_pslverr is %b on access to %h", apb_pslverr, address));
         end
@@ -706,6 +717,7 @@ module greenstone_tfm_tb;
     case (mode)
       // refused while the core copies the configuration, ignored before it sees FRAME_EN
       2: begin
+        $display("markers across the frame start: OVERRUN %0d, expected %0d to %0d", overrun[15:0], low, high);
         if (int'(unpaired[15:0]) + int'(overrun[15:0]) > total || overrun[15:0] < low || overrun[15:0] > high
             || unpaired[15:0] == 0) begin
           fail($sformatf("markers across the frame start: OVERRUN %0d, expected %0d to %0d", overrun[15:0], low, high));
@@ -713,6 +725,8 @@ module greenstone_tfm_tb;
       end
       // counted again from the cycle of the clear on
       3: begin
+        $display("clear during a burst: UNPAIRED %0d, %0d markers after the clear began and %0d after it ended",
+                 unpaired[15:0], total - clear_from, total - clear_to);
         if (clear_to < 0 || overrun[15:0] != 0 || status[0] !== 1'b1 || unpaired[15:0] == 0
             || int'(unpaired[15:0]) > total - clear_from || int'(unpaired[15:0]) < total - clear_to) begin
           fail($sformatf("clear during a burst: UNPAIRED %0d, %0d markers after the clear began and %0d after it ended, STATUS %h",
@@ -742,7 +756,7 @@ module greenstone_tfm_tb;
     // the access and the count at its end
     if (mode == 1) begin
       pass_measured = int'(overrun[15:0]);
-      age = int'($ceil(real'(STATUS_AGE_PCLK) * 20.0 / period_ns)) + 4;
+      age = int'($ceil(real'(STATUS_AGE_PCLK) * pclk_ns / period_ns)) + 4;
       for (int i = 0; i < reads; i++) begin
         int lower;
         int upper;
@@ -1088,15 +1102,18 @@ module greenstone_tfm_tb;
     logic [31:0] value;
     logic [31:0] expected;
     bit rejected;
+    int refused;
     load_case("resets");
     run_section(0);
     run_section(1);
 
+    refused = 0;
     for (int offset = 0; offset < 30; offset++) begin
       fork
         begin
           apb_access(1'b1, CTRL, 32'h0, 4'hF);
           rejected = apb_error;
+          refused += rejected;
         end
         begin
           wait_clk(offset);
@@ -1110,6 +1127,7 @@ module greenstone_tfm_tb;
       settle();
       apb_expect(STATUS, 32'h1000, 32'h1F1F, $sformatf(" after the reset %0d cycles into a write", offset));
     end
+    $display("CTRL writes cut by the core reset: %0d refused, %0d taken", refused, 30 - refused);
 
     for (int offset = 0; offset < 40; offset++) begin
       fork
@@ -1134,9 +1152,13 @@ module greenstone_tfm_tb;
     end
 
     // a clear that the reset cuts completes, with or without apb_pslverr
+    refused = 0;
     for (int offset = 0; offset < 24; offset++) begin
       fork
-        apb_access(1'b1, STATUS, 32'h1F, 4'hF);
+        begin
+          apb_access(1'b1, STATUS, 32'h1F, 4'hF);
+          refused += apb_error;
+        end
         begin
           wait_clk(offset);
           core_reset();
@@ -1146,6 +1168,7 @@ module greenstone_tfm_tb;
       settle();
       apb_expect(STATUS, 32'h1000, 32'h1F1F, $sformatf(" after the reset %0d cycles into a clear", offset));
     end
+    $display("STATUS writes cut by the core reset 0 to 23 cycles in: %0d with apb_pslverr", refused);
 
     apb_write(CTRL, 32'h0);
     wait_clk(200);
@@ -1165,6 +1188,8 @@ module greenstone_tfm_tb;
     wait_clk(200);
     run_section(1);
     run_section(7);
+
+    clear_cut_sweep();
   endtask
 
   task automatic apb_reset_outcome(int frames);
@@ -1237,14 +1262,43 @@ module greenstone_tfm_tb;
     run_section(7);
   endtask
 
+  localparam logic [11:0] LAG_INIT = 12'h0C0;
+  localparam int COPY_STEPS = 32;
+  // puts the copy's start near the middle of the steps at both grades
+  localparam int COPY_WRITE_PCLK = 8;
+  localparam int COPY_EACH_SIDE = 3;
+
+  int landed;
+  int waited;
+
+  // a LAG_INIT write lands ahead of the copy and is loaded, or meets the copy, waits for its end
+  // and is left for the next frame start
+  task automatic copy_outcome(logic [7:0] lag_old, logic [7:0] lag_new, int write_waits, string where);
+    logic [31:0] value;
+    if (write_waits + 1 > 20) begin
+      fail($sformatf("configuration write during a copy took %0d pclk cycles", write_waits + 1));
+    end
+    settle();
+    apb_read(LAG, value);
+    if (value[7:0] == lag_new && write_waits <= 1) begin
+      landed++;
+    end else if (value[7:0] == lag_old) begin
+      waited += write_waits > 1;
+    end else begin
+      fail($sformatf("LAG[0] reads %0d after a LAG_INIT write %s (%0d waits), expected %0d or %0d",
+                     $signed(value[7:0]), where, write_waits, $signed(lag_old), $signed(lag_new)));
+    end
+  endtask
+
   task automatic apb_reset_sweeps();
     logic [31:0] value;
     logic [31:0] expected;
     logic [7:0] lag_old;
     logic [7:0] lag_new;
-    int landed;
-    int waited;
     int write_waits;
+    bit copy_sweep;
+    int option;
+    copy_sweep = !$value$plusargs("copy_sweep=%d", option) || option != 0;
     load_case("resets");
     run_section(0);
     run_section(1);
@@ -1291,35 +1345,17 @@ module greenstone_tfm_tb;
     // and is left for the next frame start
     run_section(12);
     lag_old = 8'd9;
-    landed = 0;
-    waited = 0;
     for (int write = 0; write < 16; write++) begin
       lag_new = 8'(20 + write);
       apb_write(CTRL, 32'h0);
       wait_clk(100);
       apb_write(CTRL, 32'h1);
       wait_clk(write * 3);
-      apb_write(12'h0C0, 32'(lag_new));
-      write_waits = apb_waits;
-      if (write_waits + 1 > 20) begin
-        fail($sformatf("configuration write during a copy took %0d pclk cycles", write_waits + 1));
-      end
-      settle();
-      apb_read(LAG, value);
-      if (value[7:0] == lag_new && write_waits <= 1) begin
-        landed++;
-      end else if (value[7:0] == lag_old) begin
-        waited += write_waits > 1;
-      end else begin
-        fail($sformatf("LAG[0] reads %0d after a LAG_INIT write %0d cycles into a frame start (%0d waits), expected %0d or %0d",
-                       $signed(value[7:0]), write * 3, write_waits, lag_old, lag_new));
-      end
+      apb_write(LAG_INIT, 32'(lag_new));
+      copy_outcome(lag_old, lag_new, apb_waits, $sformatf("%0d cycles after FRAME_EN was set", write * 3));
       lag_old = lag_new;
     end
-    $display("LAG_INIT writes across a frame start: %0d in the copy, %0d waited for it", landed, waited);
-    if (landed == 0 || waited == 0) begin
-      fail("the LAG_INIT writes did not fall on both sides of the copy");
-    end
+    $display("LAG_INIT writes after FRAME_EN was set: %0d in the copy, %0d waited for it", landed, waited);
 
     for (int offset = 0; offset < 90; offset += 3) begin
       run_section(12);
@@ -1343,6 +1379,40 @@ module greenstone_tfm_tb;
     run_section(2);
     run_section(1);
     run_section(7);
+
+    // The copy after a core reset starts a fixed number of clk cycles after the release, which
+    // the bench places, so the release is swept one clk cycle a step across a LAG_INIT write.
+    // The writes after FRAME_EN was set are timed from the CTRL write in pclk and miss the
+    // copy's start at short clk periods.
+    if (copy_sweep) begin
+      lag_old = 8'd9;
+      for (int step = 0; step < COPY_STEPS; step++) begin
+        lag_new = 8'(-20 - step);
+        @(negedge clk);
+        rst_n = 1'b0;
+        wait_clk(12);
+        wait_pclk(5);
+        fork
+          begin
+            wait_pclk(COPY_WRITE_PCLK);
+            apb_write(LAG_INIT, 32'(lag_new));
+            write_waits = apb_waits;
+          end
+          begin
+            @(negedge clk);
+            wait_clk(step);
+            rst_n = 1'b1;
+          end
+        join
+        copy_outcome(lag_old, lag_new, write_waits, $sformatf("with the core reset released %0d cycles in", step));
+        lag_old = lag_new;
+      end
+    end
+
+    $display("LAG_INIT writes across a frame start: %0d in the copy, %0d waited for it", landed, waited);
+    if (landed < COPY_EACH_SIDE || waited < COPY_EACH_SIDE) begin
+      fail($sformatf("fewer than %0d LAG_INIT writes on each side of the copy", COPY_EACH_SIDE));
+    end
   endtask
 
   bit traffic_stop;
@@ -1825,6 +1895,171 @@ module greenstone_tfm_tb;
     $display("status_clear: longest STATUS write access phase %0d pclk cycles", clear_longest);
     $display("status_clear: %0d of %0d reads returned a cleared bit, %0d of %0d trials failed", stale_reads,
              early_reads, trials_failed, trials_run);
+  endtask
+
+  // core resets across the wait of a STATUS write
+
+  localparam int CUT_LATE_POINTS = 8;
+  localparam int CUT_LAST_OFFSET = 120;
+  localparam real PHASE_TOLERANCE = 0.4;
+
+  int cut_before = 0;
+  int cut_late = 0;
+  int cut_with = 0;
+  int cut_after = 0;
+  real cut_shortest = 1.0e9;
+  real cut_longest = 0.0;
+
+  // the next pclk setup edge at the given delay after a clk rise
+  task automatic wait_phase(real phase);
+    real delay;
+    for (int count = 0; count < 200; count++) begin
+      @(negedge pclk);
+      delay = $realtime - clk_rise - phase;
+      if (delay > period_ns / 2.0) begin
+        delay -= period_ns;
+      end else if (delay < -period_ns / 2.0) begin
+        delay += period_ns;
+      end
+      if (delay < PHASE_TOLERANCE && delay > -PHASE_TOLERANCE) begin
+        return;
+      end
+    end
+    fatal($sformatf("no pclk edge at %.3f ns after a clk rise in 200 cycles", phase));
+  endtask
+
+  // One STATUS clear measured undisturbed, then one with rst_n falling offset clk cycles after
+  // its setup edge, both from the same phase of the clocks. The transfer completes at the pclk
+  // rise that samples apb_pready high, so a reset that falls while apb_pready is already high
+  // comes with the completion, and one that falls earlier must end the write with apb_pslverr.
+  task automatic clear_cut(int offset, output bit completed);
+    real phase;
+    realtime setup;
+    realtime fall;
+    real length;
+    longint clk_start;
+    longint pclk_start;
+    bit done_at_fall;
+    bit ready_at_fall;
+    bit error;
+    string where;
+
+    // undisturbed
+    @(negedge pclk);
+    phase = $realtime - clk_rise;
+    setup = $realtime;
+    apb_access(1'b1, STATUS, 32'h1F, 4'hF, 1'b1);
+    if (apb_error) begin
+      fail("STATUS write with no reset ended with apb_pslverr");
+    end
+    length = (apb_done_at - setup) / period_ns;
+    cut_shortest = length < cut_shortest ? length : cut_shortest;
+    cut_longest = length > cut_longest ? length : cut_longest;
+
+    // the same write cut by the reset
+    wait_pclk(2);
+    wait_phase(phase);
+    setup = $realtime;
+    fork
+      begin
+        apb_access(1'b1, STATUS, 32'h1F, 4'hF, 1'b1);
+        error = apb_error;
+      end
+      begin
+        wait_clk(offset);
+        rst_n = 1'b0;
+        fall = $realtime;
+        done_at_fall = apb_done;
+        ready_at_fall = apb_pready === 1'b1;
+        clk_start = clk_cycle;
+        pclk_start = pclk_cycle;
+      end
+    join
+    where = $sformatf("with rst_n falling %0d cycles into a STATUS write of %.1f cycles", offset, length);
+    completed = done_at_fall;
+    if (done_at_fall) begin
+      cut_after++;
+      if (error) begin
+        fail($sformatf("STATUS write ended with apb_pslverr before the core reset (%s)", where));
+      end
+    end else if (ready_at_fall) begin
+      cut_with++;
+    end else begin
+      cut_before++;
+      cut_late += (fall - setup) / period_ns >= length / 2.0;
+      if (!error) begin
+        fail($sformatf("STATUS write completed without apb_pslverr %s", where));
+      end
+    end
+
+    // in the reset
+    apb_expect(STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf(" in the core reset %s", where));
+    while (clk_cycle - clk_start < 12 || pclk_cycle - pclk_start < 5) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // an access in the first pclk cycle after the release
+    case (offset % 4)
+      0: begin
+        apb_access(1'b1, T0, 32'(offset), 4'hF);
+        if (apb_error) begin
+          fail($sformatf("T0 write in the first cycle after the core reset: apb_pslverr (%s)", where));
+        end
+        apb_expect(T0, 32'(offset), 32'hFFFF, $sformatf(" written in the first cycle after the core reset %s", where));
+      end
+      1: begin
+        apb_access(1'b1, CTRL, 32'h0, 4'hF);
+        apb_expect(CTRL, apb_error ? 32'h1 : 32'h0, 32'h1,
+                   $sformatf(" after a CTRL write %s in the first cycle after the core reset %s",
+                             apb_error ? "rejected" : "accepted", where));
+        apb_write(CTRL, 32'h1);
+      end
+      2: begin
+        apb_access(1'b1, STATUS, 32'h1F, 4'hF);
+        if (apb_waits + 1 > CLEAR_ACCESS_LIMIT) begin
+          fail($sformatf("STATUS write in the first cycle after the core reset took %0d pclk cycles (%s)",
+                         apb_waits + 1, where));
+        end
+      end
+      default: begin
+        apb_access(1'b0, STATUS, 32'h0, 4'h0);
+        if (apb_error || apb_data[4:0] !== 5'h0) begin
+          fail($sformatf("STATUS reads %h, apb_pslverr %b, in the first cycle after the core reset %s", apb_data,
+                         apb_error, where));
+        end
+      end
+    endcase
+
+    // once settled
+    wait_clk(200);
+    settle();
+    apb_expect(STATUS, 32'h1000, 32'h1F1F, $sformatf(" after the core reset %s", where));
+    apb_expect(UNPAIRED, 0, 32'hFFFF);
+    apb_expect(DISCARDED, 0, 32'hFFFF);
+    apb_expect(OVERRUN, 0, 32'hFFFF);
+    apb_expect(FRAME_COUNT, 0, 32'hFFFF);
+  endtask
+
+  // the reset's fall walks one clk cycle a step from the setup edge to past the completion
+  task automatic clear_cut_sweep();
+    int offset;
+    int after;
+    bit completed;
+    after = 0;
+    for (offset = 1; offset <= CUT_LAST_OFFSET && !(after >= 3 && offset > cut_longest + 2); offset++) begin
+      clear_cut(offset, completed);
+      after = completed ? after + 1 : 0;
+    end
+    $display("STATUS writes cut by the core reset: %0d before the completion (%0d in the last half of the wait), %0d with it, %0d after it; offsets 1 to %0d clk cycles, undisturbed writes %.1f to %.1f cycles",
+             cut_before, cut_late, cut_with, cut_after, offset - 1, cut_shortest, cut_longest);
+    if (offset > CUT_LAST_OFFSET) begin
+      fail($sformatf("STATUS writes still running with the core reset %0d cycles in", CUT_LAST_OFFSET));
+    end
+    if (cut_late < CUT_LATE_POINTS) begin
+      fail($sformatf("only %0d core resets in the last half of a STATUS write's wait", cut_late));
+    end
   endtask
 
   task automatic run_test(string name);
