@@ -145,7 +145,7 @@ checks.bench-133mhz = lock,design,bench
 $(BENCHES):
 	signoff run $(config.$@) --only $(checks.$@) -j $(THREADS) --out build/ci/$@
 
-CI_CHECKS = check-grades check-bench-four-state place-tfm_partition equiv-tfm_partition equiv-greenstone_tfm early-tfm_partition \
+CI_CHECKS = check-grades check-bench-four-state check-bench-pclk check-survivors place-tfm_partition equiv-tfm_partition equiv-greenstone_tfm early-tfm_partition \
   early-greenstone_tfm check-floorplan
 CI_STEPS = $(BENCHES) $(CI_CHECKS)
 

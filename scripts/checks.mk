@@ -234,6 +234,22 @@ check-bench-four-state:
 check-bench-four-state-133mhz:
 	@$(call bench_four_state,$(call design_files,greenstone_tfm),$(CHECKS)/bench_133mhz,$(BENCH_RUNS),,$(call bench_period,greenstone_tfm-133mhz))
 
+# The runs that cross between clk and pclk again, with pclk at 20.011 ns, which is no simple ratio of
+# either grade's clk, so that the phase between the clocks walks through its whole range in each run.
+# The bench holds at most twelve runs, so these run here rather than in sign-off.
+PCLK_PERIOD = 20.011
+PCLK_BASE_RUNS = +test=registers,+status_clear +test=resets,+part=core +test=resets,+part=core_sweep +test=resets,+part=apb \
+  +test=resets,+part=apb_sweep +test=resets,+part=both,+seed=5 +test=lag +test=workload
+PCLK_SUFFIX = ,+pclk_ns=$(PCLK_PERIOD)
+PCLK_RUNS = $(patsubst %,%$(PCLK_SUFFIX),$(PCLK_BASE_RUNS))
+
+.PHONY: check-bench-pclk check-bench-pclk-133mhz
+check-bench-pclk:
+	@$(call bench_four_state,$(call design_files,greenstone_tfm),$(CHECKS)/bench_pclk,$(PCLK_RUNS))
+
+check-bench-pclk-133mhz:
+	@$(call bench_four_state,$(call design_files,greenstone_tfm),$(CHECKS)/bench_pclk_133mhz,$(PCLK_RUNS),,$(call bench_period,greenstone_tfm-133mhz))
+
 # The mutant check's two survivors, which change no port of the top, each on a copy of the RTL
 # against its unit's rule. The core reset run reaches a trace read of bank 2 and a configuration copy
 # within 3 s. The unchanged RTL must pass the run, and each mutant must fail it with its own message.
@@ -277,7 +293,7 @@ check-grades:
 checks.tfm_partition = check-insertion-tfm_partition check-tm2-tfm_partition check-scan-tfm_partition check-spares-tfm_partition
 checks.greenstone_tfm = check-insertion-greenstone_tfm check-flat-timing check-tm2-greenstone_tfm check-power-sources-greenstone_tfm \
   check-floorplan-top check-scan-greenstone_tfm check-spares-greenstone_tfm check-xprop check-bench-four-state check-bench-four-state-133mhz check-grades \
-  check-survivors
+  check-survivors check-bench-pclk check-bench-pclk-133mhz
 
 checks-%:
 	@mkdir -p $(CHECKS)
@@ -292,7 +308,8 @@ checks-%:
 # Every check must be seen to fail on a bad input. Each bad-* target passes only where its check
 # fails with the expected fault.
 BAD = $(CHECKS)/bad
-BAD_CASES = insertion flat-timing tm2 power-sources floorplan-top scan spares constrained xprop bench-four-state equiv-greenstone_tfm grades
+BAD_CASES = insertion flat-timing tm2 power-sources floorplan-top scan spares constrained xprop bench-four-state equiv-greenstone_tfm grades \
+  copy-sweep
 
 .PHONY: check-scripts-fail $(addprefix bad-,$(BAD_CASES))
 check-scripts-fail:
@@ -409,6 +426,12 @@ bad-bench-four-state: $(BAD_SEQUENCER)
 	! { $(call bench_four_state,$(patsubst rtl/sequencer.sv,$(BAD_SEQUENCER),$(call design_files,greenstone_tfm)),$(BAD)/bench,+test=markers) ; } > $(BAD)/bench.txt
 	grep -q '^+test=markers: FAIL' $(BAD)/bench.txt
 	grep -q 'FAIL .*image 0 stopped at beat 0' $(BAD)/bench/test-markers.log
+
+# release 1.4's stimulus of the run apb_sweep alone, whose writes are timed from the CTRL write, at 7.5 ns
+COPY_SWEEP_BAD_RUN = +test=resets,+part=apb_sweep,+copy_sweep=0
+bad-copy-sweep:
+	! { $(call bench_four_state,$(call design_files,greenstone_tfm),$(BAD)/copy_sweep,$(COPY_SWEEP_BAD_RUN),,$(call bench_period,greenstone_tfm-133mhz)) ; } > $(BAD)/copy_sweep.txt
+	grep -q 'FAIL .*fewer than 3 LAG_INIT writes on each side of the copy' $(BAD)/copy_sweep/test-resets_part-apb_sweep_copy_sweep-0.log
 
 # The top's netlist against RTL whose LANES register reads 3 must be found unequal (exit 1), not merely
 # unproved. Against the sequencer above the checker gives no answer (exit 2) in its budget, because the
