@@ -44,13 +44,23 @@ module greenstone_tfm_tb;
   // pclk starts at an odd phase so that its edges walk across clk; a period of no simple
   // ratio to clk (20.011 ns) walks the phase through its whole range
   real pclk_ns;
+  real pclk_stretch = 0.0;
 
+  // A stretch set by move_phase lengthens the next low phase once. A longer phase is a legal
+  // pclk for the register file, and it moves every later pclk edge against clk, which the
+  // crossings must take like any other phase.
   initial begin
+    real stretch;
     if (!$value$plusargs("pclk_ns=%f", pclk_ns)) begin
       pclk_ns = 20.0;
     end
     #3.7;
-    forever #(pclk_ns / 2.0) pclk = ~pclk;
+    forever begin
+      stretch = pclk_stretch;
+      pclk_stretch = 0.0;
+      #(pclk_ns / 2.0 + stretch) pclk = 1'b1;
+      #(pclk_ns / 2.0) pclk = 1'b0;
+    end
   end
 
   // design
@@ -1535,6 +1545,9 @@ module greenstone_tfm_tb;
   localparam int DENSE_LAST = 15;
   localparam int DENSE_REPEAT = 4;
   localparam int TRIALS_KEPT = 4096;
+  localparam logic [4:0] SWEPT_BITS = 5'b10111;
+  localparam int PHASE_SETS = 4;
+  localparam int PHASES_MIN = 8;
 
   string sticky_names [5] = '{"UNPAIRED", "DISCARDED", "OVERRUN", "INCOMPLETE", "CADENCE"};
   logic [11:0] count_addresses [3] = '{UNPAIRED, DISCARDED, OVERRUN};
@@ -1776,13 +1789,13 @@ module greenstone_tfm_tb;
   endfunction
 
   // offsets in clk cycles from the write's setup edge, swept upwards with trials of no new event between
-  task automatic clear_sweep(int swept, int sweep);
+  task automatic clear_sweep(int swept, int sweep, int first = SWEEP_FIRST, int last = SWEEP_LAST);
     int trials_before;
     int failed_before;
     trials_before = trials;
     failed_before = trials_failed;
     // the clear lands in the first cycles of the write, where each offset is tried more often
-    for (int plan = SWEEP_FIRST; plan <= SWEEP_LAST; plan++) begin
+    for (int plan = first; plan <= last; plan++) begin
       for (int repeat_count = 0; repeat_count < (plan >= 0 && plan <= DENSE_LAST ? DENSE_REPEAT : 1); repeat_count++) begin
         if (random_range(0, 7) == 0) begin
           events_before_clear(swept, random32() % 2 == 1);
@@ -1796,24 +1809,11 @@ module greenstone_tfm_tb;
              trials - trials_before, trials_failed - failed_before);
   endtask
 
-  task automatic status_clear();
+  // a frame of index 15 alone, read out up to its last beat, which the sink holds; every
+  // marker then counts OVERRUN
+  task automatic hold_readout();
     logic [31:0] value;
     longint limit;
-    int sweeps;
-    sweeps = 3;
-    apb_write(CTRL, 32'h1);
-    wait_idle();
-    apb_read(STATUS, value);
-    sticky_known = value[4:0];
-
-    for (int sweep = 0; sweep < sweeps; sweep++) begin
-      clear_sweep(0, sweep);
-      clear_sweep(1, sweep);
-      clear_sweep(4, sweep);
-    end
-
-    // a frame of index 15 alone, read out up to its last beat, which the sink holds; every
-    // marker then counts OVERRUN
     marker_now(1'b1);
     image_free = 1'b1;
     ready_mode = 4;
@@ -1833,12 +1833,79 @@ module greenstone_tfm_tb;
       fail($sformatf("status_clear: STATUS reads %h in the held readout", value));
     end
     sticky_known = value[4:0];
-    for (int sweep = 0; sweep < sweeps; sweep++) begin
-      clear_sweep(2, sweep);
-    end
+  endtask
+
+  task automatic release_readout();
     ready_mode = 0;
     wait_idle();
     image_free = 1'b0;
+  endtask
+
+  int phase_set = 0;
+
+  // The setup edges of pclk fall at phases of clk that repeat every greatest common divisor of
+  // the two periods (2.5 ns for 7.5 ns and 20 ns). Each set of phases is that spacing shifted
+  // by a whole number of equal steps, reached by stretching one pclk low phase.
+  task automatic move_phase(int set);
+    longint clk_ps;
+    longint pclk_ps;
+    longint rest;
+    real step;
+    clk_ps = 2 * longint'(period_ns * 500.0);
+    pclk_ps = 2 * longint'(pclk_ns * 500.0);
+    while (pclk_ps != 0) begin
+      rest = clk_ps % pclk_ps;
+      clk_ps = pclk_ps;
+      pclk_ps = rest;
+    end
+    step = real'(clk_ps) / 1000.0 / real'(PHASE_SETS);
+    @(posedge pclk);
+    pclk_stretch = step * real'((set - phase_set + PHASE_SETS) % PHASE_SETS);
+    @(posedge pclk);
+    phase_set = set;
+  endtask
+
+  task automatic status_clear();
+    logic [31:0] value;
+    int sweeps;
+    bit phase_sweeps;
+    int option;
+    sweeps = 3;
+    phase_sweeps = !$value$plusargs("phase_sweeps=%d", option) || option != 0;
+    apb_write(CTRL, 32'h1);
+    wait_idle();
+    apb_read(STATUS, value);
+    sticky_known = value[4:0];
+
+    for (int sweep = 0; sweep < sweeps; sweep++) begin
+      clear_sweep(0, sweep);
+      clear_sweep(1, sweep);
+      clear_sweep(4, sweep);
+    end
+
+    hold_readout();
+    for (int sweep = 0; sweep < sweeps; sweep++) begin
+      clear_sweep(2, sweep);
+    end
+    release_readout();
+
+    // With pclk at a simple ratio to clk the sweeps see few phases, and at 7.5 ns and 20 ns none
+    // in which the clear's own cycle falls one cycle earlier. The added sweeps repeat the dense
+    // offsets at the other sets of phases.
+    if (phase_sweeps) begin
+      for (int set = 1; set < PHASE_SETS; set++) begin
+        move_phase(set);
+        clear_sweep(0, sweeps + set - 1, 0, DENSE_LAST);
+        clear_sweep(1, sweeps + set - 1, 0, DENSE_LAST);
+        clear_sweep(4, sweeps + set - 1, 0, DENSE_LAST);
+      end
+      hold_readout();
+      for (int set = 1; set < PHASE_SETS; set++) begin
+        move_phase(set);
+        clear_sweep(2, sweeps + set - 1, 0, DENSE_LAST);
+      end
+      release_readout();
+    end
 
     // outcomes by offset: every cleared event lies no later than every kept one, and at the one
     // offset where both occur the kept event fell in the clear's own cycle, so the first reads show it
@@ -1867,6 +1934,9 @@ module greenstone_tfm_tb;
         end
       end
       if (cleared + kept == 0) begin
+        if (SWEPT_BITS[j]) begin
+          fail($sformatf("status_clear: no trials with an event of %s", sticky_names[j]));
+        end
         continue;
       end
       for (int i = 0; i < trials; i++) begin
@@ -1888,10 +1958,16 @@ module greenstone_tfm_tb;
       if (cleared == 0 || kept == 0) begin
         fail($sformatf("status_clear: %s events fell on one side of the clear only", sticky_names[j]));
       end
+      if (same_cycle == 0) begin
+        fail($sformatf("status_clear: no %s event fell in the clear's own cycle", sticky_names[j]));
+      end
     end
 
     $display("status_clear: %0d events before the write, %0d after it completed, write phases in %0d of 17 half-ns steps of clk",
              events_before, events_after, $countones(phases_seen));
+    if ($countones(phases_seen) < PHASES_MIN) begin
+      fail($sformatf("status_clear: write phases in fewer than %0d half-ns steps of clk", PHASES_MIN));
+    end
     $display("status_clear: longest STATUS write access phase %0d pclk cycles", clear_longest);
     $display("status_clear: %0d of %0d reads returned a cleared bit, %0d of %0d trials failed", stale_reads,
              early_reads, trials_failed, trials_run);
