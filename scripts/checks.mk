@@ -309,7 +309,7 @@ checks-%:
 # fails with the expected fault.
 BAD = $(CHECKS)/bad
 BAD_CASES = insertion flat-timing tm2 power-sources floorplan-top scan spares constrained xprop bench-four-state equiv-greenstone_tfm grades \
-  copy-sweep
+  copy-sweep phase-sweeps
 
 .PHONY: check-scripts-fail $(addprefix bad-,$(BAD_CASES))
 check-scripts-fail:
@@ -432,6 +432,12 @@ COPY_SWEEP_BAD_RUN = +test=resets,+part=apb_sweep,+copy_sweep=0
 bad-copy-sweep:
 	! { $(call bench_four_state,$(call design_files,greenstone_tfm),$(BAD)/copy_sweep,$(COPY_SWEEP_BAD_RUN),,$(call bench_period,greenstone_tfm-133mhz)) ; } > $(BAD)/copy_sweep.txt
 	grep -q 'FAIL .*fewer than 3 LAG_INIT writes on each side of the copy' $(BAD)/copy_sweep/test-resets_part-apb_sweep_copy_sweep-0.log
+
+# release 1.4's stimulus of the run status_clear alone, whose clears see three phases of the clocks at 7.5 ns
+PHASE_SWEEPS_BAD_RUN = +test=registers,+status_clear,+phase_sweeps=0
+bad-phase-sweeps:
+	! { $(call bench_four_state,$(call design_files,greenstone_tfm),$(BAD)/phase_sweeps,$(PHASE_SWEEPS_BAD_RUN),,$(call bench_period,greenstone_tfm-133mhz)) ; } > $(BAD)/phase_sweeps.txt
+	grep -q "FAIL .*no UNPAIRED event fell in the clear's own cycle" $(BAD)/phase_sweeps/test-registers_status_clear_phase_sweeps-0.log
 
 # The top's netlist against RTL whose LANES register reads 3 must be found unequal (exit 1), not merely
 # unproved. Against the sequencer above the checker gives no answer (exit 2) in its budget, because the
