@@ -240,10 +240,16 @@ trace reads and resets of either domain at any time).
      - The specification states the case: a core reset before the write
        completes ends it with ``apb_pslverr``, also when the clear has
        taken effect.
-     - in part, ``resets`` ``core_sweep``: ``rst_n`` starts at 24 ``clk``
-       cycles across a ``STATUS`` clear, about its first 10 ``pclk``
-       cycles, and every write completes. No run checks ``apb_pslverr``
-       there, nor a reset later in the wait
+     - ``resets`` ``core_sweep``, its last sweep: ``rst_n`` falls at every
+       ``clk`` cycle of a ``STATUS`` clear from its setup edge to past its
+       completion, each point after an undisturbed clear from the same
+       phase of the clocks. A reset that falls before the register file
+       raises ``apb_pready`` must end the write with ``apb_pslverr``,
+       ``STATUS`` must read its reset value in the reset and after it, and
+       an access in the first ``pclk`` cycle after the release must behave
+       as the interface specification's Resets table gives. The run fails
+       if fewer than 8 points fall before the completion in the last half
+       of the wait (Verification, section Release 1.5)
    * - E3
      - A snapshot captured before, in and after the clear's ``clk`` cycle,
        its acknowledge crossing before or after the clear's; an event in

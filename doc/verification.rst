@@ -614,6 +614,9 @@ Review cases
      - ``markers`` (see Frame closure)
    * - C5, the first alignment writes at a positive lag
      - ``edges`` (bank words 0 to 3 at lags +16 to +64)
+   * - E2, a core reset after a ``STATUS`` clear has taken effect and
+       before the write completes
+     - ``resets`` ``core_sweep`` (its last sweep, see Release 1.5)
 
 For C2, C3 and C5 each rule was broken in a copy of the RTL outside the
 repository and the named runs were seen to fail in the four-state
@@ -635,6 +638,21 @@ the top's check caught 29 of 30 and 19 of 20 mutants, and its two survivors
 are the ``gather_xbar`` and ``partition_ctrl`` mutants of the table, so no
 new survivor needed a test.
 
+Release 1.5 gives those two a test. They change no port, so each is caught
+by a testbench rule bound to its unit (``tb/unit_rules.sv``), which the
+four-state bench checks in all twelve runs at both grades. A trace read
+may enable only the selected bank, and only while that bank is idle. A
+partition's ``T0`` may load only from configuration word 28, or from the
+unused words 29 to 31 that alias it in the RTL. ``make check-survivors``
+applies each mutant to a copy of the RTL (the ``T0`` mutant to partition 3
+alone, through ``column_id``), and passes only where the unchanged RTL
+passes ``resets`` ``core`` and each mutated copy fails it with its own
+rule's message. The sign-off mutant check draws from a flattened design,
+in which the units and their rules do not exist, so it still counts both
+as survivors. The bank 9 mutant fails 8 of the 12 runs, all but
+``workload``, ``markers``, ``stalls`` and ``registers``, and the ``T0``
+mutant fails all twelve.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 45 25
@@ -647,7 +665,9 @@ new survivor needed a test.
      - None. The extra read uses bank 9 only in cycles in which no pass or
        alignment lane uses it, at the trace address, and its word is used
        only when bank 9 is the selected one, where it is the same read.
-     - none
+     - the crossbar's rule ``trace_only`` in ``tb/unit_rules.sv``, in
+       ``resets`` ``core`` at its first trace read, of bank 2 (``make
+       check-survivors``)
    * - ``image_out``: ``advance`` loses its ``!img_valid`` term
      - The output register loads only while ``img_ready`` is high, so
        ``img_valid`` cannot rise before ``img_ready`` does. A sink that
@@ -672,7 +692,9 @@ new survivor needed a test.
        ``T0``, but every configuration copy writes words 0 to 28 in
        consecutive cycles and ends with ``T0``. Only a core reset can cut a
        copy, and it clears the partition as well.
-     - none
+     - the partition control's rule ``t0_holds`` in ``tb/unit_rules.sv``,
+       in ``resets`` ``core`` at the first configuration copy, when word
+       12 loads partition 3's ``T0`` (``make check-survivors``)
    * - ``tfm_partition``, lane 3: bit 0 of ``contribution`` stuck at 0
      - Lane 3 serves elements 12 to 15, whose weights were all even in every
        case, so the bit was always 0. With odd weights the pixel sums lose 1
