@@ -8,28 +8,28 @@ and four placements of the hardened partition ``tfm_partition``, each of
 places the top alone. The partition's views are delivered as well, because
 the top's views and any flat timing of the chip read them.
 
-This document describes release 1.4, which adds a faster speed grade to
-release 1.3 (see Speed grades). Release 1.4 lays out both levels again
-from the RTL of release 1.3, closed at the faster grade's clock period,
-and signs the one layout of each level off at both grades. The outline,
-the pins, the power grid with its feed points and the clock structure are
-those of release 1.1, and placement and routing are new. The ``STATUS``
-clear fix that release 1.2 made as a metal-only ECO is part of the RTL, so
-release 1.4 carries no ECO (see ECO status_clear).
+This document describes release 1.5, which signs off release 1.4's
+layouts at both speed grades (see Speed grades). Release 1.4 laid out both
+levels again from the RTL of release 1.3, closed at the faster grade's
+clock period, and release 1.5 changes only the testbench and the
+project's checks, so every view is release 1.4's. The outline, the pins,
+the power grid with its feed points and the clock structure are those of
+release 1.1. The ``STATUS`` clear fix that release 1.2 made as a
+metal-only ECO is part of the RTL, so the release carries no ECO (see ECO
+status_clear).
 
 The figures in this document come from release 1.4's release build, the
 ``make signoff`` run on a clean checkout of commit ``b83a654``, and from
 the project's checks in that run, except where another release is named.
-``make port-budgets``, which times both levels flat again, and ``make
-handoff`` ran later on a copy of that build, with no layout stage run
-again. In the release build both levels give SIGNOFF PASS at 120 MHz and
-SIGNOFF OPEN at 133 MHz. The items left open at 133 MHz all come from the
-locked bench run ``test=resets,part=apb_sweep``, and the top's levels
-check is open because it reads the partition's OPEN. Of the project's
-checks, two of the top's fail, both on listed items. The insertion check
-misses the window at the fast corner, and the four-state bench at 7.5 ns
-fails on the same locked run. Every other check passes, the lockstep
-comparison included (see Open items).
+``make port-budgets``, which times both levels flat again, ran later on a
+copy of that build, with no layout stage run again. Release 1.5's release
+build, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit ``b1da49a``, built the same layouts byte for byte, and its
+sign-off and flat figures equal release 1.4's. In it all four
+configurations give SIGNOFF PASS under the release bars. Of the project's
+checks, the top's insertion check fails on the listed window at the fast
+corner alone, and every other check passes, the lockstep comparison
+included (see Open items).
 
 Speed grades
 ------------
@@ -777,15 +777,16 @@ Hand-off views
 
 ``make handoff`` builds every view of both levels from a clean checkout,
 rebuilding only what its inputs require, and writes the manifest
-``build/handoff/manifest.csv``. The manifest lists each file with its
-level, the release and any ECO that it belongs to, view, corner or mode,
-the grades that it serves, size, SHA-256 and the commit of the checkout
-whose inputs built it. The target fails where a grade of a level lacks a
-view that the other grade has. The views of both levels are those of
-release 1.4, taken from its own layouts with no ECO, under
-``build/tfm_partition`` and ``build/greenstone_tfm``, 30 files in all.
-On the release build the manifest was written at commit ``1ddc762`` and
-gives every view release 1.4, no ECO and that commit. Stamps hold every
+``build/handoff/manifest.csv``. The manifest lists each file with the
+hand-off's release, its level, the release that laid the level out and
+any ECO on it, view, corner or mode, the grades that it serves, size,
+SHA-256 and the commit of the checkout whose inputs built it. The target
+fails where a grade of a level lacks a view that the other grade has. The
+views of both levels are taken from release 1.4's layouts with no ECO,
+under ``build/tfm_partition`` and ``build/greenstone_tfm``, 30 files in
+all. On release 1.5's release build the manifest was written at commit
+``b1da49a`` and gives every view hand-off release 1.5, layout
+release 1.4, no ECO and that commit. Stamps hold every
 view's inputs to that checkout's content, and a commit marked
 ``+changes`` had uncommitted edits to tracked files. None of the views is
 committed.
@@ -852,7 +853,7 @@ The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and
 Open items
 ----------
 
-Each item below is open in release 1.4's release build. The first three
+Each item below is open in release 1.5's release build. The first two
 stand in ``signoff/pending``. The others concern the views and the
 layout.
 
@@ -865,17 +866,6 @@ layout.
      - ``clk`` 1.827 to 2.118 ns and ``pclk`` 1.980 to 2.005 ns, every sink
        under 4.4 ns, skew 0.291 ns met (design review R12). ``make
        check-insertion-greenstone_tfm`` fails on this window alone
-   * - locked bench run ``test=resets,part=apb_sweep`` at 133 MHz
-     - the run's sweep of ``LAG_INIT`` writes across a frame start must
-       see writes on both sides of the configuration copy, and at 7.5 ns
-       every write meets the copy already under way. Its bench, gate-level
-       simulation, coverage and mutant items of both 133 MHz
-       configurations are open, and so is the top's levels item at 133 MHz,
-       which reads the partition's OPEN. The four-state bench at 7.5 ns
-       (``make check-bench-four-state-133mhz``) fails on this run alone,
-       and the other eleven runs pass. The same RTL passes all of them at
-       120 MHz (Verification, section Release 1.4, and run record The
-       133 MHz grade, trial and closure)
    * - global-route overflow
      - 51 tracks on 49 gcell edges at the top's route stage, 48 of them
        vertical, in the upper bank row's corridor mouths and the gaps

@@ -14,8 +14,8 @@ Testbench
 ---------
 
 The testbench drives ``clk`` at the period given by ``+period_ns`` and
-``pclk`` at 20 ns from a phase of 3.7 ns, so the two clocks drift against
-each other. Inputs change on the falling edge of their clock. A sample beat
+``pclk`` at 20 ns, or at the period given by ``+pclk_ns``, from a phase of
+3.7 ns, so the two clocks drift against each other. Inputs change on the falling edge of their clock. A sample beat
 arrives in every third ``clk`` cycle, and its data come from the case's
 capture data from the first beat after each marker that opens a capture.
 Every run starts with both resets and judges no output before they have
@@ -75,7 +75,7 @@ selects one at a time. Without it, all five run in sequence.
        measurement says the block takes a marker, and ``OVERRUN`` must stay
        0. Every beat of the image, the lags, the counts and the sticky bits
        (``INCOMPLETE`` clear), and the figures below.
-     - 1.3
+     - 1.5
    * - ``lag``
      - Twelve pairs of one transmit's echoes with true lags of whole and
        fractional samples (5/16 and -27/16 among them) and starting errors
@@ -84,7 +84,7 @@ selects one at a time. Without it, all five run in sequence.
        after every pair match the model, the bank words of four elements
        match after the first and last pair, the residual fundamental falls,
        and every lag ends within one step of its true value.
-     - 1.9
+     - 1.6
    * - ``edges``
      - Lags -64, -17, -1, 0, +1, +63 and +64 (and values beyond the range
        in ``LAG_INIT``, which are clamped) with the lag loop off, in two
@@ -97,7 +97,7 @@ selects one at a time. Without it, all five run in sequence.
        runs on random data through a gate window of one word, word 5 in
        the first frame and word 250 in the second. The images and the
        lags after each pair.
-     - 3.6
+     - 4.0
    * - ``markers``
      - A lost opening marker, orphan markers of the other polarity, markers
        in both captures and after a first capture, during a pass and during
@@ -106,7 +106,7 @@ selects one at a time. Without it, all five run in sequence.
        completes after it. Two frames are closed by a repeated index (see
        Frame closure below). Every count, every sticky bit, the lags after
        each frame and all four images.
-     - 2.9
+     - 2.4
    * - ``cadence``
      - Beats one and two cycles after an accepted beat in both captures, and
        gaps of four and six cycles. ``CADENCE`` is set and clears, early
@@ -118,7 +118,7 @@ selects one at a time. Without it, all five run in sequence.
        a pass. ``FRAME_EN`` cleared in a first capture, and cleared and set
        again in one, with the counts, ``STATUS`` and the lags after the
        close.
-     - 1.2
+     - 1.4
    * - ``stalls``
      - Four frames with the pass of index 15 alone (``INCOMPLETE`` set) and
        odd apodization weights. The first stalls ``img_ready`` for one to
@@ -130,13 +130,13 @@ selects one at a time. Without it, all five run in sequence.
        ``OVERRUN`` and ``STATUS`` reads with bit 11 set, and a burst across
        the release must count ``OVERRUN`` for every marker before the beat
        moved and for at most 64 cycles after it.
-     - 0.5
+     - 0.6
    * - ``registers``
      - Reset values, every configuration field, byte strobes, readback of
        ``CTRL`` and ``TRACE_SEL``, ``apb_pslverr`` on unmapped addresses
        (which read 0) and on writes to read-only registers (which change
        nothing), and address bits 1:0 ignored.
-     - 0.04
+     - 10.5 with ``status_clear``
    * - ``resets`` ``core``
      - ``rst_n`` alone in a first capture, a pass and a readout. Afterwards
        the counts are 0, the configuration is kept, the lags equal
@@ -146,15 +146,19 @@ selects one at a time. Without it, all five run in sequence.
        ``TRACE_DATA``) return 0 while ``LANES`` keeps its value. A trace
        read is cut by the reset, and an access and a marker arrive in the
        first cycle after the release.
-     - 0.5
+     - 0.6
    * - ``resets`` ``core_sweep``
      - The start of ``rst_n`` walks one ``clk`` cycle at a time across a
        ``CTRL`` write (30 starts), a trace read (40 starts), a ``STATUS``
        clear (24 starts) and a frame start's configuration copy (45 starts,
        two cycles apart). Each access completes, a rejected write leaves
        ``CTRL`` unchanged, a cut trace read returns 0 or the word, and the
-       lags, the bank words and the images are right afterwards.
-     - 1.1
+       lags, the bank words and the images are right afterwards. Last, the
+       fall of ``rst_n`` walks one ``clk`` cycle at a time across the whole
+       wait of a ``STATUS`` clear, and a reset that falls before the
+       register file raises ``apb_pready`` must end the write with
+       ``apb_pslverr`` (design review E2, see Release 1.5).
+     - 1.5
    * - ``resets`` ``apb``
      - ``presetn`` alone in a pass and in a second capture. The pair, its
        pass and its readout complete on the configuration already copied,
@@ -162,23 +166,26 @@ selects one at a time. Without it, all five run in sequence.
        the core and later markers are not counted. A trace read is cut by
        the reset, and an access in the first ``pclk`` cycle after the
        release completes.
-     - 0.6
+     - 0.7
    * - ``resets`` ``apb_sweep``
      - The start of ``presetn`` walks one ``pclk`` cycle at a time across a
        ``CTRL`` write (14 starts) and a trace read (16 starts), and three
        ``clk`` cycles at a time across a configuration copy (30 starts).
        A ``LAG_INIT`` write walks three ``clk`` cycles at a time across a
-       frame start (16 starts). It must complete within 20 ``pclk`` cycles,
-       ``LAG`` must read the old or the new value, the new one only if the
-       write did not wait, and both outcomes must occur. ``FRAME_EN`` falls
+       frame start (16 starts), and 32 more lie against the copy that
+       follows a core reset, whose release walks one ``clk`` cycle at a
+       time across the write. Each must complete within 20 ``pclk``
+       cycles, ``LAG`` must read the old or the new value, the new one only
+       if the write did not wait, and each outcome must occur at least
+       three times. ``FRAME_EN`` falls
        at 16 points of a frame start, after which the block must be stopped
        and the next frame right.
-     - 0.7
+     - 0.9
    * - ``resets`` ``both``
      - Three rounds of random markers, pairs, register writes and stalls,
        cut by both resets at random offsets. Every register then reads its
        power-on value, and the next image is right.
-     - 0.5
+     - 0.6
    * - ``status_clear``
      - Release 1.2 only. ``STATUS`` clears against one event of a cleared
        bit: ``UNPAIRED`` with the block idle, ``DISCARDED`` and an early
@@ -194,17 +201,22 @@ selects one at a time. Without it, all five run in sequence.
        completion kept. Cleared events never lie later than kept ones, both
        occur at one offset only, and a kept event there shows in the first
        reads. The write's access phase lasts at most 40 ``pclk`` cycles.
-       Runs within ``registers`` with ``+status_clear``.
-     - see below
+       The offsets 0 to 15 are swept again after three shifts of
+       ``pclk``'s phase, each made by stretching one low phase of
+       ``pclk``, and every swept bit must have a kept event at the offset
+       of both outcomes, in the clear's own cycle, with the writes in at
+       least 8 of 17 phases of ``clk``. Runs within ``registers`` with
+       ``+status_clear``.
+     - see ``registers``
 
 Every reset is held for the specified minimum, 12 ``clk`` cycles and 4
 ``pclk`` cycles, rounded up to whole cycles of the clock on whose falling
 edge the reset is driven.
 
 The seconds are the processor time of each run in the sign-off bench
-check's Verilator build with assertions on, at 8.333 ns, four runs at a
-time on a shared machine, in the sign-off run ``build/top-verif`` at commit
-``265cbfe``. The twelve runs take 13.0 s together.
+check's Verilator build with assertions on, at 8.333 ns, in release 1.5's
+release build at commit ``b1da49a``, whose runs shared the machine with
+the other checks. The twelve runs take 26.2 s together, and 28.2 s at 7.5 ns.
 
 Frame closure
 ~~~~~~~~~~~~~
@@ -568,6 +580,241 @@ grade's gate-level runs of that run and its coverage and mutant checks,
 which stop at a run that fails with no mutant on. At 120 MHz all twelve
 runs pass, coverage is at 100% of lines and branches in the partition, and
 the mutants leave the survivors below.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 keeps release 1.4's design and widens the testbench so that
+every run reaches the cases it claims at both grades. Every earlier run
+drives the same stimulus as before up to the point where stimulus was
+added, and no check was loosened.
+
+The run ``apb_sweep`` keeps its sixteen ``LAG_INIT`` writes, timed from
+the ``CTRL`` write that starts the frame, and adds 32 writes placed
+against the copy itself. The copy that follows a core reset starts a fixed
+number of ``clk`` cycles after the release, which the testbench drives, so
+the release moves one ``clk`` cycle a step across a write issued 8
+``pclk`` cycles after a reference edge, and the copy's start crosses the
+write near the middle of the sweep. The run now needs at least three
+writes on each side of the copy over all 48. With ``+copy_sweep=0`` the
+added writes are left out, which gives release 1.4's stimulus, and ``make
+bad-copy-sweep`` shows that it fails the new bar at 7.5 ns (0 in the copy
+and 13 waited).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` period
+     - first sixteen writes, in the copy / waited
+     - all 48 writes, in the copy / waited
+   * - 8.333 ns
+     - 1 / 13
+     - 20 / 26
+   * - 7.9 ns
+     - 1 / 12
+     - 20 / 25
+   * - 7.5 ns
+     - 0 / 13
+     - 17 / 28
+   * - 8.333 ns, ``pclk`` 20.011 ns
+     - 0 / 13
+     - 19 / 26
+   * - 7.5 ns, ``pclk`` 20.011 ns
+     - 2 / 12
+     - 20 / 26
+
+``+pclk_ns`` sets the period of ``pclk``. At 20 ns it keeps a fixed
+relation to ``clk`` at 7.5 ns (8 cycles of ``clk`` to 3 of ``pclk``), so
+the runs that cross between the clocks see only three phases of them.
+``make check-bench-pclk`` and ``check-bench-pclk-133mhz`` repeat those runs
+with ``pclk`` at 20.011 ns, which is no simple ratio of either grade's
+``clk``, so that the phase walks through its whole range in every run:
+``registers`` with ``+status_clear``, the five parts of ``resets``, ``lag``
+(trace reads) and ``workload`` (the status-age bound of the pass probe).
+The testbench holds at most twelve runs in sign-off, so these are project
+checks. ``make signoff`` runs both, and CI runs the first.
+
+Every run that checks its own reach was read for its dependence on the
+ratio and phase of the clocks. The counts below come from the four-state
+simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count (bar)
+     - 8.333 ns
+     - 7.5 ns
+     - 8.333 ns, ``pclk`` 20.011 ns
+     - 7.5 ns, ``pclk`` 20.011 ns
+   * - ``apb_sweep``, writes in the copy / waited (3 each)
+     - 20 / 26
+     - 17 / 28
+     - 19 / 26
+     - 20 / 26
+   * - ``workload``, burst across the frame start: ``UNPAIRED`` (not 0) /
+       ``OVERRUN`` (29 to 64)
+     - 163 / 40
+     - 166 / 38
+     - 166 / 38
+     - 166 / 38
+   * - ``workload``, pass probe: ``OVERRUN`` reads during the pass (20)
+     - 201
+     - 173
+     - 201
+     - 190
+   * - ``workload``, clear during a burst: ``UNPAIRED`` in its window
+     - 120 in 100 to 128
+     - 120 in 100 to 129
+     - 120 in 100 to 129
+     - 120 in 100 to 129
+   * - ``stalls``, burst across the readout's end: ``OVERRUN`` within 64
+       of the markers before the last beat moved
+     - 85 (48 to 112)
+     - 86 (48 to 112)
+     - 85 (48 to 112)
+     - 86 (48 to 112)
+   * - ``core_sweep``, ``CTRL`` writes cut by the reset: refused / taken
+     - 6 / 24
+     - 6 / 24
+     - 6 / 24
+     - 6 / 24
+   * - ``core_sweep``, ``STATUS`` clears cut 0 to 23 cycles in, with
+       ``apb_pslverr``
+     - 24 of 24
+     - 24 of 24
+     - 24 of 24
+     - 24 of 24
+
+Only ``apb_sweep`` came within one event of its bar, and it is widened as
+above.
+
+The run ``status_clear`` was the other one whose reach depends on the
+clocks, though no bar of release 1.4 showed it. With ``pclk`` at 20 ns and
+``clk`` at 7.5 ns its clears met only 3 of the 17 phases of ``clk``, and no
+event fell in a clear's own ``clk`` cycle, so the rule that such an event
+is counted after the clear and shown at once was never applied at the
+133 MHz grade. After its earlier sweeps the run now shifts ``pclk``'s phase
+three times, by stretching one low phase of ``pclk`` a quarter of the
+spacing at which its edges repeat against ``clk`` (2.5 ns at 7.5 ns), and
+sweeps the offsets 0 to 15 of every bit again. It now fails if a swept bit
+has no event in the clear's own cycle or the writes fall in fewer than 8
+of the 17 phases. With ``+phase_sweeps=0`` the added sweeps are left out,
+and ``make bad-phase-sweeps`` shows that release 1.4's stimulus fails both
+bars at 7.5 ns. Each cell gives the events cleared, kept, and kept in the
+clear's own cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``status_clear``
+     - 8.333 ns
+     - 7.5 ns
+     - 8.333 ns, ``pclk`` 20.011 ns
+     - 7.5 ns, ``pclk`` 20.011 ns
+     - 7.5 ns, release 1.4's stimulus
+   * - ``UNPAIRED``
+     - 179 / 328 / 13
+     - 257 / 250 / 22
+     - 178 / 329 / 14
+     - 259 / 248 / 19
+     - 138 / 177 / 0
+   * - ``DISCARDED``
+     - 174 / 333 / 18
+     - 257 / 250 / 22
+     - 177 / 330 / 16
+     - 261 / 246 / 23
+     - 138 / 177 / 0
+   * - ``OVERRUN``
+     - 176 / 331 / 16
+     - 260 / 247 / 21
+     - 180 / 327 / 12
+     - 260 / 247 / 22
+     - 142 / 173 / 0
+   * - ``CADENCE``
+     - 149 / 358 / 12
+     - 227 / 280 / 25
+     - 145 / 362 / 17
+     - 227 / 280 / 21
+     - 122 / 193 / 0
+   * - phases of ``clk`` (8 of 17)
+     - 17
+     - 12
+     - 17
+     - 16
+     - 3
+   * - longest write, ``pclk`` cycles (40)
+     - 17
+     - 14
+     - 16
+     - 15
+     - 14
+
+
+Design review case E2 is now covered in full by the last sweep of
+``core_sweep``. For each point a ``STATUS`` clear first runs undisturbed,
+and then again from the same phase of the clocks with ``rst_n`` falling a
+given number of ``clk`` cycles after its setup edge, from 1 to past the
+longest undisturbed write. The transfer completes at the ``pclk`` edge that
+samples ``apb_pready`` high, so a reset that falls while ``apb_pready`` is
+already high comes with the completion and is counted apart. A reset that
+falls earlier must end the write with ``apb_pslverr``. ``STATUS`` must read
+0 in the reset and its reset value once settled, and an access in the
+first ``pclk`` cycle after the release must behave as the interface
+specification's Resets table gives, in turn a ``T0`` write, a ``CTRL``
+write, a ``STATUS`` write and a ``STATUS`` read. No point failed at either
+grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` / ``pclk``
+     - resets before the completion (in the last half of the wait)
+     - with the completion
+     - after it
+     - undisturbed write, ``clk`` cycles
+   * - 8.333 / 20 ns
+     - 33 (18)
+     - 2
+     - 6
+     - 25.2 to 39.6
+   * - 7.5 / 20 ns
+     - 35 (18)
+     - 4
+     - 3
+     - 25.3 to 38.7
+   * - 8.333 / 20.011 ns
+     - 34 (18)
+     - 1
+     - 6
+     - 22.8 to 37.2
+   * - 7.5 / 20.011 ns
+     - 32 (15)
+     - 3
+     - 7
+     - 25.3 to 38.7
+
+Two weaknesses remain in the widened ``status_clear``. The events in a
+clear's own cycle at 7.5 ns come from a narrow band of phases, so their
+number depends on the random draws: with two repeats of each offset in the
+added sweeps instead of four, ``UNPAIRED`` and ``CADENCE`` had none. And
+the bar takes the kept events at the offset of both outcomes as the events
+in the clear's own cycle, which holds only while that cycle moves by at
+most one across the phases. The runs with ``pclk`` at 20.011 ns agree
+with it, but no check tests it phase by phase. At 8.333 ns the shifts are
+under a picosecond, because the two periods' greatest common divisor is
+about 2 ps, so the added sweeps there repeat phases that the run already
+walks.
+
+The testbench cannot see at the ports when the clear takes effect in the
+core. The sweep therefore starts at the setup edge, and the points before
+about the seventh ``clk`` cycle, where ``status_clear`` finds the clear's
+own cycle, reach the register file before the clear has taken effect. The
+last half of the wait is judged against each point's own undisturbed
+write, whose length varies by up to 40% with the timing of the status
+snapshot. A copy of the register file that drops ``apb_pslverr`` once the
+clear has been requested passes the earlier sweep of 24 starts (9 of 24
+with ``apb_pslverr``) and fails the new one at 29 points. That copy was
+made outside the repository and is not a project check.
 
 Open items
 ~~~~~~~~~~

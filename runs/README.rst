@@ -573,3 +573,27 @@ routing before detailed routing.
      - 0
      - 844,164 (without SRAMs)
      - ``release_1_4.rst``
+   * - 51
+     - ``tfm_partition``
+     - release 1.5, clean checkout of ``b1da49a``, release bars at both
+       grades with the record check against release 1.4's figures:
+       SIGNOFF PASS at 120 and 133 MHz; DEF byte for byte row 49's
+     - +1.061 / +0.228
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 360,977 (without the SRAM)
+     - ``release_1_5.rst``
+   * - 52
+     - ``greenstone_tfm``
+     - release 1.5, clean checkout of ``b1da49a``, release bars at both
+       grades with the record check against release 1.4's figures:
+       SIGNOFF PASS at 120 and 133 MHz, the levels check reading the partition's PASS; DEF byte for byte row 50's
+     - +1.283 / +0.450
+     - 0
+     - +0.100
+     - 51 tracks on 49 edges
+     - 0
+     - 844,164 (without SRAMs)
+     - ``release_1_5.rst``
