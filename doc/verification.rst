@@ -635,8 +635,11 @@ The testbench holds at most twelve runs in sign-off, so these are project
 checks. ``make signoff`` runs both, and CI runs the first.
 
 Every run that checks its own reach was read for its dependence on the
-ratio and phase of the clocks. The counts below come from the four-state
-simulator.
+ratio and phase of the clocks. The counts in this section come from the
+four-state simulator, in the runs of ``make check-bench-four-state``,
+``check-bench-four-state-133mhz``, ``check-bench-pclk`` and
+``check-bench-pclk-133mhz`` on the testbench of release 1.5, and at
+7.9 ns from ``+test=resets +part=apb_sweep +period_ns=7.9`` alone.
 
 .. list-table::
    :header-rows: 1
