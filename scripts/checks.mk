@@ -259,11 +259,24 @@ SURVIVOR_RUN = +test=resets,+part=core
 survivor_message.gather_xbar = gather_xbar: idle bank 9 enable 1, trace read 1 of bank
 survivor_message.partition_ctrl = partition_ctrl 3: T0 changed from .* configuration word 1[2-5] valid 1
 
+# each mutant on a copy of its unit, like the bad copies below; the changed line must appear once
+$(SURVIVORS)/gather_xbar/gather_xbar.sv: rtl/gather_xbar.sv
+	mkdir -p $(dir $@)
+	test "$$(grep -c -F "assign trace_hit = trace_read && trace_bank == 4'(b);" $<)" -eq 1
+	sed "/assign trace_hit/s/trace_bank == 4'(b);/(trace_bank == 4'(b) || b == 9);/" $< > $@
+	! cmp -s $< $@
+
+# T0 of partition 3 alone also loads at configuration words 12 to 15, as with !cfg_valid in place of !cfg_addr[4]
+$(SURVIVORS)/partition_ctrl/partition_ctrl.sv: rtl/partition_ctrl.sv
+	mkdir -p $(dir $@)
+	test "$$(grep -c -F "      if (!cfg_addr[4]) begin" $<)" -eq 1
+	sed "/^      if (!cfg_addr\[4\]) begin$$/a\        if (column_id == 2'd3 && cfg_addr[3:2] == 2'b11) t0 <= cfg_data;" $< > $@
+	! cmp -s $< $@
+
 define survivor_rules
 .PHONY: survivor-$(1)
-survivor-$(1):
-	python3 scripts/survivors.py $(1) $(SURVIVORS)/$(1)
-	! { $$(call bench_four_state,$$(patsubst rtl/%,$(SURVIVORS)/$(1)/rtl/%,$$(call design_files,greenstone_tfm)),$(SURVIVORS)/$(1),$$(SURVIVOR_RUN)) ; }
+survivor-$(1): $(SURVIVORS)/$(1)/$(1).sv
+	! { $$(call bench_four_state,$$(patsubst rtl/$(1).sv,$(SURVIVORS)/$(1)/$(1).sv,$$(call design_files,greenstone_tfm)),$(SURVIVORS)/$(1),$$(SURVIVOR_RUN)) ; }
 	grep -h -m 1 '^ERROR: .*$(survivor_message.$(1))' $(SURVIVORS)/$(1)/*.log
 endef
 $(foreach mutant,$(SURVIVOR_MUTANTS),$(eval $(call survivor_rules,$(mutant))))
