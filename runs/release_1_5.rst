@@ -109,6 +109,21 @@ commit ``b1da49a``. Every view but the GDS files and the parasitics has
 release 1.4's SHA-256, and those differ in their time stamps alone. The
 pin tables are unchanged.
 
+Trial runs
+----------
+
+Before the release, ``signoff run --only lock,design,bench,gatesim,coverage,mutants``
+of both 133 MHz configurations ran on a clean clone's build of
+``518ae37`` (the same layout) with the testbench of ``f8d9979``, which
+had the widened ``apb_sweep`` and E2 sweep but not yet the widened
+``status_clear``. Both ended ``SIGNOFF PARTIAL`` with every item passing:
+all bench and gate-level runs, coverage as at 120 MHz, and mutants 29 of
+30 and 19 of 20 at the top, 30 of 30 and 18 of 20 in the partition. That
+run decided that no design change was needed at 7.5 ns. The final
+testbench then passed all twelve runs at 7.5 ns in ``--only
+lock,design,bench`` (``run.test=registers,status_clear`` 11.8 s) before
+the release run started.
+
 What went unchecked
 -------------------
 
