@@ -145,6 +145,11 @@ pass (see Frames). When the readout has finished and ``FRAME_EN`` is still
 Clearing ``FRAME_EN`` stops new pairs from opening. A capture, pass or
 readout that is running completes. Markers are ignored, and not counted,
 while the core sees ``FRAME_EN`` low. Setting it again starts a new frame.
+A rise of ``FRAME_EN`` that the core sees while a capture, pass or readout
+runs is held as a pending frame start, which is taken when the block is
+next idle. The pending start is dropped in every cycle in which the core
+sees ``FRAME_EN`` low, so setting and clearing ``FRAME_EN`` during a pass
+or a stalled readout leaves none behind, and nothing waits on it.
 
 Markers
 ~~~~~~~
@@ -432,6 +437,16 @@ which changes nothing.
      - ``TRACE_DATA``
      - status
      - 31:0 the selected bank word
+   * - 0x150
+     - ``MBIST_CTRL``
+     - command
+     - bit 0 ``START``, write 1 to start the memory test; reads 0
+   * - 0x154
+     - ``MBIST_STATUS``
+     - status
+     - 15:0 bank fail (bank b in bit b), 19:16 accumulator fail
+       (partition p in bit 16 + p), bit 30 ``DONE``, bit 31 ``BUSY``;
+       reset 0
 
 Configuration registers reset to 0 unless stated. Status registers are
 copies of core state, refreshed at least every 64 ``pclk`` cycles, so a
@@ -458,9 +473,9 @@ waits until the copy has ended, so its access phase lasts at most 20
 ``pclk`` cycles.
 
 A trace read returns word ``TRACE_SEL``. The access waits while a capture,
-a pass or a configuration copy is running, or a pair is held for its pass,
-then reads the bank and completes, so the host can read traces between
-pairs and after a pass.
+a pass, a configuration copy or a memory test is running, a pair is held
+for its pass, or a frame start is pending, then reads the bank and
+completes, so the host can read traces between pairs and after a pass.
 
 Resets
 ------
@@ -486,7 +501,7 @@ so the whole core leaves reset in the same ``clk`` cycle.
        configuration it had and the lags from ``LAG_INIT``
    * - APB access while the core is in reset
      - configuration writes complete normally; command writes (``CTRL``,
-       ``STATUS``, ``TRACE_SEL``) complete with ``apb_pslverr`` and change
+       ``STATUS``, ``TRACE_SEL``, ``MBIST_CTRL``) complete with ``apb_pslverr`` and change
        nothing; status reads, ``TRACE_DATA`` included, return reset
        values
    * - ``presetn`` alone
@@ -592,6 +607,136 @@ run at 25 MHz with ``scan_en`` = 1. The scan chains are:
    * - 33 and 34
      - the top's ``pclk`` chains
 
+Memory test
+-----------
+
+Scan does not reach the SRAM arrays, so each of the twenty SRAMs (the 16
+sample banks and the four partitions' accumulators) is tested in place
+through its own BIST port. The test runs in ``func`` on ``clk`` at either
+speed grade. The host starts it by writing ``MBIST_CTRL.START`` and reads
+one fail bit for each memory in ``MBIST_STATUS``.
+
+Every memory runs March C- twice, first with the solid background and
+then with the checkerboard background, with all bit-mask bits set. The
+elements are, for a memory of N words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations on each word
+   * - M0
+     - address up
+     - write 0
+   * - M1
+     - address up
+     - read 0, write 1
+   * - M2
+     - address up
+     - read 1, write 0
+   * - M3
+     - address down
+     - read 0, write 1
+   * - M4
+     - address down
+     - read 1, write 0
+   * - M5
+     - address up
+     - read 0
+
+One operation takes one ``clk`` cycle, so a background takes 10 x N
+cycles. In the solid background the 0 word has every bit clear and the 1
+word every bit set. In the checkerboard background the 0 word at address
+a has bit i set where i + a is odd (0xAAAA_AAAA for an even address of a
+bank, 0x5555_5555 for an odd one, and the same pattern over 64 bits in an
+accumulator), and the 1 word is its complement. A memory fails when any
+bit of any read differs from the expected word. All twenty memories run at
+once, so the 512-word accumulators set the length of the test, 20 x 512
+operations and a few cycles of start and end (see the plan's section
+Memory test for the exact count).
+
+Start
+~~~~~
+
+A ``START`` is taken or refused by the core in one ``clk`` cycle. It is
+taken only if, in that cycle, the core sees ``FRAME_EN`` at 0, the core is
+idle and no test is running. The core is idle when no capture, pass,
+readout or configuration copy is running and no pair is held for its pass.
+In the cycle in which the core takes a ``START`` it clears ``DONE`` and the
+fail bits and sets ``BUSY``.
+
+The ``MBIST_CTRL`` write is carried to the core as a ``STATUS`` clear is,
+and completes only after a snapshot taken after the core's decision has
+reached the status copies. Its access phase lasts at most 40 ``pclk``
+cycles. The write completes with ``apb_pslverr`` if the core refused the
+``START`` or was in reset, and then changes nothing. A read of
+``MBIST_STATUS`` after the write has completed returns the new test's
+state, so ``BUSY`` and no fail bits once it was taken. A write of
+``MBIST_CTRL`` with bit 0 clear, or with ``apb_pstrb[0]`` clear, completes
+at once and does nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state when the ``START`` reaches the core
+     - outcome
+   * - ``FRAME_EN`` 0, core idle, no test running
+     - taken, ``apb_pslverr`` 0
+   * - ``FRAME_EN`` 1 as the core sees it, idle or not
+     - refused, ``apb_pslverr`` 1
+   * - a capture open, a pass, a readout, a held pair or a configuration
+       copy, also with ``FRAME_EN`` already cleared
+     - refused, ``apb_pslverr`` 1
+   * - a test running
+     - refused, ``apb_pslverr`` 1, the running test is not disturbed
+   * - core in reset
+     - refused, ``apb_pslverr`` 1
+   * - first access after ``presetn`` while a pass runs
+     - refused, ``apb_pslverr`` 1, and the pass and its image complete
+
+During a test
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``FRAME_EN`` set
+     - The frame start waits for the end of the test. It is then taken
+       from the level of ``FRAME_EN`` when the test ends, so a frame
+       starts if ``FRAME_EN`` is 1 then and none starts if it was set and
+       cleared again.
+   * - a marker
+     - Dropped and counted nowhere, as with ``FRAME_EN`` at 0.
+   * - a trace read
+     - Waits for the end of the test, at most the test's length, then
+       returns the word that the test left in the bank.
+   * - ``STATUS`` write and other accesses
+     - Complete as at any other time.
+   * - ``rst_n``
+     - Ends the test at once. ``MBIST_STATUS`` reads 0 after the
+       reset, and the contents of every SRAM are undefined.
+   * - ``presetn``
+     - The test runs on to its end. Its result is readable after the
+       release.
+
+Results
+~~~~~~~
+
+``BUSY`` is 1 from the cycle in which the core takes a ``START`` until the
+last memory has finished. ``DONE`` and the fail bits are then set together
+and hold until the next taken ``START`` or a core reset. Fail bit b
+(0 to 15) belongs to sample bank b, fail bit 16 + p to the accumulator of
+``u_partition_p``. An accumulator also counts as failed if its partition
+did not report that it ran the test.
+
+The test leaves the checkerboard 0 word in every word of every SRAM. The
+next capture writes every bank word and the first pass of a frame
+overwrites every accumulator word, so no frame sees the test's data. A
+trace read before the next capture returns it.
+
 Partition interface
 -------------------
 
@@ -652,6 +797,15 @@ inside the partition.
      - in
      - 1
      - one pulse per beat of space freed in the top
+   * - ``mbist_start``
+     - in
+     - 1
+     - one-cycle pulse that starts the accumulator's memory test
+   * - ``mbist_busy``, ``mbist_fail``
+     - out
+     - 1 each
+     - test running; the accumulator failed, valid when ``mbist_busy``
+       falls and held until the next ``mbist_start`` or reset
 
 Configuration words (``cfg_addr``):
 
@@ -685,6 +839,13 @@ order, one beat per credit. It starts with 4 credits after reset, and
 ``out_credit`` returns one. A credit that returns in the cycle in which a
 beat leaves is counted with it, so the count stays exact. ``out_last``
 marks word 511.
+
+Memory test. A ``mbist_start`` pulse, which the top sends only while the
+partition is idle, starts March C- on the accumulator with both
+backgrounds (see Memory test). ``mbist_busy`` rises within 3 cycles of the
+pulse at the pin and falls when the last compare has been made, 20 x 512
+operations later and a few cycles more, with ``mbist_fail`` valid in the
+same cycle.
 
 Shared resources
 ----------------
