@@ -29,12 +29,12 @@ set_input_delay {*}$outside -min 0.0 [get_ports bank_data*]
 set_output_delay {*}$outside -max 3.3 [get_ports bank_addr*]
 set_output_delay {*}$outside -min 0.0 [get_ports bank_addr*]
 
-# configuration and pass control, south edge
-set control [get_ports {cfg_valid cfg_addr* cfg_data* pass_start pass_first pass_tx*}]
+# configuration, pass control and memory test, south edge
+set control [get_ports {cfg_valid cfg_addr* cfg_data* pass_start pass_first pass_tx* mbist_start}]
 set_input_delay {*}$outside -max 4.2 $control
 set_input_delay {*}$outside -min 0.0 $control
-set_output_delay {*}$outside -max 4.2 [get_ports pass_busy]
-set_output_delay {*}$outside -min 0.0 [get_ports pass_busy]
+set_output_delay {*}$outside -max 4.2 [get_ports {pass_busy mbist_busy mbist_fail}]
+set_output_delay {*}$outside -min 0.0 [get_ports {pass_busy mbist_busy mbist_fail}]
 
 # partition index, tied in the top, so it settles long before any edge
 set_input_delay {*}$outside -max 1.0 [get_ports column_id*]

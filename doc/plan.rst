@@ -23,11 +23,12 @@ Levels and units
    * - top
      - ``greenstone_tfm``
      - ``capture``, ``align_lane`` x 6, ``align_state``, ``sample_bank`` x 16,
-       ``gather_xbar``, ``sequencer``, ``image_out``, ``apb_regs``, wrappers
+       ``gather_xbar``, ``sequencer``, ``image_out``, ``apb_regs``,
+       ``mbist_ctrl``, wrappers
    * - partition, four instances
      - ``tfm_partition``
      - ``tof_gen``, ``interp_lane`` x ``LANES``, ``pixel_sum``,
-       ``accumulator``, ``partition_ctrl``
+       ``accumulator``, ``partition_ctrl``, ``mbist_ctrl``
 
 The partition is hardened once and placed four times (``u_partition_0`` to
 ``u_partition_3``). Partition p owns image columns 4j + p. ``LANES`` is a
@@ -218,8 +219,8 @@ Sizes
      - 34,000
      - one 512x64
    * - ``greenstone_tfm``
-     - 15,000 own cells
-     - 30,000
+     - 15,000 own cells, 17,000 with the memory test
+     - 34,000
      - sixteen 256x32
 
 The top's units come to about 4,700 flops (crossbar 1,664, alignment state

@@ -30,17 +30,24 @@ foreach {name master orient} [list lower_banks $bank_sram MX upper_banks $bank_s
   lappend bands [list $name $low $high]
 }
 set bands [lsort -integer -index 1 $bands]
-set sram_group 7
-if {[llength $bands] > $sram_group} {
-  puts "PICTURE-FAIL [llength $bands] bands, but only $sram_group highlight groups are left for them"
-  exit 1
-}
 
-# one highlight group a band, the SRAMs in the last
+# One highlight group a band, with both bank rows in one, then the memory test's cells, whatever
+# their band, and the SRAMs last.
 set group 0
 foreach band $bands {
-  dict set colour [lindex $band 0] $group
+  set name [lindex $band 0]
+  if {$name eq "upper_banks" && [dict exists $colour lower_banks]} {
+    dict set colour $name [dict get $colour lower_banks]
+    continue
+  }
+  dict set colour $name $group
   incr group
+}
+set test_group $group
+set sram_group [expr {$group + 1}]
+if {$sram_group > 7} {
+  puts "PICTURE-FAIL [llength $bands] bands need [expr {$sram_group + 1}] highlight groups, and there are 8"
+  exit 1
 }
 
 # The partition's abstract hides its SRAM, so the picture alone places a copy of it in each partition,
@@ -75,6 +82,12 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} continue
+  set name [$inst getName]
+  if {[string match u_mbist.* $name] || [string match *.bist_* $name]} {
+    gui::highlight_inst $name $test_group
+    dict incr counts memory_test
+    continue
+  }
   set box [$inst getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest ""
@@ -94,6 +107,12 @@ foreach band $bands {
   set name [lindex $band 0]
   puts [format "picture: %-12s %6d cells, highlight group %d" $name [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}] [dict get $colour $name]]
 }
+set test_cells [expr {[dict exists $counts memory_test] ? [dict get $counts memory_test] : 0}]
+puts [format "picture: %-12s %6d cells, highlight group %d" memory_test $test_cells $test_group]
+if {!$test_cells} {
+  puts "PICTURE-FAIL no cell of the memory test found"
+  exit 1
+}
 
 # band names beside the die's east edge
 set die [$block getDieArea]
@@ -109,6 +128,7 @@ foreach band [lreverse $bands] {
   set label_y [expr {min(($low + $high) / 2.0 / $dbu, $label_y - 90)}]
   gui::add_label [expr {$east + 360}] $label_y [dict get $titles $name]
 }
+gui::add_label [expr {$east + 360}] -30 "memory test (own colour)"
 
 # cells and blocks alone: no routing, supply straps or pins
 set area [list 0 -60 [expr {$east + 720}] $north]

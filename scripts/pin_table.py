@@ -21,6 +21,7 @@ INTERFACES = {
     'tfm_partition': [
         ('crossbar', 'south', r'bank_addr|bank_data'),
         ('configuration and pass', 'south', r'cfg_valid|cfg_addr|cfg_data|pass_start|pass_first|pass_tx|pass_busy'),
+        ('memory test', 'south', r'mbist_start|mbist_busy|mbist_fail'),
         ('readout', 'north', r'read_start|out_valid|out_data|out_last|out_credit'),
         ('clock and reset', 'south', r'clk|rst_n'),
         ('partition index', 'south', r'column_id'),

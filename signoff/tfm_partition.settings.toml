@@ -42,12 +42,12 @@ modes = ["func"]
 output_ns = [0.0, 3.3]
 
 [[timing.port]]
-name = ["cfg_valid", "cfg_addr", "cfg_data", "pass_start", "pass_first", "pass_tx", "read_start", "out_credit"]
+name = ["cfg_valid", "cfg_addr", "cfg_data", "pass_start", "pass_first", "pass_tx", "mbist_start", "read_start", "out_credit"]
 modes = ["func"]
 input_ns = [0.0, 4.2]
 
 [[timing.port]]
-name = ["pass_busy", "out_valid", "out_data", "out_last"]
+name = ["pass_busy", "mbist_busy", "mbist_fail", "out_valid", "out_data", "out_last"]
 modes = ["func"]
 output_ns = [0.0, 4.2]
 
@@ -83,11 +83,11 @@ modes = ["shift"]
 output_ns = [0.0, 16.0]
 
 [[timing.port]]
-name = ["column_id", "cfg_valid", "cfg_addr", "cfg_data", "pass_start", "pass_first", "pass_tx", "bank_data", "read_start", "out_credit", "rst_n"]
+name = ["column_id", "cfg_valid", "cfg_addr", "cfg_data", "pass_start", "pass_first", "pass_tx", "mbist_start", "bank_data", "read_start", "out_credit", "rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 
 [[timing.port]]
-name = ["bank_addr", "pass_busy", "out_valid", "out_data", "out_last"]
+name = ["bank_addr", "pass_busy", "mbist_busy", "mbist_fail", "out_valid", "out_data", "out_last"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]

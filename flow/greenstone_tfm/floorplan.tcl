@@ -164,7 +164,7 @@ source flow/scan_swap.tcl
 # cannot carry, while the APB port needs under 100.
 set fence_members {
   north {u_image_out.* u_reset_image.*}
-  crossbar {u_apb_regs.* u_reset_apb.* u_reset_regs.* u_sequencer.* u_reset_sequencer.* u_xbar.request* u_xbar.delivered* g_part_reset*}
+  crossbar {u_apb_regs.* u_reset_apb.* u_reset_regs.* u_sequencer.* u_reset_sequencer.* u_xbar.request* u_xbar.delivered* g_part_reset* u_mbist.*}
   capture {u_capture.* u_reset_capture.*}
   central {*}
 }

@@ -26,11 +26,13 @@ foreach sram [[ord::get_db_block] getInsts] {
     }
   }
 }
+source flow/test_registers.tcl
+set test_registers [place_test_registers [expr {3 * $row_height}] [expr {2 * $row_height}]]
 detailed_placement
-foreach flop $read_registers {
+foreach flop [concat $read_registers $test_registers] {
   $flop setPlacementStatus FIRM
 }
-puts "place: [llength $read_registers] bank read registers fixed at their SRAM pins"
+puts "place: [llength $read_registers] bank read registers and [llength $test_registers] memory test drivers fixed at their SRAM pins"
 
 # A partition's outputs are timed in its own run against 15 fF, while at the top some ran up to
 # 3 mm of wire straight from the pin (257 fF and a 1.6 ns slew on the readout data), whose delay

@@ -29,6 +29,11 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # the south edge.
 source flow/tfm_partition/pins.tcl
 
+# the memory test's pins, new in release 2.0, beside the pass control pins on the south edge
+foreach {pin x} {mbist_start 488.160 mbist_busy 488.640 mbist_fail 489.120} {
+  place_pin -pin_name $pin -layer Metal4 -location [list $x 0.360] -pin_size {0.200 0.720}
+}
+
 source flow/scan_swap.tcl
 
 # starting utilization of the scan netlist

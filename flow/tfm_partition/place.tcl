@@ -25,11 +25,13 @@ foreach memory [$block_db getInsts] {
     }
   }
 }
+source flow/test_registers.tcl
+set test_registers [place_test_registers [expr {$halo + 2 * $row_height}] [expr {$halo + $row_height}]]
 detailed_placement
-foreach flop $read_registers {
+foreach flop [concat $read_registers $test_registers] {
   $flop setPlacementStatus FIRM
 }
-puts "place: [llength $read_registers] read registers fixed at their SRAM pins"
+puts "place: [llength $read_registers] read registers and [llength $test_registers] memory test drivers fixed at their SRAM pins"
 
 global_placement -timing_driven -routability_driven -density $place_density
 source flow/spares.tcl
