@@ -282,7 +282,7 @@ module sequencer
     end else begin
       mode <= next_mode;
       enable_q <= frame_enable;
-      start_pending <= enter_copy ? 1'b0 : start_pending || enable_rise;
+      start_pending <= !enter_copy && frame_enable && (start_pending || enable_rise);
       lag_pending <= enable_rise || (lag_pending && !enter_write);
 
       // the request rises only once the previous acknowledge has fallen
