@@ -14,7 +14,10 @@ The ``STATUS`` clear of release 1.2 (interface specification, APB register
 file) was reviewed by reading, with only that section and the register
 file's patch, through cases E1 to E3: a clear racing a snapshot, a reset
 of either domain during the clear, back-to-back clears and a read at once
-after a clear. The clock gates and memory control of release 1.3's power
+after a clear. The memory test of release 2.0 (plan, section Memory test)
+was reviewed against the requirements and the whole plan, at limits,
+errors and mode changes and against the budgets, through cases M1 to M3.
+The clock gates and memory control of release 1.3's power
 recovery were reviewed by reading the RTL change against the requirements
 and the plan, through cases G1 to G4: an enable that drops a cycle of real
 work, a read whose enable was cut, an unknown value from an idle SRAM or an
@@ -317,3 +320,50 @@ trace reads and resets of either domain at any time).
        bench runs; ``bad-lockstep``, which clocks the bank read register in
        the read cycle, fails every seed (20,199 to 24,551 mismatches in 10^6
        cycles, and 1,081 in the 10^5 cycles of its bad case)
+   * - M1
+     - A test ends with bank 3 failing (``MBIST_STATUS`` 0x4000_0008). A
+       new ``START`` completes one ``pclk`` cycle after its register is
+       set, reaches the core 2 to 3 ``clk`` cycles later and the status
+       copy about 100 ns later, so a poll 60 ns after the write reads
+       ``DONE`` with bank 3 failing and takes the old result for the new
+       test. A ``START`` just after ``presetn``, whose status copy reads 0
+       for about 7 ``pclk`` cycles, can be taken under a pass that is
+       still running, and a second ``START`` in mid-test is taken.
+     - high
+     - ``START`` is carried as a ``STATUS`` clear is. The core takes or
+       refuses it in one ``clk`` cycle (``FRAME_EN`` as the core sees it,
+       core idle, no test running), clears ``DONE`` and the fail bits and
+       sets ``BUSY`` in that cycle, and the access completes after a later
+       snapshot has reached the copies, with ``apb_pslverr`` from the
+       core's decision, in at most 40 ``pclk`` cycles.
+     - bench run ``mbist``: a clean ``START`` after a failing test reads
+       ``BUSY`` with no fail bits at its first poll, and ``START`` is
+       refused in every state the interface lists, the first access after
+       ``presetn`` in a pass among them
+   * - M2
+     - During a pass the host writes ``CTRL`` 0, 1, 0. The core sees a
+       rise, so a frame start is pending, and only entering the
+       configuration copy clears it, which cannot happen in a pass. The
+       pass ends, the core goes to ``OFF`` with the flag still set, and a
+       ``TRACE_DATA`` read waits on it for ever, holding the APB port, so
+       the host cannot write ``CTRL`` to free it. The same holds in a
+       readout with ``img_ready`` low, and in the memory test's wait for a
+       frame start. Release 1.5 has this fault.
+     - medium
+     - The pending start is dropped whenever the core sees ``FRAME_EN``
+       low, and a start held by the test is taken from the level of
+       ``FRAME_EN`` when the test ends.
+     - bench runs ``stalls`` and ``mbist`` (``FRAME_EN`` toggled 1, 0, 1, 0
+       in a pass, in a readout with ``img_ready`` low and in a test, then
+       a trace read within a bound); ``bad-pending-start`` fails on
+       release 1.5's rule
+   * - M3
+     - The wrappers' registers reset asynchronously, so a core reset
+       during a BIST write drops ``A_BIST_EN`` and ``A_BIST_MEN`` at any
+       point of the cycle, with reset-tree skew between them, and the
+       bench rule on ``A_BIST_EN`` fires in the mid-traffic reset test.
+     - low
+     - The rule holds while ``rst_n`` is high. A core reset may cut an
+       access, since the SRAM's contents are then undefined.
+     - bench run ``mbist``: ``rst_n`` swept across a test, landing in a
+       BIST write, a BIST read and an idle cycle, with the rule active
