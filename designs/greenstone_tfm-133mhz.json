@@ -3,6 +3,7 @@
   "files": [
     "rtl/tfm_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/mbist_ctrl.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/sample_bank.sv",

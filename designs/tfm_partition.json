@@ -3,6 +3,7 @@
   "files": [
     "rtl/tfm_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/mbist_ctrl.sv",
     "rtl/partition_ctrl.sv",
     "rtl/tof_gen.sv",
     "rtl/interp_lane.sv",
