@@ -11,7 +11,16 @@ module accumulator (
   input  logic               out_credit,
   output logic               out_valid,
   output logic [63:0]        out_data,
-  output logic               out_last
+  output logic               out_last,
+
+  // memory test command
+  input  logic               test,
+  input  logic               test_access,
+  input  logic               test_write,
+  input  logic [8:0]         test_addr,
+  input  logic               test_value,
+  input  logic               test_checker,
+  output logic               test_fail
 );
 
   localparam int WORDS = 512;
@@ -113,8 +122,60 @@ module accumulator (
     request_upper <= write_index[0];
   end
 
+  // test port registers at the SRAM
+  logic       bist_clk;
+  logic       bist_enable;
+  logic       bist_access;
+  logic       bist_write;
+  logic       bist_read;
+  logic [8:0] bist_addr;
+  logic       bist_even;
+  logic       bist_odd;
+  logic [1:0] bist_expect_valid;
+  logic [1:0] bist_expect_even;
+  logic [1:0] bist_expect_odd;
+  logic       bist_fail;
+  logic       bist_mismatch;
+
+  clock_gate u_bist_gate (
+    .clk(clk),
+    .enable(test || bist_enable),
+    .test_enable(scan_en),
+    .gated_clk(bist_clk)
+  );
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_enable <= 1'b0;
+      bist_access <= 1'b0;
+      bist_write <= 1'b0;
+      bist_read <= 1'b0;
+      bist_expect_valid <= '0;
+      bist_fail <= 1'b0;
+    end else begin
+      bist_enable <= test;
+      bist_access <= test_access;
+      bist_write <= test_access && test_write;
+      bist_read <= test_access && !test_write;
+      bist_expect_valid <= {bist_expect_valid[0], bist_read};
+      bist_fail <= test && (bist_fail || (bist_expect_valid[1] && bist_mismatch));
+    end
+  end
+
+  // checkerboard bit i of word a is (i + a) mod 2 for the value 0
+  always_ff @(posedge bist_clk) begin
+    bist_addr <= test_addr;
+    bist_even <= test_value ^ (test_checker && test_addr[0]);
+    bist_odd <= test_value ^ (test_checker && !test_addr[0]);
+    bist_expect_even <= {bist_expect_even[0], bist_even};
+    bist_expect_odd <= {bist_expect_odd[0], bist_odd};
+  end
+
+  assign test_fail = bist_fail;
+
   logic [63:0] sram_dout;
 
+  // the test port shares the clock net and is released while scan_en is high
   RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
     .A_CLK(clk),
     .A_MEN(request_enable),
@@ -125,14 +186,14 @@ module accumulator (
     .A_DLY(1'b1),  // datasheet setting
     .A_DOUT(sram_dout),
     .A_BM({{32{request_upper}}, {32{!request_upper}}}),
-    .A_BIST_CLK(1'b0),
-    .A_BIST_EN(1'b0),
-    .A_BIST_MEN(1'b0),
-    .A_BIST_WEN(1'b0),
-    .A_BIST_REN(1'b0),
-    .A_BIST_ADDR(9'd0),
-    .A_BIST_DIN(64'd0),
-    .A_BIST_BM(64'd0)
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_enable && !scan_en),
+    .A_BIST_MEN(bist_access),
+    .A_BIST_WEN(bist_write),
+    .A_BIST_REN(bist_read),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN({32{bist_odd, bist_even}}),
+    .A_BIST_BM({64{1'b1}})
   );
 
   // read register at the memory pins, clocked only after a read
@@ -143,7 +204,7 @@ module accumulator (
     if (!rst_n) begin
       read_done <= 1'b0;
     end else begin
-      read_done <= request_enable && request_read;
+      read_done <= (request_enable && request_read) || bist_read;
     end
   end
 
@@ -157,6 +218,14 @@ module accumulator (
   always_ff @(posedge read_clk) begin
     captured <= sram_dout;
   end
+
+  // compare, its inputs held outside a test read so that functional reads leave it still
+  logic [63:0] bist_checked;
+  logic [63:0] bist_expected;
+
+  assign bist_checked = captured & {64{bist_expect_valid[1]}};
+  assign bist_expected = {32{bist_expect_odd[1], bist_expect_even[1]}};
+  assign bist_mismatch = |(bist_checked ^ bist_expected);
 
   // readout port
   logic beat_clk;

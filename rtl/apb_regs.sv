@@ -30,6 +30,7 @@ module apb_regs
   output logic [29*16-1:0]              cfg_words,
   output logic                          clear_valid,
   output logic [4:0]                    clear_mask,
+  output logic                          clear_start,
   output logic                          trace_request,
   output logic [11:0]                   trace_select,
   input  logic                          trace_reply,
@@ -41,10 +42,15 @@ module apb_regs
   input  logic [15:0]                   status_overrun,
   input  logic [15:0]                   status_frames,
   input  logic [15:0]                   status_pass_cycles,
-  input  logic [ELEMENTS*LAG_BITS-1:0]  status_lags
+  input  logic [ELEMENTS*LAG_BITS-1:0]  status_lags,
+  input  logic                          status_mbist_refused,
+  input  logic                          status_mbist_busy,
+  input  logic                          status_mbist_done,
+  input  logic [ELEMENTS+PARTITIONS-1:0] status_mbist_fail
 );
 
-  localparam int STATUS_BITS = ELEMENTS * LAG_BITS + 5 * 16 + 10;
+  localparam int MBIST_BITS = ELEMENTS + PARTITIONS + 2;
+  localparam int STATUS_BITS = ELEMENTS * LAG_BITS + 5 * 16 + 10 + MBIST_BITS;
 
   // word addresses
   localparam logic [9:0] ADDR_CTRL = 10'h000;
@@ -68,6 +74,8 @@ module apb_regs
   localparam logic [5:0] PAGE_LAG = 6'h04;
   localparam logic [9:0] ADDR_TRACE_SEL = 10'h050;
   localparam logic [9:0] ADDR_TRACE_DATA = 10'h051;
+  localparam logic [9:0] ADDR_MBIST_CTRL = 10'h054;
+  localparam logic [9:0] ADDR_MBIST_STATUS = 10'h055;
 
   function automatic logic [31:0] merge(input logic [31:0] value, input logic [31:0] data, input logic [3:0] strobe);
     logic [31:0] result;
@@ -169,7 +177,7 @@ module apb_regs
     command_write = 1'b0;
     status_read = 1'b0;
     case (word_addr)
-      ADDR_CTRL, ADDR_TRACE_SEL: begin
+      ADDR_CTRL, ADDR_TRACE_SEL, ADDR_MBIST_CTRL: begin
         writable = 1'b1;
         command_write = 1'b1;
       end
@@ -178,7 +186,8 @@ module apb_regs
         command_write = 1'b1;
         status_read = 1'b1;
       end
-      ADDR_UNPAIRED, ADDR_DISCARDED, ADDR_OVERRUN, ADDR_FRAME_COUNT, ADDR_PASS_CYCLES, ADDR_TRACE_DATA: begin
+      ADDR_UNPAIRED, ADDR_DISCARDED, ADDR_OVERRUN, ADDR_FRAME_COUNT, ADDR_PASS_CYCLES, ADDR_TRACE_DATA,
+      ADDR_MBIST_STATUS: begin
         status_read = 1'b1;
       end
       ADDR_LANES: ;
@@ -243,8 +252,12 @@ module apb_regs
   logic [15:0]            copy_frames;
   logic [15:0]            copy_pass_cycles;
   logic [ELEMENTS*LAG_BITS-1:0] copy_lags;
+  logic                   copy_mbist_busy;
+  logic                   copy_mbist_done;
+  logic [ELEMENTS+PARTITIONS-1:0] copy_mbist_fail;
 
-  assign {copy_lags, copy_pass_cycles, copy_frames, copy_overrun, copy_discarded, copy_unpaired, copy_live, copy_sticky} = status_copy;
+  assign {copy_mbist_busy, copy_mbist_done, copy_mbist_fail, copy_lags, copy_pass_cycles, copy_frames, copy_overrun,
+          copy_discarded, copy_unpaired, copy_live, copy_sticky} = status_copy;
 
   // read data
   logic [31:0] read_value;
@@ -268,6 +281,7 @@ module apb_regs
       ADDR_PIX_Z0: read_value[15:0] = pix_z0;
       ADDR_PIX_DZ: read_value[15:0] = pix_dz;
       ADDR_TRACE_SEL: read_value[11:0] = trace_sel;
+      ADDR_MBIST_STATUS: read_value = {copy_mbist_busy, copy_mbist_done, 10'd0, copy_mbist_fail};
       default: begin
         case (word_addr[9:4])
           PAGE_ELEM_X: read_value[15:0] = elem_x[element];
@@ -365,7 +379,8 @@ module apb_regs
   access_t     access_state;
   logic        clear_request;
   logic        snapshot_fresh;
-  logic [4:0]  clear_bits;
+  logic [5:0]  clear_bits;
+  logic        refused_hold;
   logic        trace_request_reg;
   logic [31:0] trace_hold;
 
@@ -384,7 +399,8 @@ module apb_regs
           if (access && !config_wait) begin
             if (!apb_pwrite && word_addr == ADDR_TRACE_DATA && !core_in_reset) begin
               access_state <= ACCESS_TRACE;
-            end else if (apb_pwrite && word_addr == ADDR_STATUS && !core_in_reset) begin
+            end else if (apb_pwrite && (word_addr == ADDR_STATUS || (word_addr == ADDR_MBIST_CTRL && apb_pwdata[0] && apb_pstrb[0]))
+                         && !core_in_reset) begin
               access_state <= ACCESS_CLEAR;
             end else begin
               apb_pready <= 1'b1;
@@ -405,7 +421,7 @@ module apb_regs
           end else if (clear_request && clear_ack_sync && status_take && snapshot_fresh) begin
             clear_request <= 1'b0;
             apb_pready <= 1'b1;
-            apb_pslverr <= 1'b0;
+            apb_pslverr <= clear_bits[5] && refused_hold;
             access_state <= ACCESS_IDLE;
           end
         end
@@ -442,10 +458,15 @@ module apb_regs
     end
   end
 
-  // the mask is loaded with the request and holds until the next one
+  // The mask is loaded with the request and holds until the next one. A memory test start
+  // travels as a clear with an empty mask and bit 5 set, and completes with the core's answer.
   always_ff @(posedge pclk) begin
     if (access_state == ACCESS_CLEAR && !clear_request && !clear_ack_sync) begin
-      clear_bits <= apb_pwdata[4:0] & {5{apb_pstrb[0]}};
+      if (word_addr == ADDR_MBIST_CTRL) begin
+        clear_bits <= 6'b10_0000;
+      end else begin
+        clear_bits <= {1'b0, apb_pwdata[4:0] & {5{apb_pstrb[0]}}};
+      end
     end
   end
 
@@ -537,7 +558,9 @@ module apb_regs
   );
 
   always_ff @(posedge hold_clk) begin
-    status_hold <= {status_lags, status_pass_cycles, status_frames, status_overrun, status_discarded, status_unpaired, status_live, status_sticky};
+    status_hold <= {status_mbist_busy, status_mbist_done, status_mbist_fail, status_lags, status_pass_cycles, status_frames,
+                    status_overrun, status_discarded, status_unpaired, status_live, status_sticky};
+    refused_hold <= status_mbist_refused;
   end
 
   // acknowledges follow their requests; the trace acknowledge waits for the bank word
@@ -571,7 +594,8 @@ module apb_regs
   end
 
   assign clear_valid = clear_request_sync && !clear_ack;
-  assign clear_mask = clear_bits;
+  assign clear_mask = clear_bits[4:0];
+  assign clear_start = clear_bits[5];
   assign trace_request = trace_request_sync && !trace_ack;
   assign trace_select = trace_sel;
 

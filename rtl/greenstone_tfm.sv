@@ -149,6 +149,7 @@ module greenstone_tfm
   logic [29*16-1:0]              cfg_words;
   logic                          clear_valid;
   logic [4:0]                    clear_mask;
+  logic                          clear_start;
   logic                          trace_request;
   logic [11:0]                   trace_select;
   logic                          trace_reply;
@@ -161,6 +162,11 @@ module greenstone_tfm
   logic [15:0]                   status_frames;
   logic [15:0]                   status_pass_cycles;
   logic [ELEMENTS*LAG_BITS-1:0]  status_lags;
+  logic                          status_mbist_refused;
+  logic                          mbist_start;
+  logic                          mbist_busy;
+  logic                          mbist_done;
+  logic [ELEMENTS+PARTITIONS-1:0] mbist_result;
 
   sequencer u_sequencer (
     .clk(clk),
@@ -207,6 +213,7 @@ module greenstone_tfm
     .cfg_words(cfg_words),
     .clear_valid(clear_valid),
     .clear_mask(clear_mask),
+    .clear_start(clear_start),
     .trace_request(trace_request),
     .trace_select(trace_select),
     .trace_reply(trace_reply),
@@ -218,7 +225,10 @@ module greenstone_tfm
     .status_overrun(status_overrun),
     .status_frames(status_frames),
     .status_pass_cycles(status_pass_cycles),
-    .status_lags(status_lags)
+    .status_lags(status_lags),
+    .status_mbist_refused(status_mbist_refused),
+    .mbist_start(mbist_start),
+    .mbist_busy(mbist_busy)
   );
 
   apb_regs u_apb_regs (
@@ -248,6 +258,7 @@ module greenstone_tfm
     .cfg_words(cfg_words),
     .clear_valid(clear_valid),
     .clear_mask(clear_mask),
+    .clear_start(clear_start),
     .trace_request(trace_request),
     .trace_select(trace_select),
     .trace_reply(trace_reply),
@@ -259,7 +270,47 @@ module greenstone_tfm
     .status_overrun(status_overrun),
     .status_frames(status_frames),
     .status_pass_cycles(status_pass_cycles),
-    .status_lags(status_lags)
+    .status_lags(status_lags),
+    .status_mbist_refused(status_mbist_refused),
+    .status_mbist_busy(mbist_busy),
+    .status_mbist_done(mbist_done),
+    .status_mbist_fail(mbist_result)
+  );
+
+  // memory test of the banks, and of the partitions through their own controllers
+  logic                      mbist_test;
+  logic                      mbist_access;
+  logic                      mbist_write;
+  logic [BANK_ADDR_BITS-1:0] mbist_addr;
+  logic                      mbist_value;
+  logic                      mbist_checker;
+  logic [ELEMENTS-1:0]       bank_fail;
+  logic                      part_mbist_start;
+  logic [PARTITIONS-1:0]     part_mbist_busy;
+  logic [PARTITIONS-1:0]     part_mbist_fail;
+
+  mbist_ctrl #(
+    .ADDR_BITS(BANK_ADDR_BITS),
+    .MEMORIES(ELEMENTS),
+    .REMOTES(PARTITIONS)
+  ) u_mbist (
+    .clk(clk),
+    .rst_n(sequencer_rst_n),
+    .scan_en(scan_en),
+    .start(mbist_start),
+    .busy(mbist_busy),
+    .done(mbist_done),
+    .result(mbist_result),
+    .test(mbist_test),
+    .access(mbist_access),
+    .write(mbist_write),
+    .addr(mbist_addr),
+    .value(mbist_value),
+    .checkerboard(mbist_checker),
+    .fail(bank_fail),
+    .remote_start(part_mbist_start),
+    .remote_busy(part_mbist_busy),
+    .remote_fail(part_mbist_fail)
   );
 
   // sample capture
@@ -422,13 +473,21 @@ module greenstone_tfm
   for (genvar b = 0; b < ELEMENTS; b++) begin : g_bank
     sample_bank u_bank (
       .clk(clk),
+      .rst_n(xbar_rst_n),
       .scan_en(scan_en),
       .enable(ram_enable[b]),
       .write(ram_write[b]),
       .read(ram_read[b]),
       .addr(ram_addr[b*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
       .wdata(ram_wdata[b*BANK_DATA_BITS +: BANK_DATA_BITS]),
-      .rdata(bank_rdata[b*BANK_DATA_BITS +: BANK_DATA_BITS])
+      .rdata(bank_rdata[b*BANK_DATA_BITS +: BANK_DATA_BITS]),
+      .test(mbist_test),
+      .test_access(mbist_access),
+      .test_write(mbist_write),
+      .test_addr(mbist_addr),
+      .test_value(mbist_value),
+      .test_checker(mbist_checker),
+      .test_fail(bank_fail[b])
     );
 
     assign bank_low[b*16 +: 16] = bank_rdata[b*BANK_DATA_BITS +: 16];
@@ -462,7 +521,10 @@ module greenstone_tfm
     .out_valid(part_out_valid[0]),
     .out_data(part_out_data[0*64 +: 64]),
     .out_last(part_out_last[0]),
-    .out_credit(part_out_credit[0])
+    .out_credit(part_out_credit[0]),
+    .mbist_start(part_mbist_start),
+    .mbist_busy(part_mbist_busy[0]),
+    .mbist_fail(part_mbist_fail[0])
   );
 
   tfm_partition u_partition_1 (
@@ -486,7 +548,10 @@ module greenstone_tfm
     .out_valid(part_out_valid[1]),
     .out_data(part_out_data[1*64 +: 64]),
     .out_last(part_out_last[1]),
-    .out_credit(part_out_credit[1])
+    .out_credit(part_out_credit[1]),
+    .mbist_start(part_mbist_start),
+    .mbist_busy(part_mbist_busy[1]),
+    .mbist_fail(part_mbist_fail[1])
   );
 
   tfm_partition u_partition_2 (
@@ -510,7 +575,10 @@ module greenstone_tfm
     .out_valid(part_out_valid[2]),
     .out_data(part_out_data[2*64 +: 64]),
     .out_last(part_out_last[2]),
-    .out_credit(part_out_credit[2])
+    .out_credit(part_out_credit[2]),
+    .mbist_start(part_mbist_start),
+    .mbist_busy(part_mbist_busy[2]),
+    .mbist_fail(part_mbist_fail[2])
   );
 
   tfm_partition u_partition_3 (
@@ -534,7 +602,10 @@ module greenstone_tfm
     .out_valid(part_out_valid[3]),
     .out_data(part_out_data[3*64 +: 64]),
     .out_last(part_out_last[3]),
-    .out_credit(part_out_credit[3])
+    .out_credit(part_out_credit[3]),
+    .mbist_start(part_mbist_start),
+    .mbist_busy(part_mbist_busy[3]),
+    .mbist_fail(part_mbist_fail[3])
   );
 
   // image output

@@ -2,18 +2,80 @@ module sample_bank
   import tfm_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      rst_n,
   input  logic                      scan_en,
   input  logic                      enable,
   input  logic                      write,
   input  logic                      read,
   input  logic [BANK_ADDR_BITS-1:0] addr,
   input  logic [BANK_DATA_BITS-1:0] wdata,
-  output logic [BANK_DATA_BITS-1:0] rdata
+  output logic [BANK_DATA_BITS-1:0] rdata,
+
+  // memory test command
+  input  logic                      test,
+  input  logic                      test_access,
+  input  logic                      test_write,
+  input  logic [BANK_ADDR_BITS-1:0] test_addr,
+  input  logic                      test_value,
+  input  logic                      test_checker,
+  output logic                      test_fail
 );
+
+  // test port registers at the SRAM
+  logic                      bist_clk;
+  logic                      bist_enable;
+  logic                      bist_access;
+  logic                      bist_write;
+  logic                      bist_read;
+  logic [BANK_ADDR_BITS-1:0] bist_addr;
+  logic                      bist_even;
+  logic                      bist_odd;
+  logic [1:0]                bist_expect_valid;
+  logic [1:0]                bist_expect_even;
+  logic [1:0]                bist_expect_odd;
+  logic                      bist_fail;
+  logic                      bist_mismatch;
+
+  clock_gate u_bist_gate (
+    .clk(clk),
+    .enable(test || bist_enable),
+    .test_enable(scan_en),
+    .gated_clk(bist_clk)
+  );
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_enable <= 1'b0;
+      bist_access <= 1'b0;
+      bist_write <= 1'b0;
+      bist_read <= 1'b0;
+      bist_expect_valid <= '0;
+      bist_fail <= 1'b0;
+    end else begin
+      bist_enable <= test;
+      bist_access <= test_access;
+      bist_write <= test_access && test_write;
+      bist_read <= test_access && !test_write;
+      bist_expect_valid <= {bist_expect_valid[0], bist_read};
+      bist_fail <= test && (bist_fail || (bist_expect_valid[1] && bist_mismatch));
+    end
+  end
+
+  // checkerboard bit i of word a is (i + a) mod 2 for the value 0
+  always_ff @(posedge bist_clk) begin
+    bist_addr <= test_addr;
+    bist_even <= test_value ^ (test_checker && test_addr[0]);
+    bist_odd <= test_value ^ (test_checker && !test_addr[0]);
+    bist_expect_even <= {bist_expect_even[0], bist_even};
+    bist_expect_odd <= {bist_expect_odd[0], bist_odd};
+  end
+
+  assign test_fail = bist_fail;
 
   logic [BANK_DATA_BITS-1:0] dout;
 
-  // A_DLY is tied high as the SRAM datasheet asks
+  // A_DLY is tied high as the SRAM datasheet asks. The test port shares the functional clock
+  // net and is released while scan_en is high, so shift sees the functional pins.
   RM_IHPSG13_1P_256x32_c2_bm_bist u_sram (
     .A_CLK(clk),
     .A_MEN(enable),
@@ -24,14 +86,14 @@ module sample_bank
     .A_DLY(1'b1),
     .A_DOUT(dout),
     .A_BM({BANK_DATA_BITS{1'b1}}),
-    .A_BIST_CLK(1'b0),
-    .A_BIST_EN(1'b0),
-    .A_BIST_MEN(1'b0),
-    .A_BIST_WEN(1'b0),
-    .A_BIST_REN(1'b0),
-    .A_BIST_ADDR('0),
-    .A_BIST_DIN('0),
-    .A_BIST_BM('0)
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_enable && !scan_en),
+    .A_BIST_MEN(bist_access),
+    .A_BIST_WEN(bist_write),
+    .A_BIST_REN(bist_read),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN({(BANK_DATA_BITS / 2){bist_odd, bist_even}}),
+    .A_BIST_BM({BANK_DATA_BITS{1'b1}})
   );
 
   // bank read register at the SRAM pins, nothing in between. The SRAM changes A_DOUT only
@@ -40,7 +102,7 @@ module sample_bank
   logic rdata_clk;
 
   always_ff @(posedge clk) begin
-    read_q <= enable && read;
+    read_q <= (enable && read) || bist_read;
   end
 
   clock_gate u_clock_gate (
@@ -53,5 +115,13 @@ module sample_bank
   always_ff @(posedge rdata_clk) begin
     rdata <= dout;
   end
+
+  // compare, its inputs held outside a test read so that functional reads leave it still
+  logic [BANK_DATA_BITS-1:0] bist_checked;
+  logic [BANK_DATA_BITS-1:0] bist_expected;
+
+  assign bist_checked = rdata & {BANK_DATA_BITS{bist_expect_valid[1]}};
+  assign bist_expected = {(BANK_DATA_BITS / 2){bist_expect_odd[1], bist_expect_even[1]}};
+  assign bist_mismatch = |(bist_checked ^ bist_expected);
 
 endmodule

@@ -57,6 +57,7 @@ module sequencer
   input  logic [29*16-1:0]              cfg_words,
   input  logic                          clear_valid,
   input  logic [4:0]                    clear_mask,
+  input  logic                          clear_start,
   input  logic                          trace_request,
   input  logic [11:0]                   trace_select,
   output logic                          trace_reply,
@@ -68,7 +69,12 @@ module sequencer
   output logic [15:0]                   status_overrun,
   output logic [15:0]                   status_frames,
   output logic [15:0]                   status_pass_cycles,
-  output logic [ELEMENTS*LAG_BITS-1:0]  status_lags
+  output logic [ELEMENTS*LAG_BITS-1:0]  status_lags,
+  output logic                          status_mbist_refused,
+
+  // memory test
+  output logic                          mbist_start,
+  input  logic                          mbist_busy
 );
 
   localparam int CFG_WORDS = 29;
@@ -168,7 +174,7 @@ module sequencer
 
     case (mode)
       OFF: begin
-        if (frame_enable) begin
+        if (frame_enable && !mbist_busy) begin
           next_mode = COPY_REQUEST;
           overrun = marker;
         end
@@ -496,8 +502,8 @@ module sequencer
   logic trace_busy;
   logic banks_idle;
 
-  // a held pair keeps its banks until its pass has run
-  assign banks_idle = !pass_held && (mode == IDLE || mode == WAIT_SECOND || mode == READOUT || (mode == OFF && !frame_enable));
+  // a held pair keeps its banks until its pass has run, and a memory test keeps all of them
+  assign banks_idle = !mbist_busy && !pass_held && (mode == IDLE || mode == WAIT_SECOND || mode == READOUT || (mode == OFF && !frame_enable));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -536,6 +542,21 @@ module sequencer
   assign trace_reply = trace_done && trace_busy;
   assign trace_result = trace_data;
 
+  // memory test start, taken only while the core is off and no test runs
+  logic mbist_allowed;
+  logic mbist_refused;
+
+  assign mbist_allowed = !frame_enable && mode == OFF && !mbist_busy;
+  assign mbist_start = clear_valid && clear_start && mbist_allowed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_refused <= 1'b0;
+    end else if (clear_valid && clear_start) begin
+      mbist_refused <= !mbist_allowed;
+    end
+  end
+
   // status to the register file
   assign status_sticky = {cadence_flag, incomplete_flag, overrun_flag, discarded_flag, unpaired_flag};
   assign status_live = {frame_enable, mode == READOUT, mode == PASS || pass_held, mode == WAIT_SECOND, mode == FIRST || mode == SECOND};
@@ -545,5 +566,6 @@ module sequencer
   assign status_frames = frame_count;
   assign status_pass_cycles = pass_cycles;
   assign status_lags = lag_value;
+  assign status_mbist_refused = mbist_refused;
 
 endmodule

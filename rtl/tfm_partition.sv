@@ -19,7 +19,10 @@ module tfm_partition (
   output logic                              out_valid,
   output logic [63:0]                       out_data,
   output logic                              out_last,
-  input  logic                              out_credit
+  input  logic                              out_credit,
+  input  logic                              mbist_start,
+  output logic                              mbist_busy,
+  output logic                              mbist_fail
 );
 
   localparam int LANES = tfm_pkg::LANES;
@@ -38,6 +41,7 @@ module tfm_partition (
   logic [3:0]  pass_tx_q;
   logic        read_start_q;
   logic        out_credit_q;
+  logic        mbist_start_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -45,11 +49,13 @@ module tfm_partition (
       pass_start_q <= 1'b0;
       read_start_q <= 1'b0;
       out_credit_q <= 1'b0;
+      mbist_start_q <= 1'b0;
     end else begin
       cfg_valid_q <= cfg_valid;
       pass_start_q <= pass_start;
       read_start_q <= read_start;
       out_credit_q <= out_credit;
+      mbist_start_q <= mbist_start;
     end
   end
 
@@ -162,6 +168,52 @@ module tfm_partition (
     .sum(sum)
   );
 
+  // memory test of the accumulator
+  logic       test;
+  logic       test_access;
+  logic       test_write;
+  logic [8:0] test_addr;
+  logic       test_value;
+  logic       test_checker;
+  logic       test_fail;
+  logic       test_busy;
+  logic       test_result;
+
+  mbist_ctrl #(
+    .ADDR_BITS(9),
+    .MEMORIES(1),
+    .REMOTES(0)
+  ) u_mbist (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .start(mbist_start_q),
+    .busy(test_busy),
+    .done(),
+    .result(test_result),
+    .test(test),
+    .access(test_access),
+    .write(test_write),
+    .addr(test_addr),
+    .value(test_value),
+    .checkerboard(test_checker),
+    .fail(test_fail),
+    .remote_start(),
+    .remote_busy(1'b0),
+    .remote_fail(1'b0)
+  );
+
+  // output port registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_busy <= 1'b0;
+      mbist_fail <= 1'b0;
+    end else begin
+      mbist_busy <= test_busy;
+      mbist_fail <= test_result;
+    end
+  end
+
   // accumulator and readout
   accumulator u_accumulator (
     .clk(clk),
@@ -176,7 +228,14 @@ module tfm_partition (
     .out_credit(out_credit_q),
     .out_valid(out_valid),
     .out_data(out_data),
-    .out_last(out_last)
+    .out_last(out_last),
+    .test(test),
+    .test_access(test_access),
+    .test_write(test_write),
+    .test_addr(test_addr),
+    .test_value(test_value),
+    .test_checker(test_checker),
+    .test_fail(test_fail)
   );
 
 endmodule
