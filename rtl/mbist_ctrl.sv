@@ -218,7 +218,9 @@ module mbist_ctrl #(
     end
 
     assign remote_all_finished = &remote_finished;
-    assign result = {remote_result, local_result};
+
+    // every fail bit shows with DONE, none while the partitions finish
+    assign result = {remote_result, local_result} & {(MEMORIES + REMOTES){done}};
   end else begin : g_local
     assign remote_start = 1'b0;
     assign remote_all_finished = 1'b1;
