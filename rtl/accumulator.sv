@@ -219,13 +219,18 @@ module accumulator (
     captured <= sram_dout;
   end
 
-  // compare, its inputs held outside a test read so that functional reads leave it still
-  logic [63:0] bist_checked;
-  logic [63:0] bist_expected;
+  // Compare, its inputs held outside a test read so that functional reads leave it still. The
+  // even bits all expect one value and the odd bits another, so each half is an AND or an OR.
+  logic [31:0] bist_checked_even;
+  logic [31:0] bist_checked_odd;
 
-  assign bist_checked = captured & {64{bist_expect_valid[1]}};
-  assign bist_expected = {32{bist_expect_odd[1], bist_expect_even[1]}};
-  assign bist_mismatch = |(bist_checked ^ bist_expected);
+  for (genvar i = 0; i < 32; i++) begin : g_checked
+    assign bist_checked_even[i] = captured[2*i] && bist_expect_valid[1];
+    assign bist_checked_odd[i] = captured[2*i+1] && bist_expect_valid[1];
+  end
+
+  assign bist_mismatch = (bist_expect_even[1] ? !(&bist_checked_even) : |bist_checked_even)
+                         || (bist_expect_odd[1] ? !(&bist_checked_odd) : |bist_checked_odd);
 
   // readout port
   logic beat_clk;

@@ -116,12 +116,17 @@ module sample_bank
     rdata <= dout;
   end
 
-  // compare, its inputs held outside a test read so that functional reads leave it still
-  logic [BANK_DATA_BITS-1:0] bist_checked;
-  logic [BANK_DATA_BITS-1:0] bist_expected;
+  // Compare, its inputs held outside a test read so that functional reads leave it still. The
+  // even bits all expect one value and the odd bits another, so each half is an AND or an OR.
+  logic [BANK_DATA_BITS/2-1:0] bist_checked_even;
+  logic [BANK_DATA_BITS/2-1:0] bist_checked_odd;
 
-  assign bist_checked = rdata & {BANK_DATA_BITS{bist_expect_valid[1]}};
-  assign bist_expected = {(BANK_DATA_BITS / 2){bist_expect_odd[1], bist_expect_even[1]}};
-  assign bist_mismatch = |(bist_checked ^ bist_expected);
+  for (genvar i = 0; i < BANK_DATA_BITS / 2; i++) begin : g_checked
+    assign bist_checked_even[i] = rdata[2*i] && bist_expect_valid[1];
+    assign bist_checked_odd[i] = rdata[2*i+1] && bist_expect_valid[1];
+  end
+
+  assign bist_mismatch = (bist_expect_even[1] ? !(&bist_checked_even) : |bist_checked_even)
+                         || (bist_expect_odd[1] ? !(&bist_checked_odd) : |bist_checked_odd);
 
 endmodule
