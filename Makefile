@@ -19,7 +19,8 @@ previous.clock = place
 previous.route = clock
 previous.eco = route
 stage_inputs.floorplan = flow/scan_swap.tcl flow/tfm_partition/pins.tcl flow/greenstone_tfm/pins.tcl
-stage_inputs.place = flow/scan_stitch.tcl flow/spares.tcl flow/reset_tree.tcl flow/test_registers.tcl
+stage_inputs.place = flow/scan_stitch.tcl flow/spares.tcl flow/reset_tree.tcl flow/memory_test.tcl
+stage_inputs.clock = flow/memory_test.tcl
 flow_common = flow/run.tcl flow/lib.tcl flow/grade.tcl tools/tools.mk
 # the period at which synthesis and layout close the core clock, the faster grade's
 LAYOUT_PERIOD := $(shell sed -n 's/^set ::PERIOD //p' flow/grade.tcl)

@@ -132,5 +132,5 @@ reason = "command words held while their request is synchronized into clk and un
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.status_hold", "u_apb_regs.trace_hold"]
-reason = "status and trace words held in clk while their acknowledge is synchronized into pclk"
+from = ["u_apb_regs.status_hold", "u_apb_regs.trace_hold", "u_apb_regs.refused_hold"]
+reason = "status and trace words, and the memory test start's answer, held in clk while their acknowledge is synchronized into pclk"

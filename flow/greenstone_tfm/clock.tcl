@@ -1,6 +1,9 @@
 source flow/greenstone_tfm/bands.tcl
 set_routing_layers -signal $routing_layers -clock $routing_layers
 
+source flow/memory_test.tcl
+set test_clock_srams [free_test_clock_pins]
+
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
@@ -192,6 +195,7 @@ delay_line clk [expr {$clk_line_x / double($dbu)}] [expr {$clk_line_y / double($
 set pclk_root [lindex [[[[ord::get_db_block] findBTerm pclk] getNet] getITerms] 0]
 lassign [[$pclk_root getInst] getLocation] x y
 delay_line pclk [expr {$x / $dbu}] [expr {$y / $dbu}]
+tie_test_clock_pins $test_clock_srams
 
 join_fences
 keep_off_blocks

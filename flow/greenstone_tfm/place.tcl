@@ -26,7 +26,7 @@ foreach sram [[ord::get_db_block] getInsts] {
     }
   }
 }
-source flow/test_registers.tcl
+source flow/memory_test.tcl
 set test_registers [place_test_registers [expr {3 * $row_height}] [expr {2 * $row_height}]]
 detailed_placement
 foreach flop [concat $read_registers $test_registers] {

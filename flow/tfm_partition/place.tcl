@@ -25,7 +25,7 @@ foreach memory [$block_db getInsts] {
     }
   }
 }
-source flow/test_registers.tcl
+source flow/memory_test.tcl
 set test_registers [place_test_registers [expr {$halo + 2 * $row_height}] [expr {$halo + $row_height}]]
 detailed_placement
 foreach flop [concat $read_registers $test_registers] {

@@ -33,3 +33,26 @@ proc place_test_registers {below above} {
   }
   return $placed
 }
+
+# A_BIST_CLK stays off the tree builder's sinks, so that the builder sees each SRAM once, as it
+# did before the memory test, and joins A_CLK's net once the tree stands. The two pins lie 1.5 um
+# apart, so they share A_CLK's leaf and no skew between them can give an edge when A_BIST_EN
+# switches the macro's clock.
+proc free_test_clock_pins {} {
+  set freed {}
+  foreach sram [[ord::get_db_block] getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    set iterm [$sram findITerm A_BIST_CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    $iterm disconnect
+    lappend freed $sram
+  }
+  return $freed
+}
+
+proc tie_test_clock_pins {srams} {
+  foreach sram $srams {
+    [$sram findITerm A_BIST_CLK] connect [[$sram findITerm A_CLK] getNet]
+  }
+  puts "clock: A_BIST_CLK of [llength $srams] SRAMs on the net of their A_CLK"
+}
