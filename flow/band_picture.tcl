@@ -31,23 +31,17 @@ foreach {name master orient} [list lower_banks $bank_sram MX upper_banks $bank_s
 }
 set bands [lsort -integer -index 1 $bands]
 
-# One highlight group a band, with both bank rows in one, then the memory test's cells, whatever
-# their band, and the SRAMs last.
-set group 0
+# A highlight group for each band, both bank rows in one, and the memory test's cells in red
+# whatever their band, since the crossbar channel's magenta and the central channel's cyan
+# surround them. The SRAMs come last.
+set colour {capture 0 lower_banks 1 upper_banks 1 central 2 crossbar 3 north 5 partitions 6}
+set test_group 4
+set sram_group 7
 foreach band $bands {
-  set name [lindex $band 0]
-  if {$name eq "upper_banks" && [dict exists $colour lower_banks]} {
-    dict set colour $name [dict get $colour lower_banks]
-    continue
+  if {![dict exists $colour [lindex $band 0]]} {
+    puts "PICTURE-FAIL no highlight group for the band [lindex $band 0]"
+    exit 1
   }
-  dict set colour $name $group
-  incr group
-}
-set test_group $group
-set sram_group [expr {$group + 1}]
-if {$sram_group > 7} {
-  puts "PICTURE-FAIL [llength $bands] bands need [expr {$sram_group + 1}] highlight groups, and there are 8"
-  exit 1
 }
 
 # The partition's abstract hides its SRAM, so the picture alone places a copy of it in each partition,
@@ -128,10 +122,10 @@ foreach band [lreverse $bands] {
   set label_y [expr {min(($low + $high) / 2.0 / $dbu, $label_y - 90)}]
   gui::add_label [expr {$east + 360}] $label_y [dict get $titles $name]
 }
-gui::add_label [expr {$east + 360}] -30 "memory test (own colour)"
+gui::add_label [expr {$east + 360}] -75 "memory test (red)"
 
 # cells and blocks alone: no routing, supply straps or pins
-set area [list 0 -60 [expr {$east + 720}] $north]
+set area [list 0 -110 [expr {$east + 720}] $north]
 save_image -area $area -width $::env(PICTURE_WIDTH) -display_option {Layers/* false} \
   -display_option {{Shape Types/Pins} false} $::env(PICTURE)
 exit
