@@ -27,8 +27,8 @@ set_output_delay {*}$outside -max 16.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # functional ports keep their shares of the cycle
-set functional [get_ports {column_id* cfg_* pass_start pass_first pass_tx* bank_data* read_start out_credit rst_n}]
+set functional [get_ports {column_id* cfg_* pass_start pass_first pass_tx* mbist_start bank_data* read_start out_credit rst_n}]
 set_input_delay {*}$outside -max 20.0 $functional
 set_input_delay {*}$outside -min 0.0 $functional
-set_output_delay {*}$outside -max 20.0 [get_ports {bank_addr* pass_busy out_valid out_data* out_last}]
-set_output_delay {*}$outside -min 0.0 [get_ports {bank_addr* pass_busy out_valid out_data* out_last}]
+set_output_delay {*}$outside -max 20.0 [get_ports {bank_addr* pass_busy mbist_busy mbist_fail out_valid out_data* out_last}]
+set_output_delay {*}$outside -min 0.0 [get_ports {bank_addr* pass_busy mbist_busy mbist_fail out_valid out_data* out_last}]
