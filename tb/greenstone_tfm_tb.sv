@@ -374,6 +374,7 @@ module greenstone_tfm_tb;
       3: img_ready <= img_valid === 1'b1 && random_range(0, 2) != 0;
       // a sink that holds the image's last beat
       4: img_ready <= !(img_valid === 1'b1 && img_last === 1'b1);
+      5: img_ready <= 1'b0;
       default: img_ready <= 1'b1;
     endcase
   end
@@ -2138,6 +2139,120 @@ module greenstone_tfm_tb;
     end
   endtask
 
+  // FRAME_EN set and cleared in a pass or a stalled readout (design review M2)
+
+  localparam int TOGGLE_READ_PCLK = 24;
+
+  bit toggle_read_done;
+
+  task automatic toggle_frame_enable();
+    apb_write(CTRL, 32'h1);
+    apb_write(CTRL, 32'h0);
+    apb_write(CTRL, 32'h1);
+    apb_write(CTRL, 32'h0);
+  endtask
+
+  // The bound counts from the first image beat when after_pass is set, since the read must wait
+  // for the pass and the readout's first beat follows the pass's end. A readout holds no trace
+  // read, so otherwise it counts from the read's start, right after the last CTRL write.
+  task automatic toggled_trace_read(bit after_pass, string where, output logic [31:0] data);
+    longint limit;
+    longint from_pclk;
+    longint done_pclk;
+    toggle_read_done = 1'b0;
+    from_pclk = pclk_cycle;
+    fork
+      begin
+        trace_read(6, 41, data);
+        done_pclk = pclk_cycle;
+        toggle_read_done = 1'b1;
+      end
+      begin
+        limit = clk_cycle + 20000;
+        while (after_pass && img_valid !== 1'b1 && !toggle_read_done) begin
+          if (clk_cycle > limit) begin
+            fatal($sformatf("no image beat after the pass %s", where));
+          end
+          @(negedge clk);
+        end
+        from_pclk = pclk_cycle;
+        for (int count = 0; count < TOGGLE_READ_PCLK && !toggle_read_done; count++) begin
+          @(negedge pclk);
+        end
+        if (!toggle_read_done) begin
+          fatal($sformatf("M2: trace read after FRAME_EN was set and cleared %s did not complete within %0d pclk cycles of %s",
+                          where, TOGGLE_READ_PCLK, after_pass ? "the pass's end" : "the last CTRL write"));
+        end
+      end
+    join
+    $display("trace read after FRAME_EN was set and cleared %s: done %0d pclk cycles after %s", where,
+             done_pclk - from_pclk, after_pass ? "the first image beat" : "the last CTRL write");
+  endtask
+
+  task automatic wait_free_image(string where);
+    longint limit;
+    limit = clk_cycle + 120000;
+    while (image_beat < 2048) begin
+      if (clk_cycle > limit) begin
+        fatal($sformatf("image %s stopped at beat %0d", where, image_beat));
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // after the readout the block is stopped with no frame start pending, and the bank holds the word
+  task automatic toggled_outcome(logic [31:0] data, string where);
+    logic [31:0] again;
+    wait_idle();
+    apb_expect(STATUS, 32'h0, 32'h1F00, $sformatf(" after FRAME_EN was set and cleared %s", where));
+    trace_read(6, 41, again);
+    if (again !== data) begin
+      fail($sformatf("bank 6 word 41 reads %h once idle, %h during the readout %s", again, data, where));
+    end
+  endtask
+
+  task automatic frame_enable_toggles();
+    logic [31:0] data;
+    image_free = 1'b1;
+
+    // in a pass of index 15
+    ready_mode = 0;
+    image_beat = 0;
+    fire(1'b0, 4'd15, 0, 0);
+    wait_capture();
+    fire(1'b1, 4'd15, 1, 0);
+    wait_capture();
+    apb_expect(STATUS, 32'h1400, 32'h1F00, " in the pass");
+    toggle_frame_enable();
+    toggled_trace_read(1'b1, "in a pass", data);
+    wait_free_image("after FRAME_EN was set and cleared in a pass");
+    toggled_outcome(data, "in a pass");
+
+    // in a readout held at its first beat
+    apb_write(CTRL, 32'h1);
+    wait_clk(200);
+    ready_mode = 5;
+    image_beat = 0;
+    fire(1'b0, 4'd15, 0, 0);
+    wait_capture();
+    fire(1'b1, 4'd15, 1, 0);
+    wait_capture();
+    while (img_valid !== 1'b1) begin
+      @(negedge clk);
+    end
+    settle();
+    apb_expect(STATUS, 32'h1800, 32'h1F00, " in a readout with img_ready low");
+    toggle_frame_enable();
+    toggled_trace_read(1'b0, "in a readout with img_ready low", data);
+    if (image_beat != 0 || img_valid !== 1'b1) begin
+      fail("the held readout moved during the trace read");
+    end
+    ready_mode = 0;
+    wait_free_image("after FRAME_EN was set and cleared in a held readout");
+    toggled_outcome(data, "in a readout with img_ready low");
+    image_free = 1'b0;
+  endtask
+
   task automatic run_test(string name);
     string part;
     if (!$value$plusargs("part=%s", part)) begin
@@ -2145,9 +2260,14 @@ module greenstone_tfm_tb;
     end
     case (name)
       "workload": workload();
-      "lag", "edges", "markers", "cadence", "stalls": begin
+      "lag", "edges", "markers", "cadence": begin
         load_case(name);
         run_script(0);
+      end
+      "stalls": begin
+        load_case(name);
+        run_script(0);
+        frame_enable_toggles();
       end
       "registers": begin
         registers();
