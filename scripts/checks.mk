@@ -322,7 +322,7 @@ checks-%:
 # fails with the expected fault.
 BAD = $(CHECKS)/bad
 BAD_CASES = insertion flat-timing tm2 power-sources floorplan-top scan spares constrained xprop bench-four-state equiv-greenstone_tfm grades \
-  copy-sweep phase-sweeps
+  copy-sweep phase-sweeps pending-start
 
 .PHONY: check-scripts-fail $(addprefix bad-,$(BAD_CASES))
 check-scripts-fail:
@@ -451,6 +451,23 @@ PHASE_SWEEPS_BAD_RUN = +test=registers,+status_clear,+phase_sweeps=0
 bad-phase-sweeps:
 	! { $(call bench_four_state,$(call design_files,greenstone_tfm),$(BAD)/phase_sweeps,$(PHASE_SWEEPS_BAD_RUN),,$(call bench_period,greenstone_tfm-133mhz)) ; } > $(BAD)/phase_sweeps.txt
 	grep -q "FAIL .*no UNPAIRED event fell in the clear's own cycle" $(BAD)/phase_sweeps/test-registers_status_clear_phase_sweeps-0.log
+
+# release 1.5's sequencer, whose pending frame start outlives FRAME_EN, against the run stalls
+PENDING_SEQUENCER = $(BAD)/pending_start/rtl/sequencer.sv
+PENDING_FIXED = start_pending <= !enter_copy && frame_enable && (start_pending || enable_rise);
+PENDING_OLD = start_pending <= enter_copy ? 1'b0 : start_pending || enable_rise;
+PENDING_RUN = +test=stalls,+seed=3
+$(PENDING_SEQUENCER): rtl/sequencer.sv
+	mkdir -p $(dir $@)
+	test "$$(grep -c -F '$(PENDING_FIXED)' $<)" -eq 1
+	sed 's/$(PENDING_FIXED)/$(subst ','"'"',$(PENDING_OLD))/' $< > $@
+	test "$$(grep -c -F "$(PENDING_OLD)" $@)" -eq 1
+	! cmp -s $< $@
+
+bad-pending-start: $(PENDING_SEQUENCER)
+	! { $(call bench_four_state,$(patsubst rtl/sequencer.sv,$(PENDING_SEQUENCER),$(call design_files,greenstone_tfm)),$(BAD)/pending_start,$(PENDING_RUN)) ; } > $(BAD)/pending_start.txt
+	grep -q '^$(PENDING_RUN): FAIL' $(BAD)/pending_start.txt
+	grep -q 'FAIL .*M2: trace read after FRAME_EN was set and cleared in a pass' $(BAD)/pending_start/test-stalls_seed-3.log
 
 # The top's netlist against RTL whose LANES register reads 3 must be found unequal (exit 1), not merely
 # unproved. Against the sequencer above the checker gives no answer (exit 2) in its budget, because the
