@@ -932,7 +932,93 @@ def resets():
     return case
 
 
-CASES = [workload, lag, edges, markers, cadence, stalls, registers, resets]
+# stuck bits of the memory test, by set: (memory, word, bit, value), memory 16 + p being the
+# accumulator of partition p; set 0 has none. The banks' bits differ from the word that the test
+# leaves, so a trace read shows them.
+MBIST_FAULTS = [
+    [],
+    [(5, 77, 12, 0), (18, 511, 63, 1)],
+    [(10, 0, 30, 1), (17, 256, 32, 0)],
+]
+
+
+def mbist_tables(case):
+    """Each stuck bit with its set, the words that hold the checkerboard's 0 word after the test
+    and the faulty word's low 32 bits then, and the expected MBIST_STATUS of each set."""
+    faults = []
+    statuses = []
+    for number, plants in enumerate(MBIST_FAULTS):
+        status = tfm.mbist_status({memory: (word, bit, value) for memory, word, bit, value in plants})
+        statuses.append(status)
+        for memory, word, bit, value in plants:
+            words, bits = tfm.memory_shape(memory)
+            left = tfm.test_words(memory, (word, bit, value))
+            kept = sum(left[a] == tfm.background_word(True, a, 0, bits) for a in range(words))
+            faults.append((number << 88) | (memory << 80) | (word << 64) | (bit << 56) | (value << 48) | (kept << 32)
+                          | (left[word] & 0xFFFFFFFF))
+            print(f"  set {number}: memory {memory} word {word} bit {bit} stuck at {value}, "
+                  f"{kept} of {words} words left as the checkerboard")
+        print(f"  set {number}: MBIST_STATUS {status:08x}")
+    with open(os.path.join(ROOT, case.name, "faults.hex"), "w") as handle:
+        handle.write(HEADER)
+        for word in faults:
+            handle.write(f"{word:024x}\n")
+    with open(os.path.join(ROOT, case.name, "status.hex"), "w") as handle:
+        handle.write(HEADER)
+        for status in statuses:
+            handle.write(f"{status:08x}\n")
+
+
+class MbistScenario(Scenario):
+    def save(self):
+        super().save()
+        mbist_tables(self)
+
+
+def mbist():
+    case = MbistScenario("mbist")
+    first, second = echo_pair(15, RESET_LAGS, 1300)
+    settings = imaging_config(lag_init=RESET_LAGS)
+
+    # program, leaving FRAME_EN at 0
+    case.section(0)
+    case.configure(settings)
+
+    # a frame of index 15 alone, enabled by the section
+    case.section(1)
+    prime(case, settings, enable=False)
+    case.write(CTRL, 1)
+    case.pair(15, first, second, phases=(1, 2))
+
+    # the same frame, started at the end of a test
+    case.section(2)
+    prime(case, settings)
+    case.pair(15, first, second, phases=(2, 0))
+
+    # the same pair up to its pass, with its image armed
+    case.section(3)
+    prime(case, settings)
+    case.fire(0, 15, first, phase=0)
+    case.wait_capture()
+    case.fire(1, 15, second, phase=1)
+    case.wait_capture()
+
+    # bank words that a test leaves
+    case.section(4)
+    prime(case, settings, enable=False)
+    case.block.memory_test()
+    for e, first_word in ((0, 0), (6, 32), (9, 120), (15, 240)):
+        case.trace(e, first_word, 16)
+
+    # a first capture in progress
+    case.section(5)
+    prime(case, settings)
+    case.fire(0, 15, first, phase=0)
+    case.wait_beats(120)
+    return case
+
+
+CASES = [workload, lag, edges, markers, cadence, stalls, registers, resets, mbist]
 
 
 def main():

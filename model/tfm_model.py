@@ -29,6 +29,8 @@ LAG_INIT = 0x0C0
 LAG = 0x100
 TRACE_SEL = 0x140
 TRACE_DATA = 0x144
+MBIST_CTRL = 0x150
+MBIST_STATUS = 0x154
 
 CONFIG_REGISTERS = (
     [CONFIG, GATE, T0, PIX_X0, PIX_DX, PIX_Z0, PIX_DZ]
@@ -190,6 +192,84 @@ def image_beats(image):
             high = image[c][2 * i + 1] & 0xFFFFFFFF
             beats.append((high << 32) | low)
     return beats
+
+
+# memory test
+
+BANK_WORDS = 256
+BANK_BITS = 32
+ACCUMULATOR_WORDS = 512
+ACCUMULATOR_BITS = 64
+PARTITIONS = 4
+MEMORIES = ELEMENTS + PARTITIONS
+MBIST_DONE = 1 << 30
+MBIST_BUSY = 1 << 31
+
+# March C-: (address order, operations), each operation a read or write of the 0 or 1 word
+MARCH_C_MINUS = [
+    ("up", [("w", 0)]),
+    ("up", [("r", 0), ("w", 1)]),
+    ("up", [("r", 1), ("w", 0)]),
+    ("down", [("r", 0), ("w", 1)]),
+    ("down", [("r", 1), ("w", 0)]),
+    ("up", [("r", 0)]),
+]
+
+
+def memory_shape(memory):
+    """Words and bits of memory m: sample bank m, or the accumulator of partition m - 16."""
+    return (BANK_WORDS, BANK_BITS) if memory < ELEMENTS else (ACCUMULATOR_WORDS, ACCUMULATOR_BITS)
+
+
+def background_word(checkerboard, address, value, bits):
+    """The 0 or 1 word at an address; the checkerboard's 0 word has bit i set where i + address is odd."""
+    ones = (1 << bits) - 1
+    zero = sum(1 << i for i in range(bits) if (i + address) % 2) if checkerboard else 0
+    return zero ^ (ones if value else 0)
+
+
+def march(words, bits, fault=None, start=None):
+    """Runs March C- with the solid and then the checkerboard background over one memory whose
+    fault, if any, is a bit stuck at a value (word, bit, value), forced after every operation.
+    Returns whether any read differed from its expected word, and the words left behind."""
+    memory = list(start) if start is not None else [0] * words
+
+    def stick():
+        if fault is not None:
+            word, bit, value = fault
+            memory[word] = memory[word] & ~(1 << bit) | (value << bit)
+
+    failed = False
+    stick()
+    for checkerboard in (False, True):
+        for order, operations in MARCH_C_MINUS:
+            addresses = range(words) if order == "up" else range(words - 1, -1, -1)
+            for address in addresses:
+                for kind, value in operations:
+                    expected = background_word(checkerboard, address, value, bits)
+                    if kind == "w":
+                        memory[address] = expected
+                        stick()
+                    elif memory[address] != expected:
+                        failed = True
+    return failed, memory
+
+
+def mbist_status(faults):
+    """MBIST_STATUS after a test, for stuck bits given as {memory: (word, bit, value)}."""
+    status = MBIST_DONE
+    for memory, fault in faults.items():
+        words, bits = memory_shape(memory)
+        failed, _ = march(words, bits, fault)
+        if failed:
+            status |= 1 << memory
+    return status
+
+
+def test_words(memory, fault=None):
+    """The words that a test leaves in a memory."""
+    words, bits = memory_shape(memory)
+    return march(words, bits, fault)[1]
 
 
 # marker rules and frames
@@ -404,6 +484,12 @@ class Block:
             self.sticky |= STICKY_INCOMPLETE
         self.readout = image_beats(self.accumulator)
         return self.readout
+
+    def memory_test(self):
+        """A memory test from the stopped block; every bank then holds the checkerboard's 0 word."""
+        assert self.state == IDLE and not self.frame_enable
+        self.banks = [test_words(e) for e in range(ELEMENTS)]
+        self.banks_known = True
 
     def idle(self):
         """Ends the running pass and readout."""
