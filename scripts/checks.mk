@@ -170,8 +170,9 @@ $(foreach block,tfm_partition greenstone_tfm,$(eval $(call spares_rules,$(block)
 
 # scan shift simulation of the final netlists, with cell models written from Liberty
 SCAN_CELLS = $(CHECKS)/scan_cells.v
-SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(foreach sram,$(SRAM_PARTITION) $(SRAM_TOP),$(KIT)/sg13g2_sram/verilog/$(sram).v)
+# the project's SRAM models, which sign-off's bench also takes, carry the testbench's faults and
+# check the A_BIST_EN rule
+SRAM_MODELS = tb/sram_models.sv
 scan_inner.greenstone_tfm = --inner-stitch build/tfm_partition/logs/place.log
 
 $(SCAN_CELLS):

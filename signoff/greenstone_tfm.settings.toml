@@ -4,11 +4,14 @@
 # period, the partition's sign-off report of the same grade, and its goals.
 patience = 4
 
+# the project's SRAM models carry the testbench's stuck bits and check the A_BIST_EN rule
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 # The top is fed at both ends of each TopMetal2 strap, where the strap meets the west and the
 # east die edge; the points are those that the power grid stage writes.

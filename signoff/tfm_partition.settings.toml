@@ -9,10 +9,12 @@ gds = "build/tfm_partition/final/tfm_partition.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 # the bench runs the partition where it stands in the top, beside the sample banks
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[allow]]
 what = "unread_input"

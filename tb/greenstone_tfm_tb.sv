@@ -159,6 +159,10 @@ module greenstone_tfm_tb;
       return;
     end
     finished = 1'b1;
+    if (sram_faults::rule_errors > 0) begin
+      errors++;
+      $display("FAIL %t: %0d breaches of the A_BIST_EN rule at the SRAM pins", $realtime, sram_faults::rule_errors);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2283,6 +2287,13 @@ module greenstone_tfm_tb;
     endcase
   endtask
 
+  // the SRAM models check the A_BIST_EN rule while rst_n is high
+  bit rule_armed = 1'b0;
+
+  always @(rst_n or rule_armed) begin
+    sram_faults::rule_on = rule_armed && rst_n === 1'b1;
+  end
+
   longint watchdog_ns = 30_000_000;
 
   initial begin
@@ -2309,6 +2320,7 @@ module greenstone_tfm_tb;
     #1.0;
     rst_n = 1'b0;
     presetn = 1'b0;
+    rule_armed = 1'b1;
     #1.0;
     test_mode = 1'b0;
     power_on();
