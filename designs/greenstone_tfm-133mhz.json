@@ -35,7 +35,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=lag", "+test=edges", "+test=markers", "+test=cadence", "+test=stalls +seed=3", "+test=registers +status_clear", "+test=resets +part=core", "+test=resets +part=core_sweep", "+test=resets +part=apb", "+test=resets +part=apb_sweep", "+test=resets +part=both +seed=5"]
+    "plusargs": ["+test=workload", "+test=lag", "+test=edges", "+test=markers", "+test=cadence +mbist", "+test=stalls +seed=3", "+test=registers +status_clear", "+test=resets +part=core", "+test=resets +part=core_sweep", "+test=resets +part=apb", "+test=resets +part=apb_sweep", "+test=resets +part=both +seed=5"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tfm_model.py",

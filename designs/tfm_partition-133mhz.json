@@ -43,7 +43,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_partition_0",
-    "plusargs": ["+test=workload", "+test=lag", "+test=edges", "+test=markers", "+test=cadence", "+test=stalls +seed=3", "+test=registers +status_clear", "+test=resets +part=core", "+test=resets +part=core_sweep", "+test=resets +part=apb", "+test=resets +part=apb_sweep", "+test=resets +part=both +seed=5"]
+    "plusargs": ["+test=workload", "+test=lag", "+test=edges", "+test=markers", "+test=cadence +mbist", "+test=stalls +seed=3", "+test=registers +status_clear", "+test=resets +part=core", "+test=resets +part=core_sweep", "+test=resets +part=apb", "+test=resets +part=apb_sweep", "+test=resets +part=both +seed=5"]
   },
   "spec": "doc/interface.rst",
   "model": null,

@@ -471,6 +471,9 @@ module greenstone_tfm_tb;
   // end, so its limit counts from the last marker.
   bit marker_since = 1'b0;
 
+  // a memory test holds a trace read for up to its whole length, which the mbist run allows for
+  int trace_quiet_limit = APB_TIMEOUT;
+
   always @(posedge clk) begin
     if (fire_valid) begin
       marker_since <= 1'b1;
@@ -527,7 +530,7 @@ module greenstone_tfm_tb;
         quiet = 0;
         marker_since = 1'b0;
       end
-      if (quiet > APB_TIMEOUT) begin
+      if (quiet > (!write && address == TRACE_DATA ? trace_quiet_limit : APB_TIMEOUT)) begin
         fatal($sformatf("apb access to %h got no apb_pready in %0d pclk cycles", address, waits));
       end
     end
@@ -919,12 +922,18 @@ module greenstone_tfm_tb;
     image_armed = 1'b0;
   endtask
 
+  // what bank 0 and the accumulator of partition 0 did at the clk edge before the last reset's fall
+  int fall_bank_access;
+  int fall_accumulator_access;
+
   // holds rst_n low for the specified minimum, 12 clk and 4 pclk rising edges
   task automatic core_reset();
     longint clk_start;
     longint pclk_start;
     @(negedge clk);
     $display("%t: rst_n falls", $realtime);
+    fall_bank_access = sram_faults::latest_access[0];
+    fall_accumulator_access = sram_faults::latest_access[16];
     rst_n = 1'b0;
     abort_image();
     feed_block = NO_BLOCK;
@@ -2257,6 +2266,429 @@ module greenstone_tfm_tb;
     image_free = 1'b0;
   endtask
 
+  // memory test
+
+  localparam logic [11:0] MBIST_CTRL = 12'h150;
+  localparam logic [11:0] MBIST_STATUS = 12'h154;
+  localparam logic [31:0] MBIST_BUSY = 32'h8000_0000;
+  localparam logic [31:0] MBIST_DONE = 32'h4000_0000;
+  localparam int MEMORIES = 20;
+  localparam int MBIST_ACCESS_LIMIT = 40;
+  // March C- with both backgrounds over the accumulators' 512 words, and the start and end
+  localparam int MBIST_CYCLES_MAX = 2 * 10 * 512 + 64;
+  localparam int FAULTS_KEPT = 16;
+
+  logic [95:0] fault_table [FAULTS_KEPT];
+  logic [31:0] status_table [4];
+  longint mbist_started;
+  int mbist_figure = 0;
+
+  function automatic int memory_words(int memory);
+    return memory < 16 ? 256 : 512;
+  endfunction
+
+  task automatic load_mbist_tables();
+    for (int i = 0; i < FAULTS_KEPT; i++) begin
+      fault_table[i] = '1;
+    end
+    $readmemh("tests/cases/mbist/faults.hex", fault_table);
+    $readmemh("tests/cases/mbist/status.hex", status_table);
+  endtask
+
+  // one START write; its access phase is bounded whether it is taken or refused
+  task automatic mbist_start(bit taken, string where);
+    apb_access(1'b1, MBIST_CTRL, 32'h1, 4'hF);
+    if (taken) begin
+      mbist_started = clk_cycle;
+    end
+    if (apb_aborted) begin
+      return;
+    end
+    if (apb_waits + 1 > MBIST_ACCESS_LIMIT) begin
+      fail($sformatf("START %s: access phase of %0d pclk cycles", where, apb_waits + 1));
+    end
+    if (apb_error !== !taken) begin
+      fail($sformatf("START %s: apb_pslverr %b, expected %b", where, apb_error, !taken));
+    end
+  endtask
+
+  // a test from the stopped block, with the stuck bits of one set, up to its first status read
+  task automatic mbist_begin(int set, string where);
+    logic [31:0] value;
+    sram_faults::clear_faults();
+    for (int i = 0; i < FAULTS_KEPT; i++) begin
+      if (fault_table[i][95:88] == 8'(set)) begin
+        sram_faults::plant(int'(fault_table[i][87:80]), int'(fault_table[i][79:64]), int'(fault_table[i][63:56]),
+                           fault_table[i][48]);
+      end
+    end
+    sram_faults::clear_counts();
+    mbist_start(1'b1, where);
+    apb_read(MBIST_STATUS, value);
+    if (value !== MBIST_BUSY) begin
+      fail($sformatf("MBIST_STATUS reads %h on the first read after a START %s, expected BUSY alone", value, where));
+    end
+  endtask
+
+  // polls until DONE, then judges the result and every SRAM's March at its pins
+  task automatic mbist_end(int set, string where);
+    logic [31:0] value;
+    longint limit;
+    int kept;
+    limit = mbist_started + MBIST_CYCLES_MAX + 2000;
+    forever begin
+      apb_read(MBIST_STATUS, value);
+      if (value[30] === 1'b1) begin
+        break;
+      end
+      if (value !== MBIST_BUSY) begin
+        fail($sformatf("MBIST_STATUS reads %h during a test %s", value, where));
+      end
+      if (clk_cycle > limit) begin
+        fatal($sformatf("memory test %s not done after %0d cycles", where, clk_cycle - mbist_started));
+      end
+    end
+    mbist_figure = int'(clk_cycle - mbist_started);
+    $display("memory test %s: MBIST_STATUS %h after %0d cycles", where, value, mbist_figure);
+    if (value !== status_table[set]) begin
+      fail($sformatf("memory test %s: MBIST_STATUS %h, expected %h", where, value, status_table[set]));
+    end
+    if (mbist_figure > MBIST_CYCLES_MAX + 200) begin
+      fail($sformatf("memory test %s took %0d cycles", where, mbist_figure));
+    end
+    for (int m = 0; m < MEMORIES; m++) begin
+      kept = memory_words(m);
+      for (int i = 0; i < FAULTS_KEPT; i++) begin
+        if (fault_table[i][95:88] == 8'(set) && int'(fault_table[i][87:80]) == m) begin
+          kept = int'(fault_table[i][47:32]);
+        end
+      end
+      if (sram_faults::bist_reads[m] != 10 * memory_words(m) || sram_faults::bist_writes[m] != 10 * memory_words(m)
+          || sram_faults::enable_changes[m] != 2 || sram_faults::checker_words[m] != kept) begin
+        fail($sformatf("memory test %s: memory %0d saw %0d reads, %0d writes and %0d A_BIST_EN changes, and kept %0d words of the checkerboard, expected %0d, %0d, 2 and %0d",
+                       where, m, sram_faults::bist_reads[m], sram_faults::bist_writes[m], sram_faults::enable_changes[m],
+                       sram_faults::checker_words[m], 10 * memory_words(m), 10 * memory_words(m), kept));
+      end
+    end
+    sram_faults::clear_faults();
+  endtask
+
+  // no START reached an SRAM
+  task automatic no_test_ran(string where);
+    for (int m = 0; m < MEMORIES; m++) begin
+      if (sram_faults::bist_reads[m] + sram_faults::bist_writes[m] + sram_faults::enable_changes[m] != 0) begin
+        fail($sformatf("memory %0d saw a test after a START %s", m, where));
+        break;
+      end
+    end
+  endtask
+
+  // a START that the core must refuse leaves MBIST_STATUS and every SRAM as they were
+  task automatic mbist_refused(string where, bit running = 1'b0);
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    apb_read(MBIST_STATUS, status_before);
+    if (!running) begin
+      sram_faults::clear_counts();
+    end
+    mbist_start(1'b0, where);
+    wait_clk(40);
+    settle();
+    apb_read(MBIST_STATUS, status_after);
+    if (status_after !== status_before) begin
+      fail($sformatf("MBIST_STATUS reads %h after a START %s, %h before", status_after, where, status_before));
+    end
+    if (!running) begin
+      no_test_ran(where);
+    end
+  endtask
+
+  task automatic expect_no_counts(string where);
+    settle();
+    apb_expect(UNPAIRED, 0, 32'hFFFF, where);
+    apb_expect(DISCARDED, 0, 32'hFFFF, where);
+    apb_expect(OVERRUN, 0, 32'hFFFF, where);
+    apb_expect(STATUS, 0, 32'h0017, where);
+  endtask
+
+  task automatic markers_now(int count);
+    for (int i = 0; i < count; i++) begin
+      fire(1'(i), 4'(random32()), NO_BLOCK, 3);
+      wait_clk(random_range(1, 40));
+    end
+  endtask
+
+  // a trace read during a test waits for its end and returns the word that the test left
+  task automatic trace_in_test(int element, int word, logic [31:0] expected, string where, string review);
+    logic [31:0] data;
+    longint bound;
+    realtime last_test;
+    bit done;
+    bound = mbist_started + MBIST_CYCLES_MAX;
+    done = 1'b0;
+    trace_quiet_limit = APB_TIMEOUT + int'(real'(MBIST_CYCLES_MAX) * period_ns / pclk_ns);
+    fork
+      begin
+        trace_read(element, word, data);
+        done = 1'b1;
+      end
+      begin
+        while (!done && clk_cycle <= bound) begin
+          @(negedge clk);
+        end
+        for (int count = 0; count < TOGGLE_READ_PCLK && !done; count++) begin
+          @(negedge pclk);
+        end
+        if (!done) begin
+          fatal($sformatf("%strace read %s did not complete within %0d pclk cycles of the test's length",
+                          review, where, TOGGLE_READ_PCLK));
+        end
+      end
+    join
+    trace_quiet_limit = APB_TIMEOUT;
+    last_test = 0.0;
+    for (int m = 0; m < 16; m++) begin
+      last_test = sram_faults::last_access[m] > last_test ? sram_faults::last_access[m] : last_test;
+    end
+    if (apb_done_at < last_test) begin
+      fail($sformatf("trace read %s completed at %t, before the banks' last test access at %t", where, apb_done_at,
+                     last_test));
+    end
+    if (data !== expected) begin
+      fail($sformatf("trace read %s: bank %0d word %0d reads %h, expected %h", where, element, word, data, expected));
+    end
+  endtask
+
+  // rst_n falls a swept number of clk cycles into a START write or a test
+  int fall_kinds [2][5];
+
+  task automatic mbist_reset_at(int offset, bit from_setup);
+    logic [31:0] value;
+    if (from_setup) begin
+      fork
+        apb_access(1'b1, MBIST_CTRL, 32'h1, 4'hF);
+        begin
+          wait_clk(offset);
+          core_reset();
+        end
+      join
+    end else begin
+      mbist_start(1'b1, "ahead of a core reset");
+      wait_clk(offset);
+      core_reset();
+    end
+    fall_kinds[0][fall_bank_access]++;
+    fall_kinds[1][fall_accumulator_access]++;
+
+    // an access in the first pclk cycle after the release, then once settled
+    apb_read(MBIST_STATUS, value);
+    if (value !== 32'h0) begin
+      fail($sformatf("MBIST_STATUS reads %h in the first cycle after a core reset %0d cycles into a test", value, offset));
+    end
+    wait_clk(20);
+    settle();
+    apb_expect(MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf(" after a core reset %0d cycles into a test", offset));
+  endtask
+
+  task automatic mbist_reset_sweep();
+    string names [5] = '{"idle", "test idle", "BIST read", "BIST write", "functional"};
+    foreach (fall_kinds[i, j]) begin
+      fall_kinds[i][j] = 0;
+    end
+    for (int offset = 1; offset <= 48; offset++) begin
+      mbist_reset_at(offset, 1'b1);
+    end
+    for (int offset = 250; offset <= 265; offset++) begin
+      mbist_reset_at(offset, 1'b0);
+    end
+    mbist_reset_at(3000, 1'b0);
+    mbist_reset_at(5300, 1'b0);
+    for (int i = 0; i < 2; i++) begin
+      $display("core resets in a test, %s: %0d idle, %0d in the test's idle cycles, %0d in BIST reads, %0d in BIST writes",
+               i == 0 ? "bank 0" : "accumulator 0", fall_kinds[i][0], fall_kinds[i][1], fall_kinds[i][2], fall_kinds[i][3]);
+    end
+    for (int kind = 1; kind <= 3; kind++) begin
+      if (fall_kinds[0][kind] + fall_kinds[1][kind] == 0) begin
+        fail($sformatf("no core reset fell in a %s of a test", names[kind]));
+      end
+    end
+  endtask
+
+  task automatic mbist_run();
+    logic [31:0] value;
+    logic [31:0] frames;
+    load_case("mbist");
+    load_mbist_tables();
+
+    // every SRAM model knows its memory, and the result is known after the reset
+    for (int m = 0; m < MEMORIES; m++) begin
+      if (sram_faults::found[m] != 1) begin
+        fail($sformatf("memory %0d is named by %0d SRAM models", m, sram_faults::found[m]));
+      end
+    end
+    apb_expect(MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, " after reset");
+    run_section(0);
+
+    // a clean test, then the data that it leaves in the banks
+    mbist_begin(0, "with no fault");
+    mbist_end(0, "with no fault");
+    $display("memory test at the SRAM pins: %0d cycles from the first access to the last",
+             int'((sram_faults::last_access[16] - sram_faults::first_access[16]) / period_ns) + 1);
+    $display("FIGURE mbist_cycles %0d", mbist_figure);
+    run_section(4);
+
+    // stuck bits in a bank and an accumulator, each found as its own memory's fail bit
+    for (int set = 1; set <= 2; set++) begin
+      mbist_begin(set, $sformatf("with the faults of set %0d", set));
+      mbist_end(set, $sformatf("with the faults of set %0d", set));
+      for (int i = 0; i < FAULTS_KEPT; i++) begin
+        if (fault_table[i][95:88] == 8'(set) && fault_table[i][87:80] < 16) begin
+          trace_read(int'(fault_table[i][87:80]), int'(fault_table[i][79:64]), value);
+          if (value !== fault_table[i][31:0]) begin
+            fail($sformatf("bank %0d word %0d reads %h after a test with a stuck bit, expected %h", fault_table[i][87:80],
+                           fault_table[i][79:64], value, fault_table[i][31:0]));
+          end
+        end
+      end
+    end
+
+    // after a failing test (design review M1), with a refused START, markers and a trace read inside
+    mbist_begin(0, "after a failing test");
+    wait_clk(500);
+    mbist_refused("during a test", 1'b1);
+    markers_now(12);
+    trace_in_test(0, 5, expected_words[5], "during a test", "");
+    mbist_end(0, "after a failing test");
+    expect_no_counts(" after markers during a test");
+
+    // FRAME_EN set during a test starts a frame at its end, and markers stay uncounted
+    mbist_begin(0, "with FRAME_EN set during it");
+    wait_clk(300);
+    apb_write(CTRL, 32'h1);
+    wait_clk(200);
+    markers_now(12);
+    settle();
+    apb_expect(STATUS, 32'h0, 32'h0F1F, " with FRAME_EN set during a test");
+    mbist_end(0, "with FRAME_EN set during it");
+    wait_clk(200);
+    run_section(2);
+    expect_no_counts(" after a frame that started at the end of a test");
+    apb_read(FRAME_COUNT, frames);
+    apb_write(CTRL, 32'h0);
+    wait_idle();
+
+    // FRAME_EN set and cleared during a test starts no frame, and a trace read completes (M2)
+    mbist_begin(0, "with FRAME_EN set and cleared during it");
+    wait_clk(300);
+    apb_write(CTRL, 32'h1);
+    apb_write(CTRL, 32'h0);
+    trace_in_test(9, 121, expected_words[33], "after FRAME_EN was set and cleared during a memory test", "M2: ");
+    mbist_end(0, "with FRAME_EN set and cleared during it");
+    wait_clk(200);
+    settle();
+    apb_expect(STATUS, 32'h0, 32'h1F00, " after FRAME_EN was set and cleared during a test");
+    apb_expect(FRAME_COUNT, frames, 32'hFFFF, " after FRAME_EN was set and cleared during a test");
+
+    // START refused in each state of the core (M1)
+    apb_write(CTRL, 32'h1);
+    wait_clk(200);
+    mbist_refused("with FRAME_EN 1");
+    apb_write(CTRL, 32'h0);
+    wait_clk(200);
+    apb_write(CTRL, 32'h1);
+    mbist_refused("in a configuration copy");
+    wait_clk(200);
+    run_section(5);
+    apb_write(CTRL, 32'h0);
+    mbist_refused("in a capture");
+    wait_capture();
+    wait_idle();
+    apb_write(CTRL, 32'h1);
+    wait_clk(200);
+    ready_mode = 4;
+    run_section(3);
+    apb_write(CTRL, 32'h0);
+    mbist_refused("in a pass");
+    wait_held();
+    mbist_refused("in a readout");
+    ready_mode = 0;
+    wait_image();
+    wait_idle();
+
+    // a pair held while its frame closes, with FRAME_EN 1 as a held pair needs it
+    image_free = 1'b1;
+    apb_write(CTRL, 32'h1);
+    wait_clk(200);
+    for (int pair = 0; pair < 2; pair++) begin
+      fire(1'b0, 4'd3, 0, 0);
+      wait_capture();
+      fire(1'b1, 4'd3, 1, 0);
+      wait_capture();
+      if (pair == 0) begin
+        wait_idle();
+      end
+    end
+    mbist_refused("with a pair held");
+    apb_read(STATUS, value);
+    if (value[10] !== 1'b1) begin
+      fail($sformatf("STATUS reads %h after the START with a pair held", value));
+    end
+    apb_write(CTRL, 32'h0);
+    wait_idle();
+    image_free = 1'b0;
+
+    // in core reset, and at the first access after presetn while a pass runs
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_pclk(8);
+    sram_faults::clear_counts();
+    apb_write(MBIST_CTRL, 32'h1, 1'b1);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_clk(20);
+    settle();
+    apb_expect(MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, " after a START in core reset");
+    no_test_ran("in core reset");
+    run_section(1);
+    apb_write(CTRL, 32'h0);
+    wait_idle();
+    apb_write(CTRL, 32'h1);
+    wait_clk(200);
+    run_section(3);
+    wait_clk(300);
+    apb_reset();
+    sram_faults::clear_counts();
+    apb_access(1'b1, MBIST_CTRL, 32'h1, 4'hF, 1'b1);
+    if (apb_error !== 1'b1) begin
+      fail("START in the first access after presetn during a pass: no apb_pslverr");
+    end
+    wait_image();
+    wait_idle();
+    no_test_ran("at the first access after presetn during a pass");
+    apb_expect(MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, " after a START at the first access after presetn");
+    run_section(0);
+
+    // core resets across a test (design review M3), then presetn during one
+    mbist_reset_sweep();
+    mbist_begin(0, "across presetn");
+    wait_clk(3000);
+    apb_reset();
+    // the status copy may still hold its reset value
+    apb_access(1'b0, MBIST_STATUS, 32'h0, 4'h0, 1'b1);
+    if (apb_error || (apb_data !== MBIST_BUSY && apb_data !== 32'h0)) begin
+      fail($sformatf("MBIST_STATUS reads %h in the first access after presetn during a test", apb_data));
+    end
+    settle();
+    apb_expect(MBIST_STATUS, MBIST_BUSY, 32'hFFFF_FFFF, " after presetn during a test");
+    mbist_end(0, "across presetn");
+    run_section(0);
+
+    // a frame right after a test
+    run_section(1);
+    apb_write(CTRL, 32'h0);
+    wait_idle();
+  endtask
+
   task automatic run_test(string name);
     string part;
     if (!$value$plusargs("part=%s", part)) begin
@@ -2264,10 +2696,20 @@ module greenstone_tfm_tb;
     end
     case (name)
       "workload": workload();
-      "lag", "edges", "markers", "cadence": begin
+      "lag", "edges", "markers": begin
         load_case(name);
         run_script(0);
       end
+      // the memory test follows the cadence run from both resets, since sign-off takes twelve runs at most
+      "cadence": begin
+        load_case(name);
+        run_script(0);
+        if ($test$plusargs("mbist")) begin
+          power_on();
+          mbist_run();
+        end
+      end
+      "mbist": mbist_run();
       "stalls": begin
         load_case(name);
         run_script(0);
