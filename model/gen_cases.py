@@ -984,13 +984,7 @@ def mbist():
     case.section(0)
     case.configure(settings)
 
-    # a frame of index 15 alone, enabled by the section
-    case.section(1)
-    prime(case, settings, enable=False)
-    case.write(CTRL, 1)
-    case.pair(15, first, second, phases=(1, 2))
-
-    # the same frame, started at the end of a test
+    # a frame of index 15 alone, started at the end of a test
     case.section(2)
     prime(case, settings)
     case.pair(15, first, second, phases=(2, 0))

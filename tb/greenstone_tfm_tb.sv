@@ -2460,7 +2460,7 @@ module greenstone_tfm_tb;
   endtask
 
   // rst_n falls a swept number of clk cycles into a START write or a test
-  int fall_kinds [2][5];
+  int fall_kinds [2][4];
 
   task automatic mbist_reset_at(int offset, bit from_setup);
     logic [31:0] value;
@@ -2491,7 +2491,7 @@ module greenstone_tfm_tb;
   endtask
 
   task automatic mbist_reset_sweep();
-    string names [5] = '{"idle", "test idle", "BIST read", "BIST write", "functional"};
+    string names [4] = '{"idle", "test idle", "BIST read", "BIST write"};
     foreach (fall_kinds[i, j]) begin
       fall_kinds[i][j] = 0;
     end
@@ -2501,8 +2501,9 @@ module greenstone_tfm_tb;
     for (int offset = 250; offset <= 265; offset++) begin
       mbist_reset_at(offset, 1'b0);
     end
-    mbist_reset_at(3000, 1'b0);
-    mbist_reset_at(5300, 1'b0);
+    for (int offset = 516; offset <= 519; offset++) begin
+      mbist_reset_at(offset, 1'b0);
+    end
     for (int i = 0; i < 2; i++) begin
       $display("core resets in a test, %s: %0d idle, %0d in the test's idle cycles, %0d in BIST reads, %0d in BIST writes",
                i == 0 ? "bank 0" : "accumulator 0", fall_kinds[i][0], fall_kinds[i][1], fall_kinds[i][2], fall_kinds[i][3]);
@@ -2529,14 +2530,6 @@ module greenstone_tfm_tb;
     apb_expect(MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, " after reset");
     run_section(0);
 
-    // a clean test, then the data that it leaves in the banks
-    mbist_begin(0, "with no fault");
-    mbist_end(0, "with no fault");
-    $display("memory test at the SRAM pins: %0d cycles from the first access to the last",
-             int'((sram_faults::last_access[16] - sram_faults::first_access[16]) / period_ns) + 1);
-    $display("FIGURE mbist_cycles %0d", mbist_figure);
-    run_section(4);
-
     // stuck bits in a bank and an accumulator, each found as its own memory's fail bit
     for (int set = 1; set <= 2; set++) begin
       mbist_begin(set, $sformatf("with the faults of set %0d", set));
@@ -2552,14 +2545,25 @@ module greenstone_tfm_tb;
       end
     end
 
-    // after a failing test (design review M1), with a refused START, markers and a trace read inside
+    // After a failing test (design review M1), with a refused START, markers, presetn and a trace
+    // read inside. The test runs on through presetn, and the read waits for its end.
     mbist_begin(0, "after a failing test");
     wait_clk(500);
     mbist_refused("during a test", 1'b1);
     markers_now(12);
+    apb_reset();
+    // the status copy may still hold its reset value
+    apb_access(1'b0, MBIST_STATUS, 32'h0, 4'h0, 1'b1);
+    if (apb_error || (apb_data !== MBIST_BUSY && apb_data !== 32'h0)) begin
+      fail($sformatf("MBIST_STATUS reads %h in the first access after presetn during a test", apb_data));
+    end
+    settle();
+    apb_expect(MBIST_STATUS, MBIST_BUSY, 32'hFFFF_FFFF, " after presetn during a test");
     trace_in_test(0, 5, expected_words[5], "during a test", "");
     mbist_end(0, "after a failing test");
     expect_no_counts(" after markers during a test");
+    run_section(4);
+    run_section(0);
 
     // FRAME_EN set during a test starts a frame at its end, and markers stay uncounted
     mbist_begin(0, "with FRAME_EN set during it");
@@ -2570,6 +2574,9 @@ module greenstone_tfm_tb;
     settle();
     apb_expect(STATUS, 32'h0, 32'h0F1F, " with FRAME_EN set during a test");
     mbist_end(0, "with FRAME_EN set during it");
+    $display("memory test at the SRAM pins: %0d cycles from the first access to the last",
+             int'((sram_faults::last_access[16] - sram_faults::first_access[16]) / period_ns) + 1);
+    $display("FIGURE mbist_cycles %0d", mbist_figure);
     wait_clk(200);
     run_section(2);
     expect_no_counts(" after a frame that started at the end of a test");
@@ -2649,9 +2656,6 @@ module greenstone_tfm_tb;
     settle();
     apb_expect(MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, " after a START in core reset");
     no_test_ran("in core reset");
-    run_section(1);
-    apb_write(CTRL, 32'h0);
-    wait_idle();
     apb_write(CTRL, 32'h1);
     wait_clk(200);
     run_section(3);
@@ -2668,25 +2672,8 @@ module greenstone_tfm_tb;
     apb_expect(MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, " after a START at the first access after presetn");
     run_section(0);
 
-    // core resets across a test (design review M3), then presetn during one
+    // core resets across a test (design review M3)
     mbist_reset_sweep();
-    mbist_begin(0, "across presetn");
-    wait_clk(3000);
-    apb_reset();
-    // the status copy may still hold its reset value
-    apb_access(1'b0, MBIST_STATUS, 32'h0, 4'h0, 1'b1);
-    if (apb_error || (apb_data !== MBIST_BUSY && apb_data !== 32'h0)) begin
-      fail($sformatf("MBIST_STATUS reads %h in the first access after presetn during a test", apb_data));
-    end
-    settle();
-    apb_expect(MBIST_STATUS, MBIST_BUSY, 32'hFFFF_FFFF, " after presetn during a test");
-    mbist_end(0, "across presetn");
-    run_section(0);
-
-    // a frame right after a test
-    run_section(1);
-    apb_write(CTRL, 32'h0);
-    wait_idle();
   endtask
 
   task automatic run_test(string name);

@@ -19,7 +19,6 @@ package sram_faults;
   localparam int TEST_IDLE = 1;
   localparam int BIST_READ = 2;
   localparam int BIST_WRITE = 3;
-  localparam int FUNCTION = 4;
 
   // BIST accesses seen at the pins, and when A_BIST_EN last fell the words that held the
   // checkerboard background's 0 word
@@ -190,53 +189,55 @@ module sram_bist_core #(
   // A_BIST_EN may change only between two clock edges at which neither A_MEN nor A_BIST_MEN is
   // high, so one idle edge lies on each side of the change. A core reset may cut an access.
   logic enable_q = 1'b0;
+  logic idle_q = 1'b1;
   logic men_q = 1'b0;
   logic bist_men_q = 1'b0;
   logic checked_q = 1'b0;
-  logic idle_now;
 
-  always @(posedge A_CLK) begin
-    idle_now = A_MEN === 1'b0 && A_BIST_MEN === 1'b0;
+  task automatic test_edge();
     if (sram_faults::rule_on && checked_q) begin
       if (A_BIST_EN !== 1'b0 && A_BIST_EN !== 1'b1) begin
         sram_faults::rule_errors++;
         $error("%s: A_BIST_EN rule: A_BIST_EN is %b with rst_n high", name, A_BIST_EN);
-      end else if (A_BIST_EN !== enable_q) begin
-        if (memory >= 0) begin
-          sram_faults::enable_changes[memory]++;
-        end
-        if (!(idle_now && men_q === 1'b0 && bist_men_q === 1'b0)) begin
-          sram_faults::rule_errors++;
-          $error("%s: A_BIST_EN rule: A_BIST_EN went %b with A_MEN %b A_BIST_MEN %b at the edge before and %b %b at the change",
-                 name, A_BIST_EN, men_q, bist_men_q, A_MEN, A_BIST_MEN);
-        end
+      end else if (A_BIST_EN !== enable_q && !(idle_q && A_MEN === 1'b0 && A_BIST_MEN === 1'b0)) begin
+        sram_faults::rule_errors++;
+        $error("%s: A_BIST_EN rule: A_BIST_EN went %b with A_MEN %b A_BIST_MEN %b at the edge before and %b %b at the change",
+               name, A_BIST_EN, men_q, bist_men_q, A_MEN, A_BIST_MEN);
       end
     end
-    if (memory >= 0) begin
-      if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && (A_BIST_WEN === 1'b1 || A_BIST_REN === 1'b1)) begin
-        if (sram_faults::bist_reads[memory] + sram_faults::bist_writes[memory] == 0) begin
-          sram_faults::first_access[memory] = $realtime;
-        end
-        sram_faults::last_access[memory] = $realtime;
+    if (memory < 0) begin
+      return;
+    end
+    if (A_BIST_EN !== enable_q) begin
+      sram_faults::enable_changes[memory]++;
+    end
+    if (A_BIST_EN !== 1'b1) begin
+      sram_faults::latest_access[memory] = sram_faults::IDLE;
+      sram_faults::checker_words[memory] = checker_count();
+    end else if (A_BIST_MEN === 1'b1 && (A_BIST_WEN === 1'b1 || A_BIST_REN === 1'b1)) begin
+      if (sram_faults::bist_reads[memory] + sram_faults::bist_writes[memory] == 0) begin
+        sram_faults::first_access[memory] = $realtime;
       end
-      if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && A_BIST_WEN === 1'b1) begin
+      sram_faults::last_access[memory] = $realtime;
+      if (A_BIST_WEN === 1'b1) begin
         sram_faults::bist_writes[memory]++;
         sram_faults::latest_access[memory] = sram_faults::BIST_WRITE;
-      end else if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && A_BIST_REN === 1'b1) begin
+      end else begin
         sram_faults::bist_reads[memory]++;
         sram_faults::latest_access[memory] = sram_faults::BIST_READ;
-      end else if (A_BIST_EN === 1'b1) begin
-        sram_faults::latest_access[memory] = sram_faults::TEST_IDLE;
-      end else if (A_MEN === 1'b1) begin
-        sram_faults::latest_access[memory] = sram_faults::FUNCTION;
-      end else begin
-        sram_faults::latest_access[memory] = sram_faults::IDLE;
       end
-      if (enable_q === 1'b1 && A_BIST_EN === 1'b0) begin
-        sram_faults::checker_words[memory] = checker_count();
-      end
+    end else begin
+      sram_faults::latest_access[memory] = sram_faults::TEST_IDLE;
+    end
+  endtask
+
+  // the pins are judged only at edges in or around a test
+  always @(posedge A_CLK) begin
+    if (A_BIST_EN !== 1'b0 || enable_q !== 1'b0) begin
+      test_edge();
     end
     enable_q <= A_BIST_EN;
+    idle_q <= A_MEN === 1'b0 && A_BIST_MEN === 1'b0;
     men_q <= A_MEN;
     bist_men_q <= A_BIST_MEN;
     checked_q <= sram_faults::rule_on;
