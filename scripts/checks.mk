@@ -240,7 +240,7 @@ check-bench-four-state-133mhz:
 # The bench holds at most twelve runs, so these run here rather than in sign-off.
 PCLK_PERIOD = 20.011
 PCLK_BASE_RUNS = +test=registers,+status_clear +test=resets,+part=core +test=resets,+part=core_sweep +test=resets,+part=apb \
-  +test=resets,+part=apb_sweep +test=resets,+part=both,+seed=5 +test=lag +test=workload
+  +test=resets,+part=apb_sweep +test=resets,+part=both,+seed=5 +test=lag +test=workload +test=mbist
 PCLK_SUFFIX = ,+pclk_ns=$(PCLK_PERIOD)
 PCLK_RUNS = $(patsubst %,%$(PCLK_SUFFIX),$(PCLK_BASE_RUNS))
 
@@ -323,7 +323,7 @@ checks-%:
 # fails with the expected fault.
 BAD = $(CHECKS)/bad
 BAD_CASES = insertion flat-timing tm2 power-sources floorplan-top scan spares constrained xprop bench-four-state equiv-greenstone_tfm grades \
-  copy-sweep phase-sweeps pending-start
+  copy-sweep phase-sweeps pending-start bist-enable
 
 .PHONY: check-scripts-fail $(addprefix bad-,$(BAD_CASES))
 check-scripts-fail:
@@ -469,6 +469,21 @@ bad-pending-start: $(PENDING_SEQUENCER)
 	! { $(call bench_four_state,$(patsubst rtl/sequencer.sv,$(PENDING_SEQUENCER),$(call design_files,greenstone_tfm)),$(BAD)/pending_start,$(PENDING_RUN)) ; } > $(BAD)/pending_start.txt
 	grep -q '^$(PENDING_RUN): FAIL' $(BAD)/pending_start.txt
 	grep -q 'FAIL .*M2: trace read after FRAME_EN was set and cleared in a pass' $(BAD)/pending_start/test-stalls_seed-3.log
+
+# the bank wrapper with A_BIST_EN raised only with the test's accesses, so that no idle edge lies
+# beside its changes, against the SRAM models' rule
+BIST_ENABLE_BANK = $(BAD)/bist_enable/rtl/sample_bank.sv
+$(BIST_ENABLE_BANK): rtl/sample_bank.sv
+	mkdir -p $(dir $@)
+	test "$$(grep -c -F '.A_BIST_EN(bist_enable && !scan_en),' $<)" -eq 1
+	sed 's/\.A_BIST_EN(bist_enable && !scan_en),/.A_BIST_EN(bist_access \&\& !scan_en),/' $< > $@
+	test "$$(grep -c -F '.A_BIST_EN(bist_access && !scan_en),' $@)" -eq 1
+
+bad-bist-enable: $(BIST_ENABLE_BANK)
+	! { $(call bench_four_state,$(patsubst rtl/sample_bank.sv,$(BIST_ENABLE_BANK),$(call design_files,greenstone_tfm)),$(BAD)/bist_enable,+test=mbist) ; } > $(BAD)/bist_enable.txt
+	grep -q '^+test=mbist: FAIL' $(BAD)/bist_enable.txt
+	grep -q 'g_bank\[[0-9]*\].*A_BIST_EN rule: A_BIST_EN went 1 with A_MEN 0 A_BIST_MEN 0 at the edge before and 0 1' $(BAD)/bist_enable/test-mbist.log
+	grep -q 'FAIL .*breaches of the A_BIST_EN rule at the SRAM pins' $(BAD)/bist_enable/test-mbist.log
 
 # The top's netlist against RTL whose LANES register reads 3 must be found unequal (exit 1), not merely
 # unproved. Against the sequencer above the checker gives no answer (exit 2) in its budget, because the
