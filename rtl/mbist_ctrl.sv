@@ -26,9 +26,9 @@ module mbist_ctrl #(
   input  logic [(REMOTES > 0 ? REMOTES : 1)-1:0]  remote_fail
 );
 
-  // A read's word meets its expected value in the wrapper's read register two cycles after the
-  // SRAM edge, and the fail bit one cycle later, so the last read is judged four cycles after
-  // the controller's last command.
+  // The wrappers register a command, the SRAM reads on the next edge, and the read register and
+  // the fail bit take one edge each, so the last read's fail bit settles four cycles after access
+  // falls. Fewer drain cycles miss a fault in the last word read.
   localparam int DRAIN_CYCLES = 4;
 
   typedef enum logic [2:0] {
