@@ -521,3 +521,96 @@ and the APB side of the crossings), so the top has nine ``clk`` chains of
 about 670 flops and two ``pclk`` chains of about 450, on scan ports 24 to
 32 and 33 to 34. Clock gates are ``sg13g2_slgcp_1`` with the test
 enable on ``scan_en``, and ``test_mode`` bypasses the reset synchronizers.
+
+Memory test
+-----------
+
+Scan does not reach the SRAM arrays, so each of the twenty SRAMs is tested
+in place through its own BIST port (``A_BIST_*``), for production test and
+as a self-test in the instrument. The test runs in ``func`` on ``clk`` at
+either grade, so it needs no new mode, clock or timing exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - place
+     - contents
+   * - ``mbist_ctrl`` (``u_mbist``)
+     - top, crossbar channel
+     - March sequence for the sixteen banks, start of the four
+       partitions' tests and collection of their results
+   * - ``mbist_ctrl`` (``u_mbist``)
+     - each partition
+     - the same module for the 512-word accumulator, started from the
+       ``mbist_start`` port
+   * - ``sample_bank``, ``accumulator``
+     - at each SRAM's pins
+     - BIST port registers, expected value, compare and sticky fail bit
+
+The controller broadcasts a narrow command to its wrappers: test enable,
+access, write, address, the element's value and the background, 14 nets at
+the top. Each wrapper registers it at its SRAM and forms the word itself,
+from two registers that hold the value of the even and of the odd bits, so
+no data bus runs from the controller to the banks. Sixteen fail bits
+return, so the upper bank row's corridors carry about 30 more nets. The
+compare takes the read data from the read register that already sits at
+the SRAM's pins (E3 in the bank, ``captured`` in the accumulator), never
+from the SRAM output, so the functional reads at 7.5 ns gain no load on
+the SRAM pins. Because every even bit expects one value and every odd bit
+another, each half of the word is checked by an AND or an OR tree. The
+read register's bits are ANDed with a compare enable that is high only in
+the cycle of a test read's data, so the words of a pass leave the compare
+still. The controller's and the wrappers' test registers are on gated
+clocks that run only during a test.
+
+Sequence and length
+~~~~~~~~~~~~~~~~~~~
+
+Every memory runs March C- with the solid background and then with the
+checkerboard background, one operation a cycle (interface specification,
+section Memory test). A test of an N-word memory is one idle cycle with
+the BIST port enabled, 20 x N operations back to back, and four cycles in
+which the last compares finish with the port still enabled, after which
+the fail bits are stored. The banks (256 words) finish after 5,125 cycles
+and the accumulators (512 words) after 10,245. The top's ``DONE`` waits
+for the partitions' ``mbist_busy`` to fall through the registered ports,
+so ``BUSY`` lasts 10,251 cycles from the one in which the core takes
+``START``: 85.4 us at 120 MHz and 76.9 us at 133 MHz. The ``MBIST_CTRL``
+write itself completes in 11 to 13 ``pclk`` cycles, as a ``STATUS`` clear
+does.
+
+Test clock and enable
+~~~~~~~~~~~~~~~~~~~~~
+
+``A_BIST_CLK`` is tied in the wrapper to the net of ``A_CLK``. The macro
+switches its clock between the two pins on ``A_BIST_EN``, which has no
+timing arc in the Liberty, and one net gives no edge at the switch. The
+Liberty's only output arc is from ``A_CLK``, which on one net also times
+the test's reads, and the test port's setup and hold checks against
+``A_BIST_CLK`` are timed on the same tree, which the insertion window
+covers at both pins.
+
+While ``rst_n`` is high, ``A_BIST_EN`` changes only while ``A_MEN`` and
+``A_BIST_MEN`` are both low, with one idle cycle before the first test
+access and after the last. The controller keeps the port enabled for one
+cycle before its first command and for four after its last. A core reset
+may cut an access, since it leaves the contents undefined. ``A_BIST_EN``
+is the enable register ANDed with the inverse of ``scan_en``, so in
+``shift`` the macros see their functional pins as before. With no timing
+arc, ``A_BIST_EN`` is an unchecked macro pin, and its rule is held by the
+testbench at every SRAM.
+
+Size
+~~~~
+
+The plan allowed about 1,500 cells at the top (sixteen wrappers of about
+70 cells, the controller and the registers) and about 400 in each
+partition. The first synthesis of release 2.0 adds 1,365 cells at the top
+(62 in each bank wrapper, 264 in the controller, 140 in the register file)
+and 289 in the partition (104 in the accumulator wrapper, 154 in its
+controller), so the top has 29,203 cells and the partition 17,118. The
+top's estimate becomes 17,000 own cells and its locked ceiling 34,000. Its flops
+are scanned, its clocks are gated off outside a test and its compare
+inputs are held, so the locked workload's power rises only by leakage,
+the clock gates and the extra load on the read registers.
