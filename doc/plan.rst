@@ -589,7 +589,21 @@ timing arc in the Liberty, and one net gives no edge at the switch. The
 Liberty's only output arc is from ``A_CLK``, which on one net also times
 the test's reads, and the test port's setup and hold checks against
 ``A_BIST_CLK`` are timed on the same tree, which the insertion window
-covers at both pins.
+covers at both pins. The layout gives the tree builder each SRAM's
+``A_CLK`` alone, as before the memory test, and connects ``A_BIST_CLK``
+to the leaf net of ``A_CLK`` once the tree stands. The two pins lie 1.5 um
+apart. With both pins as the builder's sinks, the first layout of the top
+left its ``clk`` sinks 4.23 to 5.27 ns apart on extracted wires.
+
+Placement
+~~~~~~~~~
+
+The driver of each ``A_BIST_*`` input is placed at the middle of the pins
+that it drives, just outside the SRAM's pin edge, and fixed there with the
+read registers before the timing-driven placement. The compare and the
+expected values follow them. The top's controller lies in the crossbar
+channel's fence with the sequencer and the register file, whose start and
+status it shares.
 
 While ``rst_n`` is high, ``A_BIST_EN`` changes only while ``A_MEN`` and
 ``A_BIST_MEN`` are both low, with one idle cycle before the first test
