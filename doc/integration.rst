@@ -568,7 +568,7 @@ whatever state it started in.
        configuration it had and the lags from ``LAG_INIT``
    * - APB access while the core is in reset
      - configuration writes complete normally. Command writes (``CTRL``,
-       ``STATUS``, ``TRACE_SEL``) complete with ``apb_pslverr`` and change
+       ``STATUS``, ``TRACE_SEL``, ``MBIST_CTRL``) complete with ``apb_pslverr`` and change
        nothing, and status reads, ``TRACE_DATA`` included, return reset
        values
    * - ``presetn`` alone
@@ -585,6 +585,50 @@ operation. A gate-level simulation of the chip from a random or all-ones
 start should start both resets high and drop them before the first clock
 edge, with ``test_mode`` at 1 until after the drop, as the project's
 testbench does, so that every reset stage sees a falling edge.
+
+Memory test
+-----------
+
+Each of the twenty SRAMs (the sixteen sample banks and the four
+partitions' accumulators) is tested in place through its BIST port, in
+``func`` on ``clk`` at either grade, with both clocks running and
+``test_mode`` and ``scan_en`` at 0. The test runs March C- with a solid
+and then a checkerboard background (interface specification, Memory
+test).
+
+To run the test, the host clears ``CTRL.FRAME_EN``, waits until
+``STATUS`` shows no capture, pass or readout (bits 8 to 11 clear), and
+writes 1 to ``MBIST_CTRL``. The write completes after 11 to 13 ``pclk``
+cycles and at most 40. It completes with ``apb_pslverr`` if the core was
+not idle, ``FRAME_EN`` was still 1 as the core saw it, a test was already
+running or the core was in reset, and the test then has not started. After
+a write without ``apb_pslverr``, ``MBIST_STATUS`` reads ``BUSY`` with no
+fail bits. The host then polls ``MBIST_STATUS`` until ``DONE`` is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period
+     - test length
+   * - 120 MHz
+     - 8.333 ns
+     - 10,251 ``clk`` cycles, 85.4 us
+   * - 133 MHz
+     - 7.5 ns
+     - 10,251 ``clk`` cycles, 76.9 us
+
+A ``MBIST_STATUS`` with ``DONE`` set and bits 19:0 clear means that all
+twenty memories passed. Bit b (0 to 15) set means that sample bank b
+failed, and bit 16 + p that the accumulator of ``u_partition_p`` failed.
+The result holds until the next ``START`` that the core takes, or a core
+reset, which ends a running test at once and clears ``MBIST_STATUS``. An
+APB reset does not stop the test, and its result can be read after the
+release. While the test runs, markers are dropped and not counted, trace
+reads wait for its end, and a ``FRAME_EN`` set during it starts a frame
+when it ends. The test leaves the checkerboard 0 word in every SRAM, which
+the next capture and the next frame's first pass overwrite, so imaging
+needs no step after a test.
 
 Scan
 ----
