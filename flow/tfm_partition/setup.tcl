@@ -72,6 +72,7 @@ set reset_branch_cell sg13g2_buf_8
 
 # clock tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set read_clock_cell sg13g2_buf_4
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 
