@@ -2463,7 +2463,6 @@ module greenstone_tfm_tb;
   int fall_kinds [2][4];
 
   task automatic mbist_reset_at(int offset, bit from_setup);
-    logic [31:0] value;
     if (from_setup) begin
       fork
         apb_access(1'b1, MBIST_CTRL, 32'h1, 4'hF);
@@ -2477,17 +2476,38 @@ module greenstone_tfm_tb;
       wait_clk(offset);
       core_reset();
     end
+    reset_outcome($sformatf("%0d cycles into a test", offset));
+  endtask
+
+  // an access in the first pclk cycle after the release, then once settled
+  task automatic reset_outcome(string where);
+    logic [31:0] value;
     fall_kinds[0][fall_bank_access]++;
     fall_kinds[1][fall_accumulator_access]++;
-
-    // an access in the first pclk cycle after the release, then once settled
     apb_read(MBIST_STATUS, value);
     if (value !== 32'h0) begin
-      fail($sformatf("MBIST_STATUS reads %h in the first cycle after a core reset %0d cycles into a test", value, offset));
+      fail($sformatf("MBIST_STATUS reads %h in the first cycle after a core reset %s", value, where));
     end
     wait_clk(20);
     settle();
-    apb_expect(MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf(" after a core reset %0d cycles into a test", offset));
+    apb_expect(MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf(" after a core reset %s", where));
+  endtask
+
+  // rst_n falls right after the first edge at which a memory's pins show the given access
+  task automatic mbist_reset_after(int memory, int access, string where);
+    longint limit;
+    fork
+      apb_access(1'b1, MBIST_CTRL, 32'h1, 4'hF);
+      begin
+        limit = clk_cycle + 2000;
+        do begin
+          @(posedge clk);
+          #0.5;
+        end while (sram_faults::latest_access[memory] != access && clk_cycle < limit);
+        core_reset();
+      end
+    join
+    reset_outcome(where);
   endtask
 
   task automatic mbist_reset_sweep();
@@ -2504,13 +2524,18 @@ module greenstone_tfm_tb;
     for (int offset = 516; offset <= 519; offset++) begin
       mbist_reset_at(offset, 1'b0);
     end
+    // the sweeps meet a test's first idle cycle only near one offset, which the clocks' phase moves
+    for (int access = sram_faults::TEST_IDLE; access <= sram_faults::BIST_WRITE; access++) begin
+      mbist_reset_after(0, access, $sformatf("after a %s of bank 0", names[access]));
+      mbist_reset_after(16, access, $sformatf("after a %s of accumulator 0", names[access]));
+    end
     for (int i = 0; i < 2; i++) begin
       $display("core resets in a test, %s: %0d idle, %0d in the test's idle cycles, %0d in BIST reads, %0d in BIST writes",
                i == 0 ? "bank 0" : "accumulator 0", fall_kinds[i][0], fall_kinds[i][1], fall_kinds[i][2], fall_kinds[i][3]);
     end
     for (int kind = 1; kind <= 3; kind++) begin
-      if (fall_kinds[0][kind] + fall_kinds[1][kind] == 0) begin
-        fail($sformatf("no core reset fell in a %s of a test", names[kind]));
+      if (fall_kinds[0][kind] == 0 || fall_kinds[1][kind] == 0) begin
+        fail($sformatf("no core reset fell in a %s of a test at bank 0 and at accumulator 0", names[kind]));
       end
     end
   endtask
