@@ -2741,11 +2741,12 @@ module greenstone_tfm_tb;
     endcase
   endtask
 
-  // the SRAM models check the A_BIST_EN rule while rst_n is high
+  // the SRAM models check the A_BIST_EN rule while rst_n is high, and that a core reset holds it at 0
   bit rule_armed = 1'b0;
 
   always @(rst_n or rule_armed) begin
     sram_faults::rule_on = rule_armed && rst_n === 1'b1;
+    sram_faults::reset_on = rule_armed && rst_n === 1'b0;
   end
 
   longint watchdog_ns = 30_000_000;

@@ -9,8 +9,9 @@ package sram_faults;
   int fault_bit [MEMORIES] = '{default: 0};
   bit fault_value [MEMORIES] = '{default: 1'b0};
 
-  // the A_BIST_EN rule holds while the testbench's rst_n is high
+  // the A_BIST_EN rule holds while the testbench's rst_n is high, and A_BIST_EN is 0 while it is low
   bit rule_on = 1'b0;
+  bit reset_on = 1'b0;
   int rule_errors = 0;
   int identity_errors = 0;
 
@@ -195,6 +196,11 @@ module sram_bist_core #(
   logic checked_q = 1'b0;
 
   task automatic test_edge();
+    // a core reset ends a test at once, since every core register resets asynchronously
+    if (sram_faults::reset_on && A_BIST_EN !== 1'b0) begin
+      sram_faults::rule_errors++;
+      $error("%s: A_BIST_EN rule: A_BIST_EN is %b in core reset", name, A_BIST_EN);
+    end
     if (sram_faults::rule_on && checked_q) begin
       if (A_BIST_EN !== 1'b0 && A_BIST_EN !== 1'b1) begin
         sram_faults::rule_errors++;
