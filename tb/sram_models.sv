@@ -13,7 +13,6 @@ package sram_faults;
   bit rule_on = 1'b0;
   bit reset_on = 1'b0;
   int rule_errors = 0;
-  int identity_errors = 0;
 
   // what the pins showed at the latest clock edge
   localparam int IDLE = 0;
