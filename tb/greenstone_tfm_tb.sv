@@ -2512,6 +2512,7 @@ module greenstone_tfm_tb;
 
   task automatic mbist_reset_sweep();
     string names [4] = '{"idle", "test idle", "BIST read", "BIST write"};
+    string memory_names [2] = '{"bank 0", "accumulator 0"};
     foreach (fall_kinds[i, j]) begin
       fall_kinds[i][j] = 0;
     end
@@ -2529,9 +2530,9 @@ module greenstone_tfm_tb;
       mbist_reset_after(0, access, $sformatf("after a %s of bank 0", names[access]));
       mbist_reset_after(16, access, $sformatf("after a %s of accumulator 0", names[access]));
     end
-    for (int i = 0; i < 2; i++) begin
+    foreach (memory_names[i]) begin
       $display("core resets in a test, %s: %0d idle, %0d in the test's idle cycles, %0d in BIST reads, %0d in BIST writes",
-               i == 0 ? "bank 0" : "accumulator 0", fall_kinds[i][0], fall_kinds[i][1], fall_kinds[i][2], fall_kinds[i][3]);
+               memory_names[i], fall_kinds[i][0], fall_kinds[i][1], fall_kinds[i][2], fall_kinds[i][3]);
     end
     for (int kind = 1; kind <= 3; kind++) begin
       if (fall_kinds[0][kind] == 0 || fall_kinds[1][kind] == 0) begin
