@@ -34,12 +34,16 @@ The following checks hold in every run:
 * Register reads are compared with the model in the fields that the
   specification defines. Status registers are read at least 80 ``pclk``
   cycles after the events that they count.
+* While ``rst_n`` is high, the ``A_BIST_EN`` pin of every SRAM changes
+  only between two ``clk`` edges at which ``A_MEN`` and ``A_BIST_MEN`` are
+  both low, and while it is low ``A_BIST_EN`` is 0 at every ``clk`` edge
+  (see SRAM models).
 * A watchdog ends the run after 30 ms of simulated time.
 
 The testbench waits for the block to become idle by reading ``STATUS`` until
 bits 8 to 11 are 0. A run passes when its last line is ``BENCH PASS``.
-Every run also passes in the four-state simulator with the kit's SRAM and
-cell models (``make check-bench-four-state``).
+Every run also passes in the four-state simulator with the kit's cell
+models and the project's SRAM models (``make check-bench-four-state``).
 
 Some runs place a marker a given number of cycles after a capture's beat
 255. Others drive a burst, which is a marker of the other polarity in every
@@ -48,6 +52,58 @@ cycle. The markers of a burst never open a pair, so each one counts either
 shows the cycle in which the block began to take markers again. After a
 burst the testbench checks that no pair opened, checks the counts against
 the burst's rule and clears them.
+
+SRAM models
+~~~~~~~~~~~
+
+The SRAMs are simulated by the project's behavioural models in
+``tb/sram_models.sv``, in sign-off's bench, gate-level runs and mutant
+check (each ``[[macro]]`` names the file as its model) and in every
+four-state check. They follow the macro's behaviour: ``A_BIST_EN``
+selects the test port's pins and clock, a write honours the bit mask, a
+read registers ``A_DOUT`` at the clock edge, and a write with ``A_REN``
+high passes the written word through. The testbench reaches them only
+through the package ``sram_faults``, never inside ``dut``.
+
+Memory m is sample bank m (0 to 15) or the accumulator of partition
+m - 16, the numbering of the fail bits in ``MBIST_STATUS``. Each model
+takes its number from its own instance name, which holds ``g_bank[b]`` or
+``u_partition_p`` in the RTL and inside the escaped names of flattened
+netlists. A model that has a fault to force and finds no number stops the
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - package entry
+     - use
+   * - ``plant``, ``clear_faults``
+     - one bit of one word of a memory stuck at 0 or 1, forced again after
+       every clock edge ahead of the read
+   * - ``rule_on``
+     - the ``A_BIST_EN`` rule holds; the testbench sets it while ``rst_n``
+       is high, from the first reset on
+   * - ``bist_reads``, ``bist_writes``, ``enable_changes``
+     - each memory's BIST reads, BIST writes and ``A_BIST_EN`` changes
+   * - ``checker_words``
+     - the words that hold the checkerboard background's 0 word when
+       ``A_BIST_EN`` falls
+   * - ``first_access``, ``last_access``, ``latest_access``
+     - the times of the first and last BIST access, and what the pins did
+       at the latest edge (idle, a test's idle cycle, a BIST read or write)
+   * - ``found``
+     - the models that took each memory number
+
+The ``A_BIST_EN`` rule is checked at the pins of all twenty SRAMs, so it
+holds for the RTL and the netlists alike. A core reset may cut an access,
+so the rule on changes is off while ``rst_n`` is low. A core reset ends a
+test at once, because every core register resets asynchronously, so
+``A_BIST_EN`` must then be 0 at every ``clk`` edge. ``make bad-bist-enable`` gives
+the bank wrappers an ``A_BIST_EN`` that rises and falls with the test's
+accesses, and the run ``mbist`` fails at the first edge of its first test
+(``A_BIST_EN rule: A_BIST_EN went 1 with A_MEN 0 A_BIST_MEN 0 at the edge
+before and 0 1 at the change``).
 
 Runs
 ~~~~
@@ -117,8 +173,9 @@ selects one at a time. Without it, all five run in sequence.
        the bank words after each. A trace read in a first capture and one in
        a pass. ``FRAME_EN`` cleared in a first capture, and cleared and set
        again in one, with the counts, ``STATUS`` and the lags after the
-       close.
-     - 1.4
+       close. With ``+mbist`` the run ``mbist`` follows from both resets,
+       which is how the design descriptions run it.
+     - 3.8 with ``mbist``
    * - ``stalls``
      - Four frames with the pass of index 15 alone (``INCOMPLETE`` set) and
        odd apodization weights. The first stalls ``img_ready`` for one to
@@ -129,8 +186,16 @@ selects one at a time. Without it, all five run in sequence.
        In the fourth the sink holds beat 2,047 while a marker counts
        ``OVERRUN`` and ``STATUS`` reads with bit 11 set, and a burst across
        the release must count ``OVERRUN`` for every marker before the beat
-       moved and for at most 64 cycles after it.
-     - 0.6
+       moved and for at most 64 cycles after it. Then ``CTRL`` is written
+       1, 0, 1, 0 in the pass of a fifth pair of index 15, and again in a
+       readout that ``img_ready`` holds at its first beat, and a trace read
+       follows each (design review M2). In the pass the read must complete
+       within 24 ``pclk`` cycles of the first image beat, which follows the
+       pass's end. A readout holds no trace read, so there the bound is 24
+       ``pclk`` cycles from the last ``CTRL`` write, with the beat still
+       held. ``STATUS`` then shows the block stopped, and the word reads the
+       same once the block is idle.
+     - 1.1
    * - ``registers``
      - Reset values, every configuration field, byte strobes, readback of
        ``CTRL`` and ``TRACE_SEL``, ``apb_pslverr`` on unmapped addresses
@@ -186,6 +251,36 @@ selects one at a time. Without it, all five run in sequence.
        cut by both resets at random offsets. Every register then reads its
        power-on value, and the next image is right.
      - 0.6
+   * - ``mbist``
+     - The memory test. Each of the twenty SRAMs is named by exactly one
+       model, and ``MBIST_STATUS`` reads 0 after reset. Two sets of stuck
+       bits, each in a bank and an accumulator (at 0 and at 1), give the
+       reference model's ``MBIST_STATUS``, and the faulty bank word reads
+       back with its stuck bit. Every whole test must show ``BUSY`` alone
+       on the first read after its ``START`` (design review M1), ``DONE``
+       within 10,504 cycles, and at each SRAM's pins 10 x N BIST reads and
+       writes, two ``A_BIST_EN`` changes and every word left as the
+       checkerboard's 0 word, which trace reads then return. In the test
+       after a failing one a ``START`` is refused, markers are dropped and
+       counted nowhere, ``presetn`` lets the test run on with its result
+       readable after, and a trace read waits for the end and returns the
+       test's word. ``FRAME_EN`` set during a test starts a frame at its
+       end, with the model's image; set and cleared, it starts none, and a
+       trace read completes within the test's length (M2). ``START`` is
+       refused with ``apb_pslverr``, changing neither ``MBIST_STATUS`` nor
+       any SRAM, with ``FRAME_EN`` 1, in a configuration copy, in a capture,
+       a pass and a held readout with ``FRAME_EN`` cleared (image right),
+       with a pair held, in core reset, and at the first access after
+       ``presetn`` during a pass (image right). Every ``START`` completes
+       within 40 ``pclk`` cycles. ``rst_n`` falls 1 to 48 ``clk`` cycles
+       into a ``START`` write, at 20 points of a test, and right after the
+       first idle edge, BIST read and BIST write of bank 0 and of
+       accumulator 0 (design review M3). Each of the three must be reached
+       at both memories, and ``MBIST_STATUS`` reads 0 in the first access
+       after each release.
+       Runs alone with ``+test=mbist``, and after ``cadence`` with
+       ``+mbist``.
+     - see ``cadence``
    * - ``status_clear``
      - Release 1.2 only. ``STATUS`` clears against one event of a cleared
        bit: ``UNPAIRED`` with the block idle, ``DISCARDED`` and an early
@@ -216,7 +311,9 @@ edge the reset is driven.
 The seconds are the processor time of each run in the sign-off bench
 check's Verilator build with assertions on, at 8.333 ns, in release 1.5's
 release build at commit ``b1da49a``, whose runs shared the machine with
-the other checks. The twelve runs take 26.2 s together, and 28.2 s at 7.5 ns.
+the other checks. The twelve runs took 26.2 s together, and 28.2 s at 7.5 ns.
+The rows of ``cadence`` and ``stalls`` give release 2.0's build, whose
+twelve runs take 35.4 s together at 8.333 ns (see Release 2.0).
 
 Frame closure
 ~~~~~~~~~~~~~
@@ -288,7 +385,8 @@ that case too, so an undecided proof is never taken for a pass.
 Figures
 ~~~~~~~
 
-The workload run prints two figures.
+The workload run prints the first two figures, and the run ``mbist``
+the third.
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +398,10 @@ The workload run prints two figures.
    * - ``FIGURE pass_cycles N``
      - the cycles from the close of a second capture to the first cycle in
        which the block takes a marker again, as measured at the ports
+   * - ``FIGURE mbist_cycles N``
+     - the ``clk`` cycles from the completion of the ``START`` write to the
+       first ``MBIST_STATUS`` read that shows ``DONE``, in the test with
+       ``FRAME_EN`` set during it, with the reads back to back
 
 The pass is measured by a burst that starts 24 cycles after the second
 capture's beat 255, in the cycle in which the capture closes and the pass
@@ -819,6 +921,121 @@ clear has been requested passes the earlier sweep of 24 starts (9 of 24
 with ``apb_pslverr``) and fails the new one at 29 points. That copy was
 made outside the repository and is not a project check.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 adds the memory test and the sequencer's fix of design review
+M2. The runs of release 1.5 keep their stimulus, expected data, bounds and
+checks. No expected result of an existing run changed, because M2's
+corrected rule changes only what the added stimulus of ``stalls`` reaches.
+The
+design descriptions hold twelve runs, so the memory test runs after
+``cadence`` (``+test=cadence +mbist``), and alone with ``+test=mbist`` in
+the project's checks.
+
+On release 1.5's RTL the widened ``stalls`` stops at its pass case, at
+both grades, because the frame start stays pending and the read never
+completes::
+
+  FAIL 432763.7 ns: M2: trace read after FRAME_EN was set and cleared in a pass did not complete within 24 pclk cycles of the pass's end
+
+With the pass case left out, the held readout fails alone at its own
+bound (``... in a readout with img_ready low did not complete within 24
+pclk cycles of the last CTRL write``). With the fix both reads complete, 2
+``pclk`` cycles after the first image beat and 14 after the last ``CTRL``
+write, at both grades. ``make bad-pending-start`` sets the fixed line back
+to release 1.5's and must see ``stalls`` fail with the M2 message.
+
+The run ``mbist`` alone, in the four-state simulator at both grades and
+with ``pclk`` at 20.011 ns, reached the counts below. All twelve runs pass
+in ``make check-bench-four-state`` and ``check-bench-four-state-133mhz``,
+and so do the runs of ``check-bench-pclk`` and ``check-bench-pclk-133mhz``, ``mbist`` among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - 8.333 ns
+     - 7.5 ns
+     - 8.333 ns, ``pclk`` 20.011 ns
+     - 7.5 ns, ``pclk`` 20.011 ns
+   * - ``FIGURE mbist_cycles``
+     - 10,247
+     - 10,258
+     - 10,253
+     - 10,251
+   * - whole tests, cycles to the first read with ``DONE`` (bar 10,504)
+     - 10,243 to 10,262
+     - 10,248 to 10,261
+     - 10,239 to 10,258
+     - 10,251 to 10,259
+   * - accumulator 0, first to last BIST access
+     - 10,241
+     - 10,240
+     - 10,241
+     - 10,240
+   * - core resets at bank 0: idle / test idle / read / write
+     - 12 / 2 / 12 / 48
+     - 13 / 1 / 15 / 45
+     - 12 / 2 / 13 / 47
+     - 13 / 2 / 13 / 46
+   * - core resets at accumulator 0: idle / test idle / read / write
+     - 16 / 1 / 2 / 55
+     - 16 / 2 / 3 / 53
+     - 16 / 2 / 3 / 53
+     - 17 / 1 / 2 / 54
+
+The figure counts from the completion of the ``START`` write, which comes
+some cycles after the core took it, to a read of a status copy that can
+be up to 64 ``pclk`` cycles old, so it moves by some tens of cycles with
+the phase of the clocks. The span at the accumulator's pins, 20 x 512
+operations, is the test's own length. Each core reset counts once for
+bank 0 and once for accumulator 0, at the edge before its fall. Of the 74
+resets, 48 fall 1 to 48 cycles after the ``START`` write's setup edge, 20
+at fixed offsets after its completion, and 6 right after the first idle
+edge, BIST read and BIST write of each of the two memories as their pins
+show them, because the sweep meets a test's first idle cycle near one
+offset only, and the phase of the clocks moves it by a cycle from one
+start to the next.
+
+In sign-off's bench (Verilator, at 8.333 ns, commit ``11f3729`` with the
+fix merged) all twelve runs pass. ``cadence`` with ``mbist`` takes 3.8 s,
+``stalls`` 1.1 s, and the twelve runs 35.4 s together, against 26.2 s in
+release 1.5. Of the 9.2 s added, about 2 s are the memory test and 0.4 s
+the widened ``stalls``. The rest is spread over every run (``lag`` 2.1 s
+against 1.65 s for release 1.5's build on the same machine and at the same
+time), because the design that Verilator builds now holds the test logic
+and its gated clocks. At 7.5 ns (``greenstone_tfm-133mhz``, commit
+``86432b3``) all twelve pass and take 36.8 s together, ``cadence`` with
+``mbist`` 3.8 s, and ``FIGURE mbist_cycles`` reads 10,267. Both grades
+are within 4 s of the 40 s bar.
+
+The ``A_BIST_EN`` rule, the models' counts and the stuck bits act in
+sign-off's gate-level runs as well, since the netlists take the same
+models. The gate-level check itself was not run for release 2.0.
+
+Sign-off's coverage check on commit ``11f3729`` covers 99.2% of the RTL's
+lines (1,152 of 1,161) and 98.0% of its branches (478 of 488). In
+``mbist_ctrl`` three points are left. Its gated clock runs only with
+``start`` or ``busy``, so the idle state never sees an edge without
+``start``. The ``default`` arm of its phase is never reached, and the
+branch that counts a partition as failed when its ``mbist_busy`` was never
+seen needs a partition that does not run the test, which the ports cannot
+give.
+
+The mutant check on the same commit catches 29 of 30 mutants drawn over
+all modules and 19 of 20 in control logic. Eight of the fifty lie in the
+memory test (the controllers' element, step, direction, drain and
+checkerboard state, and both wrappers' checkerboard data), and the run
+``cadence`` with ``mbist`` fails on seven of them. The eighth, the
+accumulator's ``bist_enable`` of partition 3 with no reset, changes only
+how soon ``A_BIST_EN`` falls in a core reset, one ``clk`` edge late, while
+the rule on changes is off. The SRAM models now also require ``A_BIST_EN``
+at 0 in core reset, and a copy of the RTL whose accumulators' ``bist_enable``
+has no reset fails ``mbist`` in the four-state simulator, at power-on and
+at every core reset that cuts a test. The other survivor is the crossbar
+mutant of release 1.5 (see Mutant survivors).
+
 Open items
 ~~~~~~~~~~
 
@@ -867,6 +1084,16 @@ Review cases
    * - E2, a core reset after a ``STATUS`` clear has taken effect and
        before the write completes
      - ``resets`` ``core_sweep`` (its last sweep, see Release 1.5)
+   * - M1, the order of ``START`` against the status copies, and the states
+       that refuse it
+     - ``mbist`` (the first read after every taken ``START``, and the
+       refusals)
+   * - M2, a frame start left pending by ``FRAME_EN`` set and cleared in a
+       pass, a stalled readout or a test
+     - ``stalls`` (pass and held readout) and ``mbist`` (test)
+   * - M3, ``A_BIST_EN`` against a core reset
+     - ``mbist`` (the core resets across a test), with the SRAM models' rule
+       in every run
 
 For C2, C3 and C5 each rule was broken in a copy of the RTL outside the
 repository and the named runs were seen to fail in the four-state
