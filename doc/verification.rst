@@ -1033,8 +1033,10 @@ how soon ``A_BIST_EN`` falls in a core reset, one ``clk`` edge late, while
 the rule on changes is off. The SRAM models now also require ``A_BIST_EN``
 at 0 in core reset, and a copy of the RTL whose accumulators' ``bist_enable``
 has no reset fails ``mbist`` in the four-state simulator, at power-on and
-at every core reset that cuts a test. The other survivor is the crossbar
-mutant of release 1.5 (see Mutant survivors).
+at every core reset that cuts a test. Sign-off's check on commit
+``86432b3`` catches it, in the first run that fails (``resets``
+``both``), so 29 of 30 and 20 of 20 are caught, with the same coverage. The one survivor is the crossbar mutant of release 1.5
+(see Mutant survivors).
 
 Open items
 ~~~~~~~~~~
