@@ -322,7 +322,7 @@ checks-%:
 # Every check must be seen to fail on a bad input. Each bad-* target passes only where its check
 # fails with the expected fault.
 BAD = $(CHECKS)/bad
-BAD_CASES = insertion flat-timing tm2 power-sources floorplan-top scan spares constrained xprop bench-four-state equiv-greenstone_tfm grades \
+BAD_CASES = insertion flat-timing tm2 power-sources floorplan-top scan spares constrained xprop xprop-bist bench-four-state equiv-greenstone_tfm grades \
   copy-sweep phase-sweeps pending-start bist-enable
 
 .PHONY: check-scripts-fail $(addprefix bad-,$(BAD_CASES))
@@ -428,6 +428,15 @@ bad-xprop:
 	! cmp -s rtl/image_out.sv $(BAD)/xprop/image_out.sv
 	! { $(call xprop,$(patsubst rtl/image_out.sv,$(BAD)/xprop/image_out.sv,$(call design_files,greenstone_tfm)),$(BAD)/xprop,$(BAD)/xprop.txt) ; }
 	grep -q 'xprop: img_valid 0 img_last x at' $(BAD)/xprop.txt
+
+# the bank wrapper without the reset value of its BIST enable, so A_BIST_EN is unknown at every bank
+bad-xprop-bist:
+	mkdir -p $(BAD)/xprop_bist
+	test "$$(grep -c -F "bist_enable <= 1'b0;" rtl/sample_bank.sv)" -eq 1
+	sed "/bist_enable <= 1'b0;/d" rtl/sample_bank.sv > $(BAD)/xprop_bist/sample_bank.sv
+	! cmp -s rtl/sample_bank.sv $(BAD)/xprop_bist/sample_bank.sv
+	! { $(call xprop,$(patsubst rtl/sample_bank.sv,$(BAD)/xprop_bist/sample_bank.sv,$(call design_files,greenstone_tfm)),$(BAD)/xprop_bist,$(BAD)/xprop_bist.txt) ; }
+	grep -q 'xprop: memory test controls unknown at SRAMs .*x' $(BAD)/xprop_bist.txt
 
 # the sequencer with its frame closure taken out, so that a lost pair of index 15 merges two frames
 BAD_SEQUENCER = $(BAD)/rtl/sequencer.sv

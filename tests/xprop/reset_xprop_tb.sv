@@ -72,6 +72,42 @@ module reset_xprop_tb;
     end
   end
 
+  // the memory test's controls at every SRAM and at the partitions' ports
+  logic [19:0] bist_controls;
+  logic [7:0]  partition_results;
+
+  for (genvar b = 0; b < 16; b++) begin : g_bank_pins
+    assign bist_controls[b] = ^{dut.g_bank[b].u_bank.u_sram.A_BIST_EN, dut.g_bank[b].u_bank.u_sram.A_BIST_MEN,
+                                dut.g_bank[b].u_bank.u_sram.A_BIST_WEN, dut.g_bank[b].u_bank.u_sram.A_BIST_REN};
+  end
+  assign bist_controls[16] = ^{dut.u_partition_0.u_accumulator.u_sram.A_BIST_EN, dut.u_partition_0.u_accumulator.u_sram.A_BIST_MEN,
+                               dut.u_partition_0.u_accumulator.u_sram.A_BIST_WEN, dut.u_partition_0.u_accumulator.u_sram.A_BIST_REN};
+  assign bist_controls[17] = ^{dut.u_partition_1.u_accumulator.u_sram.A_BIST_EN, dut.u_partition_1.u_accumulator.u_sram.A_BIST_MEN,
+                               dut.u_partition_1.u_accumulator.u_sram.A_BIST_WEN, dut.u_partition_1.u_accumulator.u_sram.A_BIST_REN};
+  assign bist_controls[18] = ^{dut.u_partition_2.u_accumulator.u_sram.A_BIST_EN, dut.u_partition_2.u_accumulator.u_sram.A_BIST_MEN,
+                               dut.u_partition_2.u_accumulator.u_sram.A_BIST_WEN, dut.u_partition_2.u_accumulator.u_sram.A_BIST_REN};
+  assign bist_controls[19] = ^{dut.u_partition_3.u_accumulator.u_sram.A_BIST_EN, dut.u_partition_3.u_accumulator.u_sram.A_BIST_MEN,
+                               dut.u_partition_3.u_accumulator.u_sram.A_BIST_WEN, dut.u_partition_3.u_accumulator.u_sram.A_BIST_REN};
+  assign partition_results = {dut.u_partition_3.mbist_busy, dut.u_partition_3.mbist_fail, dut.u_partition_2.mbist_busy,
+                              dut.u_partition_2.mbist_fail, dut.u_partition_1.mbist_busy, dut.u_partition_1.mbist_fail,
+                              dut.u_partition_0.mbist_busy, dut.u_partition_0.mbist_fail};
+
+  // sampled after the release, since the registers behind them reset asynchronously
+  always @(posedge clk) begin
+    if (watching && rst_n) begin
+      if ($isunknown(bist_controls)) begin
+        unknown++;
+        $error("xprop: memory test controls unknown at SRAMs %b at %.1f ns", bist_controls, $realtime);
+      end
+      if ($isunknown(partition_results)) begin
+        unknown++;
+        $error("xprop: partition mbist_busy/mbist_fail %b at %.1f ns", partition_results, $realtime);
+      end
+    end
+  end
+
+  logic [31:0] mbist_status;
+
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data);
     @(negedge pclk);
     apb_psel = 1'b1;
@@ -84,6 +120,9 @@ module reset_xprop_tb;
     apb_penable = 1'b1;
     do @(posedge pclk); while (apb_pready !== 1'b1);
     $display("xprop: %s 0x%03h ended with pslverr %b, prdata %h", write ? "write" : "read", address, apb_pslverr, apb_prdata);
+    if (!write && address == 12'h154) begin
+      mbist_status = apb_prdata;
+    end
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -105,6 +144,11 @@ module reset_xprop_tb;
     // idle, then a status read and a frame start, which copies the configuration into the core
     repeat (RUN_CYCLES) @(posedge clk);
     apb_access(1'b0, 12'h01c, 32'd0);
+    apb_access(1'b0, 12'h154, 32'd0);
+    if ($isunknown(mbist_status) || mbist_status != 32'd0) begin
+      unknown++;
+      $error("xprop: MBIST_STATUS reads %h after reset", mbist_status);
+    end
     apb_access(1'b1, 12'h000, 32'd1);
     repeat (RUN_CYCLES) @(posedge clk);
     apb_access(1'b0, 12'h004, 32'd0);
