@@ -5,12 +5,11 @@ HANDOFF_LEVELS = tfm_partition greenstone_tfm
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 
-# Each level is handed off from the release it was laid out in and the ECOs on it since; release 1.4
-# lays out both levels anew at the 133 MHz grade's period, with no ECO on either. Release 1.5 signs
-# off and hands off those layouts unchanged.
-HANDOFF_RELEASE = 1.5
-release.tfm_partition = 1.4
-release.greenstone_tfm = 1.4
+# Each level is handed off from the release it was laid out in and the ECOs on it since; release 2.0
+# lays out both levels anew with the memory test, at the 133 MHz grade's period, with no ECO on either.
+HANDOFF_RELEASE = 2.0
+release.tfm_partition = 2.0
+release.greenstone_tfm = 2.0
 eco.tfm_partition =
 eco.greenstone_tfm =
 views.tfm_partition = build/tfm_partition
