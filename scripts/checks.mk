@@ -322,7 +322,7 @@ checks-%:
 # Every check must be seen to fail on a bad input. Each bad-* target passes only where its check
 # fails with the expected fault.
 BAD = $(CHECKS)/bad
-BAD_CASES = insertion flat-timing tm2 power-sources floorplan-top scan spares constrained xprop xprop-bist bench-four-state equiv-greenstone_tfm grades \
+BAD_CASES = insertion insertion-test-clock flat-timing tm2 power-sources floorplan-top scan spares constrained xprop xprop-bist bench-four-state equiv-greenstone_tfm grades \
   copy-sweep phase-sweeps pending-start bist-enable
 
 .PHONY: check-scripts-fail $(addprefix bad-,$(BAD_CASES))
@@ -345,6 +345,15 @@ bad-insertion:
 	! cmp -s $(call level_spef,tfm_partition,$(corner.fast)) $(BAD)/tfm_partition_fast.spef
 	! $(call insertion_delay,tfm_partition,fast,$(BAD)/insertion_delay.txt,FLAT_SPEFS=$(BAD)/tfm_partition_fast.spef)
 	grep -q 'FAULT clk skew .* is over $(INSERTION_SKEW) ns' $(BAD)/insertion_delay.txt
+
+# the partition with its SRAM's test clock pin tied low, which no clock then reaches
+bad-insertion-test-clock:
+	mkdir -p $(BAD)
+	test "$$(grep -c 'A_BIST_CLK(' $(call level_netlist,tfm_partition))" -eq 1
+	sed 's/A_BIST_CLK([^)]*)/A_BIST_CLK(1'"'"'b0)/' $(call level_netlist,tfm_partition) > $(BAD)/tfm_partition_test_clock.v
+	! cmp -s $(call level_netlist,tfm_partition) $(BAD)/tfm_partition_test_clock.v
+	! $(call insertion_delay,tfm_partition,slow,$(BAD)/insertion_test_clock.txt,FLAT_NETLISTS=$(BAD)/tfm_partition_test_clock.v)
+	grep -q 'FAULT u_accumulator.u_sram/A_BIST_CLK: no clock reaches' $(BAD)/insertion_test_clock.txt
 
 # a block whose input meets its budget alone, behind 16 delay cells at the top
 flat_case = tests/cases/flat_timing

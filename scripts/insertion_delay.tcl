@@ -44,6 +44,30 @@ if {[catch {
   if {![dict size $sinks]} {
     error "no clock reaches a register"
   }
+
+  # An SRAM's test clock pin has setup and hold checks but no clocked arc of its own, so it is not
+  # a register's clock pin. It joins the sinks beside its SRAM's A_CLK.
+  set test_clock_pins 0
+  foreach name $memories {
+    regsub {/A_CLK$} $name {/A_BIST_CLK} test_name
+    set test_pin [get_pins -quiet $test_name]
+    if {$test_name eq $name || ![llength $test_pin]} continue
+    incr test_clock_pins
+    set reached 0
+    set vertex [lindex [$test_pin vertices] 0]
+    foreach edge {rise fall} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+      if {$path eq "NULL" || ![regexp { (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+        continue
+      }
+      dict set sinks $clock $test_name [expr {[$path arrival] * 1e9}]
+      set reached 1
+    }
+    if {!$reached} {
+      lappend faults "$test_name: no clock reaches this SRAM's test clock pin"
+    }
+    lappend memories $test_name
+  }
 } message]} {
   say "insertion delay: can't run: $message"
   finish fail
