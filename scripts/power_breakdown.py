@@ -13,7 +13,7 @@ FULL_RATE = 0.99
 FIGURES = ['power_mw', 'clock_power_mw', 'sequential_power_mw', 'combinational_power_mw', 'macro_power_mw',
            'internal_power_mw', 'switching_power_mw', 'leakage_power_mw']
 
-CLOCK_TREE = r'(clkbuf_|clk_line_|clk_partition_|pclk_line_|p?clk_trim)'
+CLOCK_TREE = r'(clkbuf_|clk_line_|clk_partition_|pclk_line_|p?clk_trim|read_clock_delay)'
 REPAIR = r'(load_slew|fanout|hold|rebuffer|max_cap|input|output|remap|sram_input_|scan_out_buffer_p?clk_)\d+$'
 PHYSICAL = r'(FILLER_|ANTENNA_|antenna_)[0-9_]+$'
 
@@ -28,6 +28,7 @@ UNITS = {
         ('capture', r'u_capture\.', None),
         ('alignment lanes', r'g_align\[\d+\]\.', None),
         ('alignment state', r'u_align_state\.', None),
+        ('memory test controller', r'u_mbist\.', None),
         ('bank SRAMs', r'g_bank\[\d+\]\.u_bank\.u_sram$', None),
         ('bank wrappers', r'g_bank\[\d+\]\.', None),
         ('crossbar', r'u_xbar\.', None),
@@ -47,6 +48,7 @@ UNITS = {
         ('time-of-flight generator', r'u_tof\.', None),
         ('interpolation and apodization lanes', r'(g_lane\[\d+\]\.|bank_data_q\[)', None),
         ('pixel sum', r'u_sum\.', None),
+        ('memory test', r'(u_mbist\.|(mbist_busy|mbist_fail|mbist_start_q)\$)', None),
         ('accumulator SRAM', r'u_accumulator\.u_sram$', None),
         ('readout', r'(u_accumulator\.(reading|read_word|credits|beat_pipe|last_pipe|out_data|out_valid|out_last)'
                     r'[\[$]|(read_start_q|out_credit_q)\$)', None),
