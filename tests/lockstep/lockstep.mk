@@ -11,6 +11,8 @@ LOCKSTEP_CYCLES ?= 1000000
 
 lockstep_files = $(call design_files,greenstone_tfm)
 lockstep_names = $(basename $(notdir $(lockstep_files)))
+# the base's own file list, since the RTL has since gained units that the base lacks
+lockstep_base_files = $(shell git show $(BASE):designs/greenstone_tfm.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
 
 # $(call lockstep_run,FOLDER,CHANGED_FILES), one shell command; a seed passes with its summary and no mismatch
 lockstep_run = rm -rf $(1) && mkdir -p $(1)/base && \
@@ -18,7 +20,7 @@ lockstep_run = rm -rf $(1) && mkdir -p $(1)/base && \
   for file in $(1)/base/rtl/*.sv; do \
     sed $(foreach name,$(lockstep_names),-e 's/\b$(name)\b/$(name)_base/g') $$file > $(1)/base/$$(basename $$file); \
   done && \
-  printf '%s\n' $(2) $(addprefix $(1)/base/,$(notdir $(lockstep_files))) $(XPROP_MODELS) tests/lockstep/lockstep_tb.sv > $(1)/files.f && \
+  printf '%s\n' $(2) $(addprefix $(1)/base/,$(notdir $(lockstep_base_files))) $(XPROP_MODELS) tests/lockstep/lockstep_tb.sv > $(1)/files.f && \
   failed=0; \
   for seed in $(LOCKSTEP_SEEDS); do \
     $(call simulate_untimed,$(1)/files.f,lockstep_tb,$$seed) +seed=$$seed +cycles=$(LOCKSTEP_CYCLES) > $(1)/seed$$seed.log 2>&1; \
