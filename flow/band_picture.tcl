@@ -122,10 +122,10 @@ foreach band [lreverse $bands] {
   set label_y [expr {min(($low + $high) / 2.0 / $dbu, $label_y - 90)}]
   gui::add_label [expr {$east + 360}] $label_y [dict get $titles $name]
 }
-gui::add_label [expr {$east + 360}] -75 "memory test (red)"
+gui::add_label [expr {$east + 360}] -130 "memory test: red"
 
 # cells and blocks alone: no routing, supply straps or pins
-set area [list 0 -110 [expr {$east + 720}] $north]
+set area [list 0 -170 [expr {$east + 720}] $north]
 save_image -area $area -width $::env(PICTURE_WIDTH) -display_option {Layers/* false} \
   -display_option {{Shape Types/Pins} false} $::env(PICTURE)
 exit
