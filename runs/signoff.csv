@@ -11,7 +11,7 @@ greenstone_tfm,hold_slack_ns,0.099869
 greenstone_tfm,max_delays_ns,42.5
 greenstone_tfm,pass_lane_cycles,16268
 greenstone_tfm,period_ns,8.333
-greenstone_tfm,power_mw,138.257
+greenstone_tfm,power_mw,139.568
 greenstone_tfm,setup_slack_ns,1.07045
 greenstone_tfm,synth_cells,30935
 greenstone_tfm,timed_endpoints,41300
@@ -28,7 +28,7 @@ greenstone_tfm-133mhz,hold_slack_ns,0.099869
 greenstone_tfm-133mhz,max_delays_ns,42.5
 greenstone_tfm-133mhz,pass_lane_cycles,16268
 greenstone_tfm-133mhz,period_ns,7.5
-greenstone_tfm-133mhz,power_mw,153.089
+greenstone_tfm-133mhz,power_mw,154.535
 greenstone_tfm-133mhz,setup_slack_ns,0.298964
 greenstone_tfm-133mhz,synth_cells,30935
 greenstone_tfm-133mhz,timed_endpoints,41300
