@@ -8,28 +8,22 @@ and four placements of the hardened partition ``tfm_partition``, each of
 places the top alone. The partition's views are delivered as well, because
 the top's views and any flat timing of the chip read them.
 
-This document describes release 1.5, which signs off release 1.4's
-layouts at both speed grades (see Speed grades). Release 1.4 laid out both
-levels again from the RTL of release 1.3, closed at the faster grade's
-clock period, and release 1.5 changes only the testbench and the
-project's checks, so every view is release 1.4's. The outline, the pins,
-the power grid with its feed points and the clock structure are those of
-release 1.1. The ``STATUS`` clear fix that release 1.2 made as a
-metal-only ECO is part of the RTL, so the release carries no ECO (see ECO
-status_clear).
+This document describes release 2.0, which adds the memory test of the
+twenty SRAMs (see Memory test) and lays out both levels again from
+synthesis, closed at the faster grade's clock period and signed off at
+both grades (see Speed grades). The outline, the pins of the top, the
+power grid with its feed points and the clock structure are those of
+release 1.1. The partition keeps its outline and its pins and gains the
+three memory test pins on its south edge, so its LEF and Liberty views
+change (see Pins and Hand-off views).
 
-The figures in this document come from release 1.4's release build, the
-``make signoff`` run on a clean checkout of commit ``b83a654``, and from
-the project's checks in that run, except where another release is named.
-``make port-budgets``, which times both levels flat again, ran later on a
-copy of that build, with no layout stage run again. Release 1.5's release
-build, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
-commit ``b1da49a``, built the same layouts byte for byte, and its
-sign-off and flat figures equal release 1.4's. In it all four
-configurations give SIGNOFF PASS under the release bars. Of the project's
-checks, the top's insertion check fails on the listed window at the fast
-corner alone, and every other check passes, the lockstep comparison
-included (see Open items).
+The figures of release 2.0 come from its release build, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``2e7da7c``, in
+which all four configurations give SIGNOFF PASS under the release bars,
+and from the project's checks in that run (``runs/release_2_0.rst``).
+Sections whose figures have not been taken again from that build name the
+release that they come from. Of the project's checks, the top's insertion
+check fails on the listed window at the fast corner only.
 
 Speed grades
 ------------

@@ -313,7 +313,10 @@ check's Verilator build with assertions on, at 8.333 ns, in release 1.5's
 release build at commit ``b1da49a``, whose runs shared the machine with
 the other checks. The twelve runs took 26.2 s together, and 28.2 s at 7.5 ns.
 The rows of ``cadence`` and ``stalls`` give release 2.0's build, whose
-twelve runs take 35.4 s together at 8.333 ns (see Release 2.0).
+twelve runs take 35.4 s together at 8.333 ns (see Release 2.0). In
+release 2.0's release build at commit ``2e7da7c`` the twelve runs take
+37.3 s together at 8.333 ns and 37.5 s at 7.5 ns in the top's
+configurations, and 36.3 s and 38.3 s in the partition's.
 
 Frame closure
 ~~~~~~~~~~~~~
@@ -1012,7 +1015,11 @@ are within 4 s of the 40 s bar.
 
 The ``A_BIST_EN`` rule, the models' counts and the stuck bits act in
 sign-off's gate-level runs as well, since the netlists take the same
-models. The gate-level check itself was not run for release 2.0.
+models. In release 2.0's release build (commit ``2e7da7c``) sign-off's
+gate-level check passed all 24 of its items, the twelve runs on the
+synthesized and on the final netlist, each from three random starts and
+from all ones, in each of the four configurations, so the memory test ran, with its stuck bits and the rule,
+on the netlists of both levels at both grades.
 
 Sign-off's coverage check on commit ``11f3729`` covers 99.2% of the RTL's
 lines (1,152 of 1,161) and 98.0% of its branches (478 of 488). In

@@ -597,3 +597,29 @@ routing before detailed routing.
      - 0
      - 844,164 (without SRAMs)
      - ``release_1_5.rst``
+   * - 53
+     - ``tfm_partition``
+     - release 2.0, the memory test, laid out anew; clean checkout of
+       ``2e7da7c``, release bars at both grades with the record check:
+       SIGNOFF PASS at 120 and 133 MHz; accumulator read +0.327 ns at
+       7.5 ns
+     - +1.160 / +0.327
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 367,394 (without the SRAM)
+     - ``release_2_0.rst``
+   * - 54
+     - ``greenstone_tfm``
+     - release 2.0, the memory test, laid out anew; clean checkout of
+       ``2e7da7c``, release bars at both grades with the record check:
+       SIGNOFF PASS at 120 and 133 MHz, the levels check reading the
+       partition's PASS
+     - +1.070 / +0.299
+     - 0
+     - +0.100
+     - 37 tracks on 37 edges
+     - 0
+     - 907,485 (without SRAMs)
+     - ``release_2_0.rst``
