@@ -222,7 +222,7 @@ Project checks
        rule. Fixed after the release (commit ``ba32a35``)
 
 After the release, on the release build: ``make lockstep`` with the base
-built from its own file list gave @LOCKSTEP@. The power breakdown adds up at
+built from its own file list gave 0 of 3 seeds failed, 0 mismatches in about 10^6 ``clk`` cycles each (2,350, 2,321 and 2,501 APB accesses, 27, 22 and 36 core resets), the base being release 1.3's RTL, and ``bad-lockstep`` found 1,081 mismatches in its 10^5 cycles, as it must. The power breakdown adds up at
 both levels. The insertion check now counts each SRAM's ``A_BIST_CLK``
 beside its ``A_CLK`` (commit ``0629335``): the slow-corner report has
 19,375 ``clk`` sinks, the twenty test clock pins at their ``A_CLK``'s
