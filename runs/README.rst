@@ -623,3 +623,27 @@ routing before detailed routing.
      - 0
      - 907,485 (without SRAMs)
      - ``release_2_0.rst``
+   * - 55
+     - ``greenstone_tfm``
+     - release 2.0 trial, before the release: memory test with ``A_BIST_CLK``
+       as a tree sink; ECO stage, clk sinks 4.230 to 5.271 ns, outside the
+       window (failed)
+     - +0.052 (ECO, 7.5 ns)
+     - -
+     - +0.099
+     - 546 tracks
+     - 0
+     - -
+     - ``release_2_0.rst``
+   * - 56
+     - ``tfm_partition`` and ``greenstone_tfm``
+     - release 2.0 trial: ``A_BIST_CLK`` joined after the tree; partition
+       accumulator read +0.185 ns at 7.5 ns, below release 1.5's (failed);
+       top clk 4.412 to 4.983 ns
+     - +0.185 / +0.054 (7.5 ns)
+     - -
+     - +0.084 / +0.097
+     - 442 tracks
+     - 0
+     - -
+     - ``release_2_0.rst``
