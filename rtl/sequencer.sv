@@ -150,6 +150,7 @@ module sequencer
   logic launch;
   logic close;
   logic pass_held;
+  logic second_kept;
   logic enter_copy;
   logic enter_write;
   logic copy_finish;
@@ -285,6 +286,7 @@ module sequencer
       copy_word <= '0;
       pair_index <= '0;
       pass_held <= 1'b0;
+      second_kept <= 1'b0;
     end else begin
       mode <= next_mode;
       enable_q <= frame_enable;
@@ -304,8 +306,10 @@ module sequencer
         pair_index <= marker_index;
       end
 
-      // a held pair is dropped when FRAME_EN falls, because no frame follows for its pass
-      pass_held <= frame_enable && (close || (pass_held && !launch));
+      // A closing pair is held only if the core saw FRAME_EN high through all of its second
+      // capture, and is dropped when FRAME_EN falls, because no frame follows for its pass.
+      second_kept <= frame_enable && (open_second || second_kept);
+      pass_held <= frame_enable && ((close && second_kept) || (pass_held && !launch));
     end
   end
 
