@@ -85,14 +85,15 @@ module apb_regs
     return result;
   endfunction
 
-  // core reset seen from pclk: asserts with rst_n, releases two pclk edges after it
+  // The core reset reaches pclk as data, two pclk edges late on both edges, so that every pclk
+  // register sees its assertion at the same edge. An APB reset takes the core as running.
   logic core_running;
   logic core_in_reset;
 
-  sync_cell u_core_running (
+  sync_cell #(.RESET_VALUE(1'b1)) u_core_running (
     .clk(pclk),
-    .rst_n(rst_n),
-    .d(1'b1),
+    .rst_n(presetn),
+    .d(rst_n),
     .q(core_running)
   );
 

@@ -119,9 +119,9 @@ from = ["u_apb_regs.clear_ack", "u_apb_regs.clear_request", "u_apb_regs.copy_ack
 reason = "request and acknowledge flags of the handshakes between pclk and clk, and FRAME_EN, each into a two-stage synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_reset_regs.stage"]
-reason = "the core reset, as the reset pipeline gives it, reaches the register file's pclk side only through its own two-stage synchronizer"
+reason = "the core reset, as the reset pipeline gives it, reaches the register file's pclk side only as the data of a two-stage synchronizer, which the APB reset clears"
 
 [[crossing]]
 scheme = "qualified"
