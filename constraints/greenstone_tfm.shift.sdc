@@ -64,7 +64,8 @@ set_output_delay {*}$host -min 0.0 [get_ports {scan_out[33] scan_out[34]}]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# The chains of the two clocks never meet, and the crossings keep their functional bound.
+# The chains of the two clocks never meet. The crossings are bound at 8.0 ns, well inside the
+# 40 ns shift cycle.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
