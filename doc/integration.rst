@@ -590,14 +590,14 @@ partitions' accumulators) is tested in place through its BIST port, in
 and then a checkerboard background (interface specification, Memory
 test).
 
-To run the test, the host clears ``CTRL.FRAME_EN``, waits until
-``STATUS`` shows no capture, pass or readout (bits 8 to 11 clear), and
-writes 1 to ``MBIST_CTRL``. The write completes after 11 to 13 ``pclk``
-cycles and at most 40. It completes with ``apb_pslverr`` if the core was
-not idle, ``FRAME_EN`` was still 1 as the core saw it, a test was already
-running or the core was in reset, and the test then has not started. After
-a write without ``apb_pslverr``, ``MBIST_STATUS`` reads ``BUSY`` with no
-fail bits. The host then polls ``MBIST_STATUS`` until ``DONE`` is set.
+To run the test, the host clears ``CTRL.FRAME_EN``, waits until ``STATUS``
+shows no capture, pass or readout (bits 8 to 11 clear), and writes 1 to
+``MBIST_CTRL``. The write completes within 40 ``pclk`` cycles, with
+``apb_pslverr`` if the core was not idle, ``FRAME_EN`` was still 1 as
+the core saw it, a test was already running or the core was in reset, and
+the test then has not started. After a write without ``apb_pslverr``,
+``MBIST_STATUS`` reads ``BUSY`` with no fail bits. The host then polls
+``MBIST_STATUS`` until ``DONE`` is set.
 
 .. list-table::
    :header-rows: 1

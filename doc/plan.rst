@@ -577,8 +577,10 @@ and the accumulators (512 words) after 10,245. The top's ``DONE`` waits
 for the partitions' ``mbist_busy`` to fall through the registered ports,
 so ``BUSY`` lasts 10,251 cycles from the one in which the core takes
 ``START``: 85.4 us at 120 MHz and 76.9 us at 133 MHz. The ``MBIST_CTRL``
-write itself completes in 11 to 13 ``pclk`` cycles, as a ``STATUS`` clear
-does.
+write is carried to the core as a ``STATUS`` clear is and waits for a
+snapshot requested after the core's answer, so its length follows the
+phase of the snapshot loop, within the bound that the interface
+specification gives (Memory test).
 
 Test clock and enable
 ~~~~~~~~~~~~~~~~~~~~~
