@@ -190,8 +190,11 @@ Power
 The top has one supply pair, ``VDD`` and ``VSS``, on horizontal TopMetal2
 straps 10 um wide and 90 um apart, so that a strap of each net lies every
 45 um. The straps land on the partitions' TopMetal1 supply straps and, over
-the top's own logic and bank rows, on its TopMetal1 and Metal5 grid. The
-chip feeds the top at both ends of every strap, on the west and east edges.
+the top's own logic and bank rows, on its own TopMetal1 straps, to which
+the cell rails are joined directly. Metal5 carries supply only over the
+sixteen banks, in straps that cross their Metal4 supply pins and join the
+TopMetal1 straps. The chip feeds the top at both ends of every strap, on
+the west and east edges.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +221,8 @@ near the top's edges must keep that rule too.
 
 The partition's supply pins are 17 vertical TopMetal1 straps a net,
 2.20 um wide and 50.40 um apart, over the whole height of the partition.
-Metal5 straps carry the supply down to the SRAM's Metal4 pins.
+The cell rails are joined directly to them, and Metal5 straps over the
+SRAM alone carry the supply down to its Metal4 pins.
 
 The 3% static drop per rail is shared as 1.5% (18 mV at the typical
 corner's 1.20 V) to each level, because the drops add.

@@ -465,12 +465,15 @@ listed as a miss with its figure. Skew is held at both corners.
 Power
 -----
 
-The partition grid is Metal1 rails, Metal5 horizontal straps, which also
-cross the SRAM's Metal4 supply pins, and TopMetal1 vertical straps, which
-are the partition's supply pins. The top carries power on TopMetal2
-horizontal straps that land on the partitions' TopMetal1 straps, with
-TopMetal1 and Metal5 straps over its own logic and bank rows. The top is
-fed at the ends of its TopMetal2 straps on the west and east edges.
+The partition grid is Metal1 rails joined directly to TopMetal1 vertical
+straps, which are the partition's supply pins. Metal5 horizontal straps
+over the SRAM alone cross its Metal4 supply pins and join the TopMetal1
+straps. The top carries power on TopMetal2 horizontal straps that land on
+the partitions' TopMetal1 straps and, over its own logic and bank rows, on
+TopMetal1 straps joined directly to the rails. Its Metal5 straps lie only
+over the banks, because Metal5 straps between the rails blocked the rails'
+via stacks to TopMetal1. The top is fed at the ends of its TopMetal2
+straps on the west and east edges.
 
 The 3% static IR drop per rail is shared out as 1.5% to each level,
 because the drops of the two levels add. At the typical corner's 1.20 V
