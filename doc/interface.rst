@@ -145,11 +145,13 @@ pass (see Frames). When the readout has finished and ``FRAME_EN`` is still
 Clearing ``FRAME_EN`` stops new pairs from opening. A capture, pass or
 readout that is running completes. Markers are ignored, and not counted,
 while the core sees ``FRAME_EN`` low. Setting it again starts a new frame.
-A rise of ``FRAME_EN`` that the core sees while a capture, pass or readout
-runs is held as a pending frame start, which is taken when the block is
-next idle. The pending start is dropped in every cycle in which the core
-sees ``FRAME_EN`` low, so setting and clearing ``FRAME_EN`` during a pass
-or a stalled readout leaves none behind, and nothing waits on it.
+A rise of ``FRAME_EN`` that the core sees while a capture, pass, readout or
+configuration copy runs is held as a pending frame start. It is taken as
+soon as no capture, pass, readout or copy runs and no pair is held, and a
+pair that waits for its second marker is then dropped. The pending start is
+dropped in every cycle in which the core sees ``FRAME_EN`` low, so setting
+and clearing ``FRAME_EN`` during a pass or a stalled readout leaves none
+behind, and nothing waits on it.
 
 Markers
 ~~~~~~~
@@ -301,10 +303,11 @@ which takes one product per word. The difference fits 33 bits. If
 LATE < EARLY, L decreases by 1; otherwise L holds. L is clamped to -64 to
 +64. With ``GATE_EN`` at 0 the lag holds.
 
-The lags are loaded from ``LAG_INIT`` when a frame starts after
-``FRAME_EN`` was set (or after a core reset with ``FRAME_EN`` set); at the
-frame starts that follow a readout they keep their tracked values.
-``LAG[e]`` reads the current lag.
+The lags are loaded from ``LAG_INIT`` at the first frame start after the
+core sees ``FRAME_EN`` rise, also when that frame start follows a readout,
+and at the first frame start after a core reset with ``FRAME_EN`` set. At
+other frame starts they keep their tracked values. ``LAG[e]`` reads the
+current lag.
 
 Focusing
 ~~~~~~~~
@@ -560,9 +563,12 @@ is the following. A marker's cycle is the ``clk`` cycle in which
        because the next frame start copies the registers and loads the lags
        either way.
    * - a configuration write and a frame start's copy
-     - A write whose access completes before the copy begins is in the
-       copy. A write that meets the copy waits for its end and takes effect
-       at the next frame start. A copy never holds part of a write.
+     - The copy begins when the register file grants it, at most 8
+       ``pclk`` cycles after the frame start, and the core starts to copy
+       at most 3 ``clk`` cycles after the grant. A write whose access
+       completes before the copy begins is in the copy. A write that meets
+       the copy waits for its end and takes effect at the next frame
+       start. A copy never holds part of a write.
    * - a status read and a count in the same ``clk`` cycle
      - All status registers are copied from one snapshot of the core, taken
        in one ``clk`` cycle. An event in that cycle is in the next
