@@ -541,13 +541,13 @@ is the following. A marker's cycle is the ``clk`` cycle in which
      - The capture counts as closed. A marker one cycle earlier finds it
        open.
    * - a marker in the last cycle of a pass
-     - The marker is dropped and ``OVERRUN`` counts. A pass starts in the
-       cycle in which its second capture closes, and the block takes
-       markers again at most 8 cycles after the last accumulator write
-       that ``PASS_CYCLES`` counts to.
+     - With ``FRAME_EN`` at 1, the marker is dropped and ``OVERRUN``
+       counts. A pass starts in the cycle in which its second capture
+       closes, and the block takes markers again at most 8 cycles after
+       the last accumulator write that ``PASS_CYCLES`` counts to.
    * - a marker in the cycle in which a readout ends
-     - The marker is dropped and ``OVERRUN`` counts, as in the
-       configuration copy that follows while ``FRAME_EN`` is 1.
+     - With ``FRAME_EN`` at 1, the marker is dropped and ``OVERRUN``
+       counts, as in the configuration copy that follows.
    * - markers while the core sees ``FRAME_EN`` rise
      - Markers are ignored before that cycle and dropped with ``OVERRUN``
        from it until the copy has ended. The cycle follows the ``CTRL``
@@ -584,7 +584,7 @@ is the following. A marker's cycle is the ``clk`` cycle in which
    * - ``img_ready`` low on the last beat of a column or of the image
      - The beat holds. The readout ends in the cycle after beat 2,047 moves,
        and the next frame start follows while ``FRAME_EN`` is 1. Until then
-       markers count ``OVERRUN``.
+       markers count ``OVERRUN`` while ``FRAME_EN`` is 1.
    * - ``rst_n`` falls during an APB access
      - A configuration write completes normally. A command write, the
        ``STATUS`` clear included, that the register file takes while the
