@@ -354,7 +354,8 @@ access phase and high in a later one, when ``apb_prdata`` and
 ``apb_pslverr`` are valid. Writes honour ``apb_pstrb`` byte by byte.
 ``apb_pprot`` is ignored. An address that is not listed reads 0 and
 completes with ``apb_pslverr``; so does a write to a read-only register,
-which changes nothing.
+which changes nothing. Bits outside a register's fields read 0 and ignore
+writes. Signed fields are not sign-extended.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +432,7 @@ which changes nothing.
    * - 0x100 + 4e
      - ``LAG[e]``
      - status
-     - 7:0 signed current lag
+     - 7:0 signed current lag; reset 0
    * - 0x140
      - ``TRACE_SEL``
      - command
@@ -508,10 +509,13 @@ so the whole core leaves reset in the same ``clk`` cycle.
        nothing; status reads, ``TRACE_DATA`` included, return reset
        values
    * - ``presetn`` alone
-     - the APB port stays quiet (``apb_pready`` 0) until released; the core
+     - the APB port stays quiet (``apb_pready`` 0) until released. The core
        sees ``FRAME_EN`` fall, completes what is running and opens no new
-       pair; a configuration copy in progress completes with what the
-       registers then hold, and the next frame start copies again
+       pair. A configuration copy in progress completes with what the
+       registers then hold, and the next frame start copies again. A
+       ``STATUS`` clear or ``START`` in progress may or may not take
+       effect. Status registers other than ``TRACE_DATA`` read 0 until the
+       first snapshot after the release
    * - access in the first ``pclk`` cycle after ``presetn`` releases
      - ``apb_pready`` stays 0 until the register file has left reset, then
        the access completes
@@ -680,7 +684,7 @@ cycles. The write completes with ``apb_pslverr`` if the core refused the
 ``MBIST_STATUS`` after the write has completed returns the new test's
 state, so ``BUSY`` and no fail bits once it was taken. A write of
 ``MBIST_CTRL`` with bit 0 clear, or with ``apb_pstrb[0]`` clear, completes
-at once and does nothing.
+at once and does nothing, with ``apb_pslverr`` while the core is in reset.
 
 .. list-table::
    :header-rows: 1
