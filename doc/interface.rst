@@ -246,7 +246,8 @@ each channel; channel e is receive element e. Beats must be exactly three
 cycles apart. A beat that arrives one or two cycles after the previous
 accepted beat of the same capture is dropped and sets ``STATUS.CADENCE``;
 the capture takes the next beat in its place. A longer gap is allowed.
-Beats outside a capture are ignored.
+Beats after beat 255 are ignored and set no bit, as are beats outside a
+capture.
 
 After beat 255 the capture writes the words that the beats could not reach
 in up to five flush slots, three cycles apart, and then closes. The first
@@ -316,8 +317,9 @@ Coordinates and distances are in 1/16 of the distance that sound travels
 in one sample period, so a sum of two distances, less ``T0``, is a sample
 position in 1/16 sample. Image column c (0 to 63) lies at
 x = ``PIX_X0`` + c * ``PIX_DX`` and row z (0 to 63) at
-z = ``PIX_Z0`` + z * ``PIX_DZ`` (16-bit wrap-around). Element e lies at
-x = ``ELEM_X[e]``, z = 0. For a pixel and element e::
+z = ``PIX_Z0`` + z * ``PIX_DZ`` (16-bit wrap-around, x signed and z
+unsigned). Element e lies at x = ``ELEM_X[e]``, z = 0. For a pixel and
+element e::
 
     dx = clamp(x_pixel - ELEM_X[e], -16383, 16383)
     dz = min(z_pixel, 16383)
@@ -344,7 +346,9 @@ row 2i in bits 31:0. ``img_last`` is high on beat 2,047 alone. A beat
 moves in a cycle with ``img_valid`` and ``img_ready`` both high. Once
 ``img_valid`` is high, it and ``img_data`` and ``img_last`` hold until the
 beat moves. ``img_ready`` may fall and rise in any cycle; nothing is lost
-or reordered.
+or reordered. With ``img_ready`` held high, a readout takes at most 4,298
+``clk`` cycles, the last of them the cycle after beat 2,047 moves, which is
+about one beat in two cycles.
 
 APB register file
 -----------------
