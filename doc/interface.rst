@@ -470,7 +470,7 @@ the clear took effect, and a cleared count holds only such events. An
 event in the same ``clk`` cycle as the clear is ordered after it (see
 Simultaneous events). The write's access phase is therefore longer than
 that of other command writes, at most 40 ``pclk`` cycles. A core reset
-that arrives before the write has completed ends it with
+that the register file sees before the write has completed ends it with
 ``apb_pslverr``, also when the clear has already taken effect.
 ``CTRL`` and ``TRACE_SEL`` read back the values last written. ``LANES`` is
 fixed and reads its value at all times, also while the core is in reset.
@@ -495,7 +495,11 @@ APB register file: configuration to its reset values, ``FRAME_EN`` to 0,
 and the ``pclk`` side of every crossing. Each reset asserts at once and
 releases through a two-stage synchronizer of its own clock. The core
 reset then reaches every core register through a pipeline of one depth,
-so the whole core leaves reset in the same ``clk`` cycle.
+so the whole core leaves reset in the same ``clk`` cycle. The register
+file sees the core reset through a two-stage ``pclk`` synchronizer on both
+edges, so it takes an access as if the core were running until two
+``pclk`` edges after the core reset asserts. An APB reset starts that
+synchronizer at running.
 
 .. list-table::
    :header-rows: 1
@@ -595,8 +599,9 @@ is the following. A marker's cycle is the ``clk`` cycle in which
        markers count ``OVERRUN`` while ``FRAME_EN`` is 1.
    * - ``rst_n`` falls during an APB access
      - A configuration write completes normally. A command write, the
-       ``STATUS`` clear included, that the register file takes while the
-       core is in reset completes with ``apb_pslverr`` and changes nothing.
+       ``STATUS`` clear included, that the register file takes while it
+       sees the core in reset completes with ``apb_pslverr`` and changes
+       nothing.
        A ``TRACE_DATA`` read returns the word, or 0 if the reset cuts it.
    * - a marker in the first cycles after ``rst_n`` releases
      - With ``FRAME_EN`` at 1 the marker meets the frame start's copy and
