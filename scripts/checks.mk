@@ -35,8 +35,9 @@ flat_env = FLAT_LEVELS="$(foreach level,$(levels.$(1)),$(call design_of,$(level)
   FLAT_LIBS="$(call corner_libs,$(2))" FLAT_SDC=constraints/$(call design_of,$(1)).func.sdc CHECK_CORNER=$(2) \
   FLAT_PERIOD=$(grade_period.$(3))
 
-# Insertion delay and skew. The window holds from the top's clock ports only, at both corners. At
-# the fast corner no tree can reach it (design review, R12), and the check fails there.
+# Insertion delay and skew, read with the constraints' OCV derates. The window holds from the top's
+# clock ports only, at both corners. At the fast corner no tree can reach it (design review, R12),
+# and with the derates the tree misses it at the slow corner too, so the check fails at both.
 INSERTION_WINDOW = 4.4 5.1
 INSERTION_SKEW = 0.7
 window.greenstone_tfm = $(INSERTION_WINDOW)

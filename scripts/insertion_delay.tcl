@@ -21,24 +21,43 @@ if {[catch {
   set window [expr {[info exists ::env(CHECK_WINDOW)] ? $::env(CHECK_WINDOW) : ""}]
   source [file join [file dirname [info script]] flat_design.tcl]
 
-  # The window and the skew are targets on the tree itself, so they are read without OCV derates.
-  unset_timing_derate
+  # The targets hold with OCV, so each sink is read with the constraints' derates: its early
+  # arrival against the window's low end and its late arrival against the high end.
   refresh_timing
 
-  # flop and SRAM clock pins, by the rising edge at the clock port
+  # early and late arrival of a clock pin, by the rising edge at the clock port
+  proc arrivals {clock_var vertex} {
+    upvar $clock_var clock
+    set times {}
+    foreach min_max {min max} {
+      set time ""
+      foreach edge {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $edge $min_max]
+        if {$path ne "NULL" && [regexp { (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+          set arrival [expr {[$path arrival] * 1e9}]
+          if {$time eq "" || ($min_max eq "min" ? $arrival < $time : $arrival > $time)} {
+            set time $arrival
+          }
+        }
+      }
+      if {$time eq ""} {
+        return {}
+      }
+      lappend times $time
+    }
+    return $times
+  }
+
+  # flop and SRAM clock pins
   set sinks {}
   set memories {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property [get_property [$pin instance] liberty_cell] is_memory]} {
       lappend memories [get_full_name $pin]
     }
-    set vertex [lindex [$pin vertices] 0]
-    foreach edge {rise fall} {
-      set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
-      if {$path eq "NULL" || ![regexp { (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
-        continue
-      }
-      dict set sinks $clock [get_full_name $pin] [expr {[$path arrival] * 1e9}]
+    set times [arrivals clock [lindex [$pin vertices] 0]]
+    if {[llength $times]} {
+      dict set sinks $clock [get_full_name $pin] $times
     }
   }
   if {![dict size $sinks]} {
@@ -53,17 +72,10 @@ if {[catch {
     set test_pin [get_pins -quiet $test_name]
     if {$test_name eq $name || ![llength $test_pin]} continue
     incr test_clock_pins
-    set reached 0
-    set vertex [lindex [$test_pin vertices] 0]
-    foreach edge {rise fall} {
-      set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
-      if {$path eq "NULL" || ![regexp { (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
-        continue
-      }
-      dict set sinks $clock $test_name [expr {[$path arrival] * 1e9}]
-      set reached 1
-    }
-    if {!$reached} {
+    set times [arrivals clock [lindex [$test_pin vertices] 0]]
+    if {[llength $times]} {
+      dict set sinks $clock $test_name $times
+    } else {
       lappend faults "$test_name: no clock reaches this SRAM's test clock pin"
     }
     lappend memories $test_name
@@ -73,7 +85,7 @@ if {[catch {
   finish fail
 }
 
-say "insertion delay, $top flat, $corner corner, without derates"
+say "insertion delay, $top flat, $corner corner, early arrivals with the early derate and late ones with the late derate"
 if {[lindex $spefs 0] eq "-"} {
   say "trial: [lindex $netlists 0] without parasitics"
 }
@@ -84,7 +96,7 @@ if {$unconnected} {
   say "note: $unconnected outputs on no net, which need none"
 }
 say ""
-say [format "%-6s %-30s %6s %7s %7s %7s %7s" clock level sinks min max mean skew]
+say [format "%-6s %-30s %6s %7s %7s %7s" clock level sinks early late skew]
 
 # a sink belongs to the deepest hardened instance whose path prefixes it
 proc level_of {name} {
@@ -96,18 +108,18 @@ proc level_of {name} {
   return $::top
 }
 
+# earliest early and latest late arrival of a list of {early late} pairs
 proc summary {clock level times} {
-  set least [tcl::mathfunc::min {*}$times]
-  set most [tcl::mathfunc::max {*}$times]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  say [format "%-6s %-30s %6d %7.3f %7.3f %7.3f %7.3f" $clock $level [llength $times] $least $most $mean [expr {$most - $least}]]
+  set least [tcl::mathfunc::min {*}[lmap pair $times {lindex $pair 0}]]
+  set most [tcl::mathfunc::max {*}[lmap pair $times {lindex $pair 1}]]
+  say [format "%-6s %-30s %6d %7.3f %7.3f %7.3f" $clock $level [llength $times] $least $most [expr {$most - $least}]]
   return [list $least $most]
 }
 
 dict for {clock pins} $sinks {
   set groups {}
-  dict for {name time} $pins {
-    dict lappend groups [level_of $name] $time
+  dict for {name times} $pins {
+    dict lappend groups [level_of $name] $times
   }
   foreach level [lsort [dict keys $groups]] {
     lassign [summary $clock $level [dict get $groups $level]] least most
@@ -115,14 +127,13 @@ dict for {clock pins} $sinks {
   if {[dict size $groups] > 1} {
     lassign [summary $clock all [dict values $pins]] least most
   }
-  set ranked [lsort -real -stride 2 -index 1 $pins]
-  lassign [lrange $ranked 0 1] first first_time
-  lassign [lrange $ranked end-1 end] last last_time
-  say "       earliest $first [format %.3f $first_time]"
-  say "       latest   $last [format %.3f $last_time]"
+  set first [lindex [lsort -real -stride 2 -index {1 0} $pins] 0]
+  set last [lindex [lsort -real -stride 2 -index {1 1} $pins] end-1]
+  say "       earliest $first [format %.3f [lindex [dict get $pins $first] 0]] early"
+  say "       latest   $last [format %.3f [lindex [dict get $pins $last] 1]] late"
   foreach name $memories {
     if {[dict exists $pins $name]} {
-      say "       SRAM     $name [format %.3f [dict get $pins $name]]"
+      say "       SRAM     $name [format {%.3f to %.3f} {*}[dict get $pins $name]]"
     }
   }
 
@@ -132,19 +143,19 @@ dict for {clock pins} $sinks {
   }
   if {[llength $window] == 2} {
     lassign $window low high
-    set early [llength [lmap time [dict values $pins] { if {$time < $low} { set time } else continue }]]
-    set late [llength [lmap time [dict values $pins] { if {$time > $high} { set time } else continue }]]
+    set early [llength [lmap times [dict values $pins] { if {[lindex $times 0] < $low} { set times } else continue }]]
+    set late [llength [lmap times [dict values $pins] { if {[lindex $times 1] > $high} { set times } else continue }]]
     if {$early || $late} {
-      lappend faults "$clock: $early sinks under $low ns and $late over $high ns"
+      lappend faults "$clock: $early sinks under $low ns early and $late over $high ns late"
     }
   }
 }
 
 say ""
 if {[llength $window] == 2} {
-  say "target: every sink within [lindex $window 0] to [lindex $window 1] ns, skew at most $skew_limit ns"
+  say "target: every sink's early arrival at least [lindex $window 0] ns and late arrival at most [lindex $window 1] ns, skew (latest late less earliest early) at most $skew_limit ns"
 } else {
-  say "target: skew at most $skew_limit ns; no window at this level, whose clock port is not the block's"
+  say "target: skew (latest late less earliest early) at most $skew_limit ns; no window at this level, whose clock port is not the block's"
 }
 if {[lindex $spefs 0] eq "-"} {
   lappend faults "$top has no parasitics, so this was a trial"
