@@ -497,9 +497,12 @@ releases through a two-stage synchronizer of its own clock. The core
 reset then reaches every core register through a pipeline of one depth,
 so the whole core leaves reset in the same ``clk`` cycle. The register
 file sees the core reset through a two-stage ``pclk`` synchronizer on both
-edges, so it takes an access as if the core were running until two
-``pclk`` edges after the core reset asserts. An APB reset starts that
-synchronizer at running.
+edges: at the second ``pclk`` rise after it asserts, or the third where the
+assertion falls close to a rise. Until then the register file takes
+accesses as if the core were running, so an access that completes up to
+one ``pclk`` cycle later can complete without ``apb_pslverr``, and a status
+read can return the last snapshot. An APB reset starts that synchronizer
+at running.
 
 .. list-table::
    :header-rows: 1
