@@ -334,64 +334,73 @@ Clocks
      - 0.25 and 0.05 ns
 
 Every flop and SRAM clock pin of both levels must see 4.4 to 5.1 ns of
-insertion delay from the top's clock port at the slow corner, with at most
-0.7 ns of skew, for ``clk`` and ``pclk`` alike. The top's trees begin with
-a delay line at each clock port, so the chip's clock tree ends at the top's
-clock pins and counts the top's latency from its Liberty views. The four
-partition clock pins hang on a branch of their own, mirrored about the
-middle of their row, and the lines are set on sign-off's extraction of the
-routed top (implementation plan, section Clock). The partition's own tree
-is 0.990 to 1.225 ns at the slow corner and 0.410 to 0.506 ns at the fast
-corner in its own check (``make check-insertion-tfm_partition``), whose
-clock port has the constraints' driving cell.
+insertion delay from the top's clock port at the slow corner with OCV,
+with at most 0.7 ns of skew, for ``clk`` and ``pclk`` alike. The top's
+trees begin with a delay line at each clock port, so the chip's clock tree
+ends at the top's clock pins and counts the top's latency from its Liberty
+views. The four partition clock pins hang on a branch of their own,
+mirrored about the middle of their row, and the lines are set on
+sign-off's extraction of the routed top (implementation plan, section
+Clock). The partition's own tree is 1.007 to 1.484 ns at the slow corner
+and 0.415 to 0.615 ns at the fast corner in its own check (``make
+check-insertion-tfm_partition``), whose clock port has the constraints'
+driving cell.
 
-Measured flat across both levels with sign-off's parasitics and without
-derates, by ``make check-insertion-greenstone_tfm`` in the release build:
+``make check-insertion-greenstone_tfm`` measures the tree flat across
+both levels with sign-off's parasitics and the constraints' 5% derates.
+Each sink's early arrival, with the early derate, is held against the
+window's low end and its late arrival, with the late derate, against the
+high end. The skew is the latest late arrival less the earliest early
+one. The ``clk`` sinks include the twenty ``A_BIST_CLK`` pins.
 
 .. list-table::
    :header-rows: 1
 
    * - clock, corner
      - sinks
-     - insertion delay (ns)
-     - mean (ns)
+     - earliest early arrival (ns)
+     - latest late arrival (ns)
      - skew (ns)
      - result
    * - ``clk``, slow
-     - 18,734
-     - 4.517 to 4.978
-     - 4.732
-     - 0.461
-     - met, 117 ps and 122 ps inside the ends
+     - 19,376
+     - 4.200
+     - 5.240
+     - 1.040
+     - window and skew missed
    * - ``pclk``, slow
-     - 899
-     - 4.715 to 4.788
-     - 4.763
-     - 0.073
+     - 922
+     - 4.452
+     - 4.980
+     - 0.528
      - met
    * - ``clk``, fast
-     - 18,734
-     - 1.827 to 2.118
-     - 1.964
-     - 0.291
+     - 19,376
+     - 1.720
+     - 2.270
+     - 0.551
      - window missed, skew met
    * - ``pclk``, fast
-     - 899
-     - 1.980 to 2.005
-     - 1.993
-     - 0.026
+     - 922
+     - 1.845
+     - 2.084
+     - 0.239
      - window missed, skew met
 
-At the slow corner the earliest sink is a lag register of the alignment
-state and the latest a flop of the image output FIFO. The sinks of the four
-partitions arrive at 4.558 to 4.806 ns, with 0.235 ns of skew in each. The
-fast-corner miss cannot be closed with this kit (design review R12).
+At the slow corner the earliest ``clk`` sink is a flop of the image output
+FIFO and the latest the reset pipeline stage of partition 3. The sinks of
+each partition read 4.357 to 5.227 ns, with 0.83 ns of skew. Without the
+derates the ``clk`` sinks lie within 4.421 to 4.991 ns, a spread of
+0.569 ns. At an insertion of about 4.7 ns the derates move each end out
+by about 0.24 ns, so the window and the skew both leave the tree about
+0.22 ns of spread before derates. The tree is not built to that, and the
+slow-corner window and skew are listed as a miss.
+
+The fast-corner window cannot be met with this kit (design review R12).
 Cell delays at the fast corner fall to about 0.45 of their slow values
-while wire RC changes by about 11%, so the mean ``clk`` arrival of
-4.732 ns at the slow corner reads 1.964 ns at the fast one, a ratio of
-0.42. The window would need a slow-to-fast ratio of at least 0.86. It is
-therefore met at the slow corner, skew is held at both, and the fast
-figure is listed as a miss.
+while wire RC changes by about 11%, so the ``clk`` arrivals read about
+0.42 of their slow values. The window would need a slow-to-fast ratio of
+at least 0.86.
 
 Port timing
 -----------
@@ -895,24 +904,27 @@ The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and
 Open items
 ----------
 
-Each item below is open in release 1.5's release build. The first two
-stand in ``signoff/pending``. The others concern the views and the
-layout.
+Each item below is open in the sign-off build of the fixes after release
+2.0 (run record Fixes after release 2.0). The first three stand in
+``signoff/pending``. The others concern the views and the layout.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
+   * - flat insertion delay, slow corner
+     - with the 5% derates, ``clk`` early arrivals from 4.200 ns and late
+       arrivals up to 5.240 ns, 3,767 sinks under 4.4 ns and 516 over
+       5.1 ns, skew 1.040 ns over 0.7 ns; ``pclk`` 4.452 to 4.980 ns, met.
+       ``make check-insertion-greenstone_tfm`` fails on it
    * - flat insertion delay, fast corner
-     - ``clk`` 1.827 to 2.118 ns and ``pclk`` 1.980 to 2.005 ns, every sink
-       under 4.4 ns, skew 0.291 ns met (design review R12). ``make
-       check-insertion-greenstone_tfm`` fails on this window alone
+     - with the 5% derates, ``clk`` 1.720 to 2.270 ns and ``pclk`` 1.845 to
+       2.084 ns, every sink under 4.4 ns, skew 0.551 ns met (design review
+       R12). ``make check-insertion-greenstone_tfm`` fails on it
    * - global-route overflow
-     - 51 tracks on 49 gcell edges at the top's route stage, 48 of them
-       vertical, in the upper bank row's corridor mouths and the gaps
-       between paired SRAMs. Detailed routing ends with no violation (run
-       record The 133 MHz grade, trial and closure)
+     - 50 tracks on 49 gcell edges at the top's route stage. Detailed
+       routing ends with no violation
    * - top's Liberty exceptions
      - the timing model leaves out path exceptions given with ``-through``
        or ``-to``, so the clock crossings' 7.0 ns bounds are absent from

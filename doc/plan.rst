@@ -460,7 +460,16 @@ At the fast corner cell delays fall to about 0.45 of their slow values and
 RC changes by about 11%, so a tree at 4.75 ns slow reads about 2.2 ns fast.
 No mix of cells and wires reaches 4.4 ns fast and stays under 5.1 ns slow
 (that needs a ratio of 0.86), so the fast-corner window is measured and
-listed as a miss with its figure. Skew is held at both corners.
+listed as a miss with its figure.
+
+The window and the skew hold with OCV. The 5% derates move the early and
+late arrivals of an insertion of about 4.75 ns by about 0.24 ns each, so
+the window leaves the tree about 0.22 ns of spread before derates, and the
+0.7 ns skew about the same. The tree as built spreads over about 0.57 ns
+at the slow corner, the partitions' own trees 0.35 ns of it, so with the
+derates the slow-corner window and skew are missed as well and are listed
+with their figures. Without derates every sink lies inside the window.
+Skew is met at the fast corner.
 
 Power
 -----
