@@ -2266,6 +2266,182 @@ module greenstone_tfm_tb;
     image_free = 1'b0;
   endtask
 
+  // a closing pair's second capture or held readout against FRAME_EN
+
+  localparam logic [3:0] CLOSING_INDEX = 4'd3;
+  localparam int CLOSING_TOGGLE_BEATS = 33;
+  localparam int CLOSING_MARKER_CLK = 300;
+  localparam int COPY_CLK = 64;
+
+  logic [31:0] closing_word;
+  logic [15:0] closing_frames;
+
+  // A pair of the closing index, which must open from an idle block and run its pass without
+  // closing the frame, because the frame has not run that index.
+  task automatic closing_index_pass(string where);
+    logic [31:0] value;
+    int beats_before;
+    beats_before = image_beat;
+    fire(1'b0, CLOSING_INDEX, 0, 0);
+    settle();
+    apb_read(STATUS, value);
+    if (value[12:8] !== 5'b10001) begin
+      fail($sformatf("an opening marker %s found the block busy: STATUS %h, expected a capture open", where, value));
+    end
+    wait_capture();
+    fire(1'b1, CLOSING_INDEX, 1, 0);
+    wait_capture();
+    wait_idle();
+    if (image_beat != beats_before) begin
+      fail($sformatf("a pair of index %0d closed the frame %s, so that index counted as run in it", CLOSING_INDEX,
+                     where));
+    end
+  endtask
+
+  task automatic closing_pair_open();
+    logic [31:0] value;
+    apb_read(FRAME_COUNT, value);
+    closing_frames = value[15:0];
+    fire(1'b0, CLOSING_INDEX, 0, 0);
+    wait_capture();
+    fire(1'b1, CLOSING_INDEX, 1, 0);
+    wait_beats(CLOSING_TOGGLE_BEATS);
+  endtask
+
+  task automatic check_in_capture(string where);
+    if (feed_index >= 256) begin
+      fatal($sformatf("the CTRL writes %s came after the second capture's last beat", where));
+    end
+  endtask
+
+  // The frame that the pair closes is read out with a trace read started halfway through, and a
+  // marker of the other polarity follows. With the pair dropped the read waits at most for a
+  // frame start's copy, and the marker finds the block idle, or stopped without FRAME_EN.
+  task automatic closing_outcome(bit enabled, logic [7:0] lag_expected, string where);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] unpaired;
+    logic [31:0] overrun;
+    logic [31:0] discarded;
+    longint readout_end;
+    longint read_done;
+    longint limit;
+    int bound;
+    bit done;
+    done = 1'b0;
+    readout_end = -1;
+    bound = COPY_CLK + int'($ceil(real'(TOGGLE_READ_PCLK) * pclk_ns / period_ns));
+    fork
+      begin
+        limit = clk_cycle + 20000;
+        while (image_beat < 1024) begin
+          if (clk_cycle > limit) begin
+            fatal($sformatf("the readout %s stopped at beat %0d", where, image_beat));
+          end
+          @(negedge clk);
+        end
+        trace_read(6, 41, data);
+        read_done = clk_cycle;
+        done = 1'b1;
+      end
+      begin
+        wait_free_image(where);
+        readout_end = clk_cycle;
+        while (!done && clk_cycle <= readout_end + bound) begin
+          @(negedge clk);
+        end
+        if (!done) begin
+          fail($sformatf("trace read in the readout %s did not complete within %0d cycles of the readout's end",
+                         where, bound));
+        end
+      end
+      begin
+        while (readout_end < 0) begin
+          @(negedge clk);
+        end
+        wait_clk(CLOSING_MARKER_CLK);
+        fire(1'b1, 4'd9, NO_BLOCK, 3);
+      end
+    join
+    $display("trace read in the readout %s: done %0d cycles %s the readout's end", where,
+             read_done < readout_end ? readout_end - read_done : read_done - readout_end,
+             read_done < readout_end ? "before" : "after");
+    if (data !== closing_word) begin
+      fail($sformatf("bank 6 word 41 reads %h in the readout %s, expected %h", data, where, closing_word));
+    end
+
+    settle();
+    apb_read(STATUS, value);
+    if (value[12:8] !== {enabled, 4'b0000} || value[3] !== 1'b1) begin
+      fail($sformatf("STATUS reads %h after the readout %s, expected %h in bits 12:8 and 3, with no pair held and the block %s",
+                     value, where, enabled ? 32'h1008 : 32'h0008, enabled ? "idle" : "stopped"));
+    end
+    apb_read(UNPAIRED, unpaired);
+    apb_read(DISCARDED, discarded);
+    apb_read(OVERRUN, overrun);
+    if (unpaired[15:0] != 16'(enabled) || discarded[15:0] != 0 || overrun[15:0] != 0) begin
+      fail($sformatf("a marker of the other polarity %0d cycles after the readout %s counted UNPAIRED %0d, DISCARDED %0d, OVERRUN %0d, expected %0d, 0, 0",
+                     CLOSING_MARKER_CLK, where, unpaired[15:0], discarded[15:0], overrun[15:0], enabled));
+    end
+    apb_expect(FRAME_COUNT, 32'(closing_frames + 16'd1), 32'hFFFF, $sformatf(" after the readout %s", where));
+    if (enabled) begin
+      apb_expect(LAG, 32'(lag_expected), 32'hFF, $sformatf(" (LAG[0]) after the readout %s", where));
+    end
+    apb_write(STATUS, 32'h1F);
+  endtask
+
+  task automatic closing_pair_toggles();
+    logic [31:0] value;
+    logic [7:0] lag_initial;
+    image_free = 1'b1;
+    ready_mode = 0;
+    apb_read(LAG_INIT, value);
+    lag_initial = value[7:0];
+    $display("%t: closing pairs against FRAME_EN", $realtime);
+    apb_write(CTRL, 32'h1);
+    wait_clk(200);
+    apb_write(STATUS, 32'h1F);
+    closing_index_pass("in a frame that FRAME_EN started");
+    trace_read(6, 41, closing_word);
+
+    // cleared and set again in the second capture
+    apb_write(LAG_INIT, 32'(lag_initial + 8'd7));
+    image_beat = 0;
+    closing_pair_open();
+    apb_write(CTRL, 32'h0);
+    wait_pclk(4);
+    apb_write(CTRL, 32'h1);
+    check_in_capture("that cleared and set FRAME_EN");
+    closing_outcome(1'b1, lag_initial + 8'd7, "after FRAME_EN was cleared and set in the closing pair's second capture");
+    closing_index_pass("that FRAME_EN's rise in a closing pair's second capture started");
+
+    // cleared and set again in the readout that holds the pair
+    apb_write(LAG_INIT, 32'(lag_initial - 8'd9));
+    image_beat = 0;
+    ready_mode = 5;
+    closing_pair_open();
+    wait_capture();
+    if (img_valid !== 1'b1) begin
+      fatal("the readout that holds a closing pair did not start within the capture margin");
+    end
+    settle();
+    apb_expect(STATUS, 32'h1C00, 32'h1F00, " in the readout that holds a closing pair");
+    apb_write(CTRL, 32'h0);
+    apb_write(CTRL, 32'h1);
+    ready_mode = 0;
+    closing_outcome(1'b1, lag_initial - 8'd9, "after FRAME_EN was cleared and set in it while it held a closing pair");
+    closing_index_pass("that FRAME_EN's rise in a held readout started");
+
+    // cleared alone in the second capture
+    image_beat = 0;
+    closing_pair_open();
+    apb_write(CTRL, 32'h0);
+    check_in_capture("that cleared FRAME_EN");
+    closing_outcome(1'b0, 8'd0, "after FRAME_EN was cleared in the closing pair's second capture");
+    apb_write(LAG_INIT, 32'(lag_initial));
+    image_free = 1'b0;
+  endtask
+
   // memory test
 
   localparam logic [11:0] MBIST_CTRL = 12'h150;
@@ -2727,6 +2903,7 @@ module greenstone_tfm_tb;
         load_case(name);
         run_script(0);
         frame_enable_toggles();
+        closing_pair_toggles();
       end
       "registers": begin
         registers();
