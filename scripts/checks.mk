@@ -324,7 +324,7 @@ checks-%:
 # fails with the expected fault.
 BAD = $(CHECKS)/bad
 BAD_CASES = insertion insertion-test-clock flat-timing tm2 power-sources floorplan-top scan spares constrained xprop xprop-bist bench-four-state equiv-greenstone_tfm grades \
-  copy-sweep phase-sweeps pending-start bist-enable
+  copy-sweep phase-sweeps pending-start closing-pair bist-enable
 
 .PHONY: check-scripts-fail $(addprefix bad-,$(BAD_CASES))
 check-scripts-fail:
@@ -488,6 +488,22 @@ bad-pending-start: $(PENDING_SEQUENCER)
 	! { $(call bench_four_state,$(patsubst rtl/sequencer.sv,$(PENDING_SEQUENCER),$(call design_files,greenstone_tfm)),$(BAD)/pending_start,$(PENDING_RUN)) ; } > $(BAD)/pending_start.txt
 	grep -q '^$(PENDING_RUN): FAIL' $(BAD)/pending_start.txt
 	grep -q 'FAIL .*M2: trace read after FRAME_EN was set and cleared in a pass' $(BAD)/pending_start/test-stalls_seed-3.log
+
+# the sequencer of a017b3d, which holds a closing pair whose second capture saw FRAME_EN fall and
+# rise, against the run stalls
+CLOSING_SEQUENCER = $(BAD)/closing_pair/rtl/sequencer.sv
+CLOSING_FIXED = pass_held <= frame_enable && ((close && second_kept) || (pass_held && !launch));
+CLOSING_OLD = pass_held <= frame_enable && (close || (pass_held && !launch));
+$(CLOSING_SEQUENCER): rtl/sequencer.sv
+	mkdir -p $(dir $@)
+	test "$$(grep -c -F '$(CLOSING_FIXED)' $<)" -eq 1
+	sed 's/$(CLOSING_FIXED)/$(subst &,\&,$(CLOSING_OLD))/' $< > $@
+	test "$$(grep -c -F '$(CLOSING_OLD)' $@)" -eq 1
+
+bad-closing-pair: $(CLOSING_SEQUENCER)
+	! { $(call bench_four_state,$(patsubst rtl/sequencer.sv,$(CLOSING_SEQUENCER),$(call design_files,greenstone_tfm)),$(BAD)/closing_pair,$(PENDING_RUN)) ; } > $(BAD)/closing_pair.txt
+	grep -q '^$(PENDING_RUN): FAIL' $(BAD)/closing_pair.txt
+	grep -q "FAIL .*trace read in the readout after FRAME_EN was cleared and set in the closing pair's second capture did not complete" $(BAD)/closing_pair/test-stalls_seed-3.log
 
 # the bank wrapper with A_BIST_EN raised only with the test's accesses, so that no idle edge lies
 # beside its changes, against the SRAM models' rule
