@@ -194,7 +194,19 @@ selects one at a time. Without it, all five run in sequence.
        pass's end. A readout holds no trace read, so there the bound is 24
        ``pclk`` cycles from the last ``CTRL`` write, with the beat still
        held. ``STATUS`` then shows the block stopped, and the word reads the
-       same once the block is idle.
+       same once the block is idle. Three frames are then closed by a
+       repeated index 3, with ``FRAME_EN`` cleared and set again about 100
+       cycles into the closing pair's second capture, cleared and set in the
+       readout that holds the pair, and cleared alone in the second capture.
+       After each readout the pair must be dropped, so a trace read started
+       halfway through the readout completes within 64 cycles and 24
+       ``pclk`` cycles of its end, a marker of the other polarity 300 cycles
+       later counts ``UNPAIRED`` (nothing once ``FRAME_EN`` is cleared),
+       ``STATUS`` shows no pair held, ``LAG[0]`` reads the ``LAG_INIT``
+       written during the frame, and the next pair of index 3 opens and runs
+       its pass without closing the frame. On the sequencer of commit
+       ``a017b3d`` (``make bad-closing-pair``) the first of these trace
+       reads completes 4,184 cycles after the readout.
      - 1.1
    * - ``registers``
      - Reset values, every configuration field, byte strobes, readback of
