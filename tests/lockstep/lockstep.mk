@@ -1,6 +1,7 @@
 # The RTL and a copy of an earlier revision's RTL, its modules renamed, run side by side from the
 # same random stimulus, and every output is compared (make lockstep BASE=REVISION). The default
-# base is the RTL before release 1.3's clock gates. bad-lockstep clocks the bank read register in
+# base is the RTL before release 1.3's clock gates, with the register file's present view of the
+# core reset. bad-lockstep clocks the bank read register in
 # the read cycle, so it takes the previous word, and must report mismatches. A seed is judged by
 # its summary line, not by the simulator's exit status, because the base's bank_to_partition
 # assertion fails after a core reset within a pass.
@@ -14,9 +15,16 @@ lockstep_names = $(basename $(notdir $(lockstep_files)))
 # the base's own file list, since the RTL has since gained units that the base lacks
 lockstep_base_files = $(shell git show $(BASE):designs/greenstone_tfm.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
 
+# The base takes the register file's view of the core reset from the RTL, a pclk synchronizer
+# of the core reset as data, because an access that meets a core reset's assertion differs by
+# design between that view and the earlier one.
+core_running = sed -n '/u_core_running (/,/);/p' $(1)
+
 # $(call lockstep_run,FOLDER,CHANGED_FILES), one shell command; a seed passes with its summary and no mismatch
 lockstep_run = rm -rf $(1) && mkdir -p $(1)/base && \
   git archive $(BASE) rtl | tar -x -C $(1)/base && \
+  sed -i -f tests/lockstep/base_core_reset.sed $(1)/base/rtl/apb_regs.sv && \
+  test "$$($(call core_running,$(1)/base/rtl/apb_regs.sv))" = "$$($(call core_running,rtl/apb_regs.sv))" && \
   for file in $(1)/base/rtl/*.sv; do \
     sed $(foreach name,$(lockstep_names),-e 's/\b$(name)\b/$(name)_base/g') $$file > $(1)/base/$$(basename $$file); \
   done && \
