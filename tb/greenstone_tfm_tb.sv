@@ -159,6 +159,7 @@ module greenstone_tfm_tb;
       return;
     end
     finished = 1'b1;
+    near_reset_summary();
     if (sram_faults::rule_errors > 0) begin
       errors++;
       $display("FAIL %t: %0d breaches of the A_BIST_EN rule at the SRAM pins", $realtime, sram_faults::rule_errors);
@@ -193,6 +194,27 @@ module greenstone_tfm_tb;
 
   always @(negedge clk) clk_cycle <= clk_cycle + 1;
   always @(negedge pclk) pclk_cycle <= pclk_cycle + 1;
+
+  // A process woken by a pclk rise still reads the count before that rise, so the rise is
+  // pclk_rises + 1 there, and a rise in the same time step as a fall of rst_n counts after it.
+  longint pclk_rises = 0;
+  longint fall_rises = 0;
+  realtime fall_at = 0.0;
+  longint release_rises = 0;
+
+  always @(posedge pclk) pclk_rises <= pclk_rises + 1;
+
+  // The fall and the release are stamped where rst_n is driven, not by a process on its edges,
+  // because an access can be judged in the same time step, ahead of such a process.
+  task automatic drive_rst_n(logic value);
+    rst_n = value;
+    if (value) begin
+      release_rises = pclk_rises;
+    end else begin
+      fall_rises = pclk_rises;
+      fall_at = $realtime;
+    end
+  endtask
 
   task automatic wait_clk(int cycles);
     repeat (cycles) @(negedge clk);
@@ -466,6 +488,7 @@ module greenstone_tfm_tb;
   int apb_waits;
   bit apb_done;
   realtime apb_done_at;
+  longint apb_done_rise;
 
   // A trace read waits as long as captures and passes run, which markers can keep up without
   // end, so its limit counts from the last marker.
@@ -516,6 +539,7 @@ module greenstone_tfm_tb;
         apb_error = apb_pslverr;
         apb_done = 1'b1;
         apb_done_at = $realtime;
+        apb_done_rise = pclk_rises + 1;
         if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) begin
           fail($sformatf("apb_pslverr is %b on access to %h", apb_pslverr, address));
         end
@@ -576,10 +600,14 @@ module greenstone_tfm_tb;
 
   // either outcome is allowed while a reset cuts the access
   bit trace_select_refused;
+  longint trace_select_rise;
+  realtime trace_select_at;
 
   task automatic trace_read_any(int element, int word);
     apb_access(1'b1, TRACE_SEL, 32'((element << 8) | word), 4'hF);
     trace_select_refused = apb_aborted || apb_error;
+    trace_select_rise = apb_done_rise;
+    trace_select_at = apb_done_at;
     if (!apb_aborted) begin
       apb_access(1'b0, TRACE_DATA, 32'h0, 4'h0);
     end
@@ -934,7 +962,7 @@ module greenstone_tfm_tb;
     $display("%t: rst_n falls", $realtime);
     fall_bank_access = sram_faults::latest_access[0];
     fall_accumulator_access = sram_faults::latest_access[16];
-    rst_n = 1'b0;
+    drive_rst_n(1'b0);
     abort_image();
     feed_block = NO_BLOCK;
     clk_start = clk_cycle;
@@ -943,7 +971,70 @@ module greenstone_tfm_tb;
     while (clk_cycle - clk_start < 12 || pclk_cycle - pclk_start < 5) begin
       @(negedge clk);
     end
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
+  endtask
+
+  // An access that completes up to this pclk rise after rst_n falls may have either outcome. The
+  // register file sees the core reset at the second rise after the fall, or at the third where
+  // the fall comes close to a rise, and an access that it ends there completes one rise later.
+  // The release reaches it through the same stages.
+  localparam int RESET_WINDOW_RISES = 4;
+
+  // accesses by kind: completed before the fall; in the window as if the core ran, in reset or
+  // alike; later in the reset; after the register file could see the release
+  int near_reset [string][6];
+
+  // An access is judged by the pclk rise at which it completed, counted from the last fall of
+  // rst_n. One that completes at the fall's own instant has its outcome from the rise before.
+  task automatic judge_near_reset(string access, longint done_rise, realtime done_at, bit as_running, bit as_reset,
+                                  string outcome, string where);
+    longint rise;
+    rise = done_at <= fall_at ? 0 : done_rise - fall_rises;
+    if (rise <= 0) begin
+      near_reset[access][0]++;
+      if (!as_running) begin
+        fail($sformatf("%s completed before rst_n fell with %s, not as with the core running (%s)", access, outcome,
+                       where));
+      end
+    end else if (rise <= RESET_WINDOW_RISES) begin
+      if (as_running && as_reset) begin
+        near_reset[access][3]++;
+      end else if (as_running) begin
+        near_reset[access][1]++;
+      end else if (as_reset) begin
+        near_reset[access][2]++;
+      end else begin
+        fail($sformatf("%s completed at pclk rise %0d after rst_n fell with %s, neither as with the core running nor in reset (%s)",
+                       access, rise, outcome, where));
+      end
+    end else if (rst_n !== 1'b1 || done_rise - release_rises < RESET_WINDOW_RISES) begin
+      near_reset[access][4]++;
+      if (!as_reset) begin
+        fail($sformatf("%s completed at pclk rise %0d after rst_n fell, past rise %0d, with %s, not as in core reset (%s)",
+                       access, rise, RESET_WINDOW_RISES, outcome, where));
+      end
+    end else begin
+      near_reset[access][5]++;
+      if (!as_running && !as_reset) begin
+        fail($sformatf("%s completed after the core reset's release with %s, neither as with the core running nor in reset (%s)",
+                       access, outcome, where));
+      end
+    end
+  endtask
+
+  task automatic command_near_reset(string access, logic [11:0] address, logic [31:0] data, string where);
+    apb_access(1'b1, address, data, 4'hF);
+    judge_near_reset(access, apb_done_rise, apb_done_at, !apb_error, apb_error, $sformatf("apb_pslverr %b", apb_error),
+                     where);
+  endtask
+
+  task automatic near_reset_summary();
+    foreach (near_reset[access]) begin
+      $display("%s against a fall of rst_n: %0d completed before it, %0d up to pclk rise %0d after it (%0d as if the core ran, %0d in reset, %0d alike), %0d later in the reset, %0d after the release",
+               access, near_reset[access][0], near_reset[access][1] + near_reset[access][2] + near_reset[access][3],
+               RESET_WINDOW_RISES, near_reset[access][1], near_reset[access][2], near_reset[access][3],
+               near_reset[access][4], near_reset[access][5]);
+    end
   endtask
 
   task automatic apb_reset();
@@ -1031,15 +1122,15 @@ module greenstone_tfm_tb;
     logic [31:0] lanes_value;
     apb_read(LANES, lanes_value);
     @(negedge clk);
-    rst_n = 1'b0;
+    drive_rst_n(1'b0);
     abort_image();
     wait_pclk(8);
     apb_expect(LANES, lanes_value, 32'h7, " in core reset");
     apb_write(T0, 32'h0000_0777);
     apb_expect(T0, 32'h0777, 32'hFFFF, " written in core reset");
-    apb_write(CTRL, 32'h0, 1'b1);
-    apb_write(STATUS, 32'h1F, 1'b1);
-    apb_write(TRACE_SEL, 32'h0203, 1'b1);
+    command_near_reset("CTRL write", CTRL, 32'h0, "in core reset");
+    command_near_reset("STATUS write", STATUS, 32'h1F, "in core reset");
+    command_near_reset("TRACE_SEL write", TRACE_SEL, 32'h0203, "in core reset");
     apb_expect(CTRL, 32'h1, 32'h1, " after a command write in core reset");
     foreach (status_addresses[i]) begin
       apb_expect(status_addresses[i], 32'h0, 32'hFFFF_FFFF, " in core reset");
@@ -1052,7 +1143,7 @@ module greenstone_tfm_tb;
       fail($sformatf("TRACE_DATA reads %h in core reset", value));
     end
     @(negedge clk);
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
     run_section(0);
   endtask
 
@@ -1127,6 +1218,7 @@ module greenstone_tfm_tb;
     logic [31:0] expected;
     bit rejected;
     int refused;
+    string where;
     load_case("resets");
     run_section(0);
     run_section(1);
@@ -1144,6 +1236,8 @@ module greenstone_tfm_tb;
           core_reset();
         end
       join
+      judge_near_reset("CTRL write", apb_done_rise, apb_done_at, !rejected, rejected,
+                       $sformatf("apb_pslverr %b", rejected), $sformatf("the reset %0d cycles into the write", offset));
       wait_clk(40);
       apb_expect(CTRL, rejected ? 32'h1 : 32'h0, 32'h1,
                  $sformatf(" after a write %s with the reset %0d cycles in", rejected ? "rejected" : "accepted", offset));
@@ -1162,11 +1256,11 @@ module greenstone_tfm_tb;
         end
       join
       expected = expected_words[32 + 9];
-      // a read that the reset cuts returns the reset value, else the word
-      if (!trace_select_refused && !apb_aborted && apb_data !== 32'h0 && apb_data !== expected) begin
-        fail($sformatf("a trace read cut by the reset %0d cycles in returned %h, expected 0 or %h", offset,
-                       apb_data, expected));
-      end
+      where = $sformatf("the reset %0d cycles into a trace read of %h", offset, expected);
+      judge_near_reset("TRACE_SEL write", trace_select_rise, trace_select_at, !trace_select_refused,
+                       trace_select_refused, $sformatf("apb_pslverr %b", trace_select_refused), where);
+      judge_near_reset("TRACE_DATA read", apb_done_rise, apb_done_at, apb_data === expected, apb_data === 32'h0,
+                       $sformatf("data %h", apb_data), where);
       wait_clk(40);
       trace_read(11, 9, value);
       if (value !== expected) begin
@@ -1175,7 +1269,6 @@ module greenstone_tfm_tb;
       end
     end
 
-    // a clear that the reset cuts completes, with or without apb_pslverr
     refused = 0;
     for (int offset = 0; offset < 24; offset++) begin
       fork
@@ -1188,6 +1281,8 @@ module greenstone_tfm_tb;
           core_reset();
         end
       join
+      judge_near_reset("STATUS write", apb_done_rise, apb_done_at, !apb_error, apb_error,
+                       $sformatf("apb_pslverr %b", apb_error), $sformatf("the reset %0d cycles into a clear", offset));
       wait_clk(40);
       settle();
       apb_expect(STATUS, 32'h1000, 32'h1F1F, $sformatf(" after the reset %0d cycles into a clear", offset));
@@ -1413,7 +1508,7 @@ module greenstone_tfm_tb;
       for (int step = 0; step < COPY_STEPS; step++) begin
         lag_new = 8'(-20 - step);
         @(negedge clk);
-        rst_n = 1'b0;
+        drive_rst_n(1'b0);
         wait_clk(12);
         wait_pclk(5);
         fork
@@ -1425,7 +1520,7 @@ module greenstone_tfm_tb;
           begin
             @(negedge clk);
             wait_clk(step);
-            rst_n = 1'b1;
+            drive_rst_n(1'b1);
           end
         join
         copy_outcome(lag_old, lag_new, write_waits, $sformatf("with the core reset released %0d cycles in", step));
@@ -2021,7 +2116,7 @@ module greenstone_tfm_tb;
   // One STATUS clear measured undisturbed, then one with rst_n falling offset clk cycles after
   // its setup edge, both from the same phase of the clocks. The transfer completes at the pclk
   // rise that samples apb_pready high, so a reset that falls while apb_pready is already high
-  // comes with the completion, and one that falls earlier must end the write with apb_pslverr.
+  // comes with the completion.
   task automatic clear_cut(int offset, output bit completed);
     real phase;
     realtime setup;
@@ -2057,7 +2152,7 @@ module greenstone_tfm_tb;
       end
       begin
         wait_clk(offset);
-        rst_n = 1'b0;
+        drive_rst_n(1'b0);
         fall = $realtime;
         done_at_fall = apb_done;
         ready_at_fall = apb_pready === 1'b1;
@@ -2069,26 +2164,25 @@ module greenstone_tfm_tb;
     completed = done_at_fall;
     if (done_at_fall) begin
       cut_after++;
-      if (error) begin
-        fail($sformatf("STATUS write ended with apb_pslverr before the core reset (%s)", where));
-      end
     end else if (ready_at_fall) begin
       cut_with++;
     end else begin
       cut_before++;
       cut_late += (fall - setup) / period_ns >= length / 2.0;
-      if (!error) begin
-        fail($sformatf("STATUS write completed without apb_pslverr %s", where));
-      end
     end
+    judge_near_reset("STATUS write", apb_done_rise, apb_done_at, !error, error, $sformatf("apb_pslverr %b", error),
+                     where);
 
     // in the reset
-    apb_expect(STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf(" in the core reset %s", where));
+    apb_access(1'b0, STATUS, 32'h0, 4'h0);
+    judge_near_reset("STATUS read", apb_done_rise, apb_done_at, !apb_error && apb_data === 32'h1000,
+                     !apb_error && apb_data === 32'h0, $sformatf("data %h, apb_pslverr %b", apb_data, apb_error),
+                     where);
     while (clk_cycle - clk_start < 12 || pclk_cycle - pclk_start < 5) begin
       @(negedge clk);
     end
     @(negedge clk);
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
 
     // an access in the first pclk cycle after the release
     case (offset % 4)
@@ -2848,12 +2942,12 @@ module greenstone_tfm_tb;
 
     // in core reset, and at the first access after presetn while a pass runs
     @(negedge clk);
-    rst_n = 1'b0;
+    drive_rst_n(1'b0);
     wait_pclk(8);
     sram_faults::clear_counts();
-    apb_write(MBIST_CTRL, 32'h1, 1'b1);
+    command_near_reset("START", MBIST_CTRL, 32'h1, "in core reset");
     @(negedge clk);
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
     wait_clk(20);
     settle();
     apb_expect(MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, " after a START in core reset");
