@@ -472,6 +472,27 @@ bad-phase-sweeps:
 	! { $(call bench_four_state,$(call design_files,greenstone_tfm),$(BAD)/phase_sweeps,$(PHASE_SWEEPS_BAD_RUN),,$(call bench_period,greenstone_tfm-133mhz)) ; } > $(BAD)/phase_sweeps.txt
 	grep -q "FAIL .*no UNPAIRED event fell in the clear's own cycle" $(BAD)/phase_sweeps/test-registers_status_clear_phase_sweeps-0.log
 
+# The register file with three more pclk stages ahead of its core reset synchronizer, so that it
+# sees the reset at the fifth rise after rst_n falls, against the run core_sweep. A STATUS clear
+# that the core has not acknowledged still waits for the reset and ends with apb_pslverr, so the
+# fault shows as a STATUS read after the cut clear that returns the snapshot one or two rises too
+# late.
+BAD_CASES += core-reset-window
+LATE_RESET_REGISTERS = $(BAD)/core_reset_window/rtl/apb_regs.sv
+LATE_RESET_RUN = +test=resets,+part=core_sweep
+$(LATE_RESET_REGISTERS): rtl/apb_regs.sv
+	mkdir -p $(dir $@)
+	test "$$(grep -c -F '.d(rst_n),' $<)" -eq 1
+	sed -e '/u_core_running (/i\  logic [2:0] rst_n_late;\n\n  always_ff @(posedge pclk or negedge presetn) begin\n    if (!presetn) rst_n_late <= 3'"'"'b111;\n    else rst_n_late <= {rst_n_late[1:0], rst_n};\n  end\n' \
+	  -e 's/\.d(rst_n),/.d(rst_n_late[2]),/' $< > $@
+	test "$$(grep -c -F '.d(rst_n_late[2]),' $@)" -eq 1
+
+.PHONY: bad-core-reset-window
+bad-core-reset-window: $(LATE_RESET_REGISTERS)
+	! { $(call bench_four_state,$(patsubst rtl/apb_regs.sv,$(LATE_RESET_REGISTERS),$(call design_files,greenstone_tfm)),$(BAD)/core_reset_window,$(LATE_RESET_RUN)) ; } > $(BAD)/core_reset_window.txt
+	grep -q '^$(LATE_RESET_RUN): FAIL' $(BAD)/core_reset_window.txt
+	grep -q 'FAIL .*STATUS read completed at pclk rise [56] after rst_n fell, past rise 4, with data 00001000' $(BAD)/core_reset_window/test-resets_part-core_sweep.log
+
 # release 1.5's sequencer, whose pending frame start outlives FRAME_EN, against the run stalls
 PENDING_SEQUENCER = $(BAD)/pending_start/rtl/sequencer.sv
 PENDING_FIXED = start_pending <= !enter_copy && frame_enable && (start_pending || enable_rise);
