@@ -229,12 +229,19 @@ selects one at a time. Without it, all five run in sequence.
        ``CTRL`` write (30 starts), a trace read (40 starts), a ``STATUS``
        clear (24 starts) and a frame start's configuration copy (45 starts,
        two cycles apart). Each access completes, a rejected write leaves
-       ``CTRL`` unchanged, a cut trace read returns 0 or the word, and the
-       lags, the bank words and the images are right afterwards. Last, the
-       fall of ``rst_n`` walks one ``clk`` cycle at a time across the whole
-       wait of a ``STATUS`` clear, and a reset that falls before the
-       register file raises ``apb_pready`` must end the write with
-       ``apb_pslverr`` (design review E2, see Release 1.5).
+       ``CTRL`` unchanged, and the lags, the bank words and the images are
+       right afterwards. Last, the fall of ``rst_n`` walks one ``clk`` cycle
+       at a time across the whole wait of a ``STATUS`` clear, which a
+       ``STATUS`` read follows (design review E2, see Release 1.5). Each
+       access is judged by the ``pclk`` rise at which it completes, counted
+       from the fall of ``rst_n``. Before the fall it must have the outcome
+       of a running core, up to the fourth rise it may have either, because
+       the register file can see the reset as late as the third rise, and
+       later it must have that of a core in reset (``apb_pslverr`` for a
+       command write, 0 for a status read). The run prints the count of each
+       outcome by access. A register file that sees the reset three rises
+       later fails it (``make bad-core-reset-window``), with ``STATUS``
+       reads at the fifth and sixth rise that return the last snapshot.
      - 1.5
    * - ``resets`` ``apb``
      - ``presetn`` alone in a pass and in a second capture. The pair, its
