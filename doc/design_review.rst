@@ -240,15 +240,16 @@ trace reads and resets of either domain at any time).
        can be read afterwards, because the reset clears every bit and
        count.
      - low
-     - The specification states the case: a core reset before the write
-       completes ends it with ``apb_pslverr``, also when the clear has
-       taken effect.
+     - The specification states the case: a core reset that the register
+       file sees before the write completes ends it with ``apb_pslverr``,
+       also when the clear has taken effect.
      - ``resets`` ``core_sweep``, its last sweep: ``rst_n`` falls at every
        ``clk`` cycle of a ``STATUS`` clear from its setup edge to past its
        completion, each point after an undisturbed clear from the same
-       phase of the clocks. A reset that falls before the register file
-       raises ``apb_pready`` must end the write with ``apb_pslverr``,
-       ``STATUS`` must read its reset value in the reset and after it, and
+       phase of the clocks. A write that completes later than the fourth
+       ``pclk`` rise after the fall must end with ``apb_pslverr``, one
+       that completes before the fall must not, and ``STATUS`` must read
+       its reset value from that rise on in the reset and after it, and
        an access in the first ``pclk`` cycle after the release must behave
        as the interface specification's Resets table gives. The run fails
        if fewer than 8 points fall before the completion in the last half
