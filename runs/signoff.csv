@@ -2,37 +2,37 @@ name,figure,value
 greenstone_tfm,bench_lanes,4
 greenstone_tfm,bench_mbist_cycles,10243
 greenstone_tfm,bench_pass_cycles,4131
-greenstone_tfm,cell_area_um2,907485
+greenstone_tfm,cell_area_um2,893222
 greenstone_tfm,core_area_um2,6.69175e+06
 greenstone_tfm,die_area_um2,6.97745e+06
-greenstone_tfm,excepted_endpoints,8042
+greenstone_tfm,excepted_endpoints,8044
 greenstone_tfm,exceptions,16
-greenstone_tfm,hold_slack_ns,0.099869
+greenstone_tfm,hold_slack_ns,0.100396
 greenstone_tfm,max_delays_ns,42.5
 greenstone_tfm,pass_lane_cycles,16268
 greenstone_tfm,period_ns,8.333
 greenstone_tfm,power_mw,139.568
-greenstone_tfm,setup_slack_ns,1.07045
-greenstone_tfm,synth_cells,30935
-greenstone_tfm,timed_endpoints,41300
-greenstone_tfm,wire_length_um,5.83544e+06
+greenstone_tfm,setup_slack_ns,1.4557
+greenstone_tfm,synth_cells,30967
+greenstone_tfm,timed_endpoints,41308
+greenstone_tfm,wire_length_um,5.7159e+06
 greenstone_tfm-133mhz,bench_lanes,4
 greenstone_tfm-133mhz,bench_mbist_cycles,10267
 greenstone_tfm-133mhz,bench_pass_cycles,4131
-greenstone_tfm-133mhz,cell_area_um2,907485
+greenstone_tfm-133mhz,cell_area_um2,893222
 greenstone_tfm-133mhz,core_area_um2,6.69175e+06
 greenstone_tfm-133mhz,die_area_um2,6.97745e+06
-greenstone_tfm-133mhz,excepted_endpoints,8042
+greenstone_tfm-133mhz,excepted_endpoints,8044
 greenstone_tfm-133mhz,exceptions,16
-greenstone_tfm-133mhz,hold_slack_ns,0.099869
+greenstone_tfm-133mhz,hold_slack_ns,0.100396
 greenstone_tfm-133mhz,max_delays_ns,42.5
 greenstone_tfm-133mhz,pass_lane_cycles,16268
 greenstone_tfm-133mhz,period_ns,7.5
 greenstone_tfm-133mhz,power_mw,154.535
-greenstone_tfm-133mhz,setup_slack_ns,0.298964
-greenstone_tfm-133mhz,synth_cells,30935
-greenstone_tfm-133mhz,timed_endpoints,41300
-greenstone_tfm-133mhz,wire_length_um,5.83544e+06
+greenstone_tfm-133mhz,setup_slack_ns,0.622702
+greenstone_tfm-133mhz,synth_cells,30967
+greenstone_tfm-133mhz,timed_endpoints,41308
+greenstone_tfm-133mhz,wire_length_um,5.7159e+06
 tfm_partition,bench_lanes,4
 tfm_partition,bench_mbist_cycles,10243
 tfm_partition,bench_pass_cycles,4131
