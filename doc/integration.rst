@@ -21,9 +21,13 @@ The figures of release 2.0 come from its release build, ``make signoff
 SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``2e7da7c``, in
 which all four configurations give SIGNOFF PASS under the release bars,
 and from the project's checks in that run (``runs/release_2_0.rst``).
-Sections whose figures have not been taken again from that build name the
-release that they come from. Of the project's checks, the top's insertion
-check fails on the listed window at the fast corner only.
+After release 2.0 the top was laid out again for two RTL fixes, with the
+same floorplan, pins, grid and clock structure, and the partition kept
+its layout. The clock figures and the open items below come from that
+layout (run record Fixes after release 2.0). Sections whose figures have
+not been taken again name the release that they come from. Of the
+project's checks, the top's insertion check fails on the listed windows
+at both corners.
 
 Speed grades
 ------------

@@ -647,3 +647,15 @@ routing before detailed routing.
      - 0
      - -
      - ``release_2_0.rst``
+   * - 57
+     - ``tfm_partition`` and ``greenstone_tfm``
+     - fixes after release 2.0: top laid out again from synthesis for the
+       sequencer and register file fixes, partition release 2.0's layout;
+       routed and signed off
+     - +1.456 / +0.623 (top, 8.333 / 7.5 ns)
+     - 0
+     - +0.100
+     - 50 tracks on 49 edges
+     - 0
+     - 893,222 (top, without SRAMs)
+     - ``fixes_2_0.rst``

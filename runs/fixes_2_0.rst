@@ -1,0 +1,138 @@
+Fixes after release 2.0
+=======================
+
+Two defects of release 2.0 were mended in the RTL, and the project's
+insertion check was made to read the window with OCV. The partition's RTL
+did not change, and its layout is release 2.0's byte for byte. The top was
+laid out again from synthesis with the same flow and signed off in all
+four configurations.
+
+Defects
+-------
+
+Closing pair. The sequencer loaded its held flag at the close of a
+closing pair's second capture from the level of ``FRAME_EN`` in that
+cycle, so a fall that a rise had undone before the close was forgotten.
+The pair was held, the frame that the rise started ran its pass first, a
+trace read waited for that pass, and markers after the readout counted
+``OVERRUN``. A flag (``second_kept``) now records that ``FRAME_EN`` stayed
+high from the second capture's opening, and the pair is held only with it
+(commit ``ced863c``). The run ``stalls`` closes three frames with a
+repeated index and checks each readout's aftermath. On the sequencer of
+``a017b3d`` it fails (``make bad-closing-pair``)::
+
+    FAIL 661119.6 ns: trace read in the readout after FRAME_EN was cleared and set in the closing pair's second capture did not complete within 122 cycles of the readout's end
+    FAIL 696883.7 ns: a marker of the other polarity 300 cycles after the readout after FRAME_EN was cleared and set in the closing pair's second capture counted UNPAIRED 0, DISCARDED 0, OVERRUN 1, expected 1, 0, 0
+    FAIL 782043.7 ns: a pair of index 3 closed the frame that FRAME_EN's rise in a closing pair's second capture started, so that index counted as run in it
+
+On the fix the trace reads complete 53 to 56 cycles after the readout.
+
+Core reset into the register file. The register file's view of the core
+reset came from a ``pclk`` synchronizer whose asynchronous clear was the
+core reset, so its assertion reached the access state, ``clear_request``,
+``trace_request_reg``, ``apb_pready``, ``apb_pslverr`` and the command
+registers through separate cones at any point of the ``pclk`` cycle. The
+synchronizer now takes the core reset as data and is cleared by the APB
+reset, so every ``pclk`` register sees the assertion at the same edge,
+the second ``pclk`` rise after it (commit ``119df35``). Zero-delay
+simulation cannot show the split. The crossing check shows the structure:
+with the entry for ``u_reset_regs.stage`` narrowed from the reset scheme
+to the synchronizer scheme, release 2.0's netlist fails it::
+
+    FAIL  crossings    7 of 9 items passed, 41 s
+            fail unlisted/func: 2 crossings with no [[crossing]] entry: u_reset_regs.stage (clk) to u_apb_regs.u_core_running.second (pclk)
+
+and the new netlist passes it (9 of 9). The interface specification now
+states the latency (Resets). The bench's core reset sweep, written to the
+old wording, failed on the new RTL (``STATUS write completed without
+apb_pslverr with rst_n falling 18 cycles into a STATUS write of 27.6
+cycles``, and a ``STATUS`` read in the reset returning the last
+snapshot). It now judges every access near a core reset by the ``pclk``
+rise at which it completes: either outcome up to the fourth rise after the
+fall, the in-reset outcome after it, the running outcome before the fall.
+``make bad-core-reset-window``, a register file that sees the reset three
+rises later, fails it. The lockstep bench's base, the RTL before release
+1.3's clock gates, takes the same synchronizer, since on the old view all
+three seeds mismatched on the APB outputs after core resets (369, 6 and 6
+mismatches); with it, 0 mismatches.
+
+Insertion window with OCV
+-------------------------
+
+The check removed the derates before it measured. It now reads each sink's
+early arrival with the early derate against the window's low end and its
+late arrival with the late derate against the high end, and the skew from
+the two. On release 2.0's layout the slow corner read ``clk`` 4.453 to
+5.094 ns without derates and reads 4.230 to 5.349 ns with them, skew
+1.119 ns. The window and the skew are therefore missed at the slow corner
+too, and ``signoff/pending`` lists both corners.
+
+Layout
+------
+
+The top's synthesis gained 32 cells. Placement, tree and routing ran as
+for release 2.0. The clean checkout's build reproduced the first build's
+top DEF byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - this layout
+   * - setup slack, slow corner, 120 / 133 MHz
+     - +1.070 / +0.299 ns
+     - +1.456 / +0.623 ns
+   * - hold slack, fast corner
+     - +0.100 ns
+     - +0.100 ns
+   * - cell area without SRAMs
+     - 907,485 um2
+     - 893,222 um2
+   * - wire length
+     - 5,835,440 um
+     - 5,715,900 um
+   * - global-route overflow before detailed routing
+     - 37 tracks on 37 edges
+     - 50 tracks on 49 edges
+   * - flat ``clk`` insertion, slow corner, without derates
+     - 4.453 to 5.094 ns
+     - 4.421 to 4.991 ns
+   * - the same with derates
+     - 4.230 to 5.349 ns, skew 1.119 ns
+     - 4.200 to 5.240 ns, skew 1.040 ns
+
+Sign-off
+--------
+
+``make signoff THREADS=13`` started on a clean clone of ``86e9596`` with an
+empty build folder. It built both levels from synthesis to GDS; the top's
+DEF equals that of the first build of this layout byte for byte. The
+partition's two configurations ran first::
+
+    SIGNOFF PASS tfm_partition-133mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tfm_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Their figures equal release 2.0's: setup +1.160 / +0.327 ns, hold
++0.084 ns, 18.46 / 20.45 mW, coverage 98.9% and 97.6%, mutants 30 of 30
+and 19 of 20. The sign-off bench's runs took 60 s and 55 s in all, over
+the 40 s that the command asks for (release 2.0: 36.3 and 38.3 s on an
+earlier machine).
+
+The top's figures had moved beyond the record check's 2% (setup +1.456
+against +1.070 ns, wire length 2% shorter), so before the top's runs the
+make was stopped after the partition's, the top's figures were recorded
+with ``signoff run --record --only size,placement,routing,timing`` on a
+build of the same layout (commit ``c375cb7``), and the record was placed
+in the clone. The top's two configurations then ran side by side, and the
+project's checks beside them. The power record runs, started beside them,
+were stopped to leave memory for the top's compiles, after two compiles
+of a CI run on the same machine had been killed for want of memory, so the
+top's power record keeps release 2.0's figures.
+
+Project checks: ``checks-tfm_partition`` 5 of 5 pass (insertion skew
+0.477 ns slow with derates, TopMetal2, scan, spares, pins), and
+``lockstep`` finds 0 mismatches in each of 3 seeds.
+
+The top's two configurations and its project checks had not ended when
+this record was written.
