@@ -132,7 +132,14 @@ top's power record keeps release 2.0's figures.
 
 Project checks: ``checks-tfm_partition`` 5 of 5 pass (insertion skew
 0.477 ns slow with derates, TopMetal2, scan, spares, pins), and
-``lockstep`` finds 0 mismatches in each of 3 seeds.
+``lockstep`` finds 0 mismatches in each of 3 seeds. ``checks-greenstone_tfm``
+gives 14 passed and 1 failed: the insertion check, on the windows of both
+corners and the slow corner's skew (listed). Flat timing passes at both
+corners of both grades, its worst setup the partition's (+1.160 and
++0.327 ns) and its worst hold +0.084 ns; the twelve bench runs pass in the
+four-state simulator at both grades, and so do the ``pclk`` runs and the
+survivors' check. Spares 824 and 309 tie cells, 2.38%, every flop within
+134 um of each kind; scan 9 ``clk`` chains of at most 756 flops and 2
+``pclk`` chains; TopMetal2 42 straps, no fault.
 
-The top's two configurations and its project checks had not ended when
-this record was written.
+The top's two configurations had not ended when this record was written.
