@@ -142,4 +142,56 @@ survivors' check. Spares 824 and 309 tie cells, 2.38%, every flop within
 134 um of each kind; scan 9 ``clk`` chains of at most 756 flops and 2
 ``pclk`` chains; TopMetal2 42 straps, no fault.
 
-The top's two configurations had not ended when this record was written.
+The top's two configurations ran side by side for about 2 hours 10
+minutes, beside the project's checks::
+
+    SIGNOFF PASS greenstone_tfm-133mhz: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS greenstone_tfm: 31 passed; not applicable: frozen, rebuilt, faults
+
+Excerpt ``runs/excerpts/fixes_2_0_signoff.txt``. ``check-scripts-fail``
+then found every bad input failing its check (25 of 25, ``bad-closing-pair``
+and ``bad-core-reset-window`` among them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``greenstone_tfm`` 120 / 133 MHz
+     - release 2.0
+   * - setup slack, slow corner
+     - +1.456 / +0.623 ns
+     - +1.070 / +0.299 ns
+   * - hold slack, fast corner
+     - +0.100 ns
+     - +0.100 ns
+   * - power on the workload
+     - 138.90 / 153.80 mW (goals 141.7 / 157.4)
+     - 139.57 / 154.53 mW
+   * - static IR drop
+     - 0.429% / 0.475%
+     - 0.453% / 0.503%
+   * - bench runs, Verilator, all pass
+     - 12, 55.7 / 56.6 s
+     - 12, 37.3 / 37.5 s
+   * - coverage, lines and branches
+     - 99.2%, 98.0%
+     - 99.2%, 98.0%
+   * - mutants, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+The top's worst setup path is now an alignment lane's multiply at both
+grades; the ``START`` bit's path that limited release 2.0 at 120 MHz
+gained with the new placement. The record check compared every figure:
+the power record still holds release 2.0's figures, and the run's lie
+within its 2%.
+
+What went unchecked
+-------------------
+
+No release run was made, so the release bars did not run, and ``make
+handoff`` did not run. The power record was not renewed. The bench takes
+55 to 60 s on this machine against the 40 s that the sign-off command
+asks for; release 2.0 ran in 37 s on an earlier machine, and the
+unchanged testbench was not timed here. The insertion window and skew
+with OCV are missed at the slow corner and the window at the fast corner.
