@@ -649,6 +649,31 @@ routing before detailed routing.
      - ``release_2_0.rst``
    * - 57
      - ``tfm_partition`` and ``greenstone_tfm``
+     - release 2.0's RTL and flow rebuilt from a clean build, for the
+       figures before the fixes: DEF as release 2.0's; with the derates the
+       slow-corner clk window reads 4.230 to 5.349 ns (failed), and the
+       narrowed crossing entry fails on its netlist (failed)
+     - +1.070 (top, 8.333 ns)
+     - 0
+     - +0.100
+     - 37 tracks on 37 edges
+     - 0
+     - 907,485 (top, without SRAMs)
+     - ``fixes_2_0.rst``
+   * - 58
+     - ``tfm_partition`` and ``greenstone_tfm``
+     - fixes after release 2.0, first build: the partition's sign-off
+       failed the bench on ``resets core_sweep``, which expected the old
+       view of the core reset; stopped before the top's sign-off (failed)
+     - +1.456 (top, 8.333 ns, ``--only``)
+     - 0
+     - +0.100
+     - 50 tracks on 49 edges
+     - 0
+     - 893,222 (top, without SRAMs)
+     - ``fixes_2_0.rst``
+   * - 59
+     - ``tfm_partition`` and ``greenstone_tfm``
      - fixes after release 2.0: top laid out again from synthesis for the
        sequencer and register file fixes, partition release 2.0's layout;
        routed and signed off

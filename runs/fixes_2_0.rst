@@ -102,6 +102,24 @@ top DEF byte for byte.
      - 4.230 to 5.349 ns, skew 1.119 ns
      - 4.200 to 5.240 ns, skew 1.040 ns
 
+Runs
+----
+
+Three builds decided this revision (rows 57 to 59 of the run table).
+Release 2.0's RTL and flow, rebuilt from a clean build on this machine,
+gave release 2.0's DEFs and figures, and served for the two figures before
+the fixes above: the insertion window with derates and the crossing check
+with the narrowed entry. The first build of the fixes laid out the top
+once; its partition sign-off failed the bench on ``resets core_sweep``
+(the sweep still expected the old view of the core reset), so it was
+stopped before the top's sign-off, and its top was judged with ``--only``
+runs (setup +1.456 ns, hold +0.100 ns, crossings 9 of 9). That run's
+DRC (4,096 off-grid ``metal1_pin`` shapes at the partitions' SRAM pins)
+and LVS (nothing showed the partition clean) failed, because the
+partition's sign-off folder then held only a timing run, as in release
+1.3's trial; in the sign-off build, after the partition's whole runs, both
+pass. The sign-off build below reproduced its top DEF byte for byte.
+
 Sign-off
 --------
 
