@@ -346,9 +346,10 @@ row 2i in bits 31:0. ``img_last`` is high on beat 2,047 alone. A beat
 moves in a cycle with ``img_valid`` and ``img_ready`` both high. Once
 ``img_valid`` is high, it and ``img_data`` and ``img_last`` hold until the
 beat moves. ``img_ready`` may fall and rise in any cycle; nothing is lost
-or reordered. With ``img_ready`` held high, a readout takes at most 4,298
-``clk`` cycles, the last of them the cycle after beat 2,047 moves, which is
-about one beat in two cycles.
+or reordered. With ``img_ready`` held high, a readout takes at most 4,300
+``clk`` cycles, from the cycle in which its frame's last pass ends or its
+closing capture closes to the cycle after beat 2,047 moves, which is about
+one beat in two cycles.
 
 APB register file
 -----------------
@@ -515,10 +516,11 @@ at running.
        release, the core starts a new frame if ``FRAME_EN`` is 1, with the
        configuration it had and the lags from ``LAG_INIT``
    * - APB access while the core is in reset
-     - configuration writes complete normally; command writes (``CTRL``,
-       ``STATUS``, ``TRACE_SEL``, ``MBIST_CTRL``) complete with ``apb_pslverr`` and change
-       nothing; status reads, ``TRACE_DATA`` included, return reset
-       values
+     - configuration writes complete normally. Once the register file sees
+       the core reset (above), command writes (``CTRL``, ``STATUS``,
+       ``TRACE_SEL``, ``MBIST_CTRL``) complete with ``apb_pslverr`` and
+       change nothing, and status reads, ``TRACE_DATA`` included, return
+       reset values
    * - ``presetn`` alone
      - the APB port stays quiet (``apb_pready`` 0) until released. The core
        sees ``FRAME_EN`` fall, completes what is running and opens no new
@@ -578,9 +580,9 @@ is the following. A marker's cycle is the ``clk`` cycle in which
        because the next frame start copies the registers and loads the lags
        either way.
    * - a configuration write and a frame start's copy
-     - The copy begins when the register file grants it, at most 8
+     - The copy begins when the register file grants it, at most 11
        ``pclk`` cycles after the frame start, and the core starts to copy
-       at most 3 ``clk`` cycles after the grant. A write whose access
+       at most 4 ``clk`` cycles after the grant. A write whose access
        completes before the copy begins is in the copy. A write that meets
        the copy waits for its end and takes effect at the next frame
        start. A copy never holds part of a write.
