@@ -444,6 +444,15 @@ cycles and ``PASS_CYCLES`` read 4,126, and the four-state simulator gave the
 same. With four lanes the goal's pass_lane_cycles is then
 (4,131 - 64) x 4 = 16,268, within its 16,384.
 
+No run checks the readout's length with ``img_ready`` held high (4,300
+cycles in the interface specification, Image stream). A probe bound into
+the sign-off bench's twelve runs at both grades on the RTL of commit
+``65b764b``, and not kept, found it the same in each of the 26 readouts
+with ``img_ready`` high, 23 after a pass of transmit index 15 and 3 after
+a closing pair: 4,299 cycles from the sequencer's close, which sees a
+marker one register after the ports, so 4,300 from the close as the ports
+see it.
+
 Simultaneous events
 ~~~~~~~~~~~~~~~~~~~
 
@@ -491,8 +500,12 @@ gives what the RTL does.
      - ``resets`` ``apb_sweep`` (``CTRL`` writes, and ``presetn``)
    * - configuration write against a frame start's copy
      - The write lands before the copy or waits for its end, and a write
-       that waited is left for the next frame start.
-     - ``resets`` ``apb_sweep``
+       that waited is left for the next frame start. The grant's bounds
+       (11 ``pclk`` cycles after the frame start, and 4 ``clk`` cycles to
+       the core's copy) are derived from the handshake in the RTL, with one
+       late edge at each synchronizer. The simulator takes every
+       synchronizer's first edge, so no run reaches them.
+     - ``resets`` ``apb_sweep`` (the outcome, not the bounds)
    * - status read against a count
      - One snapshot of every status register is taken in one ``clk`` cycle.
        Reads during a burst were never older than the rule allows.
