@@ -129,7 +129,8 @@ module lockstep_tb;
     end
   end
 
-  // resets of either side, also within an access
+  // resets of either side, also within an access, each at least the specification's
+  // minimum of 12 clk and 4 pclk cycles
   initial begin
     @(posedge rst_n);
     repeat (20000) @(posedge clk);
@@ -139,13 +140,13 @@ module lockstep_tb;
         core_resets++;
         $display("core reset at %0t", $time);
         rst_n <= 1'b0;
-        #($urandom % 100 + 5);
+        #($urandom % 100 + 101);
         rst_n <= 1'b1;
       end else begin
         apb_resets++;
         $display("APB reset at %0t", $time);
         presetn <= 1'b0;
-        #($urandom % 100 + 5);
+        #($urandom % 100 + 101);
         presetn <= 1'b1;
       end
     end
