@@ -692,6 +692,13 @@ seed of 10^5 cycles reports 1,081 mismatches. A seed is judged by its
 summary line, because the base RTL's ``bank_to_partition`` assertion fails
 after a core reset within a pass (design review G3).
 
+The resets in these runs lasted 5 to 104 ns, some shorter than the
+minimum of the interface specification (Resets). Since commit ``e395f63``
+each lasts 101 to 200 ns, at least 12 ``clk`` and 4 ``pclk`` cycles. At
+that commit the three seeds give 0 mismatches, with 9,333, 27,384 and
+10,208 image beats (none unknown) and 27 and 11, 22 and 11, and 36 and 18
+core and APB resets, and ``make bad-lockstep`` still reports 1,081.
+
 Sign-off's mutant checks on release 1.3 leave the same survivors as
 before: at the top 29 of 30 and 19 of 20 (the ``gather_xbar`` and
 ``partition_ctrl`` mutants below), and in the partition 30 of 30 and 18 of
