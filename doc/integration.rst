@@ -579,12 +579,10 @@ whatever state it started in.
        configuration it had and the lags from ``LAG_INIT``
    * - APB access while the core is in reset
      - configuration writes complete normally. Once the register file sees
-       the core reset, at the second or third ``pclk`` rise after it
-       asserts (interface specification, Resets), command writes
-       (``CTRL``, ``STATUS``, ``TRACE_SEL``, ``MBIST_CTRL``) complete with
-       ``apb_pslverr`` and change nothing, and status reads, ``TRACE_DATA``
-       included, return reset values. Before that an access completes as
-       with the core running
+       the core reset (interface specification, Resets, which gives when),
+       command writes (``CTRL``, ``STATUS``, ``TRACE_SEL``, ``MBIST_CTRL``)
+       complete with ``apb_pslverr`` and change nothing, and status reads,
+       ``TRACE_DATA`` included, return reset values
    * - ``presetn`` alone
      - the APB port stays quiet (``apb_pready`` 0) until release. The core
        sees ``FRAME_EN`` fall, completes what is running and opens no new
