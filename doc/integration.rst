@@ -578,11 +578,12 @@ whatever state it started in.
        release the core starts a new frame if ``FRAME_EN`` is 1, with the
        configuration it had and the lags from ``LAG_INIT``
    * - APB access while the core is in reset
-     - configuration writes complete normally. Once the register file sees
-       the core reset (interface specification, Resets, which gives when),
-       command writes (``CTRL``, ``STATUS``, ``TRACE_SEL``, ``MBIST_CTRL``)
-       complete with ``apb_pslverr`` and change nothing, and status reads,
-       ``TRACE_DATA`` included, return reset values
+     - configuration writes complete normally. From the ``pclk`` rise at
+       which the register file sees the core reset (interface
+       specification, Resets), command writes (``CTRL``, ``STATUS``,
+       ``TRACE_SEL``, ``MBIST_CTRL``) complete with ``apb_pslverr`` and
+       change nothing, and status reads, ``TRACE_DATA`` included, return
+       reset values
    * - ``presetn`` alone
      - the APB port stays quiet (``apb_pready`` 0) until release. The core
        sees ``FRAME_EN`` fall, completes what is running and opens no new
