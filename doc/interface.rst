@@ -557,6 +557,10 @@ is the following. A marker's cycle is the ``clk`` cycle in which
        capture)
      - The capture counts as closed. A marker one cycle earlier finds it
        open.
+   * - a beat in the cycle of a marker that discards an open capture
+     - The beat is still that capture's, also where the marker opens a new
+       pair, so a beat one or two cycles after its previous accepted beat
+       sets ``CADENCE``.
    * - a marker in the last cycle of a pass
      - With ``FRAME_EN`` at 1, the marker is dropped and ``OVERRUN``
        counts. A pass starts in the cycle in which its second capture

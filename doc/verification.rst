@@ -474,6 +474,15 @@ gives what the RTL does.
        ``OVERRUN`` counts and the pass runs.
      - ``cadence``, and the workload's burst, whose first marker falls in
        the close
+   * - beat in the cycle of a marker that discards an open capture
+     - The capture registers ``afe_valid`` at the port, and the sequencer
+       registers the marker before it raises the abort, so the beat reaches
+       the capture one cycle ahead of the abort and is taken, or dropped
+       with ``CADENCE`` when it comes one or two cycles after the last
+       accepted beat. A beat one cycle after the marker meets the abort and
+       is neither.
+     - none: no run places a beat in a discarding marker's cycle on
+       purpose
    * - marker in the last cycle of a pass
      - ``OVERRUN``. The block takes markers again 4,131 cycles after the
        close, 5 cycles after the ``PASS_CYCLES`` count ends.
