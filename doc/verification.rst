@@ -477,10 +477,11 @@ gives what the RTL does.
    * - beat in the cycle of a marker that discards an open capture
      - The capture registers ``afe_valid`` at the port, and the sequencer
        registers the marker before it raises the abort, so the beat reaches
-       the capture one cycle ahead of the abort and is taken, or dropped
+       the capture in the cycle before the abort and is taken, or dropped
        with ``CADENCE`` when it comes one or two cycles after the last
        accepted beat. A beat one cycle after the marker meets the abort and
-       is neither.
+       is neither, or, where the marker opens a new pair, is that capture's
+       first beat.
      - none: no run places a beat in a discarding marker's cycle on
        purpose
    * - marker in the last cycle of a pass
